@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Every finding below was fixed in the plan
+before the RTL was written. The last four rows are cases worked through the
+fixed plan afterwards, whose answers are now part of the design. Test names
+are testbench runs (``+test=NAME``), and the other entries are flow and
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 32 SATA targets with fixed 32-tag pools as running sums. Target 16's base
+       is 512 and wraps to 0, so targets 0 and 16 both hand out tag 0 and one
+       command's data go to the other's buffer.
+     - Serious
+     - A depth register per target (SAS up to 256, SATA up to 32), running sums
+       in 10 bits, and an apply over 512 refused and flagged.
+     - +test=apply (an apply over 512 refused, 32 SATA targets of 16 tags with
+       traffic on every target)
+   * - S2
+     - A WRITE(16) to SATA target 7 gets global tag 229 and NCQ tag 5. The DMA
+       Setup FIS names only NCQ tag 5, and the port layer cannot look up the
+       segments of tag 229.
+     - Serious
+     - ``pl_cmd_tag`` carries the global tag of every command.
+     - +test=workload (the port-layer model looks up SATA segments only by the
+       tag that ``pl_cmd_tag`` gave it)
+   * - S3
+     - A full pool whose list head and tail meet at an entry that still holds a
+       live tag. A release counts at once but is written later, and an
+       allocation in between reads the stale entry, so one tag serves two
+       commands.
+     - Serious
+     - Releases wait in a FIFO and count as free only once written. Every
+       read-modify-write of the free list and NCQ table goes through one
+       in-order queue with forwarding.
+     - +test=sdb (an SDB FIS with 32 bits on a full pool while 2-beat commands
+       to that target arrive), the pipeline protocol model
+   * - S4
+     - ``reg_ack`` taken from the synchronizer on the edge that also loads the
+       read data. The master samples ``reg_rdata`` before it loads and gets the
+       previous read's value.
+     - Serious
+     - ``reg_rdata`` and ``reg_ack`` load on the same ``reg_clk`` edge, one cycle
+       after the synchronized acknowledge rises.
+     - +test=registers (back-to-back reads of registers holding different
+       values)
+   * - S5
+     - Two SDB FISes naming one NCQ tag a cycle apart, a duplicate SSP RESPONSE
+       three beats behind, a stray response after the tag was reallocated but
+       before its new frame left, and a response from target 3 with a tag of
+       target 4's pool. Each gives a second completion or a second release.
+     - Serious
+     - A per-tag outstanding bit set by the frame's last beat and tested and
+       cleared in one cycle of one stage. A tag owned by another target, or an
+       inactive NCQ tag, is dropped and counted.
+     - +test=errors (all four cases, each checked for exactly one completion and
+       one dropped count)
+   * - S6
+     - A 5-beat frame on ``pl_cmd`` while the port layer drops ready for one
+       cycle. With a registered ready the output register loses or repeats a
+       beat, or sends every other cycle and needs 10 cycles a command.
+     - Serious
+     - The incoming ready drives the output register's load enables through a
+       buffer tree. Input streams drive ready from a flop into a two-entry skid
+       buffer.
+     - +test=backpressure under the stream checkers, placed timing of the ready
+       paths
+   * - S7
+     - SATA target 2 with NCQ tags 0 to 3 outstanding and a lookup of tag 64
+       in progress, then a core reset. Free lists survive in SRAM while pointers
+       reset, so a tag can be handed out twice and an NCQ tag reused while the
+       drive still holds it.
+     - Serious
+     - A core reset loses every command in flight, resets the registers and
+       empties every pool until the next apply. The port layer is reset with the
+       block, or software aborts the outstanding commands first.
+     - +test=core_reset (reset in mid-traffic, then an apply, new traffic and
+       an access in the first cycle after the reset)
+   * - S8
+     - With the south row flipped (MX), each macro clock pin is 0.42 um above
+       the die edge. A leaf buffer there sits in an untapped channel, and a leaf
+       from the channel mouth is 84 um with about 73 ps of slew.
+     - Serious
+     - The south row is R0 and MY, so the clock and address pins are within
+       6 um of the logic, and the channels are blocked for cells.
+     - Floorplan check in CI (orientation, blockages), clock slew after the
+       tree
+   * - m1
+     - An immediate answer on ``vq_cpl`` beside a completion makes the
+       completion's latency 9 cycles.
+     - Minor
+     - Completions from responses go first at ``vq_cpl``.
+     - +test=latency, with immediate answers offered at the same time
+   * - m2
+     - An SSP RESPONSE right behind a multi-tag SDB FIS overwrites the
+       matcher's first stage.
+     - Minor
+     - ``pl_rsp_ready`` falls while an SDB FIS is expanded.
+     - +test=sdb (an SDB FIS followed at once by an SSP RESPONSE)
+   * - m3
+     - The answer to a SATA CDB without an FPDMA form is not stated.
+     - Minor
+     - The interface states status and sense for each class.
+     - +test=errors, one case for each class
+   * - m4
+     - An SSP RESPONSE has no residual, so resid and the used length are wrong
+       on an underrun.
+     - Minor
+     - The port layer writes the bytes moved into the RESPONSE frame's DATA
+       OFFSET field, and the request carries its data length.
+     - +test=errors (underruns and overruns)
+   * - m5
+     - NCQ-table entries are never invalidated, so a stray SDB bit after a
+       re-apply finds an old entry.
+     - Minor
+     - The apply clears the table, and the active check uses the allocator's
+       NCQ bitmap.
+     - +test=apply (a stray SDB bit after a pool is re-applied)
+   * - m6
+     - ``pl_seg_rsp`` carries no tag, so a lookup answered out of order gives
+       the DMA the wrong segment.
+     - Minor
+     - Lookups answer in order, and a winning segment write stalls the whole
+       lookup pipeline.
+     - +test=workload and +test=backpressure (lookups during segment writes)
+   * - m7
+     - A request half received when an apply starts waits forever for an
+       empty decoder.
+     - Minor
+     - The apply lets the decoder finish and stops allocation only when it is
+       empty (see case 3 below).
+     - +test=apply (an apply with traffic present)
+   * - m8
+     - 128 bits cannot hold all that a completion needs.
+     - Minor
+     - A context is 256 bits across a bank pair, read in one cycle.
+     - Completion field checks in every run
+   * - m9
+     - The kit's SRAM models OR a write into the old word, and the 64x256 model
+       is a stub.
+     - Minor
+     - The project writes its own models of the three macros.
+     - Tag reuse in every run
+   * - m10
+     - A core reset during a register handshake can pass a one-cycle
+       acknowledge.
+     - Minor
+     - The core-side read-data register has no reset and writes are
+       idempotent, so the access is carried out before or after the reset.
+     - +test=core_reset (a register access that meets the reset)
+   * - m11
+     - A register access can start while the register domain is in reset.
+     - Minor
+     - ``reg_req`` is first registered in a flop that ``reg_rst_n`` clears.
+     - +test=reg_reset (reset in mid-access and an access in the first cycle
+       after it)
+   * - m12
+     - An SDB FIS with ERR leaves its failed commands outstanding, so the pool
+       leaks.
+     - Minor
+     - The port layer ends those commands with status messages. The block does
+       not interpret ERR.
+     - +test=errors (an NCQ error followed by status messages)
+   * - m13
+     - 16 scan chains are tight at 48 targets.
+     - Minor
+     - 20 chains, chain 19 on ``reg_clk``.
+     - Chain lengths from the scan stitch, scan shift simulation
+   * - m14
+     - About 2,600 macro inputs need hold cells.
+     - Minor
+     - Room for them in the band beside the channel mouths, allowed in the cell
+       estimate.
+     - Hold at FF after the tree
+   * - m15
+     - The channels face about 530 pins each.
+     - Minor
+     - Routing over the macros on M5 to M7.
+     - Congestion map at global route
+   * - m16
+     - Scan pins on a south edge that the macros cover.
+     - Minor
+     - Scan pins on the north edge.
+     - Floorplan check in CI
+   * - m17
+     - The fast corner was not named.
+     - Minor
+     - FF, 0.77 V, 0 C.
+     - Hold at FF after the tree
+   * - Case 1
+     - A SATA READ(10) of 0 blocks sent as FPDMA count 0 reads 65,536 sectors
+       into a guest that gave no buffer. A READ(16) of 70,000 blocks cannot be
+       expressed at all.
+     - Serious
+     - Zero blocks are answered GOOD at once. 65,536 blocks are sent as count 0.
+       More than 65,536 are answered CHECK CONDITION, ILLEGAL REQUEST, 24h/00h.
+     - +test=errors (0, 1, 65,535, 65,536 and 65,537 blocks)
+   * - Case 2
+     - An apply that tests only the outstanding bits, while a command holds a
+       tag whose frame is stalled in the builder. Its bit is still clear, so the
+       apply rebuilds the pool and the tag is handed out twice.
+     - Serious
+     - The apply is accepted only when every free count equals its applied depth
+       and the release FIFO, the read-modify-write queues and the frame builder
+       are empty. The outstanding bits are not used.
+     - +test=apply (an apply while ``pl_cmd_ready`` holds a frame)
+   * - Case 3
+     - An apply that lowers ``vq_req_ready`` between beat 0 and beat 1 of a
+       request. The decoder waits for beat 1 and the apply waits for an empty
+       decoder, so both wait forever.
+     - Serious
+     - A target is enabled only by its applied depth. ``vq_req_ready`` falls only
+       at a request boundary, and allocation stops only once the decoder is
+       empty.
+     - +test=apply (applies started in the middle of requests of every length)
+   * - Case 4
+     - A core reset ends just as the master, having seen ``reg_ack`` for a write
+       of TARGET_CONFIG[3], lowers ``reg_req`` and sets the next address. The
+       core still sees the synchronized request high and its own acknowledge
+       low, so it repeats the write with the next access's address and data.
+     - Minor
+     - Address, write flag and data are captured in unreset ``reg_clk`` flops
+       when a request starts and held until the request flop and the
+       synchronized acknowledge are both low. The core uses only these copies.
+     - +test=core_reset (register writes across the reset, every other register
+       checked after it)

@@ -1,0 +1,588 @@
+Rundu-VST plan
+==============
+
+Rundu-VST is the virtio-scsi to SAS and SATA initiator translator of one
+storage-emulation tile. It takes virtio-scsi requests from the virtqueue front
+end on the west edge, sends each one to its target through the port layer on
+the east edge, and returns a virtio-scsi completion when the target answers.
+It is one flat block, ``rundu_vst``, on ASAP7, with a 900 MHz core clock
+``clk``, an asynchronous 200 MHz register clock ``reg_clk``, and 17 SRAM
+macros of the kit. The ports, message formats and registers are specified in
+the interface document.
+
+The block serves ``NUM_TARGETS`` targets, 32 as planned and between 24 and 48
+once the first synthesis gives the area. Every target is SAS or SATA, and each
+has its own pool within 512 global tags. The block sustains one command and one
+sense-free completion every 8 cycles together, at any ``NUM_TARGETS`` in that
+range.
+
+
+Units
+-----
+
+================== ==================== =============================================================================
+Instance           Module               Work
+================== ==================== =============================================================================
+``u_decoder``      rvst_req_decoder     Request beats in, target check, SATA CDB decode, immediate answers
+``u_alloc``        rvst_tag_alloc       Per-target pools, free lists, NCQ bitmaps, the apply
+``u_builder``      rvst_frame_builder   SSP COMMAND frames and Register Host to Device FISes on ``pl_cmd``
+``u_store``        rvst_ctx_store       Context, segment and NCQ-table banks, their arbitration, segment lookups
+``u_matcher``      rvst_cpl_matcher     Responses in, outstanding bits, sense staging, completions on ``vq_cpl``
+``u_regs``         rvst_regs            Register handshake on ``reg_clk``, register file and counters on ``clk``
+================== ==================== =============================================================================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(rvst_sram_256x128, rvst_sram_256x64, rvst_sram_64x256, rvst_clock_gate,
+rvst_sync and rvst_reset_sync). Every unit takes ``clk`` and an active-high
+synchronous ``reset`` from the core's rvst_reset_sync.
+
+Streams at the pins
+~~~~~~~~~~~~~~~~~~~
+
+Every stream is registered at the pins. On an input stream the block's ready
+comes from a flop and the beats go into a two-entry skid buffer, so no input
+reaches deep logic in its first cycle. On an output stream valid and data come
+from the output register, and the incoming ready drives that register's load
+enables directly through a buffer tree. A registered ready on an output would
+either lose a beat when the receiver stalls or halve the rate, and a 5-beat
+frame sent every other cycle takes 10 cycles against the 8 that a command has.
+
+Every ready and valid at the pins is its flop's output ANDed with the inverse
+of the core's synchronized reset. Without the gate a ready flop that was high
+when the reset took hold would take one beat at the first reset edge, while the
+skid buffer behind it is being cleared. The gate path runs from the
+synchronizer's second flop to the pins, so that flop is placed beside the east
+edge, where the budget is tightest, and the branch to the six gates is buffered
+apart from the reset tree that feeds the units. A replicated third stage near
+the pins would close the gates one cycle after the units' reset begins. A second
+copy of the second stage could disagree with the first, because both sample one
+first stage that may be metastable.
+
+Command path
+~~~~~~~~~~~~
+
+A request arrives as 2 to 4 beats. The decoder splits the virtio-scsi LUN into
+target and logical unit, checks that the target is enabled, and for a SATA
+target decodes READ or WRITE (10, 12 or 16) into LBA, sector count, FUA and
+direction. A request that can be answered without the target (bad target,
+SATA CDB without an FPDMA form, zero blocks, too many blocks) becomes an
+immediate answer and never reaches the allocator.
+
+Every other request asks the allocator for a tag of its target's pool and, for
+SATA, an NCQ tag. The command's context (request id, head index, virtqueue,
+target, data length, direction) is written to its context bank pair, its four
+segment entries to four segment banks, and for SATA its NCQ-table entry is
+queued. Only when these writes are done does the builder send the frame. When
+the frame's last beat leaves, the tag's outstanding bit is set.
+
+A command uses each shared resource a bounded number of times, and each count
+fits in the 8 cycles that a command has.
+
+===================== ======================================== ============= =========
+Resource              Use per command                          Cycles in 8   Spare
+===================== ======================================== ============= =========
+``vq_req``            2 to 4 beats                             4             4
+Free-list bank        Head read, release read and write        3             5
+NCQ table (SATA)      Entry read and write, SDB lookup         3             5
+Context bank pair     One write, one completion read           2             6
+Segment bank          One write, up to four lookups            5             3
+``pl_cmd``            4 or 5 beats (SSP), 2 beats (SATA)       5             3
+``pl_rsp``            3 beats (SSP), 1 beat (SDB, status)      3             5
+``vq_cpl``            One beat sense-free                      1             7
+===================== ======================================== ============= =========
+
+The segment-bank row is the worst case, in which every lookup of a run of
+commands falls on one bank.
+
+Completion path
+~~~~~~~~~~~~~~~
+
+The matcher takes SSP RESPONSE frames, Set Device Bits FISes and the port
+layer's status messages in any order. A sense-free completion runs through a
+fixed pipeline of 8 cycles, pin to pin.
+
+===== ==================================================================================================
+Cycle Work
+===== ==================================================================================================
+0     Last header beat captured in the input register beside the east edge
+1     Parse the message, take the SSP or status tag, or pick the lowest set SActive bit of an SDB FIS
+2     NCQ-table read for an SDB bit, owner check of an SSP or status tag against ``pl_rsp_target``
+3     Add the pool base to the NCQ entry's offset, test and clear the outstanding bit, select the bank pair
+4     Context read from the bank pair
+5     Build the response header and the used-ring element
+6     Carry the record west across the die
+7     Output register loaded, first ``vq_cpl`` beat valid
+===== ==================================================================================================
+
+The beat moves at edge 0 and the first completion beat can move at edge 8, so
+the pipeline meets the specification's 8-cycle bound with no cycle to spare.
+Two rules protect it. A completion from the matcher goes before an immediate
+answer at ``vq_cpl``, and a context read goes before a context write.
+
+The owner of a tag is the target whose pool range holds it, so the owner check
+in cycle 2 compares the tag with the base and the end of ``pl_rsp_target``'s
+pool. This is done before the outstanding bit is tested, so a response from the
+wrong target is dropped without clearing the bit of the command it names.
+
+Sense data arrive after the header beats. The matcher writes them into a free
+slot of the sense banks, 32 bytes a cycle across the three banks, and sends them
+as up to three beats after the completion's header beat. ``pl_rsp_ready`` falls
+while no sense slot is free and while an SDB FIS is being expanded, one NCQ tag
+a cycle, into its completions.
+
+The matcher releases a tag only after its context read has finished, so a new
+command on a recycled tag can never overwrite a context that is still being
+read. The release goes into a release FIFO of 32 entries, which holds the
+releases of one SDB FIS that completes 32 tags.
+
+
+Memories
+--------
+
+The 17 macros are single-port, with one read or one write a cycle and no write
+mask. A narrow update is therefore a read-modify-write. A wrapper gives read data
+the cycle after the read and holds them until the next access. Read data in a
+write cycle are not defined and are never used. The kit's models of
+fakeram_256x128 and fakeram_256x64 OR a write into the old word, and
+fakeram7_64x256 has only a stub, so the project writes its own behavioural
+models of the three.
+
+================ ============================ ======================================== =====================================
+Instances        Macro                        Contents                                 Address
+================ ============================ ======================================== =====================================
+4 context        fakeram_256x128 (u_store)    512 contexts of 256 bits                 Pair tag[0], word tag[8:1]
+8 segment        fakeram_256x128 (u_store)    512 commands of 4 entries of 128 bits    Bank {index, tag[0]}, word tag[8:1]
+1 NCQ table      fakeram_256x64 (u_store)     (target, NCQ tag) to pool offset         Word {target, NCQ tag[4:3]}, entry NCQ tag[2:0]
+1 free list      fakeram_256x64 (u_alloc)     512 free-list entries, two a word        Entry index e at word e[8:1], half e[0]
+3 sense          fakeram7_64x256 (u_matcher)  64 slots of 96 bytes                     Slot is the word, bytes 32k to 32k+31 in bank k
+================ ============================ ======================================== =====================================
+
+A context is split across the two banks of its pair, so a command writes it
+and a completion reads it in one cycle. The four segments of one command lie in
+four different banks, so they are written in one cycle. An NCQ-table word holds
+eight 8-bit entries (valid bit and pool offset) and the table covers 64 targets.
+A SATA pool holds at most 32 tags, so the offset fits in the entry, and the
+matcher adds the pool base after the read. The free list gives each pool the
+entries ``base(t)`` to ``base(t) + depth(t) - 1`` as a circular list with a head
+and tail pointer in flops.
+
+Every read-modify-write of the free-list bank and of the NCQ table goes through
+one in-order queue for that bank. A read of a word that has a write queued gets
+the queued data, so two updates of one word never lose one another.
+
+At the context and segment banks a read goes first. A write waits in a
+one-entry buffer, and a write that has waited 4 cycles goes first in its next
+cycle, so neither side starves. A write that takes a segment bank stalls the
+whole lookup pipeline for that cycle, which keeps the lookups' fixed latency
+and their order.
+
+
+Ordering rules
+--------------
+
+A command's context, segments and NCQ entry are written before its frame
+leaves, so a completion or a segment lookup never finds a tag whose state is
+not yet stored. Each global tag has an outstanding bit, set when the last beat
+of its frame leaves. The matcher tests and clears it in one cycle of one stage,
+so a duplicate completion, even one a cycle behind the first, finds it clear.
+
+A released tag counts as free, in the free count and the available flag, only
+once its entry is written to the free list. A count that ran ahead of the list
+would let an allocation read a stale entry and give one tag to two commands.
+
+Frames leave in request order. Completions from responses leave in the order
+their messages ended on ``pl_rsp``, and the bits of one SDB FIS in ascending NCQ
+tag order.
+
+
+Tag allocator
+-------------
+
+The allocator loop
+~~~~~~~~~~~~~~~~~~
+
+Each target's free count and NCQ bitmap must take an allocation and a release
+in the same cycle. The update is kept local to the target. The allocation and
+release target numbers are decoded to one-hot strobes, and each target adds 1,
+subtracts 1 or does both to its own count and bitmap. The target select reads
+only a registered available flag per target (free count above zero), so the
+one-cycle loop never runs through the 48-way select. The lowest free NCQ tag of
+the chosen target is found in the next cycle, and the same target is not
+chosen again until its bitmap has been updated.
+
+The apply
+~~~~~~~~~
+
+Software writes the depths and types into TARGET_CONFIG and then sets APPLY.
+The allocator lowers ``vq_req_ready`` at the next request boundary, lets the
+decoder finish the requests it holds, and stops allocating once the decoder is
+empty. It then checks that the block is idle and that the configuration is
+legal. An accepted apply computes the pool bases as running sums in 10 bits,
+rebuilds the free lists and clears the NCQ table in 256 cycles, one word of each
+bank a cycle, and sets every free count to its depth. A refused apply sets
+APPLY_REFUSED with its reasons and changes nothing else. The rules are given in
+the interface document.
+
+
+Register crossing
+-----------------
+
+The register port uses a four-phase handshake on ``reg_clk``. ``reg_req`` is
+registered in a flop that ``reg_rst_n`` clears, and on the edge at which that
+flop rises the address, write flag and write data are copied into flops without
+reset. The request flop crosses to ``clk`` through rvst_sync. The core carries
+out the access with the copies and raises its acknowledge, which crosses back
+through rvst_sync. One ``reg_clk`` cycle after the synchronized acknowledge
+rises, ``reg_ack`` rises from a flop and ``reg_rdata`` is loaded on the same
+edge, so the master never samples stale data.
+
+The copies and the core's read data cross as qualified data. Each is stable for
+at least one cycle of the receiving clock before the synchronized request or
+acknowledge that qualifies it rises. The constraints bound these paths with a
+maximum delay of one core period.
+
+The worst case of a read, counted from the ``reg_clk`` edge that first samples
+``reg_req`` high, is as follows.
+
+========================================= ================
+Step                                      Time
+========================================= ================
+Request flop to ``clk``, two flops        2 x 1.111 ns
+Access and acknowledge flop               2 x 1.111 ns
+Acknowledge to ``reg_clk``, two flops     2 x 5 ns
+``reg_ack`` and ``reg_rdata`` load        5 ns
+========================================= ================
+
+The first two steps take 4.4 ns, less than one ``reg_clk`` cycle, so
+``reg_ack`` rises 3 cycles after the request is sampled, or 4 when the
+acknowledge just misses a ``reg_clk`` edge. With the cycle before the sampling
+edge that is at most 5 cycles from ``reg_req``, within the bound of 8 that the
+interface gives. The counters are 32 bits and are read from one snapshot, so
+no figure is assembled from reads taken at different times.
+
+
+Resets
+------
+
+Each reset enters through rvst_reset_sync in its own domain, two flops on the
+raw active-low reset, and is then used as a synchronous reset. The reset takes
+hold on the second edge at which the raw reset is sampled low. The raw reset is
+held for at least 16 cycles of its clock, and the clock runs throughout.
+
+A core reset loses every command in flight, returns the registers to their
+defaults and leaves every pool empty until the next apply. The free lists stay
+in their SRAM while pointers and counts reset, so without that rule a pool could
+hand out one tag twice. The apply rebuilds the free lists and clears the NCQ
+table. The tile resets the port layer with the block, or software aborts the
+outstanding commands before the apply. While the core is in reset no port
+takes or offers a beat, and a register access waits for its acknowledge until
+the core is out of reset. The core-side read-data register has no reset, and a
+register write repeated after a reset writes the same register with the same
+data, so an access that meets a core reset is carried out before it, after it,
+or both.
+
+While the register domain is in reset, ``reg_ack`` is low, gated by that
+domain's synchronized reset, and the core keeps all its state. After a register-domain reset, no new request starts until the
+synchronized acknowledge is seen low, so an access the core is still finishing
+is never taken for a new one.
+
+
+Verification
+------------
+
+The self-checking testbench is written from the interface document by someone
+other than the RTL's author, with a reference model, protocol checkers on every
+stream, a port-layer model and a virtqueue model. Its runs are the following.
+
+================ =========================================================================================
+Run              What it covers
+================ =========================================================================================
+workload         Sustained mixed traffic, the throughput figure and the activity for power
+latency          Response to completion latency, immediate answers offered at the same time
+sdb              SDB FISes with many bits, back to back, followed at once by SSP RESPONSE frames
+sense            Sense data of every length up to and beyond 96 bytes, and the sense-slot stall
+errors           Immediate answers of every class, dropped and duplicate responses, status messages
+backpressure     Random ready on every output stream and random valid on every input stream
+core_reset       Core reset alone in mid-traffic, then an apply, new traffic and a first-cycle access
+reg_reset        Register-domain reset alone in mid-access and a first-cycle access after it
+registers        Every register, back-to-back reads of different values, snapshots and W1C flags
+apply            Accepted and refused applies, with and without traffic, and full all-SATA layouts
+================ =========================================================================================
+
+The port-layer model names a SATA command's segments only by the global tag
+that ``pl_cmd_tag`` gave it.
+
+
+Test
+----
+
+The block is full scan with synchronous resets. Chains are no longer than 800
+flops, as the specification asks, and no chain changes clock. The number of
+chains follows from the flop counts.
+
+============== ==========================================================================
+Quantity       Value
+============== ==========================================================================
+Chains         20, chains 0 to 18 on ``clk`` and chain 19 on ``reg_clk``
+Capacity       19 x 800 = 15,200 ``clk`` flops, 800 ``reg_clk`` flops
+Needed         ceil(F / 800) chains for F ``clk`` flops, F from the first synthesis (see runs/)
+``reg_clk``    Below 100 flops (request, 45 copies, 32 read data, acknowledge, 4 synchronizer)
+============== ==========================================================================
+
+The first plan estimated about 11,400 ``clk`` flops at 48 targets, which needs
+15 chains and leaves four in reserve. The 19 ``clk`` chains are balanced to
+within one flop.
+
+Chains are stitched after the first global placement, and the flops of each
+chain are ordered by placement as in "Low Power DFT by Scan Chain Reordering",
+Chapter 3, which shortens the scan wiring and the toggling it causes. No chain
+ends on the first stage of a synchronizer. ``scan_in`` and ``scan_out`` sit on
+the north edge east of the register port, and ``scan_en`` gets a buffer tree of
+its own.
+
+The clock gates on the context staging, segment staging, sense staging and
+completion staging registers are ICG cells whose test enable is ``scan_en``.
+``scan_en`` also holds every macro's chip enable low. In shift mode both clocks
+run at 100 MHz.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle at 53% starting utilization, counting standard
+cells and macros. The outline is fixed at RTL freeze.
+
+================================ ================================================================
+Quantity                         Value
+================================ ================================================================
+Macro area M                     12 x 16.72 x 84 + 2 x 16.72 x 42 + 3 x 33.25 x 46.8 = 22,927 um2
+Cell area C                      From the first synthesis, see runs/
+Core area A                      (C + M) / 0.53
+Core width W                     sqrt(1.5 A)
+Core height H                    sqrt(A / 1.5)
+South row width                  12 x 16.72 + 7 x 10 = 270.6 um
+================================ ================================================================
+
+The macros alone give A of 43,258 um2, a core of 254.7 by 169.8 um. The south
+row needs W of at least 270.6 um, which is reached once C exceeds
+0.53 x 270.6 x 270.6 / 1.5 - 22,927, or about 2,950 um2. Above that the
+utilization sets the outline. As an example, the first plan's estimate of
+7,000 um2 of cells gives A of 56,465 um2 and a core of 291.0 by 194.0 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each macro has every signal pin on one vertical edge in M4, the west edge in R0
+orientation. The clock, chip enable, write enable and address pins are within
+8 um of the top of that edge, the write data below them, and the read data at
+the lower end (the lower 37 um of a fakeram_256x128). Only R0 and MY are used,
+so the pin edge stays vertical and the clock and address pins stay at the top.
+
+The twelve fakeram_256x128 banks stand in one row along the south edge, flush
+with it, from west to east the eight segment banks and then the four context
+banks. They form six back-to-back pairs, R0 for the west bank of a pair and MY
+for the east one, so that every pin edge faces a channel of 10 um. A channel
+between two pairs serves two pin edges, about 534 pins, and the two end
+channels one each. The channels are too narrow for tapped rows, so they carry
+wires only and are blocked for cells. The read data, 47 to 84 um below the band,
+cost about 30 ps in a read cycle.
+
+The NCQ table and the free-list bank form a back-to-back pair along the north
+edge above the context banks, so that the completion pipeline's cycle 3 runs
+about 100 um. The three sense banks stand along the north edge in the west
+half, in R0 with their pins facing west towards the completion output stage,
+each with a 10 um channel in front of its pin edge. The three banks and their
+channels take 3 x 33.25 + 3 x 10 = 129.8 um, which fits in the west half.
+
+The logic lies in the band between the rows, which is H - 84 - 46.8 um tall
+under the north macros and H - 84 um elsewhere (63 um and 110 um for the
+example outline). The decoder and completion output are in the west, the
+allocator in the centre, the matcher in the east, and the frame builder and
+segment lookup at the east edge. Macros obstruct M1 to M4 only, so signals and
+straps cross them on M5 to M7.
+
+Pins
+~~~~
+
+====== ====== ============= ==================================================
+Edge   Pins   Layers        Groups
+====== ====== ============= ==================================================
+West   518    M4, M6        ``vq_req`` 259, ``vq_cpl`` 259
+East   426    M4, M6        ``pl_cmd`` 146, ``pl_rsp`` 137, ``pl_seg`` 143
+North  124    M5, M7        Register port 79, clocks and resets 4, scan 41
+South  0                    Macro row flush with the edge
+====== ====== ============= ==================================================
+
+The west pins are spread over the band's stretch of the west edge, ``vq_cpl``
+in the upper part beside the completion output and ``vq_req`` below it. At 259
+pins a layer over the 63 um of the example band, a pin falls on every fifth M4
+track and every fourth M6 track. If global routing shows congestion there, pins
+move onto M6 over the macro rows, which obstruct only M1 to M4. The east pins
+are spread over the band's 110 um. ``clk`` and ``reg_clk`` are on M7 at the
+north centre, because a clock net above the leaf buffers may use only M6 and M7.
+The port registers sit within about 50 um of their pins.
+
+Layers
+~~~~~~
+
+============ ===============================================================
+Layers       Use
+============ ===============================================================
+M1, M2       Standard-cell rails, signals
+M3, M4       Signals, macro pins (M4)
+M5           Signals, power straps over the macros and the logic
+M6, M7       Signals, clock nets above the leaf buffers
+M8, M9       Power mesh only
+============ ===============================================================
+
+
+Clocking
+--------
+
+``clk`` enters on M7 at the north centre. Its trunk runs on M7 down to the band
+and on M6 along it, and it feeds leaf buffers in each region of the band. Only
+leaf nets use M1 to M5.
+
+A macro's clock pin lies within 0.5 um of its top edge. In the south row that
+edge faces the band, so the leaf buffer at a channel mouth drives the pin over
+about 10 um, well inside the 60 ps clock transition limit. In the north row the
+top edge is at the die edge, so the clock pins lie 42 to 47 um from the band at
+the far end of their channels. That leaf net is about half the 84 um one that
+the design review found over the limit, and its slew is checked after the clock
+tree.
+The same orientation puts the north macros' read data next to the band, which
+serves the NCQ read and the sense read.
+
+``reg_clk`` has a small tree of its own in the register region at the north
+centre, under the same layer rule. The two clocks are asynchronous, and every
+path between them is a synchronizer or a qualified crossing.
+
+The macros need 50 ps of hold on every input at every corner, so about 2,600
+macro inputs take one or two hold cells each. They are placed in the band
+beside the channel mouths, and the cell estimate allows 3,000 to 5,000 of them.
+
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 and a mesh on M8 and M9 whose
+straps are the block's supply pins. The M5 straps run over the logic and over
+the macros, where they cross each macro's horizontal M4 supply bars. Their
+pitch is chosen so that every 16.72 um macro is crossed by at least two straps
+of each rail.
+
+The static drop must stay within 2.5% per rail at TT, 17.5 mV of 0.7 V. The
+macros draw 12 x 2.0 + 3 x 2.0 + 2 x 1.0 = 32 mW, or 46 mA, as the
+specification states. The cells' power comes from the workload run's activity
+(see runs/). The 2.5% is the block's own share, measured from its M8 and M9
+pins, because the chip's drop to those pins adds to it.
+
+
+Timing margins
+--------------
+
+Derates
+~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and at FF (0.77 V, 0 C).
+
+================== ====== ====== =====================================================
+Object             Late   Early  Derivation
+================== ====== ====== =====================================================
+Cells, data/clock  1.13   0.95   1 + 5% OCV + 8% aging, and 1 - 5% OCV
+Nets               1.05   0.95   5% OCV each way
+Macros             1.18   0.90   Typical view only, 1 + 10% + 8% aging, and 1 - 10%
+================== ====== ====== =====================================================
+
+Figures that rest on the macros' typical-only views are estimates. Maximum
+transition is 100 ps on data nets and 60 ps on clock nets at SS. LVT is the main
+flavour, SLVT stays below 25% of cells, and RVT may be used where there is
+slack.
+
+Port budgets
+~~~~~~~~~~~~
+
+================ ======== ========= ======= ============ ========= ========
+Interface        Period   I/O delay Left    Uncertainty  Skew      Inside
+================ ======== ========= ======= ============ ========= ========
+Port layer       1,111    720       391     35           30        326
+Virtqueue        1,111    500       611     35           30        546
+Register port    5,000    2,500     2,500   150          30        2,320
+================ ======== ========= ======= ============ ========= ========
+
+All figures are in ps. "Skew" is the allowance for clock skew between the port
+registers. The port layer's 326 ps are the tightest.
+
+================================== ======== ==========================================
+Port-layer path                    Budget   Use
+================================== ======== ==========================================
+Output register to pin             326      86 clock to output, 15 reset gate, 40 output buffer, 185 wire
+``pl_cmd_ready`` to load enables   326      205 buffer tree to about 146 enables, 30 setup, 91 spare
+Pin to input register              326      40 input buffer, 30 setup, 256 wire
+================================== ======== ==========================================
+
+The 185 ps of wire on the output side keep the port registers within about
+50 um of their pins. The reset synchronizer beside the east edge has the same
+allowance to the east gates, and the west gates have the virtqueue's 546 ps for
+the crossing of about 290 um. ``vq_cpl_ready`` drives 259 enables with the virtqueue's
+546 ps and is easier.
+
+
+Where the requirements override the first plan
+-----------------------------------------------
+
+The first architecture plan ("Rundu-VST architecture") had two points on which
+the statement of work ("Rundu-VST requirements") wins.
+
+The plan took every input ready straight from a flop. The requirements say that
+no port accepts a transfer while the logic behind it is in reset. A ready flop
+that was high when the synchronized reset rose keeps its value for one more
+edge, at which the skid buffer behind it is cleared, so one beat would be lost
+after the sender saw it taken. Every ready and valid at the pins is therefore
+gated by the synchronized reset, as described under Units.
+
+The plan put the north pins on M5 and M7 and gave ``reg_clk`` a tree without a
+layer rule. The requirements allow only M6 and M7 for clock nets above the leaf
+buffers. ``clk`` and ``reg_clk`` therefore enter on M7, and the ``reg_clk``
+tree keeps its non-leaf nets on M6 and M7 like the core clock's.
+
+
+Decisions from the review cases
+-------------------------------
+
+Four cases worked through the plan after the review are settled as follows and
+are part of the design.
+
+A SATA READ or WRITE of zero blocks is answered GOOD at once, without a frame,
+because an FPDMA command cannot express zero sectors. A transfer of 65,536
+blocks is encoded as a sector count of 0, which FPDMA reads as 65,536. A
+transfer of more than 65,536 blocks is answered CHECK CONDITION with ILLEGAL
+REQUEST and ASC/ASCQ 24h/00h (INVALID FIELD IN CDB).
+
+An apply is accepted only when every free count equals its applied depth and
+the release FIFO, the read-modify-write queues and the frame builder are empty.
+The outstanding bits are not used for this test. A command holds its tag from
+allocation, before its frame leaves and sets the bit, so only the free counts
+see every command that holds a tag.
+
+A target is enabled only by its applied depth. During an apply
+``vq_req_ready`` falls only at a request boundary, and allocation stops only
+once the decoder is empty. The decoder never waits for beats that the apply
+holds back, and the apply never waits for a request that cannot finish, so the
+two never wait on each other.
+
+The register port captures address, write flag and data in unreset ``reg_clk``
+flops when a request starts, and holds them until the request flop and the
+synchronized acknowledge are both low. The core uses only these copies. A core
+reset near the end of an access makes the core repeat it after the reset, and
+the master may by then have moved on to the next address. The repeat still uses
+the copies, so it cannot write the wrong register.
+
+
+Protocol models
+---------------
+
+.. include:: protocol_models.rst

@@ -1,0 +1,22 @@
+// Behavioural model of the kit's fakeram7_64x256 macro. A read in a write cycle returns the old word.
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] words [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end
+      rd_out <= words[addr_in];
+    end
+  end
+
+endmodule

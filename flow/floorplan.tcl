@@ -1,0 +1,198 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Outline from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $core_y_step) * $core_y_step}]
+set core_width [expr {round($core_height * $core_aspect / $core_x_step) * $core_x_step}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+source $tracks_script
+
+# Macros by master and hierarchy, in the order of their index
+proc find_macros {master_name pattern count} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != $count} {
+    error "found [llength $names] instances of $master_name matching $pattern, expected $count"
+  }
+  return [lsort -dictionary $names]
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc add_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set segment_banks [find_macros fakeram_256x128 $segment_bank_pattern 8]
+set context_banks [find_macros fakeram_256x128 $context_bank_pattern 4]
+set ncq_table [find_macros fakeram_256x64 $ncq_table_pattern 1]
+set free_list [find_macros fakeram_256x64 $free_list_pattern 1]
+set sense_banks [find_macros fakeram7_64x256 $sense_bank_pattern 3]
+
+# South row: back-to-back pairs, whose pin edges face blocked channels of equal width
+lassign [macro_size [lindex $segment_banks 0]] bank_width south_row_top
+set south_banks [concat $segment_banks $context_banks]
+set pairs [expr {[llength $south_banks] / 2}]
+set channel [expr {floor(($core_width - [llength $south_banks] * $bank_width) / ($pairs + 1) / $site_width) * $site_width}]
+if {$channel < $macro_channel} {
+  error "the south macro row leaves channels of [format %.2f $channel] um, under $macro_channel um"
+}
+set channel_west 0.0
+foreach {west_bank east_bank} $south_banks {
+  set x [snap [expr {$channel_west + $channel}] $site_width]
+  add_blockage $channel_west 0 $x $south_row_top
+  place_macro -macro_name $west_bank -location [list $x 0] -orientation R0 -exact
+  place_macro -macro_name $east_bank -location [list [expr {$x + $bank_width}] 0] -orientation MY -exact
+  set channel_west [expr {$x + 2 * $bank_width}]
+}
+add_blockage $channel_west 0 $core_width $south_row_top
+puts [format "South row channels: %.3f um" $channel]
+
+# North edge: NCQ table and free list back to back above the context banks
+lassign [macro_size $ncq_table] table_width table_height
+set context_west [expr {[[[$block findInst [lindex $context_banks 0]] getBBox] xMin] / double($dbu)}]
+set context_east [expr {[[[$block findInst [lindex $context_banks end]] getBBox] xMax] / double($dbu)}]
+set x [snap [expr {($context_west + $context_east) / 2.0 - $table_width}] $site_width]
+set y [expr {$core_height - $table_height}]
+place_macro -macro_name $free_list -location [list $x $y] -orientation R0 -exact
+place_macro -macro_name $ncq_table -location [list [expr {$x + $table_width}] $y] -orientation MY -exact
+set north_pins_east [expr {$x - $macro_halo}]
+if {$core_width - ($x + 2 * $table_width) < $row_min_width + $macro_halo} {
+  add_blockage [expr {$x + 2 * $table_width}] $y $core_width $core_height
+}
+
+# North edge: sense banks in the west half, pins facing west over their channels
+lassign [macro_size [lindex $sense_banks 0]] sense_width sense_height
+set y [expr {$core_height - $sense_height}]
+set x 0.0
+foreach bank $sense_banks {
+  set channel_west $x
+  set x [snap [expr {$x + $macro_channel}] $site_width]
+  add_blockage $channel_west $y $x $core_height
+  place_macro -macro_name $bank -location [list $x $y] -orientation R0 -exact
+  set x [expr {$x + $sense_width}]
+}
+set north_pins_west [expr {$x + $macro_halo}]
+if {$x > $core_width / 2.0} {
+  error "the sense banks reach [format %.1f $x] um, past the west half"
+}
+set north_row_bottom $y
+
+foreach name [concat $south_banks $ncq_table $free_list $sense_banks] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows, taps and grid
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+source flow/pdn.tcl
+pdngen
+
+# The grid generator also pins rail and strap ends at the die edge; only the mesh stays a pin
+foreach net [list $power_net $ground_net] {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    set mesh {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in $supply_pin_layers} {
+          lappend mesh [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $mesh {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}
+
+# Pins by edge, away from the macros' channels
+proc port_names {patterns {except {}}} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $except} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set edge_margin 1.0
+set north_centre [expr {$core_width / 2.0}]
+set clock_half_span 2.0
+set register_span [expr {[llength [port_names $north_register_pins $north_clock_pins]] * $north_pin_pitch}]
+set scan_span [expr {[llength [port_names $north_scan_pins]] * $north_pin_pitch}]
+if {$north_centre - $clock_half_span - $register_span < $north_pins_west ||
+    $north_centre + $clock_half_span + $scan_span > $north_pins_east} {
+  error "the north pins do not fit between the sense banks and the NCQ table"
+}
+set_io_pin_constraint -pin_names [port_names $west_pins] \
+  -region left:[expr {$south_row_top + $macro_halo}]-[expr {$north_row_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names [port_names $east_pins] \
+  -region right:[expr {$south_row_top + $macro_halo}]-[expr {$core_height - $edge_margin}]
+set_io_pin_constraint -pin_names [port_names $north_register_pins $north_clock_pins] \
+  -region top:$north_pins_west-[expr {$north_centre - $clock_half_span}]
+set_io_pin_constraint -pin_names [port_names $north_clock_pins] \
+  -region top:[expr {$north_centre - $clock_half_span}]-[expr {$north_centre + $clock_half_span}]
+set_io_pin_constraint -pin_names [port_names $north_scan_pins] \
+  -region top:[expr {$north_centre + $clock_half_span}]-$north_pins_east
+place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
+
+file mkdir $reports
+report_design_area
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

@@ -1,0 +1,49 @@
+source flow/settings.tcl
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $results/floorplan.odb
+read_sdc $constraints
+source $wire_rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+
+source flow/scan_swap.tcl
+global_connect
+
+# First placement for the scan order, with the pins left free
+global_placement -skip_io -density $place_density
+source flow/scan_stitch.tcl
+place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
+
+global_placement -timing_driven -density $place_density
+
+# Buffer trees for high-fanout nets, scan_en among them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+
+# Legalization moves cells, so the limits are repaired again on the legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 > $reports/place_timing.rpt
+report_tns -digits 1 >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
+  >> $reports/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v

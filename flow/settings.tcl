@@ -1,0 +1,88 @@
+# Layout settings of rundu_vst, by stage
+
+# Inputs and results
+set design rundu_vst
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/rundu_vst.v"}]
+set constraints [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set results [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set reports $results/reports
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavours {L R SL}
+set cell_lefs {}
+foreach flavour $threshold_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+set slow_libs {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavour $threshold_flavours {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*]
+  }
+}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set wire_rc_script $platform_dir/setRC.tcl
+
+# Fractional drive strengths crowd the pins, and SLVT stays for repair after the clock tree
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# Floorplan: outline
+set core_utilization 0.53
+set core_aspect 1.5
+set core_x_step 0.432
+
+# Rows in pairs, and the north macros' pins on the M4 tracks
+set core_y_step 2.16
+
+# Floorplan: macros; the south row shares its spare width among its channels
+set macro_channel 10.0
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25.0
+set segment_bank_pattern {^u_store\..*seg}
+set context_bank_pattern {^u_store\..*(ctx|context)}
+set ncq_table_pattern {^u_store\..*ncq}
+set free_list_pattern {^u_alloc\.}
+set sense_bank_pattern {^u_matcher\.}
+
+# Floorplan: pins
+set west_pins {vq_*}
+set east_pins {pl_*}
+set north_register_pins {reg_*}
+set north_clock_pins {clk rst_n reg_clk reg_rst_n}
+set north_scan_pins {scan_*}
+set side_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set north_pin_pitch 0.15
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set supply_pin_layers {M8 M9}
+set power_layers {M8 M9}
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Routing: M1 carries the rails and cell pins, so signal wires start on M2
+set signal_bottom_layer M2
+set signal_top_layer M7
+
+# Placement
+set place_density 0.50
+set scan_chain_count 20
+set scan_chain_limit 800
+set scan_register_chain 19
+set scan_register_clock reg_clk
+set scan_core_clock clk
+set scan_enable_port scan_en
+set sync_first_stage_pattern {\.first_stage(\[[0-9]+\])*(\$|$)}

@@ -1,0 +1,91 @@
+# The project's own checks beside the sign-off command; the simulations' command lines are in tools/checks_sim.mk
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+# Layout under check: the final one once it exists, else the placed one
+CHECK_NETLIST ?= $(firstword $(wildcard build/backend/final.v) build/flow/place.v)
+CHECK_DEF ?= $(firstword $(wildcard build/backend/final.def) build/flow/place.def)
+CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
+CHECK_SYNTH ?= build/synth/rundu_vst.v
+CHECK_RTL ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
+CHECK_MODELS ?= $(wildcard models/*.sv)
+CHECK_SDC_DIR ?= constraints
+CHECK_MODES ?= $(or $(shell python3 -c 'import tomllib; print(*[mode["name"] for mode in tomllib.load(open("signoff/rundu_vst.toml", "rb")).get("mode", [])])' 2>/dev/null),func shift)
+CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_*)
+
+# Feed points: the sign-off configuration's once they are pasted there, else the ones written here
+POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
+
+.PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cases
+
+checks: check-scan-shift check-reset-unknowns check-grade check-power-sources
+
+# The kit models its RVT cells only. LVT and SLVT cells have the same function, so they take copies under
+# their own names; the primitives inside are guarded and are defined once.
+CELL_MODELS = $(addprefix $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+
+$(CHECKS_DIR)/cells.v: $(CELL_MODELS)
+	mkdir -p $(@D)
+	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS); done > $@
+
+# Scan shift through every chain, lengths traced from the netlist
+check-scan-shift: $(CHECKS_DIR)/cells.v
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan/chains.svh
+	$(call check_simulation,scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/cells.v $(CHECK_MODELS) $(CHECK_NETLIST) \
+	  tb/scan_shift_tb.sv,$(CHECKS_DIR)/scan/shift.log); status=$$?; cat $(CHECKS_DIR)/scan/shift.log; \
+	  test $$status -eq 0 && grep -q '^Scan shift: 20 passed, 0 failed$$' $(CHECKS_DIR)/scan/shift.log \
+	  || { echo "FAIL: the scan shift simulation did not pass all 20 chains"; exit 1; }
+
+# Control outputs after reset, on the RTL, the synthesized netlist and the layout's netlist
+check-reset-unknowns: $(CHECKS_DIR)/cells.v
+	mkdir -p $(CHECKS_DIR)/reset
+	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_RTL) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/rtl.log)
+	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_SYNTH) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/synthesized.log)
+	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_NETLIST) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/layout.log)
+	sh scripts/tally.sh "Reset unknowns" $(addprefix $(CHECKS_DIR)/reset/,rtl.log synthesized.log layout.log)
+
+# SLVT share, clock trunk layers and utilization of the layout; the grade in each mode's constraints as read
+check-grade:
+	mkdir -p $(CHECKS_DIR)/grade
+	for mode in $(CHECK_MODES); do \
+	  rm -f $(CHECKS_DIR)/grade/$$mode.sdc; \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_MODE_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_WRITTEN_SDC=$(CHECKS_DIR)/grade/$$mode.sdc \
+	    sta -no_init -no_splash -exit scripts/grade_sdc.tcl > $(CHECKS_DIR)/grade/$$mode.log 2>&1 \
+	    || { grep -E '^Error' $(CHECKS_DIR)/grade/$$mode.log; rm -f $(CHECKS_DIR)/grade/$$mode.sdc; }; \
+	done
+	python3 scripts/check_grade.py --def $(CHECK_DEF) --floorplan-def $(CHECK_FLOORPLAN_DEF) --platform $(CHECK_PLATFORM) \
+	  --sdc $(foreach mode,$(CHECK_MODES),$(mode)=$(CHECKS_DIR)/grade/$(mode).sdc)
+
+# Feed points for the IR-drop analysis, to paste under [power] in the sign-off configuration. Neither target
+# names the layout as a prerequisite, so that a check never starts a layout stage.
+power-sources:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_sources.py --def $(CHECK_DEF) --output $(CHECKS_DIR)/power_sources.toml
+	cat $(CHECKS_DIR)/power_sources.toml
+
+check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOURCES)),power-sources)
+	python3 scripts/check_power_sources.py --def $(CHECK_DEF) --sources $(POWER_SOURCES)
+
+# Each kept bad input must fail its check with the expected message
+check-cases:
+	@for folder in $(CHECK_CASES); do \
+	  name=$$(basename $$folder); out=$(abspath $(CHECKS_DIR))/cases/$$name; rm -rf $$out; mkdir -p $$out; \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SYNTH=$(CHECK_SYNTH) CHECK_DEF=$(CHECK_DEF) \
+	    CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_SDC_DIR=$(CHECK_SDC_DIR) \
+	    python3 $$folder/edit.py $$out > $$out/edit.log 2>&1 \
+	    || { echo "$$name: the edit failed, see $$out/edit.log"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$(sed "s|@OUT@|$$out|g" $$folder/check) \
+	      CHECKS_DIR=$$out/run > $$out/check.log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  expected=$$(cat $$folder/expected); \
+	  grep -qF -- "$$expected" $$out/check.log || { echo "$$name: the check failed, but not with '$$expected'"; exit 1; }; \
+	  echo "$$name: fails as it should ($$(grep -F -- "$$expected" $$out/check.log | head -1))"; \
+	done

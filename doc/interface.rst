@@ -594,16 +594,21 @@ Resets
 ------
 
 Each reset passes through two synchronizer flops in its own domain and acts as
-a synchronous reset. It is in force from the second rising edge of its clock at
-which the raw reset is sampled low until the second rising edge at which it is
-sampled high. The raw reset is held low for at least 16 cycles of its clock,
-and the clock runs throughout.
+a synchronous reset. The register-domain reset is in force from the second
+rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled low until the
+second rising edge at which it is sampled high. The core reset passes one more
+flop, so it is in force from the third rising edge of ``clk`` at which
+``rst_n`` is sampled low until the third rising edge at which it is sampled
+high. The raw reset is held low for at least 16 cycles of its clock, and the
+clock runs throughout.
 
 Core reset
 ~~~~~~~~~~
 
-While the core reset is in force, every ready and valid output on ``clk`` is
-low, so no port takes or offers a beat. The reset loses every command in flight.
+The ports close one edge before the core reset takes hold. From the second
+rising edge of ``clk`` at which ``rst_n`` is sampled low until the core reset
+ends, every ready and valid output on ``clk`` is low, so no port takes or offers
+a beat. The reset loses every command in flight.
 No completion is sent for them, and a frame cut short on ``pl_cmd`` ends
 without its last beat. Every register returns to its reset value, the applied
 depths and free counts become 0, and every target is disabled until the next

@@ -50,13 +50,16 @@ frame sent every other cycle takes 10 cycles against the 8 that a command has.
 Every ready and valid at the pins is its flop's output ANDed with the inverse
 of the core's synchronized reset. Without the gate a ready flop that was high
 when the reset took hold would take one beat at the first reset edge, while the
-skid buffer behind it is being cleared. The gate path runs from the
-synchronizer's second flop to the pins, so that flop is placed beside the east
-edge, where the budget is tightest, and the branch to the six gates is buffered
-apart from the reset tree that feeds the units. A replicated third stage near
-the pins would close the gates one cycle after the units' reset begins. A second
-copy of the second stage could disagree with the first, because both sample one
-first stage that may be metastable.
+skid buffer behind it is being cleared. The gates take the synchronizer's
+second flop, which drives only them and a third flop, and the third flop resets
+the units. The gates thus close one cycle before the units' reset begins. When
+they open again, the ready and valid flops behind them have been cleared and
+stay clear until the units' reset ends. The second flop is placed beside the
+east edge, where the budget is tightest, and the reset tree of the units starts
+at the third flop, so its load never delays the gates. A third stage that fed
+only the gates would close them one cycle after the units' reset begins. A
+second copy of the second stage could disagree with the first, because both
+sample one first stage that may be metastable.
 
 Command path
 ~~~~~~~~~~~~
@@ -109,8 +112,8 @@ Cycle Work
 2     NCQ-table read for an SDB bit, owner check of an SSP or status tag against ``pl_rsp_target``
 3     Add the pool base to the NCQ entry's offset, test and clear the outstanding bit, select the bank pair
 4     Context read from the bank pair
-5     Build the response header and the used-ring element
-6     Carry the record west across the die
+5     Build the response header, keeping the context's data length and the bytes moved as they are
+6     Compute the residual and the used length, and carry the record west across the die
 7     Output register loaded, first ``vq_cpl`` beat valid
 ===== ==================================================================================================
 
@@ -118,6 +121,10 @@ The beat moves at edge 0 and the first completion beat can move at edge 8, so
 the pipeline meets the specification's 8-cycle bound with no cycle to spare.
 Two rules protect it. A completion from the matcher goes before an immediate
 answer at ``vq_cpl``, and a context read goes before a context write.
+
+The bank read takes most of cycle 5, so the residual and the used length, a
+subtraction and two additions, are computed in cycle 6, which has time to spare
+beside the carry.
 
 The owner of a tag is the target whose pool range holds it, so the owner check
 in cycle 2 compares the tag with the base and the end of ``pl_rsp_target``'s
@@ -265,9 +272,12 @@ Resets
 ------
 
 Each reset enters through rvst_reset_sync in its own domain, two flops on the
-raw active-low reset, and is then used as a synchronous reset. The reset takes
-hold on the second edge at which the raw reset is sampled low. The raw reset is
-held for at least 16 cycles of its clock, and the clock runs throughout.
+raw active-low reset, and is then used as a synchronous reset. The
+register-domain reset takes hold on the second edge at which the raw reset is
+sampled low. In the core that edge closes the pins, and the units' reset comes
+from a third flop and takes hold one edge later, as described under Streams at
+the pins. The raw reset is held for at least 16 cycles of its clock, and the
+clock runs throughout.
 
 A core reset loses every command in flight, returns the registers to their
 defaults and leaves every pool empty until the next apply. The free lists stay

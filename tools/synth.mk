@@ -1,0 +1,39 @@
+# Synthesis with gatesyn and its proof against the RTL with eqcheck
+
+BUILD ?= build
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_EQCHECK_DIR = $(BUILD)/eqcheck/synth
+
+# The RTL as design.json lists it; the macros' models are for simulation only
+SYNTH_SOURCES ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
+SYNTH_CONSTRAINTS = constraints/func.sdc constraints/clocks.tcl constraints/ports.tcl constraints/grade.tcl
+SYNTH_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_[0-9]*.lib*))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: synth eqcheck-synth
+
+synth: $(SYNTH_DIR)/rundu_vst.v
+
+$(SYNTH_DIR)/rundu_vst.v: tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(wildcard design.json)
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/flavours.txt
+
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
+# The scan outputs are taken off both sides, since the chains are stitched after placement.
+eqcheck-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+	rm -rf $(SYNTH_EQCHECK_DIR)
+	mkdir -p $(SYNTH_EQCHECK_DIR)/reference $(SYNTH_EQCHECK_DIR)/netlist
+	gatesyn ref --top rundu_vst $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
+		--findings $(SYNTH_EQCHECK_DIR)/reference/findings.txt -o $(SYNTH_EQCHECK_DIR)/reference/rundu_vst.v $(SYNTH_SOURCES) \
+		> $(SYNTH_EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_EQCHECK_DIR)/reference.log; exit 1; }
+	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/output \[19:0\] scan_out;/wire [19:0] scan_out;/' \
+		$(SYNTH_DIR)/rundu_vst.v > $(SYNTH_EQCHECK_DIR)/netlist/rundu_vst.v
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_EQCHECK_DIR)/stages
+	libraries=$$(printf "'%s', " $(SYNTH_LIBERTY)); \
+		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml.in > $(SYNTH_EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(SYNTH_EQCHECK_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(SYNTH_EQCHECK_DIR)/run.log

@@ -176,8 +176,9 @@ set north_centre [expr {$core_width / 2.0}]
 set clock_half_span 2.0
 set register_span [expr {[llength [port_names $north_register_pins $north_clock_pins]] * $north_pin_pitch}]
 set scan_span [expr {[llength [port_names $north_scan_pins]] * $north_pin_pitch}]
-if {$north_centre - $clock_half_span - $register_span < $north_pins_west ||
-    $north_centre + $clock_half_span + $scan_span > $north_pins_east} {
+# The clock pins stay at the centre unless the register pins would reach over the sense banks
+set north_centre [expr {max($north_centre, $north_pins_west + $register_span + $clock_half_span)}]
+if {$north_centre + $clock_half_span + $scan_span > $north_pins_east} {
   error "the north pins do not fit between the sense banks and the NCQ table"
 }
 set_io_pin_constraint -pin_names [port_names $west_pins] \

@@ -11,7 +11,7 @@ SYNTH_CONSTRAINTS = constraints/func.sdc constraints/clocks.tcl constraints/port
 SYNTH_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_[0-9]*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: synth eqcheck-synth
+.PHONY: synth eqcheck-synth eqcheck-place
 
 synth: $(SYNTH_DIR)/rundu_vst.v
 
@@ -23,17 +23,25 @@ $(SYNTH_DIR)/rundu_vst.v: tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) 
 	cat $(SYNTH_DIR)/flavours.txt
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
-# The scan outputs are taken off both sides, since the chains are stitched after placement.
-eqcheck-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
-	rm -rf $(SYNTH_EQCHECK_DIR)
-	mkdir -p $(SYNTH_EQCHECK_DIR)/reference $(SYNTH_EQCHECK_DIR)/netlist
+# The scan outputs are taken off both sides, since the RTL ties them low and the layout stitches the chains.
+define eqcheck_netlist
+	rm -rf $(2)
+	mkdir -p $(2)/reference $(2)/netlist
 	gatesyn ref --top rundu_vst $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
-		--findings $(SYNTH_EQCHECK_DIR)/reference/findings.txt -o $(SYNTH_EQCHECK_DIR)/reference/rundu_vst.v $(SYNTH_SOURCES) \
-		> $(SYNTH_EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_EQCHECK_DIR)/reference.log; exit 1; }
+		--findings $(2)/reference/findings.txt -o $(2)/reference/rundu_vst.v $(SYNTH_SOURCES) \
+		> $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/output \[19:0\] scan_out;/wire [19:0] scan_out;/' \
-		$(SYNTH_DIR)/rundu_vst.v > $(SYNTH_EQCHECK_DIR)/netlist/rundu_vst.v
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_EQCHECK_DIR)/stages
-	libraries=$$(printf "'%s', " $(SYNTH_LIBERTY)); \
-		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml.in > $(SYNTH_EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(SYNTH_EQCHECK_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
-	tail -5 $(SYNTH_EQCHECK_DIR)/run.log
+		$(1) > $(2)/netlist/rundu_vst.v
+	cp -r $(SYNTH_DIR)/stages $(2)/stages
+	libraries=$$$$(printf "'%s', " $(SYNTH_LIBERTY)); \
+		sed -e "s|@LIBERTY@|$$$${libraries%, }|" tools/eqcheck.yaml.in > $(2)/job.yaml
+	cd $$$$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(2)/run.log
+endef
+
+eqcheck-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+	$(call eqcheck_netlist,$(SYNTH_DIR)/rundu_vst.v,$(SYNTH_EQCHECK_DIR))
+
+# The last netlist of the placement flow, scan-stitched, against the RTL
+eqcheck-place: $(FLOW_DIR)/place.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+	$(call eqcheck_netlist,$(FLOW_DIR)/place.v,$(BUILD)/eqcheck/place)

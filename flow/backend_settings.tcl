@@ -1,0 +1,51 @@
+# Settings of the stages from the clock tree on, by stage
+
+# Corners: the fast Liberty is the slow one's twin by name
+set fast_libs {}
+foreach lib $slow_libs {
+  set fast_lib [string map {_SS_ _FF_} $lib]
+  if {![file exists $fast_lib]} {
+    error "no fast twin of [file tail $lib]"
+  }
+  lappend fast_libs $fast_lib
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Clock tree: the trunk above the leaf buffers stays on M6 and M7
+set core_clock_port clk
+set register_clock_port reg_clk
+set macro_clock_pin clk
+set clock_trunk_layers M6-M7
+set clock_leaf_layers M2-M5
+set clock_rule clock_spaced
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx16f_ASAP7_75t_L
+set macro_clock_buffer_cell BUFx16f_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_slew 40
+set clock_buffer_distance 60
+
+# Ports that meet logic directly
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Repair: SLVT is free from here on, fractional drives stay out but for the delay cells of hold repair
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+set setup_margin 10
+set hold_margin 10
+set eco_hold_margin 5
+
+# Global route
+set routing_layer_adjustment 0.25
+
+# Fill after routing, largest cells first; the router's checker runs after it
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Layout stream: the kit's cell layouts; the macros have none
+set cell_gds {}
+foreach flavour $threshold_flavours {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+set layout_tech $platform_dir/KLayout/asap7.lyt
+set cells_without_layout {fakeram.*}

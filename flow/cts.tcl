@@ -1,0 +1,324 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/corners.tcl
+
+read_db $results/place.odb
+read_sdc $constraints
+source $wire_rc_script
+foreach {layer resistance} $mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_trunk_layers
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A port that meets logic directly gets a buffer of its own, clocks aside. Repair would take out a buffer put in
+# by hand, so these are dont_touch.
+proc buffers_only {cells} {
+  foreach cell $cells {
+    set lib_cell [lindex [get_lib_cells [[$cell getMaster] getName]] 0]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+      [$bterm getName] in [list $core_clock_port $register_clock_port]} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] && ![buffers_only $cells]} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
+      -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "Port buffers: $port_buffers"
+
+# Band between the macro rows, from the macros' places
+set south_row_top [microns [$core yMin]]
+set north_row_bottom [microns [$core yMax]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin]} {
+    set south_row_top [expr {max($south_row_top, [microns [$box yMax]])}]
+  } elseif {[$box yMax] == [$core yMax]} {
+    set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
+  }
+}
+set band_middle [expr {($south_row_top + $north_row_bottom) / 2.0}]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set core_width [expr {$core_east - $core_west}]
+puts [format "Clock band: %.1f to %.1f um" $south_row_top $north_row_bottom]
+
+# Macros' clock pins leave the clock for the tree and join the register tree afterwards. The tree builder would
+# otherwise give them a tree of their own, clocked well before the registers that feed them.
+set clock_net [[$block findBTerm $core_clock_port] getNet]
+set macro_clock_pins {}
+foreach inst $macros {
+  set pin [$inst findITerm $macro_clock_pin]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$inst getName]/$macro_clock_pin is not on $core_clock_port"
+  }
+  lappend macro_clock_pins $pin
+  $pin disconnect
+}
+
+# Channel mouths of the south row, half a channel beyond each macro's pin edge
+set mouths {}
+foreach pin $macro_clock_pins {
+  set inst [$pin getInst]
+  if {[[$inst getBBox] yMin] != [$core yMin]} {
+    continue
+  }
+  lassign [pin_centre $pin] x y
+  set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
+  set x [expr {min(max($x + $outward * $macro_channel / 2.0, $core_west + 1.0), $core_east - 1.0)}]
+  set shared 0
+  foreach mouth $mouths {
+    if {abs($mouth - $x) < $macro_channel / 2.0} {
+      set shared 1
+    }
+  }
+  if {!$shared} {
+    lappend mouths $x
+  }
+}
+set mouths [lsort -real $mouths]
+puts "Channel mouths at x = [join [lmap x $mouths {format %.1f $x}] {, }] um"
+set mouth_y [expr {$south_row_top + $macro_halo + 1.0}]
+
+proc add_buffer {name master x y input_net output_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block $output_name]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+# Trunk: root at the clock pin, spine down to the band centre, a buffer for each third of the band, and below
+# them the taps for the band and for the channel mouths of each third
+lassign [pin_centre [lindex [[$block findBTerm $core_clock_port] getBPins] 0]] port_x port_y
+set root_net [add_buffer clk_root_buffer $clock_trunk_cell $port_x [expr {$port_y - 2.0}] $clock_net clk_root]
+set centre_x [expr {$core_west + $core_width / 2.0}]
+set spine_net [add_buffer clk_spine_buffer $clock_trunk_cell $centre_x $band_middle $root_net clk_spine]
+
+set taps {}
+foreach region {west centre east} share {0.1667 0.5 0.8333} {
+  set region_x [expr {$core_west + $share * $core_width}]
+  set region_net [add_buffer clk_region_${region}_buffer $clock_trunk_cell $region_x $band_middle $spine_net \
+    clk_region_$region]
+  lappend taps [list [add_buffer clk_tap_${region}_buffer $clock_tap_cell $region_x $band_middle $region_net \
+    clk_tap_$region] $region_x $band_middle]
+  set region_west [expr {$core_west + ($share - 0.1667) * $core_width}]
+  set region_east [expr {$core_west + ($share + 0.1667) * $core_width}]
+  foreach mouth $mouths {
+    if {$mouth >= $region_west && $mouth < $region_east} {
+      set index [lsearch $mouths $mouth]
+      lappend taps [list [add_buffer clk_tap_mouth_${index}_buffer $clock_tap_cell $mouth $mouth_y $region_net \
+        clk_tap_mouth_$index] $mouth $mouth_y]
+    }
+  }
+}
+
+# Each sink of the clock moves to its nearest tap
+set tap_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] eq "clk_root_buffer"} {
+    continue
+  }
+  lassign [pin_centre $iterm] x y
+  set best {}
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  dict incr tap_sinks [[lindex $best 0] getName]
+}
+
+# A mouth with no registers near it keeps no tap
+foreach tap $taps {
+  set net [lindex $tap 0]
+  if {![dict exists $tap_sinks [$net getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set taps [lsearch -all -inline -not -exact $taps $tap]
+  }
+}
+dict for {tap count} $tap_sinks {
+  puts [format "Clock tap %-18s %5d sinks" $tap $count]
+}
+
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_*_buffer [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Trunk nets at double spacing; the kit's width tables leave no room for wider clock wires
+create_ndr -name $clock_rule -width *1 -spacing *2
+foreach net [$block getNets] {
+  if {[regexp {^clk_(root|spine|region_|tap_)} [$net getName]]} {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+  }
+}
+
+# The tree builder balances everything below the trunk, the clock gates' branches and reg_clk included, and
+# keeps the trunk because its cells are dont_touch. Its nets aim 20 ps under the clock slew limit, which routed
+# wires take up, and no wire of the tree runs longer than 60 um, since the builder's own aim covers only the
+# registers' pins.
+configure_cts_characterization -max_slew $clock_tree_slew
+clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
+
+# Leaf buffers of the ungated tree, with the nets that feed them
+proc leaf_buffers {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || [string match ICG* $master]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        set driver [[$net getFirstOutput] getInst]
+        dict set leaves [$driver getName] [list $driver [[$driver findITerm A] getNet]]
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+set leaves [leaf_buffers $clock_net]
+puts "Clock leaf buffers: [llength $leaves]"
+
+# A point in a channel's blockage moves along the channel to the band
+proc beside_blockages {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {$x > [microns [$box xMin]] && $x < [microns [$box xMax]] &&
+        $y > [microns [$box yMin]] && $y < [microns [$box yMax]]} {
+      if {[$box yMin] == [[[ord::get_db_block] getCoreArea] yMin]} {
+        set y [expr {[microns [$box yMax]] + 1.0}]
+      } else {
+        set y [expr {[microns [$box yMin]] - 1.0}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Each macro's clock pin gets a buffer of its own beside the pin, fed from the net above the nearest leaf buffer,
+# so that it is clocked with the registers around it. The pin load is as large as a full leaf cluster's, and the
+# north macros' pins lie up to 50 um along a blocked channel, so these nets get the trunk's spacing rule.
+set index 0
+foreach pin $macro_clock_pins {
+  lassign [pin_centre $pin] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf driver feed
+    lassign [pin_centre [$driver findITerm Y]] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $feed $distance]
+    }
+  }
+  set inst [$pin getInst]
+  set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
+  lassign [beside_blockages [expr {$x + $outward * $macro_channel / 2.0}] $y] buffer_x buffer_y
+  set macro_net [add_buffer clk_macro_${index}_buffer $macro_clock_buffer_cell $buffer_x $buffer_y \
+    [lindex $best 0] clk_macro_$index]
+  $pin connect $macro_net
+  assign_ndr -ndr $clock_rule -net [$macro_net getName]
+  puts [format "Clock of %s from %s, %.1f um from its leaf" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+  set_dont_touch [get_cells clk_macro_${index}_buffer]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the tree once it is built
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_tree_electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair after the tree, with SLVT allowed
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $repair_dont_use_cells
+
+# scan_en is constant in both modes, which hides its tree from repair, so repair sees it free
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold at both corners with a margin, delay cells allowed
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use_cells
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/cts_hold.rpt
+
+write_db $results/cts.odb

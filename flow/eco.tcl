@@ -1,0 +1,164 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/corners.tcl
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $constraints
+source $wire_rc_script
+foreach {layer resistance} $mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_trunk_layers
+
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches from the database, so an unchanged design is saved as routed
+proc extract_both_corners {spef} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc report_misses {stage} {
+  puts [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), slew misses %d, capacitance misses %d" \
+    $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+file copy -force $results/route.odb $results/eco.odb
+extract_both_corners $results/eco_before.spef
+report_misses "Routed"
+set setup_miss [expr {[worst_slack -max] < 0}]
+set hold_miss [expr {[worst_slack -min] < 0}]
+set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+if {!$setup_miss && !$hold_miss && !$limit_miss} {
+  puts "ECO: nothing to repair"
+  return
+}
+
+# Cells and nets before the edits, to find what they touch
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# Each kind of miss gets its own repair on the extracted wires, and nothing else is touched
+global_route -start_incremental
+if {$limit_miss} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable_port]
+
+  # Clock nets, which that repair leaves to the tree: the driver of a pin over its slew limit takes the next larger
+  # buffer, unless it is part of the trunk
+  set clock_sizes [concat $clock_buffer_cells $clock_trunk_cell]
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1 && ![$driver isDoNotTouch]} {
+      replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
+      puts "ECO: [$driver getName] drives [$net getName] as [lindex $clock_sizes [expr {$size + 1}]]"
+    } else {
+      puts "ECO: no larger buffer for [$driver getName], which drives [$net getName]"
+    }
+  }
+}
+if {$setup_miss} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {$hold_miss} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $repair_dont_use_cells
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]} {
+    $inst setPlacementStatus [lindex [dict get $places $name] 1]
+  }
+}
+global_connect
+
+# The wires of every net whose pins changed or moved are routed anew
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $places $inst_name] || [lindex [dict get $places $inst_name] 0] ne [$inst getLocation] ||
+          [dict get $masters $inst_name] ne [[$inst getMaster] getName]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $changed new or resized cells, $rerouted nets routed anew"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $signal_bottom_layer \
+  -top_routing_layer $signal_top_layer -verbose 1
+puts "Router violations: [detailed_route_num_drvs]"
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
+}
+write_db $results/eco.odb
+
+extract_both_corners $results/eco_after.spef
+report_misses "After the ECO"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt

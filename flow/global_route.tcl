@@ -1,0 +1,78 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/corners.tcl
+
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_sdc $constraints
+source $wire_rc_script
+foreach {layer resistance} $mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use_cells
+
+# Signals on M2 to M7; clock nets that drive no register or macro keep to the trunk's layers
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer $routing_layer_adjustment
+
+# Leaf nets of the clock trees, which the tool's own hook holds to M2 to M5. Clock gates are branch points of the
+# trunk. The macros' clock nets take the trunk's layers, since the north macros' pins lie 50 um up a channel.
+set block [ord::get_db_block]
+set clock_leaf_nets {}
+set macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_nets [[[$inst findITerm $macro_clock_pin] getNet] getName]
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]] && ![get_property $cell is_macro]} {
+    lappend clock_leaf_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set clock_leaf_nets [lsort -unique $clock_leaf_nets]
+puts "Clock leaf nets: [llength $clock_leaf_nets], macro clock nets: [llength $macro_clock_nets]"
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# The stage fails on overflow, so detailed routing starts only from a clean global route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on global-route parasitics, with scan_en's tree seen free as after the clock tree
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use_cells
+
+# Repaired cells are placed and their nets routed again
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/grt_hold.rpt
+report_wire_length -summary -global_route
+
+write_guides $results/grt.guide
+write_db $results/grt.odb

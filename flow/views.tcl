@@ -1,0 +1,25 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+# One corner a session: with both loaded, the fast view would take the slow corner's clock-to-output
+set corner $::env(VIEW_CORNER)
+set libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
+foreach lib [concat $libs $macro_libs] {
+  read_liberty $lib
+}
+
+read_db $results/final.odb
+set ::clock_tree_built 1
+read_sdc $results/views.sdc
+source $wire_rc_script
+foreach {layer resistance} $mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+# The kit's extraction rules have a single corner, so both views rest on the same parasitics
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/final_$corner.spef
+read_spef $results/final_$corner.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_$corner $results/final_$corner.lib

@@ -2,11 +2,13 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by
-working concrete cases through it. Every finding below was fixed in the plan
-before the RTL was written. The last four rows are cases worked through the
-fixed plan afterwards, whose answers are now part of the design. Test names
-are testbench runs (``+test=NAME``), and the other entries are flow and
-sign-off runs.
+working concrete cases through it. Findings S1 to S8 and m1 to m17 were fixed
+in the plan before the RTL was written. Cases 1 to 4 were worked through the
+fixed plan afterwards, and their answers are now part of the design. Rows P1
+to P4 are the counterexamples of the protocol models, and row R1 is a change
+to the reset structure made after placement. Test names are testbench runs
+(``+test=NAME``), protocol model runs are named as in the protocol models'
+run table, and the other entries are flow and sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,63 @@ sign-off runs.
        synchronized acknowledge are both low. The core uses only these copies.
      - +test=core_reset (register writes across the reset, every other register
        checked after it)
+   * - P1
+     - SATA target of depth 2. Commands A and B take tags T0 and T1 with NCQ
+       tags 0 and 1 and end in the order B, A, so C takes T1 with NCQ tag 0 and
+       D takes T0 with NCQ tag 1. A stray SActive bit 1 arrives after the
+       allocator has set D's NCQ bit but before D's entry is written. It reads
+       B's old entry, which names T1, and completes C, whose own completion is
+       then dropped while the port layer still holds it.
+     - Serious
+     - The entry is queued as the NCQ bit is set, and the matcher's table read
+       takes an entry still in the queue before the table.
+     - +test=errors (the bit in each cycle from D's last request beat to the
+       offer of its frame), model runs pipeline_entry_late and
+       messages_entry_late
+   * - P2
+     - With ``vq_cpl_ready`` low the matcher holds a stray SActive bit for an
+       idle NCQ tag, or a status message for the tag at the head of a free
+       list. A request then takes those tags and its frame leaves. The stray is
+       tested after the outstanding bit is set and completes the new command.
+       The same happens unstalled when the stray arrives one or two cycles
+       before the frame leaves.
+     - Serious
+     - The outstanding bit is set when the last beat is first offered. Every
+       untested message that arrived before the offer is marked with a record
+       of the frame's tag and dropped if it names it. With four records in use
+       the next last beat waits.
+     - +test=errors (strays of each kind at offsets around the frame, strays
+       held by a stalled matcher, status messages around the first offer),
+       model runs pipeline_no_hold, messages_no_hold and
+       pipeline_outstanding_at_leave
+   * - P3
+     - Two SDB FISes of 32 bits from two SATA targets back to back give 64
+       releases in 64 cycles. The release FIFO of 32 entries writes at most one
+       release every other cycle, and nothing stops the matcher when it is
+       full.
+     - Serious
+     - A completion in cycle 5 waits while the FIFO is full, which stops the
+       matcher and then ``pl_rsp_ready``.
+     - +test=sdb (two full SDB FISes back to back while a SAS target takes
+       requests), model run pipeline_release_fifo
+   * - P4
+     - While an SDB FIS of 32 bits from one SATA target is expanded, the
+       matcher's table reads go first and requests to a second SATA target keep
+       adding NCQ-table writes to a queue without a bound.
+     - Serious
+     - The queue holds the one entry of the command in the store, and the store
+       asks for the next allocation only once that entry is written.
+     - +test=sdb (requests to a second SATA target while a full FIS is
+       expanded), model run pipeline_ncq_queue
+   * - R1
+     - The pin gates of every ready and valid took the synchronized core reset,
+       which also drives the units' reset tree from the middle of the die. At
+       placement the gate path to the east pins missed by 23.5 ps.
+     - Serious
+     - The synchronizer's second flop, beside the east edge, drives only the
+       pin gates and a third flop, which resets the units. A third stage that
+       fed only the gates was rejected, because it would close them a cycle
+       after the units' reset begins. A second copy of the second stage was
+       rejected, because both copies sample one first stage that may be
+       metastable and could disagree.
+     - +test=core_reset, placed timing

@@ -284,11 +284,14 @@ that is not in use when the command is allocated. A reference model checks only
 that it is below the depth and not held by another outstanding command of that
 target, because the exact choice depends on when a release lands.
 
-A command is outstanding from the cycle its frame's last beat leaves until the
-cycle the block accepts its completion. A tag and its NCQ tag are free again only
-after that. A request for a target that has no free tag waits in the decoder
-until a completion of that target frees one, and the requests behind it wait
-too.
+A command is outstanding from the cycle in which its frame's last beat is first
+offered on ``pl_cmd`` until the cycle the block accepts its completion, whether
+or not ``pl_cmd_ready`` takes the beat in that cycle. A tag and its NCQ tag are
+free again only after that. A message whose last beat moves on ``pl_rsp`` in the
+cycle in which the last beat of a frame on its tags is first offered, or later,
+counts as arriving after that frame. A request for a target that has no free tag
+waits in the decoder until a completion of that target frees one, and the
+requests behind it wait too.
 
 
 Responses
@@ -444,9 +447,16 @@ one to the dropped-completions counter and sets the COMPLETION_DROPPED flag. In
 particular a response from the wrong target leaves the command outstanding, so
 its own response still completes it.
 
+A message never completes a command whose frame's last beat was first offered
+after the message's last beat moved on ``pl_rsp``, however long the message
+waits inside the block. A stray for a tag or NCQ tag that has been handed to a
+new command is therefore dropped when it arrives before the new frame's last
+beat is offered, and the new command is not affected.
+
 The block cannot tell a late response for a finished command from a response
-for a new command that has been given the same tag and whose frame has left.
-The port layer must therefore send exactly one ending message per command.
+for a new command that has been given the same tag and whose frame's last beat
+has been offered. The port layer must therefore send exactly one ending message
+per command.
 
 
 Segment lookups
@@ -619,10 +629,14 @@ before the next apply.
 
 A register access that meets a core reset completes its handshake, with
 ``reg_ack`` rising no later than 8 ``reg_clk`` cycles after the reset ends. The
-core carries the access out before the reset, after it, or both. A read returns
-the value from before or after the reset, and after a write the register holds
-either the written value or its reset value. A core reset never writes any
-register other than the one addressed.
+core carries the access out before the reset, after it, or both. When the reset
+takes hold while the core's acknowledge is crossing back, ``reg_ack`` can be
+high for a single ``reg_clk`` cycle and fall while ``reg_req`` is still high.
+The master takes that rise as the acknowledge. If ``reg_req`` is still high when
+the core leaves reset, the access is carried out again and ``reg_ack`` rises
+once more. A read returns the value from before or after the reset, and after a
+write the register holds either the written value or its reset value. A core
+reset never writes any register other than the one addressed.
 
 Register-domain reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -672,30 +686,31 @@ completions from responses is free. Frames leave ``pl_cmd`` in request order.
 The table gives the outcome wherever two requests meet on one address or
 resource.
 
-=========================================================== =====================================================================
-Case                                                        Outcome
-=========================================================== =====================================================================
-Allocate and release on one target in one cycle             Both take effect. The free count is unchanged and both NCQ bits change.
-Release of a tag and an allocation in the same cycle        The tag can be handed out from the next cycle on, at the tail of the FIFO.
-Context bank read and write in one cycle                    The read goes first. A write that has waited 4 cycles goes first in its next cycle.
-Segment bank lookup and write in one cycle                  As for a context bank. A winning write stalls every lookup by one cycle, and answers stay in order.
-Free-list or NCQ-table updates to one word                  Carried out in arrival order. A read of a word with a write queued returns the queued data.
-Response for a tag whose release is still pending           Dropped and counted, because the tag is no longer outstanding.
-SDB FIS naming several NCQ tags                             One completion each, in ascending NCQ tag order.
-Two SDB FISes naming one NCQ tag, back to back              The first completes the command. The second bit is dropped and counted.
-SSP RESPONSE repeated a few beats behind the first          The first completes the command. The repeat is dropped and counted.
-Response for a reallocated tag before its new frame left    Dropped and counted. The new command is not affected.
-Response from target 3 naming a tag of target 4's pool      Dropped and counted. The command stays outstanding.
-SDB bit and status message for one command                  The first to arrive completes it. The other is dropped and counted.
-Completion from a response and immediate answer at vq_cpl   The completion from a response goes first at a message boundary.
-Register access across a core reset                         The handshake completes. The register holds the written or the reset value.
-Register access across a register-domain reset              Lost for the master, at most one write, as under Resets.
-Apply with requests arriving                                The request in progress is taken whole, then vq_req stalls until the apply ends.
-Apply with commands outstanding                             Refused, reason not idle. Traffic goes on.
-TARGET_CONFIG write during an apply                         Order free. The write may or may not be part of the running apply.
-APPLY write during an apply                                 Ignored.
-Counter event in the cycle of a snapshot                    Counted in this snapshot or the next.
-W1C clear and a new event in one cycle                      The flag stays set.
-Segment lookup of a tag that is not outstanding             Answered in turn with undefined data.
-Response or lookup during an apply                          Handled as at any other time.
-=========================================================== =====================================================================
+========================================================================== ===================================================================================================
+Case                                                                       Outcome
+========================================================================== ===================================================================================================
+Allocate and release on one target in one cycle                            Both take effect. The free count is unchanged and both NCQ bits change.
+Release of a tag and an allocation in the same cycle                       The tag can be handed out from the next cycle on, at the tail of the FIFO.
+Context bank read and write in one cycle                                   The read goes first. A write that has waited 4 cycles goes first in its next cycle.
+Segment bank lookup and write in one cycle                                 As for a context bank. A winning write stalls every lookup by one cycle, and answers stay in order.
+Free-list or NCQ-table updates to one word                                 Carried out in arrival order. A read of a word with a write queued returns the queued data.
+Response for a tag whose release is still pending                          Dropped and counted, because the tag is no longer outstanding.
+SDB FIS naming several NCQ tags                                            One completion each, in ascending NCQ tag order.
+Two SDB FISes naming one NCQ tag, back to back                             The first completes the command. The second bit is dropped and counted.
+SSP RESPONSE repeated a few beats behind the first                         The first completes the command. The repeat is dropped and counted.
+Response for a reallocated tag before its new frame's last beat is offered Dropped and counted. The new command is not affected.
+Response in the cycle the new frame's last beat is first offered           Counts as after the frame, so it completes the new command.
+Response from target 3 naming a tag of target 4's pool                     Dropped and counted. The command stays outstanding.
+SDB bit and status message for one command                                 The first to arrive completes it. The other is dropped and counted.
+Completion from a response and immediate answer at vq_cpl                  The completion from a response goes first at a message boundary.
+Register access across a core reset                                        The handshake completes. The register holds the written or the reset value.
+Register access across a register-domain reset                             Lost for the master, at most one write, as under Resets.
+Apply with requests arriving                                               The request in progress is taken whole, then vq_req stalls until the apply ends.
+Apply with commands outstanding                                            Refused, reason not idle. Traffic goes on.
+TARGET_CONFIG write during an apply                                        Order free. The write may or may not be part of the running apply.
+APPLY write during an apply                                                Ignored.
+Counter event in the cycle of a snapshot                                   Counted in this snapshot or the next.
+W1C clear and a new event in one cycle                                     The flag stays set.
+Segment lookup of a tag that is not outstanding                            Answered in turn with undefined data.
+Response or lookup during an apply                                         Handled as at any other time.
+========================================================================== ===================================================================================================

@@ -75,8 +75,10 @@ Every other request asks the allocator for a tag of its target's pool and, for
 SATA, an NCQ tag. The command's context (request id, head index, virtqueue,
 target, data length, direction) is written to its context bank pair, its four
 segment entries to four segment banks, and for SATA its NCQ-table entry is
-queued. Only when these writes are done does the builder send the frame. When
-the frame's last beat leaves, the tag's outstanding bit is set.
+queued. The entry is queued as the allocator sets the NCQ bit, so the matcher
+sees both from the same cycle. Only when these writes are done does the builder
+send the frame. When the frame's last beat is first offered on ``pl_cmd``, the
+tag's outstanding bit is set.
 
 A command uses each shared resource a bounded number of times, and each count
 fits in the 8 cycles that a command has.
@@ -140,7 +142,12 @@ a cycle, into its completions.
 The matcher releases a tag only after its context read has finished, so a new
 command on a recycled tag can never overwrite a context that is still being
 read. The release goes into a release FIFO of 32 entries, which holds the
-releases of one SDB FIS that completes 32 tags.
+releases of one SDB FIS that completes 32 tags. Each release takes a read and a
+write of the free-list bank, and the allocator's reads go first, so the FIFO
+can drain more slowly than completions arrive, and two full SDB FISes from two
+targets back to back would overrun it. While the FIFO is full, a completion
+waits in cycle 5, the stages behind it stop, and ``pl_rsp_ready`` falls once
+the input buffer is full.
 
 
 Memories
@@ -177,6 +184,15 @@ Every read-modify-write of the free-list bank and of the NCQ table goes through
 one in-order queue for that bank. A read of a word that has a write queued gets
 the queued data, so two updates of one word never lose one another.
 
+The NCQ queue holds a single entry, that of the command in the store. The store
+takes the next command, and so asks for its tag, only once that entry is
+written, so a SATA allocation waits while the queue is full. The matcher reads
+the table at most every other cycle and goes first, so the entry is written
+within four cycles. Until then the matcher's table read takes the entry from
+the queue, which holds it from the cycle the allocator sets its NCQ bit. A stray
+SActive bit therefore never finds the bit set and the table still holding the
+previous command's entry.
+
 At the context and segment banks a read goes first. A write waits in a
 one-entry buffer, and a write that has waited 4 cycles goes first in its next
 cycle, so neither side starves. A write that takes a segment bank stalls the
@@ -190,8 +206,29 @@ Ordering rules
 A command's context, segments and NCQ entry are written before its frame
 leaves, so a completion or a segment lookup never finds a tag whose state is
 not yet stored. Each global tag has an outstanding bit, set when the last beat
-of its frame leaves. The matcher tests and clears it in one cycle of one stage,
-so a duplicate completion, even one a cycle behind the first, finds it clear.
+of its frame is first offered on ``pl_cmd``, because an offered beat cannot be
+taken back. The matcher tests and clears it in one cycle of one stage, so a
+duplicate completion, even one a cycle behind the first, finds it clear.
+
+A message can wait in the matcher for many cycles, for example while
+``vq_cpl_ready`` is low or an SDB FIS is expanded, and the tags it names can be
+released and handed to a new command meanwhile. A message whose last beat moved
+before the new frame's last beat was offered must not complete that command.
+The builder reports each first offer to the matcher one cycle later. The
+matcher then notes the frame's tag in one of four records and marks every
+message that had arrived before the offer and is not yet tested (the older
+beats in the input buffer, the SDB FIS being expanded and stages 1 to 3). In
+cycle 3 a marked message that names a recorded tag is dropped. A record is
+freed once none of its marked messages is left untested, a few cycles in
+steady traffic. While every record is in use or about to be, the builder keeps
+its next last beat out of the output register, so a frame waits only when the
+matcher has been stalled across several offers.
+
+The protocol models keep this order by holding the offer while the matcher has
+an untested message that names the frame. The RTL marks instead, because the
+output register and the input buffer are both registered. A message whose last
+beat moves in the cycle before the offer reaches the matcher only after the
+offer has been decided.
 
 A released tag counts as free, in the free count and the available flag, only
 once its entry is written to the free list. A count that ran ahead of the list
@@ -215,7 +252,10 @@ subtracts 1 or does both to its own count and bitmap. The target select reads
 only a registered available flag per target (free count above zero), so the
 one-cycle loop never runs through the 48-way select. The lowest free NCQ tag of
 the chosen target is found in the next cycle, and the same target is not
-chosen again until its bitmap has been updated.
+chosen again until its bitmap has been updated. No sequence at the pins can
+break that rule, because every request takes at least two beats, so the
+allocator's RTL asserts it, together with every free count staying between
+zero and its depth.
 
 The apply
 ~~~~~~~~~
@@ -311,7 +351,7 @@ workload         Sustained mixed traffic, the throughput figure and the activity
 latency          Response to completion latency, immediate answers offered at the same time
 sdb              SDB FISes with many bits, back to back, followed at once by SSP RESPONSE frames
 sense            Sense data of every length up to and beyond 96 bytes, and the sense-slot stall
-errors           Immediate answers of every class, dropped and duplicate responses, status messages
+errors           Immediate answers of every class, stray, repeated and crossing responses, status messages
 backpressure     Random ready on every output stream and random valid on every input stream
 core_reset       Core reset alone in mid-traffic, then an apply, new traffic and a first-cycle access
 reg_reset        Register-domain reset alone in mid-access and a first-cycle access after it
@@ -575,8 +615,8 @@ REQUEST and ASC/ASCQ 24h/00h (INVALID FIELD IN CDB).
 An apply is accepted only when every free count equals its applied depth and
 the release FIFO, the read-modify-write queues and the frame builder are empty.
 The outstanding bits are not used for this test. A command holds its tag from
-allocation, before its frame leaves and sets the bit, so only the free counts
-see every command that holds a tag.
+allocation, before its frame's last beat is offered and sets the bit, so only
+the free counts see every command that holds a tag.
 
 A target is enabled only by its applied depth. During an apply
 ``vq_req_ready`` falls only at a request boundary, and allocation stops only

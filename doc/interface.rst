@@ -51,7 +51,7 @@ pl_seg_rsp_ready   1     in    clk      east   Port layer takes the entry
 pl_seg_rsp_data    128   out   clk      east   Segment entry as stored
 reg_req            1     in    reg_clk  north  Register request (four-phase)
 reg_write          1     in    reg_clk  north  1 for a write, 0 for a read
-reg_addr           12    in    reg_clk  north  Byte address, bits 1:0 ignored
+reg_addr           12    in    reg_clk  north  Byte address, word aligned
 reg_wdata          32    in    reg_clk  north  Write data
 reg_ack            1     out   reg_clk  north  Register acknowledge (four-phase)
 reg_rdata          32    out   reg_clk  north  Read data, valid while reg_ack is high after a read
@@ -508,9 +508,11 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses of 32-bit words. Unmapped addresses and the
-per-target words of targets at or above ``NUM_TARGETS`` read 0 and ignore
-writes. Bits not listed read 0 and ignore writes. Every field resets to 0 on a
-core reset, except NUM_TARGETS.
+per-target words of targets at or above ``NUM_TARGETS`` read 0, and writing
+them changes no field. Bits not listed read 0, and writing them changes no
+field. Every field resets to 0 on a core reset, except NUM_TARGETS. Writes to
+bits outside the writable fields and misaligned accesses are described under
+Write errors.
 
 =============== ================== ======= ====== ======= ==========================================================
 Address         Name               Bits    Access Reset   Meaning
@@ -521,6 +523,7 @@ Address         Name               Bits    Access Reset   Meaning
 004h            STATUS             1       W1C    0       APPLY_REFUSED, set when an apply is refused
 004h            STATUS             4:2     RO     0       REFUSE_REASON of the latest refused apply
 004h            STATUS             5       W1C    0       COMPLETION_DROPPED, set when a message or SActive bit is dropped
+004h            STATUS             6       W1C    0       WRITE_ERROR, set by a misaligned write or a write to a reserved bit
 008h            NUM_TARGETS        7:0     RO     param   Value of the NUM_TARGETS parameter
 010h            COMMANDS           31:0    RO     0       Snapshot of requests accepted
 014h            COMPLETIONS        31:0    RO     0       Snapshot of completions sent from responses
@@ -554,6 +557,26 @@ copy. An event in the cycle of the copy is counted in this copy or the next.
 
 A W1C flag that is set by an event in the same cycle as software clears it
 stays set.
+
+Write errors
+~~~~~~~~~~~~
+
+An access is misaligned when bit 1 or bit 0 of ``reg_addr`` is 1. A misaligned
+read returns 0. A misaligned write changes no field and sets WRITE_ERROR. Both
+complete the handshake as usual.
+
+The writable bits are those the table marks W1, W1C or RW at the word's
+address. They are CONTROL bits 1:0, STATUS bits 1, 5 and 6, and TARGET_CONFIG
+bits 8:0 and 16 for targets below ``NUM_TARGETS``. Every other bit is reserved
+for writes. This covers CONTROL bits 31:2, STATUS bits 0, 4:2 and 31:7,
+TARGET_CONFIG bits 15:9 and 31:17, and every bit of a read-only or unmapped
+word. An aligned write with a 1 in any reserved bit is still carried out for
+its writable bits, and it also sets WRITE_ERROR. Writing 0 to a reserved bit is
+not an error, and reads are never an error.
+
+WRITE_ERROR is set before the acknowledge of the write that sets it rises.
+Software clears it by writing 1 to STATUS bit 6. A STATUS write that has bit 6
+and a reserved bit set leaves WRITE_ERROR set.
 
 Applying a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~

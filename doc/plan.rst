@@ -10,9 +10,10 @@ It is one flat block, ``rundu_vst``, on ASAP7, with a 900 MHz core clock
 macros of the kit. The ports, message formats and registers are specified in
 the interface document.
 
-The block serves ``NUM_TARGETS`` targets, 32 as planned and between 24 and 48
-once the first synthesis gives the area. Every target is SAS or SATA, and each
-has its own pool within 512 global tags. The block sustains one command and one
+The block serves ``NUM_TARGETS`` targets, which may be set from 24 to 48. We
+set it to 24 after the first synthesis, the value that brings the cell count as
+placed nearest the estimate of 48,000 (see runs/). Every target is SAS or SATA,
+and each has its own pool within 512 global tags. The block sustains one command and one
 sense-free completion every 8 cycles together, at any ``NUM_TARGETS`` in that
 range.
 

@@ -9,6 +9,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] grade.tcl]
 
-# Nothing outside drives or samples the scan ports in this mode, so they keep the whole period of their chain's clock
-set scan_budget 0
+# Nothing outside drives or samples the scan ports in this mode. We still give them the virtqueue streams'
+# budget, so that their paths stay timed and bounded.
+set scan_budget 500
 source [file join [file dirname [info script]] ports.tcl]

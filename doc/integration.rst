@@ -87,6 +87,10 @@ east of the register port. Chains 0 to 18 shift on ``clk`` and chain 19 on
 high the macros' chip enables are held low. In functional mode ``scan_en`` must
 be held at 0.
 
+The tester may take 4 ns of the 10 ns shift cycle on each side of the scan
+ports. In functional mode the scan ports are still timed, with 500 ps outside
+the block on each side, so that they stay bounded at the core clock.
+
 
 Power
 -----

@@ -11,4 +11,5 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -6,16 +6,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+
 # Signal wiring over the cells, with the supply mesh left out
 set routing {}
 foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
   lappend routing -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$routing $::env(PICTURE_PNG)
+save_image -resolution $resolution {*}$routing $::env(PICTURE_PNG)
 
 # Clock nets and macros alone, which show the trunk and its taps
 set clock {}
 foreach {control visible} {Nets/* false Nets/Clock true Instances/StdCells/* false} {
   lappend clock -display_option [list $control $visible]
 }
-save_image -resolution 0.25 {*}$clock $::env(PICTURE_CLOCK_PNG)
+save_image -resolution $resolution {*}$clock $::env(PICTURE_CLOCK_PNG)

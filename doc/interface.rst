@@ -51,7 +51,7 @@ pl_seg_rsp_ready   1     in    clk      east   Port layer takes the entry
 pl_seg_rsp_data    128   out   clk      east   Segment entry as stored
 reg_req            1     in    reg_clk  north  Register request (four-phase)
 reg_write          1     in    reg_clk  north  1 for a write, 0 for a read
-reg_addr           12    in    reg_clk  north  Byte address, word aligned
+reg_addr           12    in    reg_clk  north  Byte address (see Write errors)
 reg_wdata          32    in    reg_clk  north  Write data
 reg_ack            1     out   reg_clk  north  Register acknowledge (four-phase)
 reg_rdata          32    out   reg_clk  north  Read data, valid while reg_ack is high after a read

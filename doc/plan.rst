@@ -423,6 +423,22 @@ row needs W of at least 270.6 um, which is reached once C exceeds
 utilization sets the outline. As an example, the first plan's estimate of
 7,000 um2 of cells gives A of 56,465 um2 and a core of 291.0 by 194.0 um.
 
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL at 24
+targets, which gives C of 6,694.6 um2. The height is rounded to whole row pairs
+(2.16 um) and the width to the placement grid, so the utilization at the
+floorplan is 53.39%.
+
+================================ ================================
+Fixed outline                    Value
+================================ ================================
+Die and core width               288.576 um
+Die and core height              192.240 um
+Die area                         55,475.9 um2
+Aspect ratio                     1.501
+================================ ================================
+
+The core fills the die. Later RTL changes keep this outline.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -524,6 +540,21 @@ straps are the block's supply pins. The M5 straps run over the logic and over
 the macros, where they cross each macro's horizontal M4 supply bars. Their
 pitch is chosen so that every 16.72 um macro is crossed by at least two straps
 of each rail.
+
+================ ============ =========== ===================================
+Layer            Width (um)   Pitch (um)  Use
+================ ============ =========== ===================================
+M1, M2           0.018        rows        Cell rails
+M5               0.12         5.4         Over logic and macro supply bars
+M6               0.288        10.8        Stack between M5 and M7
+M7               0.544        21.6        Stack between M6 and M8
+M8, M9           2.0          10.8        Mesh and the block's supply pins
+================ ============ =========== ===================================
+
+The pitch is that of a VDD and VSS pair. M8 and M9 straps are at the kit's
+widest (2 um), because the chip's bumps feed the mesh at single spots and most
+of the drop is the current spreading out from them. With straps of 1.6 um at
+21.6 um the drop was 3.9% (see runs/).
 
 The static drop must stay within 2.5% per rail at TT, 17.5 mV of 0.7 V. The
 macros draw 12 x 2.0 + 3 x 2.0 + 2 x 1.0 = 32 mW, or 46 mA, as the

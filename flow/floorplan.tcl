@@ -13,7 +13,7 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Outline from the netlist's area
+# Outline, and the utilization that the netlist gives it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,9 +25,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $core_y_step) * $core_y_step}]
-set core_width [expr {round($core_height * $core_aspect / $core_x_step) * $core_x_step}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

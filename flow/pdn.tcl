@@ -11,8 +11,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 10.8
+
+# M8 and M9 carry nothing else, so their straps are as wide as the kit allows (2 um) and twice as dense as
+# M7's. A bump feeds one spot of the mesh, and the drop is mostly the current spreading out from it.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

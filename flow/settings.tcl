@@ -37,13 +37,12 @@ set wire_rc_script $platform_dir/setRC.tcl
 # Fractional drive strengths crowd the pins, and SLVT stays for repair after the clock tree
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
-# Floorplan: outline
+# Floorplan: outline, fixed at RTL freeze from the synthesis of commit e74ac1a (6,694.6 um2 of cells)
+# The height is a whole number of row pairs (2.16 um), so that the north macros' pins meet the M4 tracks.
 set core_utilization 0.53
 set core_aspect 1.5
-set core_x_step 0.432
-
-# Rows in pairs, and the north macros' pins on the M4 tracks
-set core_y_step 2.16
+set core_width 288.576
+set core_height 192.240
 
 # Floorplan: macros; the south row shares its spare width among its channels
 set macro_channel 10.0

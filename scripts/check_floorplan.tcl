@@ -22,7 +22,8 @@ proc layer_number {name} {
 
 # Settings
 expect {$core_utilization == 0.53} {outline utilization is set to $core_utilization, not 0.53}
-expect {$core_aspect == 1.5} {outline aspect is set to $core_aspect, not 3:2}
+expect {$core_aspect == 1.5 && abs($core_width / $core_height - 1.5) < 0.005} \
+  {outline is set to $core_width by $core_height um (aspect $core_aspect), not 3:2}
 expect {$scan_chain_count == 20} {$scan_chain_count scan chains are set, not 20}
 expect {$scan_chain_limit <= 800} {scan chains may hold $scan_chain_limit flops, over 800}
 expect {$scan_register_chain == 19 && $scan_register_clock eq "reg_clk"} \

@@ -124,5 +124,5 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 workload = "test=workload"
 # Feed points written by scripts/power_sources.py (make power-sources): a 50 um checkerboard of VDD and VSS bumps,
 # each at its net's nearest M9 strap crossing, as the chip's bump map feeds the block
-sources.VDD = [["M9", 21.6, 21.6], ["M9", 21.6, 129.6], ["M9", 64.8, 64.8], ["M9", 64.8, 172.8], ["M9", 129.6, 21.6], ["M9", 129.6, 129.6], ["M9", 172.8, 64.8], ["M9", 172.8, 172.8], ["M9", 216, 21.6], ["M9", 216, 129.6], ["M9", 259.2, 64.8], ["M9", 259.2, 172.8]]
-sources.VSS = [["M9", 10.8, 75.6], ["M9", 10.8, 162], ["M9", 75.6, 10.8], ["M9", 75.6, 118.8], ["M9", 118.8, 75.6], ["M9", 118.8, 162], ["M9", 162, 10.8], ["M9", 162, 118.8], ["M9", 226.8, 75.6], ["M9", 226.8, 162], ["M9", 270, 10.8], ["M9", 270, 118.8]]
+sources.VDD = [["M9", 21.6, 21.6], ["M9", 21.6, 118.8], ["M9", 64.8, 75.6], ["M9", 64.8, 172.8], ["M9", 118.8, 21.6], ["M9", 118.8, 118.8], ["M9", 172.8, 75.6], ["M9", 172.8, 172.8], ["M9", 216, 21.6], ["M9", 216, 118.8], ["M9", 270, 75.6], ["M9", 270, 172.8]]
+sources.VSS = [["M9", 16.2, 70.2], ["M9", 16.2, 167.4], ["M9", 70.2, 16.2], ["M9", 70.2, 124.2], ["M9", 124.2, 70.2], ["M9", 124.2, 167.4], ["M9", 167.4, 16.2], ["M9", 167.4, 124.2], ["M9", 221.4, 70.2], ["M9", 221.4, 167.4], ["M9", 264.6, 16.2], ["M9", 264.6, 124.2]]

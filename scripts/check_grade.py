@@ -11,6 +11,9 @@ SLVT_LIMIT_PCT = 25.0
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 TRUNK_LAYERS = {"M6", "M7"}
+# The via stack from M6 down to a buffer's pin leaves short pieces on M2 to M5. Those within this distance of a
+# cell or port on the net are pin access, not routing.
+PIN_ACCESS_UM = 1.0
 CLOCK_PORTS = ("clk", "reg_clk")
 CELL_DERATES = {"early": 0.95, "late": 1.13}
 NET_DERATES = {"early": 0.95, "late": 1.05}
@@ -35,7 +38,7 @@ def expect(condition, message):
 
 
 def read_lef_sizes(platform):
-    sizes, blocks, name = {}, set(), None
+    sizes, outlines, blocks, name = {}, {}, set(), None
     lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(f"{platform}/lef/fakeram*.lef")
     for lef in lefs:
         for line in open(lef):
@@ -44,15 +47,18 @@ def read_lef_sizes(platform):
                 name = words[1]
             elif name and words[:1] == ["SIZE"]:
                 sizes[name] = float(words[1]) * float(words[3])
+                outlines[name] = (float(words[1]), float(words[3]))
             elif name and words[:2] == ["CLASS", "BLOCK"]:
                 blocks.add(name)
-    return sizes, blocks
+    return sizes, outlines, blocks
 
 
-# Die, components, net connections, and the wire layers and lengths of each routed net
+# Die, components, net connections, the wire layers and lengths of each routed net, the places of cells and
+# ports, and each net's wire pieces
 def read_def(path, wiring=True):
     die, units, components = None, 1000, {}
     connections, wires = {}, defaultdict(lambda: defaultdict(float))
+    places, segments = {}, defaultdict(list)
     section, statement = None, []
     for line in open(path):
         words = line.split()
@@ -63,25 +69,37 @@ def read_def(path, wiring=True):
         elif words[0] == "DIEAREA":
             numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
             die = [number / units for number in numbers[:4]]
-        elif words[0] in ("COMPONENTS", "NETS"):
+        elif words[0] in ("COMPONENTS", "NETS", "PINS"):
             section = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
         elif section == "COMPONENTS" and words[0] == "-":
             components[words[1]] = words[2]
+            if "(" in words:
+                start = words.index("(")
+                places[words[1]] = (int(words[start + 1]) / units, int(words[start + 2]) / units)
+        elif section == "PINS" and (statement or words[0] == "-"):
+            statement += words
+            if words[-1] == ";":
+                for keyword in ("PLACED", "FIXED"):
+                    if keyword in statement:
+                        start = statement.index(keyword) + 1
+                        places[("PIN", statement[1])] = (int(statement[start + 1]) / units,
+                                                                  int(statement[start + 2]) / units)
+                statement = []
         elif section == "NETS" and wiring:
             statement += words
             if words[-1] == ";":
                 name = statement[1]
                 head = " ".join(statement[2:]).split(" + ")[0]
                 connections[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                measure_wires(statement, wires[name], units)
+                measure_wires(statement, wires[name], units, segments[name])
                 statement = []
-    return die, components, connections, wires
+    return die, components, connections, wires, places, segments
 
 
 # A wire is a run of two or more points on one layer; a via's single point and the router's patches are not
-def measure_wires(words, layers, units):
+def measure_wires(words, layers, units, segments):
     layer, points = None, []
     index = 0
     while index < len(words):
@@ -102,6 +120,8 @@ def measure_wires(words, layers, units):
                 else (int(x), int(y))
             if points:
                 layers[layer] += (abs(point[0] - points[-1][0]) + abs(point[1] - points[-1][1])) / units
+                segments.append((layer, min(point[0], points[-1][0]) / units, min(point[1], points[-1][1]) / units,
+                                 max(point[0], points[-1][0]) / units, max(point[1], points[-1][1]) / units))
             points.append(point)
             index = words.index(")", index) + 1
             continue
@@ -127,7 +147,7 @@ def check_threshold_mix(components, blocks):
 def check_utilization(floorplan_def, placed_die, placed_components, sizes, blocks):
     placed = utilization(placed_die, placed_components, sizes, blocks)
     try:
-        die, components, _, _ = read_def(floorplan_def, wiring=False)
+        die, components, _, _, _, _ = read_def(floorplan_def, wiring=False)
     except OSError as error:
         expect(False, f"utilization not run: {error}")
         return
@@ -139,7 +159,7 @@ def check_utilization(floorplan_def, placed_die, placed_components, sizes, block
 
 # Clock nets from each port through the tree's buffers, down to the nets that reach a register, macro or
 # clock gate. Those last nets and everything below the clock gates are the leaf level and are not held.
-def check_clock_layers(components, connections, wires):
+def check_clock_layers(components, connections, wires, places, segments, outlines):
     output_of = {}
     for net, pins in connections.items():
         for instance, pin in pins:
@@ -167,10 +187,24 @@ def check_clock_layers(components, connections, wires):
         expect(False, "clock layers not run: no clock wiring")
         return
     for net in sorted(trunk):
+        boxes = []
+        for instance, _ in connections[net]:
+            key = ("PIN", _) if instance == "PIN" else instance
+            if key in places:
+                x, y = places[key]
+                width, height = outlines.get(components.get(instance), (0.0, 0.0))
+                boxes.append((x - PIN_ACCESS_UM, y - PIN_ACCESS_UM, x + width + PIN_ACCESS_UM,
+                              y + height + PIN_ACCESS_UM))
+        low = defaultdict(float)
+        for layer, x0, y0, x1, y1 in segments.get(net, []):
+            if layer in TRUNK_LAYERS:
+                continue
+            if not any(bx0 <= x0 and by0 <= y0 and x1 <= bx1 and y1 <= by1 for bx0, by0, bx1, by1 in boxes):
+                low[layer] += (x1 - x0) + (y1 - y0)
         layers = {layer: length for layer, length in wires.get(net, {}).items() if length > 0}
-        low = ", ".join(f"{length:.2f} um on {layer}" for layer, length in sorted(layers.items())
-                        if layer not in TRUNK_LAYERS)
-        expect(layers and not low, f"clock net {net} has {low or 'no wires'}, not M6 and M7 alone")
+        text = ", ".join(f"{length:.2f} um on {layer}" for layer, length in sorted(low.items()))
+        expect(layers and not text, f"clock net {net} has {text or 'no wires'} beyond its pins' access, "
+                                    "not M6 and M7 alone")
 
 
 # Derates as the timer holds them: later lines win, and a missing option covers every choice
@@ -241,14 +275,14 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        sizes, blocks = read_lef_sizes(arguments.platform)
-        die, components, connections, wires = read_def(arguments.layout)
+        sizes, outlines, blocks = read_lef_sizes(arguments.platform)
+        die, components, connections, wires, places, segments = read_def(arguments.layout)
     except OSError as error:
         sys.exit(f"FAIL: not run: {error}\nGrade and floorplan: 0 passed, 1 failed")
     print(f"Layout {arguments.layout}: {len(components)} instances")
     check_threshold_mix(components, blocks)
     check_utilization(arguments.floorplan_def, die, components, sizes, blocks)
-    check_clock_layers(components, connections, wires)
+    check_clock_layers(components, connections, wires, places, segments, outlines)
     macros = {master for master in components.values() if master in blocks}
     expect(arguments.sdc, "no mode SDC was given")
     for entry in arguments.sdc:

@@ -4,6 +4,7 @@ BUILD ?= build
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_EQCHECK_DIR = $(BUILD)/eqcheck/synth
+FLOW_DIR ?= $(BUILD)/flow
 
 # The RTL as design.json lists it; the macros' models are for simulation only
 SYNTH_SOURCES ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
@@ -30,12 +31,13 @@ define eqcheck_netlist
 	gatesyn ref --top rundu_vst $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
 		--findings $(2)/reference/findings.txt -o $(2)/reference/rundu_vst.v $(SYNTH_SOURCES) \
 		> $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
-	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/output \[19:0\] scan_out;/wire [19:0] scan_out;/' \
+	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/\([(,]\s*\)scan_out,\s*/\1/' \
+		-e 's/output \[19:0\] scan_out;/wire [19:0] scan_out;/' \
 		$(1) > $(2)/netlist/rundu_vst.v
 	cp -r $(SYNTH_DIR)/stages $(2)/stages
-	libraries=$$$$(printf "'%s', " $(SYNTH_LIBERTY)); \
-		sed -e "s|@LIBERTY@|$$$${libraries%, }|" tools/eqcheck.yaml.in > $(2)/job.yaml
-	cd $$$$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	libraries=$$(printf "'%s', " $(SYNTH_LIBERTY)); \
+		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml.in > $(2)/job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	tail -5 $(2)/run.log
 endef
 

@@ -79,7 +79,8 @@ segment entries to four segment banks, and for SATA its NCQ-table entry is
 queued. The entry is queued as the allocator sets the NCQ bit, so the matcher
 sees both from the same cycle. Only when these writes are done does the builder
 send the frame. When the frame's last beat is first offered on ``pl_cmd``, the
-tag's outstanding bit is set.
+builder reports it to the matcher, which sets the tag's outstanding bit in the
+next cycle.
 
 A command uses each shared resource a bounded number of times, and each count
 fits in the 8 cycles that a command has.
@@ -206,9 +207,10 @@ Ordering rules
 
 A command's context, segments and NCQ entry are written before its frame
 leaves, so a completion or a segment lookup never finds a tag whose state is
-not yet stored. Each global tag has an outstanding bit, set when the last beat
-of its frame is first offered on ``pl_cmd``, because an offered beat cannot be
-taken back. The matcher tests and clears it in one cycle of one stage, so a
+not yet stored. Each global tag has an outstanding bit. It is set in the cycle
+after the last beat of its frame is first offered on ``pl_cmd``, when the
+builder's report of the offer reaches the matcher, because an offered beat
+cannot be taken back. The matcher tests and clears it in one cycle of one stage, so a
 duplicate completion, even one a cycle behind the first, finds it clear.
 
 A message can wait in the matcher for many cycles, for example while
@@ -225,11 +227,14 @@ steady traffic. While every record is in use or about to be, the builder keeps
 its next last beat out of the output register, so a frame waits only when the
 matcher has been stalled across several offers.
 
-The protocol models keep this order by holding the offer while the matcher has
-an untested message that names the frame. The RTL marks instead, because the
-output register and the input buffer are both registered. A message whose last
-beat moves in the cycle before the offer reaches the matcher only after the
-offer has been decided.
+The message model keeps this order by holding the offer while the matcher has
+an untested message that names the frame. The pipeline model follows the RTL's
+records and marks cycle by cycle, because the output register and the input
+buffer are both registered, and a message whose last beat moves in the cycle
+before the offer reaches the matcher only after the offer has been decided. Its
+runs showed that the outstanding bit must not be set before the report: a
+stray message tested in the report's cycle is then too late for that cycle's
+marks and would complete the new command.
 
 A released tag counts as free, in the free count and the available flag, only
 once its entry is written to the free list. A count that ran ahead of the list
@@ -647,7 +652,7 @@ REQUEST and ASC/ASCQ 24h/00h (INVALID FIELD IN CDB).
 An apply is accepted only when every free count equals its applied depth and
 the release FIFO, the read-modify-write queues and the frame builder are empty.
 The outstanding bits are not used for this test. A command holds its tag from
-allocation, before its frame's last beat is offered and sets the bit, so only
+allocation, well before its frame's last beat is offered and the bit is set, so only
 the free counts see every command that holds a tag.
 
 A target is enabled only by its applied depth. During an apply

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/formal
-threads=2
+threads=4
 time_limit=300
 
 if ! command -v rumur > /dev/null; then
@@ -24,16 +24,16 @@ summary=$out/summary.txt
 passed=0
 failed=0
 
-# run MODEL NAME EXPECTED [SED_SCRIPT]
+# run MODEL NAME EXPECTED [SED_SCRIPT [RUMUR_OPTIONS]]
 # EXPECTED is "pass", or the message with which the verifier must fail.
 run() {
-    local model=$1 name=$2 expected=$3 edit=${4:-}
+    local model=$1 name=$2 expected=$3 edit=${4:-} options=${5:-}
     local dir=$out/$name
     mkdir -p "$dir"
     sed -e "$edit" "$root/formal/$model.m" > "$dir/$name.m"
 
-    rumur --threads "$threads" --pack-state off --output "$dir/$name.c" "$dir/$name.m" \
-        > "$dir/rumur.log" 2>&1
+    rumur --threads "$threads" --pack-state off --set-capacity 268435456 $options \
+        --output "$dir/$name.c" "$dir/$name.m" > "$dir/rumur.log" 2>&1
     cc -O2 -mcx16 -o "$dir/$name" "$dir/$name.c" -lpthread
 
     local start=$SECONDS status=0
@@ -81,23 +81,33 @@ run tag_messages messages_fault3 "apply accepted with a tag outstanding" 's/FAUL
 run tag_messages messages_fault4 "NCQ bitmap matches the commands holding NCQ tags" 's/FAULT: 0;/FAULT: 4;/'
 run tag_messages messages_fault5 "liveness property" 's/FAULT: 0;/FAULT: 5;/'
 
-# Pipeline model
+# Pipeline model. Liveness is proved at two tags and one record, and at three
+# tags without the stray.
+small='s/DEPTH: 3;/DEPTH: 2;/; s/RECORDS: 2;/RECORDS: 1;/; s/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/'
 run tag_pipeline tag_pipeline pass
-run tag_pipeline pipeline_entry_late "stray message completed a command" \
-    's/QUEUE_NCQ_ENTRY_WITH_BIT: true/QUEUE_NCQ_ENTRY_WITH_BIT: false/'
-run tag_pipeline pipeline_no_hold "stray message completed a command" \
-    's/HOLD_CROSSING_FRAME: true/HOLD_CROSSING_FRAME: false/'
-run tag_pipeline pipeline_outstanding_at_leave "stray message completed a command" \
-    's/OUTSTANDING_AT_OFFER: true/OUTSTANDING_AT_OFFER: false/'
-run tag_pipeline pipeline_no_forward "genuine message dropped" \
-    's/FORWARD_QUEUED_WRITES: true/FORWARD_QUEUED_WRITES: false/'
-run tag_pipeline pipeline_ncq_queue "NCQ queue overflow" \
-    's/STALL_ON_FULL_NCQ_QUEUE: true/STALL_ON_FULL_NCQ_QUEUE: false/'
+run tag_pipeline pipeline_liveness pass "$small"
+run tag_pipeline pipeline_liveness_no_stray pass \
+    's/STRAY_LIMIT: 1;/STRAY_LIMIT: 0;/; s/CHECK_LIVENESS: false;/CHECK_LIVENESS: true;/'
+run tag_pipeline pipeline_no_mark "stray message completed a command" \
+    's/MARK_CROSSING_FRAME: true/MARK_CROSSING_FRAME: false/'
+run tag_pipeline pipeline_no_offer_hold "a record is free for every offer" \
+    's/HOLD_ON_FULL_RECORDS: true/HOLD_ON_FULL_RECORDS: false/'
+run tag_pipeline pipeline_outstanding_at_offer "stray message completed a command" \
+    's/OUTSTANDING_FROM_REPORT: true/OUTSTANDING_FROM_REPORT: false/'
+run tag_pipeline pipeline_no_forward "stray message completed a command" \
+    's/FORWARD_NEW_ENTRY: true/FORWARD_NEW_ENTRY: false/'
+run tag_pipeline pipeline_forward_late "stray message completed a command" \
+    's/FORWARD_FROM_GRANT: true/FORWARD_FROM_GRANT: false/'
 run tag_pipeline pipeline_release_fifo "release FIFO overflow" \
     's/STALL_ON_FULL_RELEASE_FIFO: true/STALL_ON_FULL_RELEASE_FIFO: false/; s/RELEASE_FIFO_DEPTH: 2;/RELEASE_FIFO_DEPTH: 1;/'
 run tag_pipeline pipeline_fault1 "free count never runs ahead of the free list" 's/FAULT: 0;/FAULT: 1;/'
-run tag_pipeline pipeline_fault2 "read of undefined value in free_list" 's/FAULT: 0;/FAULT: 2;/'
+run tag_pipeline pipeline_fault2 "NCQ bitmap matches the owned tags" 's/FAULT: 0;/FAULT: 2;/'
 run tag_pipeline pipeline_fault3 "stray message completed a command" 's/FAULT: 0;/FAULT: 3;/'
+run tag_pipeline pipeline_fault4 "genuine message dropped" 's/FAULT: 0;/FAULT: 4;/'
+run tag_pipeline pipeline_fault5 "marks name records in use" 's/FAULT: 0;/FAULT: 5;/'
+run tag_pipeline pipeline_fault6 "deadlock" "s/FAULT: 0;/FAULT: 6;/; $small"
+run tag_pipeline pipeline_fault6_liveness "liveness property" "s/FAULT: 0;/FAULT: 6;/; $small" \
+    "--deadlock-detection off"
 
 echo "$passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

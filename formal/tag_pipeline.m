@@ -1,62 +1,56 @@
--- Allocator, release path and completion matcher of one SATA target, cycle by cycle
+-- Allocator, store, builder, release path and matcher of one SATA target, cycle by cycle
 
 const
   DEPTH: 3;
+  RECORDS: 2;
   RELEASE_FIFO_DEPTH: 2;
-  NCQ_QUEUE_DEPTH: 2;
   STRAY_LIMIT: 1;
+
+  -- At this size the liveness proof runs for about nine minutes, so it is
+  -- checked at two tags and one record, and at three tags without the stray.
+  CHECK_LIVENESS: false;
 
   -- Rules that the models found necessary, and the bypass that the plan
   -- states. Set one to false to see its counterexample.
-  QUEUE_NCQ_ENTRY_WITH_BIT: true;
-  HOLD_CROSSING_FRAME: true;
-  OUTSTANDING_AT_OFFER: true;
-  FORWARD_QUEUED_WRITES: true;
+  MARK_CROSSING_FRAME: true;
+  HOLD_ON_FULL_RECORDS: true;
+  OUTSTANDING_FROM_REPORT: true;
+  FORWARD_NEW_ENTRY: true;
+  FORWARD_FROM_GRANT: true;
   STALL_ON_FULL_RELEASE_FIFO: true;
-  STALL_ON_FULL_NCQ_QUEUE: true;
 
   -- Deliberate faults, each of which must make the check fail:
   -- 1 a release counts as free when it enters the release FIFO
-  -- 2 the target may be chosen again before its bitmap is updated
-  -- 3 the outstanding bit is tested in cycle 2 and cleared in cycle 3
+  -- 2 a release leaves its NCQ bit set
+  -- 3 the outstanding bit is tested at the table read and cleared in stage 3
+  -- 4 a marked message is dropped whatever tag its record holds
+  -- 5 a record is freed while a marked message waits in stage 3
+  -- 6 a record is never freed
   FAULT: 0;
 
 type
-  -- Global tags are interchangeable, so the checker reduces by symmetry.
+  -- Global tags and records are interchangeable, so the checker reduces by
+  -- symmetry.
   tag_t: scalarset(DEPTH);
+  record_t: scalarset(RECORDS);
   position_t: 0..DEPTH-1;
   ncq_t: 0..DEPTH-1;
   count_t: 0..DEPTH;
   bit_kind_t: 0..2;
+  marks_t: array [record_t] of boolean;
 
-  -- 0 none, 1 to 26 SDB FIS over the three NCQ tags, whose bit n has kind
-  -- (m / 3^n) mod 3
+  -- 0 none, otherwise an SDB FIS over at most three NCQ tags, whose bit n
+  -- has kind (m / 3^n) mod 3
   sdb_message_t: 0..26;
 
-  -- Completion pipeline register of cycles 2 and 3. For an SDB bit, tag
-  -- holds the NCQ table's answer in cycle 3. A genuine message must
-  -- complete the command on tag expected.
-  stage_t: record
-    valid: boolean;
-    sdb: boolean;
-    ncq: ncq_t;
-    entry_valid: boolean;
-    tag: tag_t;
-    tested: boolean;
-    genuine: boolean;
-    expected: tag_t;
-  end;
-
-  -- Accepted completion in cycles 4 and 5
-  accepted_t: record
-    valid: boolean;
+  command_t: record
     tag: tag_t;
     ncq: ncq_t;
   end;
 
-  -- Cycle 1 register, which expands an SDB FIS one bit a cycle
-  front_t: record
-    valid: boolean;
+  -- Message in the input buffer, an SDB FIS or a status message. A genuine
+  -- message must complete the command on tag expected.
+  message_t: record
     sdb: boolean;
     bits: array [ncq_t] of boolean;
     genuine: array [ncq_t] of boolean;
@@ -65,7 +59,46 @@ type
     status_genuine: boolean;
   end;
 
-  command_t: record
+  -- Rest of an SDB FIS being expanded one bit a cycle
+  expand_t: record
+    valid: boolean;
+    bits: array [ncq_t] of boolean;
+    genuine: array [ncq_t] of boolean;
+    expected: array [ncq_t] of tag_t;
+    mark: marks_t;
+  end;
+
+  -- Stage 1, one SActive bit or a status message
+  stage1_t: record
+    valid: boolean;
+    sdb: boolean;
+    ncq: ncq_t;
+    tag: tag_t;
+    genuine: boolean;
+    expected: tag_t;
+    mark: marks_t;
+  end;
+
+  -- Stages 2 and 3, which are never both full. For an SDB bit, pass and tag
+  -- hold the answer of the NCQ bitmap and table read in the cycle that loads
+  -- stage 2.
+  check_t: record
+    valid: boolean;
+    late: boolean;
+    pass: boolean;
+    tag: tag_t;
+    tested: boolean;
+    genuine: boolean;
+    expected: tag_t;
+    mark: marks_t;
+  end;
+
+  -- Stages 4 and 5, which are never both full. Stage 4 holds a dropped
+  -- message for one cycle too.
+  back_t: record
+    valid: boolean;
+    late: boolean;
+    accepted: boolean;
     tag: tag_t;
     ncq: ncq_t;
   end;
@@ -76,6 +109,11 @@ type
     offset: tag_t;
   end;
 
+  store_phase_t: enum { store_empty, store_need_tag, store_popped, store_granted,
+                        store_writing, store_written };
+  entry_phase_t: enum { entry_granted, entry_waiting, entry_read, entry_write };
+  out_phase_t: enum { out_none, out_entered, out_first, out_offered };
+
 var
   -- Allocator: circular free list in the free-list bank, count, flag
   free_list: array [position_t] of tag_t;
@@ -83,43 +121,50 @@ var
   tail: position_t;
   free_count: count_t;
   available: boolean;
-  chosen_last: boolean;
   ncq_bitmap: array [ncq_t] of boolean;
+  ncq_seen: array [ncq_t] of boolean;
+  candidates: array [ncq_t] of boolean;
 
-  -- Second allocator cycle
-  picked: boolean;
-  picked_tag: tag_t;
+  -- Store staging and the builder's pending register, which hold the same
+  -- command
+  store: store_phase_t;
+  staged: command_t;
 
-  -- Commands waiting for their frames, oldest first. The oldest one's last
-  -- beat may be offered on pl_cmd, and must then stay offered until taken.
-  builder: array [0..1] of command_t;
-  builder_count: 0..2;
-  builder_offered: boolean;
+  -- NCQ-table write of the staged command, offered to the matcher's read
+  -- until it is written
+  entry_valid: boolean;
+  entry_phase: entry_phase_t;
+  entry: command_t;
+
+  -- Builder: active register, and the last beat in the output register
+  active_valid: boolean;
+  active_last: boolean;
+  active: command_t;
+  out_phase: out_phase_t;
+  out: command_t;
+  frame_offered: boolean;
+  frame_offered_tag: tag_t;
 
   -- Release FIFO, which is the free-list bank's read-modify-write queue
   release_fifo: array [0..RELEASE_FIFO_DEPTH-1] of command_t;
   release_count: 0..RELEASE_FIFO_DEPTH;
   release_read_done: boolean;
 
-  -- NCQ table and its read-modify-write queue
   ncq_table: array [ncq_t] of ncq_entry_t;
-  ncq_queue: array [0..NCQ_QUEUE_DEPTH-1] of command_t;
-  ncq_queue_count: 0..NCQ_QUEUE_DEPTH;
-  ncq_read_done: boolean;
-
   context_ncq: array [tag_t] of ncq_t;
   outstanding: array [tag_t] of boolean;
 
-  -- Completion matcher registers, named by the cycle whose work they feed
-  front: front_t;
-  stage2: stage_t;
-  stage3: stage_t;
-  stage4: accepted_t;
-  stage5: accepted_t;
-
-  -- NCQ write held back a cycle when the entry does not go with the bit
-  late_ncq_write: boolean;
-  late_write: command_t;
+  -- Matcher: input buffer, expansion, stages, records
+  buffer: array [0..1] of message_t;
+  buffer_count: 0..2;
+  held_count: 0..2;
+  buffer_marked: array [record_t] of 0..2;
+  expand: expand_t;
+  stage1: stage1_t;
+  check: check_t;
+  back: back_t;
+  record_valid: array [record_t] of boolean;
+  record_tag: array [record_t] of tag_t;
 
   -- Port layer: the global tag of the command it holds on each NCQ tag
   port_held: array [ncq_t] of boolean;
@@ -129,55 +174,85 @@ var
   -- Tags handed out and not yet written back to the free list
   owned: array [tag_t] of boolean;
 
-procedure clear_stage(var s: stage_t);
+procedure clear_marks(var m: marks_t);
+begin
+  for r: record_t do
+    m[r] := false;
+  endfor;
+end;
+
+procedure clear_message(var m: message_t);
+begin
+  m.sdb := false;
+  for n: ncq_t do
+    m.bits[n] := false;
+    m.genuine[n] := false;
+    undefine m.expected[n];
+  endfor;
+  undefine m.tag;
+  m.status_genuine := false;
+end;
+
+procedure clear_expand(var e: expand_t);
+begin
+  e.valid := false;
+  for n: ncq_t do
+    e.bits[n] := false;
+    e.genuine[n] := false;
+    undefine e.expected[n];
+  endfor;
+  clear_marks(e.mark);
+end;
+
+procedure clear_stage1(var s: stage1_t);
 begin
   s.valid := false;
   s.sdb := false;
   undefine s.ncq;
-  s.entry_valid := false;
+  undefine s.tag;
+  s.genuine := false;
+  undefine s.expected;
+  clear_marks(s.mark);
+end;
+
+procedure clear_check(var s: check_t);
+begin
+  s.valid := false;
+  s.late := false;
+  s.pass := false;
   undefine s.tag;
   s.tested := false;
   s.genuine := false;
   undefine s.expected;
+  clear_marks(s.mark);
 end;
 
-procedure clear_accepted(var s: accepted_t);
+procedure clear_back(var s: back_t);
 begin
   s.valid := false;
+  s.late := false;
+  s.accepted := false;
   undefine s.tag;
   undefine s.ncq;
 end;
 
-procedure clear_front(var f: front_t);
-begin
-  f.valid := false;
-  f.sdb := false;
-  for n: ncq_t do
-    f.bits[n] := false;
-    f.genuine[n] := false;
-    undefine f.expected[n];
-  endfor;
-  undefine f.tag;
-  f.status_genuine := false;
-end;
-
-function front_bit_count(): count_t;
+function bit_count(bits: array [ncq_t] of boolean): count_t;
 var
   total: count_t;
 begin
   total := 0;
   for n: ncq_t do
-    if front.bits[n] then
+    if bits[n] then
       total := total + 1;
     endif;
   endfor;
   return total;
 end;
 
-function lowest_bit(f: front_t): ncq_t;
+function lowest_bit(bits: array [ncq_t] of boolean): ncq_t;
 begin
   for n: ncq_t do
-    if f.bits[n] then
+    if bits[n] then
       return n;
     endif;
   endfor;
@@ -202,136 +277,109 @@ begin
   return total;
 end;
 
--- NCQ table read in cycle 2, with the newest queued write for the entry
-function ncq_lookup(n: ncq_t): ncq_entry_t;
+function records_in_use(): 0..RECORDS;
 var
-  entry: ncq_entry_t;
+  total: 0..RECORDS;
 begin
-  entry := ncq_table[n];
-  if FORWARD_QUEUED_WRITES then
-    for i: 0..NCQ_QUEUE_DEPTH-1 do
-      if i < ncq_queue_count & ncq_queue[i].ncq = n then
-        entry.valid := true;
-        entry.offset := ncq_queue[i].tag;
-      endif;
-    endfor;
-  endif;
-  return entry;
+  total := 0;
+  for r: record_t do
+    if record_valid[r] then
+      total := total + 1;
+    endif;
+  endfor;
+  return total;
 end;
 
--- The matcher holds a message, not yet tested, that names NCQ tag n or
--- global tag g.
-function stage_names(s: stage_t; n: ncq_t; g: tag_t): boolean;
+-- A message that arrived before the last report is not yet tested.
+function untested(): boolean;
 begin
-  return s.valid
-         & (s.sdb & s.ncq = n
-            | (!s.sdb | s.entry_valid) & s.tag = g);
+  return held_count != 0 | expand.valid | stage1.valid | check.valid;
 end;
 
-function matcher_names(n: ncq_t; g: tag_t): boolean;
+-- The builder keeps its next last beat out of the output register while
+-- every record is in use or about to be.
+function offer_hold(): boolean;
 begin
-  return front.valid & (front.sdb & front.bits[n] | !front.sdb & front.tag = g)
-         | stage_names(stage2, n, g)
-         | stage_names(stage3, n, g);
+  return MARK_CROSSING_FRAME & HOLD_ON_FULL_RECORDS
+         & records_in_use() + (frame_offered ? 1 : 0) >= RECORDS;
 end;
 
--- The oldest frame's last beat is offered in this cycle. A new offer waits
--- while the matcher holds an untested message that names its tag.
-function frame_offered(): boolean;
+function push_last_possible(): boolean;
 begin
-  return builder_count > 0
-         & (builder_offered
-            | !(HOLD_CROSSING_FRAME & matcher_names(builder[0].ncq, builder[0].tag)));
+  return active_valid & active_last & out_phase = out_none & !offer_hold();
 end;
 
-function frame_leaves(send: boolean): boolean;
+-- The frame on the last beat in the output register counts from its first
+-- offer, so a message that arrives then or later arrives after it.
+function frame_counts(): boolean;
 begin
-  return send & frame_offered();
+  return out_phase = out_first | out_phase = out_offered;
 end;
 
--- The frame that decides, from this cycle on, whether a message on its tag
--- is a stray: the offered one when the tag is outstanding from the offer,
--- otherwise the one that leaves.
-function frame_counts(send: boolean): boolean;
+function stray_bit_allowed(n: ncq_t): boolean;
 begin
-  if OUTSTANDING_AT_OFFER then
-    return frame_offered();
-  endif;
-  return frame_leaves(send);
+  return !port_held[n] & !(frame_counts() & out.ncq = n);
 end;
 
--- A stray names a tag that the port layer does not hold. One that arrives
--- in the cycle when the frame on its tag counts arrives after it.
-function stray_bit_allowed(send: boolean; n: ncq_t): boolean;
+function stray_status_allowed(g: tag_t): boolean;
 begin
-  return !port_held[n] & !(frame_counts(send) & builder[0].ncq = n);
+  return !port_holds_tag(g) & !(frame_counts() & out.tag = g);
 end;
 
-function stray_status_allowed(send: boolean; g: tag_t): boolean;
+function stage5_advances(stall: boolean): boolean;
 begin
-  return !port_holds_tag(g) & !(frame_counts(send) & builder[0].tag = g);
-end;
-
--- The matcher advances unless stalled from outside or, with the fix, while
--- a completion in cycle 5 finds the release FIFO full.
-function matcher_advances(stall: boolean): boolean;
-begin
-  return !stall
-         & !(STALL_ON_FULL_RELEASE_FIFO & stage5.valid
-             & release_count = RELEASE_FIFO_DEPTH);
-end;
-
--- The allocator's first cycle can take a command. It waits while the
--- builder is full and, with the fix, while the NCQ queue has no room.
-function allocation_possible(): boolean;
-begin
-  return available
-         & builder_count + (picked ? 1 : 0) < 2
-         & (FAULT = 2 | !chosen_last)
-         & (!STALL_ON_FULL_NCQ_QUEUE
-            | ncq_queue_count + (picked ? 1 : 0) + (late_ncq_write ? 1 : 0)
-              < NCQ_QUEUE_DEPTH);
+  return back.valid & back.late & !stall
+         & !(STALL_ON_FULL_RELEASE_FIFO & release_count = RELEASE_FIFO_DEPTH);
 end;
 
 function matcher_busy(): boolean;
 begin
-  return front.valid | stage2.valid | stage3.valid | stage4.valid | stage5.valid;
+  return buffer_count > 0 | expand.valid | stage1.valid | check.valid | back.valid;
 end;
 
 -- Inputs that change nothing in this state are left out, so that each
 -- successor is generated once.
 function inputs_matter(request: boolean; send: boolean; stall: boolean): boolean;
 begin
-  return (request -> allocation_possible())
-         & (send -> frame_offered())
-         & (stall -> matcher_busy());
+  return (request -> store = store_empty)
+         & (send -> out_phase != out_none | push_last_possible())
+         & (stall -> back.valid & back.late);
 end;
 
--- pl_rsp_ready: the cycle 1 register is empty or empties in this cycle
-function response_ready(stall: boolean): boolean;
+-- pl_rsp_ready comes from a flop: the input buffer has room and no SDB FIS
+-- is being expanded.
+function response_ready(): boolean;
 begin
-  return !front.valid
-         | matcher_advances(stall) & (!front.sdb | front_bit_count() = 1);
+  return buffer_count < 2 & !expand.valid;
 end;
 
 -- 0 clear, 1 the command that the port layer holds, 2 stray
-function bit_kind(m: sdb_message_t; n: ncq_t): bit_kind_t;
+function power_of_three(n: 0..DEPTH): 1..27;
 begin
   switch n
-    case 0: return m % 3;
-    case 1: return (m / 3) % 3;
+    case 0: return 1;
+    case 1: return 3;
+    case 2: return 9;
   else
-    return m / 9;
+    return 27;
   endswitch;
+end;
+
+function bit_kind(m: sdb_message_t; n: ncq_t): bit_kind_t;
+begin
+  return (m / power_of_three(n)) % 3;
 end;
 
 function sdb_strays(m: sdb_message_t): boolean;
 begin
-  return m % 3 = 2 | (m / 3) % 3 = 2 | m / 9 = 2;
+  return exists n: ncq_t do bit_kind(m, n) = 2 endexists;
 end;
 
-function sdb_allowed(m: sdb_message_t; send: boolean): boolean;
+function sdb_allowed(m: sdb_message_t): boolean;
 begin
+  if m >= power_of_three(DEPTH) then
+    return false;
+  endif;
   for n: ncq_t do
     if bit_kind(m, n) = 1 & !port_held[n] then
       return false;
@@ -344,17 +392,17 @@ begin
     return false;
   endif;
   for n: ncq_t do
-    if bit_kind(m, n) = 2 & !stray_bit_allowed(send, n) then
+    if bit_kind(m, n) = 2 & !stray_bit_allowed(n) then
       return false;
     endif;
   endfor;
   return true;
 end;
 
-function status_allowed(g: tag_t; stray: boolean; send: boolean): boolean;
+function status_allowed(g: tag_t; stray: boolean): boolean;
 begin
   if stray then
-    return strays_left > 0 & stray_status_allowed(send, g);
+    return strays_left > 0 & stray_status_allowed(g);
   endif;
   return port_holds_tag(g);
 end;
@@ -377,10 +425,11 @@ begin
   tail := 0;
   free_count := DEPTH;
   available := true;
-  chosen_last := false;
 
   for n: ncq_t do
     ncq_bitmap[n] := false;
+    ncq_seen[n] := false;
+    candidates[n] := false;
     ncq_table[n].valid := false;
     undefine ncq_table[n].offset;
     port_held[n] := false;
@@ -388,34 +437,45 @@ begin
   endfor;
   strays_left := STRAY_LIMIT;
 
-  picked := false;
-  undefine picked_tag;
-  undefine builder;
-  builder_count := 0;
-  builder_offered := false;
+  store := store_empty;
+  undefine staged;
+  entry_valid := false;
+  entry_phase := entry_granted;
+  undefine entry;
+
+  active_valid := false;
+  active_last := false;
+  undefine active;
+  out_phase := out_none;
+  undefine out;
+  frame_offered := false;
+  undefine frame_offered_tag;
 
   undefine release_fifo;
   release_count := 0;
   release_read_done := false;
-  undefine ncq_queue;
-  ncq_queue_count := 0;
-  ncq_read_done := false;
 
-  late_ncq_write := false;
-  undefine late_write;
-
-  clear_front(front);
-  clear_stage(stage2);
-  clear_stage(stage3);
-  clear_accepted(stage4);
-  clear_accepted(stage5);
+  for i: 0..1 do
+    clear_message(buffer[i]);
+  endfor;
+  buffer_count := 0;
+  held_count := 0;
+  for r: record_t do
+    buffer_marked[r] := 0;
+    record_valid[r] := false;
+    undefine record_tag[r];
+  endfor;
+  clear_expand(expand);
+  clear_stage1(stage1);
+  clear_check(check);
+  clear_back(back);
 end;
 
 -- One clock cycle. The parameters are the inputs of that cycle:
 -- request    the decoder offers a command
--- send       pl_cmd takes the oldest waiting frame
--- stall      the matcher loses the cycle (vq_cpl back-pressure, or a
---            context write that has waited 4 cycles wins the bank)
+-- send       pl_cmd_ready, which takes the beat at the head of the output
+--            register
+-- stall      stage 5 cannot move on (vq_cpl back-pressure through stage 6)
 -- sdb        SDB FIS that the port layer sends, or 0
 -- status     the port layer sends a status message for status_tag, a
 --            stray one when status_stray
@@ -424,27 +484,47 @@ procedure clock(request: boolean; send: boolean; stall: boolean;
                 status_tag: tag_t; status_stray: boolean);
 var
   kind: array [ncq_t] of bit_kind_t;
-  advance: boolean;
-  n: ncq_t;
-  entry: ncq_entry_t;
+  stage2_valid: boolean;
+  stage3_valid: boolean;
+  stage4_valid: boolean;
+  stage5_valid: boolean;
+  stage5_advance: boolean;
+  go_two: boolean;
+  go_four: boolean;
+  ncq_read: boolean;
+  take: boolean;
+  pick: boolean;
+  mark_set: marks_t;
+  found: boolean;
+  beat_mark: marks_t;
+  record_held: marks_t;
+  stale: boolean;
   accept: boolean;
-  ncq_bank_busy: boolean;
-  allocate: boolean;
-  offered: boolean;
-  first_offer: boolean;
-  frame_sent: boolean;
-  sent: command_t;
+  n: ncq_t;
+  lookup: ncq_entry_t;
+  head_message: message_t;
+  next_buffer_marked: array [record_t] of 0..2;
+  next_expand: expand_t;
+  next_stage1: stage1_t;
+  next_check: check_t;
+  next_back: back_t;
   clear_outstanding: boolean;
   cleared_tag: tag_t;
   push_release: boolean;
   pushed: command_t;
+  entry_done: boolean;
+  phase: store_phase_t;
+  pop_fire: boolean;
+  allocate: boolean;
+  all_written: boolean;
+  push_last: boolean;
+  first_beat: boolean;
+  move: boolean;
+  taken: boolean;
   release_written: boolean;
   released: command_t;
-  next_front: front_t;
-  next_stage2: stage_t;
-  next_stage3: stage_t;
-  next_stage4: accepted_t;
-  next_stage5: accepted_t;
+  report: boolean;
+  report_tag: tag_t;
 begin
   for i: ncq_t do
     kind[i] := bit_kind(sdb, i);
@@ -453,149 +533,338 @@ begin
     strays_left := strays_left - 1;
   endif;
 
-  advance := matcher_advances(stall);
-  ncq_bank_busy := false;
+  -- Matcher controls
+  stage2_valid := check.valid & !check.late;
+  stage3_valid := check.valid & check.late;
+  stage4_valid := back.valid & !back.late;
+  stage5_valid := back.valid & back.late;
+  stage5_advance := stage5_advances(stall);
+  go_four := stage3_valid & !stage4_valid & (!stage5_valid | stage5_advance);
+  go_two := stage1.valid & !stage2_valid & (!stage3_valid | go_four);
+  ncq_read := go_two & stage1.sdb;
+  take := buffer_count > 0 & !expand.valid & !stage1.valid;
+  pick := expand.valid & !stage1.valid;
+
+  -- Builder controls, which see the records of this cycle
+  push_last := push_last_possible();
+  first_beat := active_valid & !active_last & out_phase != out_entered;
+
+  -- Offer report: a free record notes the frame's tag and marks every
+  -- message that arrived before the offer and is untested
+  clear_marks(mark_set);
+  if MARK_CROSSING_FRAME & frame_offered & untested() then
+    found := false;
+    for r: record_t do
+      if !found & !record_valid[r] then
+        mark_set[r] := true;
+        found := true;
+      endif;
+    endfor;
+    assert found "a record is free for every offer";
+  endif;
+
+  for r: record_t do
+    beat_mark[r] := buffer_marked[r] != 0 | mark_set[r] & held_count != 0;
+    record_held[r] := FAULT = 6
+                      | buffer_marked[r] != 0
+                      | expand.valid & expand.mark[r]
+                      | stage1.valid & stage1.mark[r]
+                      | check.valid & check.mark[r] & !(FAULT = 5 & check.late);
+    if mark_set[r] then
+      next_buffer_marked[r] := held_count - (take & held_count != 0 ? 1 : 0);
+    elsif take & buffer_marked[r] != 0 then
+      next_buffer_marked[r] := buffer_marked[r] - 1;
+    else
+      next_buffer_marked[r] := buffer_marked[r];
+    endif;
+  endfor;
+
+  next_expand := expand;
+  next_stage1 := stage1;
+  next_check := check;
+  next_back := back;
   clear_outstanding := false;
   push_release := false;
-  release_written := false;
-  frame_sent := false;
 
-  next_front := front;
-  next_stage2 := stage2;
-  next_stage3 := stage3;
-  next_stage4 := stage4;
-  next_stage5 := stage5;
+  -- Stage 5: release once the context read has finished
+  if stage5_advance then
+    push_release := true;
+    pushed.tag := back.tag;
+    pushed.ncq := back.ncq;
+    clear_back(next_back);
+  endif;
 
-  if advance then
-    -- Cycle 5: release, after the context read has finished
-    if stage5.valid then
-      push_release := true;
-      pushed.tag := stage5.tag;
-      pushed.ncq := stage5.ncq;
+  -- Stage 4: context read, which gives the NCQ tag to release
+  if stage4_valid then
+    if back.accepted then
+      next_back.late := true;
+      next_back.ncq := context_ncq[back.tag];
+    else
+      clear_back(next_back);
     endif;
+  endif;
 
-    -- Cycle 4: context read, which gives the NCQ tag to release
-    next_stage5 := stage4;
-    if stage4.valid then
-      next_stage5.ncq := context_ncq[stage4.tag];
-    endif;
-
-    -- Cycle 3: the pool base added, outstanding bit tested and cleared
-    clear_accepted(next_stage4);
-    if stage3.valid then
-      accept := !stage3.sdb | stage3.entry_valid;
-      if accept then
-        if FAULT = 3 then
-          accept := stage3.tested;
-        else
-          accept := outstanding[stage3.tag];
-        endif;
-      endif;
-
-      if accept then
-        assert stage3.genuine "stray message completed a command";
-        assert stage3.tag = stage3.expected "completion reached the wrong command";
-        clear_outstanding := true;
-        cleared_tag := stage3.tag;
-        next_stage4.valid := true;
-        next_stage4.tag := stage3.tag;
+  -- Stage 3: outstanding bit tested and cleared. A marked message that
+  -- names a recorded tag is dropped.
+  if go_four then
+    accept := check.pass;
+    stale := false;
+    if accept then
+      if FAULT = 3 then
+        accept := check.tested;
       else
-        assert !stage3.genuine "genuine message dropped";
+        accept := outstanding[check.tag];
       endif;
+      if MARK_CROSSING_FRAME then
+        for r: record_t do
+          if check.mark[r] & record_valid[r]
+             & (FAULT = 4 | record_tag[r] = check.tag) then
+            stale := true;
+          endif;
+        endfor;
+      endif;
+      accept := accept & !stale;
     endif;
 
-    -- Cycle 2: NCQ bitmap check and NCQ table read, which wins the bank.
-    -- The owner check of a status tag always passes with one target.
-    next_stage3 := stage2;
-    if stage2.valid & stage2.sdb then
-      ncq_bank_busy := true;
-      entry := ncq_lookup(stage2.ncq);
-      next_stage3.entry_valid := ncq_bitmap[stage2.ncq] & entry.valid;
-      if next_stage3.entry_valid then
-        next_stage3.tag := entry.offset;
-      endif;
+    next_back.valid := true;
+    next_back.late := false;
+    next_back.accepted := accept;
+    if accept then
+      assert check.genuine "stray message completed a command";
+      assert check.tag = check.expected "completion reached the wrong command";
+      clear_outstanding := true;
+      cleared_tag := check.tag;
+      next_back.tag := check.tag;
+    else
+      assert !check.genuine "genuine message dropped";
     endif;
-    if FAULT = 3 & next_stage3.valid & (!next_stage3.sdb | next_stage3.entry_valid) then
-      next_stage3.tested := outstanding[next_stage3.tag];
-    endif;
+    clear_check(next_check);
+  endif;
 
-    -- Cycle 1: status message parsed, or the lowest SDB bit taken
-    clear_stage(next_stage2);
-    if front.valid then
-      next_stage2.valid := true;
-      next_stage2.sdb := front.sdb;
-      if front.sdb then
-        n := lowest_bit(front);
-        next_stage2.ncq := n;
-        next_stage2.genuine := front.genuine[n];
-        if front.genuine[n] then
-          next_stage2.expected := front.expected[n];
-        endif;
-        next_front.bits[n] := false;
-        next_front.genuine[n] := false;
-        undefine next_front.expected[n];
-        if front_bit_count() = 1 then
-          clear_front(next_front);
-        endif;
-      else
-        next_stage2.tag := front.tag;
-        next_stage2.genuine := front.status_genuine;
-        if front.status_genuine then
-          next_stage2.expected := front.tag;
-        endif;
-        clear_front(next_front);
+  -- Stage 2 moves on to stage 3 in every cycle.
+  if stage2_valid then
+    next_check.late := true;
+  endif;
+  if check.valid & !go_four then
+    for r: record_t do
+      next_check.mark[r] := check.mark[r] | mark_set[r];
+    endfor;
+  endif;
+
+  -- Stage 1 to stage 2: NCQ bitmap and table read, with the entry still
+  -- waiting to be written taken ahead of the table. The owner check of a
+  -- status tag always passes with one target.
+  if go_two then
+    clear_check(next_check);
+    next_check.valid := true;
+    next_check.genuine := stage1.genuine;
+    if stage1.genuine then
+      next_check.expected := stage1.expected;
+    endif;
+    for r: record_t do
+      next_check.mark[r] := stage1.mark[r] | mark_set[r];
+    endfor;
+    if stage1.sdb then
+      lookup := ncq_table[stage1.ncq];
+      if FORWARD_NEW_ENTRY & entry_valid & entry.ncq = stage1.ncq
+         & (FORWARD_FROM_GRANT | entry_phase != entry_granted) then
+        lookup.valid := true;
+        lookup.offset := entry.tag;
+      endif;
+      next_check.pass := ncq_bitmap[stage1.ncq] & lookup.valid;
+      if next_check.pass then
+        next_check.tag := lookup.offset;
+      endif;
+    else
+      next_check.pass := true;
+      next_check.tag := stage1.tag;
+    endif;
+    if FAULT = 3 & next_check.pass then
+      next_check.tested := outstanding[next_check.tag];
+    endif;
+    clear_stage1(next_stage1);
+  elsif stage1.valid then
+    for r: record_t do
+      next_stage1.mark[r] := stage1.mark[r] | mark_set[r];
+    endfor;
+  endif;
+
+  -- Expansion: the lowest bit goes to stage 1 whenever stage 1 is empty
+  if pick then
+    n := lowest_bit(expand.bits);
+    clear_stage1(next_stage1);
+    next_stage1.valid := true;
+    next_stage1.sdb := true;
+    next_stage1.ncq := n;
+    next_stage1.genuine := expand.genuine[n];
+    if expand.genuine[n] then
+      next_stage1.expected := expand.expected[n];
+    endif;
+    for r: record_t do
+      next_stage1.mark[r] := expand.mark[r] | mark_set[r];
+    endfor;
+    next_expand.bits[n] := false;
+    next_expand.genuine[n] := false;
+    undefine next_expand.expected[n];
+  endif;
+  if expand.valid then
+    for r: record_t do
+      next_expand.mark[r] := expand.mark[r] | mark_set[r];
+    endfor;
+    if bit_count(next_expand.bits) = 0 then
+      clear_expand(next_expand);
+    endif;
+  endif;
+
+  -- Input buffer head taken into stage 1, and an SDB FIS's other bits into
+  -- the expansion
+  if take then
+    head_message := buffer[0];
+    buffer[0] := buffer[1];
+    clear_message(buffer[1]);
+    buffer_count := buffer_count - 1;
+
+    clear_stage1(next_stage1);
+    next_stage1.valid := true;
+    next_stage1.mark := beat_mark;
+    if head_message.sdb then
+      n := lowest_bit(head_message.bits);
+      next_stage1.sdb := true;
+      next_stage1.ncq := n;
+      next_stage1.genuine := head_message.genuine[n];
+      if head_message.genuine[n] then
+        next_stage1.expected := head_message.expected[n];
+      endif;
+      if bit_count(head_message.bits) > 1 then
+        next_expand.valid := true;
+        next_expand.bits := head_message.bits;
+        next_expand.genuine := head_message.genuine;
+        next_expand.expected := head_message.expected;
+        next_expand.bits[n] := false;
+        next_expand.genuine[n] := false;
+        undefine next_expand.expected[n];
+        next_expand.mark := beat_mark;
+      endif;
+    else
+      next_stage1.tag := head_message.tag;
+      next_stage1.genuine := head_message.status_genuine;
+      if head_message.status_genuine then
+        next_stage1.expected := head_message.tag;
       endif;
     endif;
   endif;
 
-  -- Cycle 0: message captured
+  -- Records: one is freed once none of its marked messages is untested
+  for r: record_t do
+    record_valid[r] := mark_set[r] | record_valid[r] & record_held[r];
+    if mark_set[r] then
+      record_tag[r] := frame_offered_tag;
+    elsif !record_valid[r] then
+      undefine record_tag[r];
+    endif;
+  endfor;
+  held_count := buffer_count;
+  buffer_marked := next_buffer_marked;
+
+  -- Message captured in the input buffer
   if sdb != 0 then
-    next_front.valid := true;
-    next_front.sdb := true;
+    clear_message(buffer[buffer_count]);
+    buffer[buffer_count].sdb := true;
     for i: ncq_t do
-      next_front.bits[i] := kind[i] != 0;
-      next_front.genuine[i] := kind[i] = 1;
+      buffer[buffer_count].bits[i] := kind[i] != 0;
+      buffer[buffer_count].genuine[i] := kind[i] = 1;
       if kind[i] = 1 then
-        next_front.expected[i] := port_tag[i];
+        buffer[buffer_count].expected[i] := port_tag[i];
         port_held[i] := false;
         undefine port_tag[i];
       endif;
     endfor;
+    buffer_count := buffer_count + 1;
   elsif status then
-    next_front.valid := true;
-    next_front.sdb := false;
-    next_front.tag := status_tag;
-    next_front.status_genuine := !status_stray;
+    clear_message(buffer[buffer_count]);
+    buffer[buffer_count].tag := status_tag;
+    buffer[buffer_count].status_genuine := !status_stray;
     for i: ncq_t do
       if port_held[i] & port_tag[i] = status_tag then
         port_held[i] := false;
         undefine port_tag[i];
       endif;
     endfor;
+    buffer_count := buffer_count + 1;
   endif;
 
-  -- Frame builder
-  offered := frame_offered();
-  first_offer := offered & !builder_offered;
-  if first_offer then
-    assert !outstanding[builder[0].tag] "frame offered on an outstanding tag";
-  endif;
-  if frame_leaves(send) then
-    sent := builder[0];
-    assert !port_held[sent.ncq] "NCQ tag active twice";
-    assert !port_holds_tag(sent.tag) "port layer already holds this tag";
-    port_held[sent.ncq] := true;
-    port_tag[sent.ncq] := sent.tag;
-    frame_sent := true;
+  -- NCQ-table write of the staged command: a read and a write cycle of
+  -- the table, each in a cycle without a matcher read
+  entry_done := false;
+  if entry_valid then
+    switch entry_phase
+      case entry_granted, entry_waiting:
+        if ncq_read then
+          entry_phase := entry_waiting;
+        else
+          entry_phase := entry_read;
+        endif;
+      case entry_read:
+        entry_phase := entry_write;
+      case entry_write:
+        if !ncq_read then
+          ncq_table[entry.ncq].valid := true;
+          ncq_table[entry.ncq].offset := entry.tag;
+          entry_done := true;
+          entry_valid := false;
+          entry_phase := entry_granted;
+          undefine entry;
+        endif;
+    endswitch;
   endif;
 
-  -- Allocator, first cycle: the target chosen on its available flag and
-  -- its list head read
-  allocate := request & allocation_possible();
+  -- Builder output register
+  report := out_phase = out_first;
+  if report then
+    report_tag := out.tag;
+  endif;
+  taken := send & (out_phase = out_first | out_phase = out_offered);
+  if taken then
+    assert !port_held[out.ncq] "NCQ tag active twice";
+    assert !port_holds_tag(out.tag) "port layer already holds this tag";
+    port_held[out.ncq] := true;
+    port_tag[out.ncq] := out.tag;
+    out_phase := out_none;
+    undefine out;
+  elsif out_phase = out_first then
+    out_phase := out_offered;
+  elsif out_phase = out_entered & send then
+    out_phase := out_first;
+  endif;
 
-  -- Release FIFO head: word read, then word written, when the
-  -- allocator does not read the bank
-  if !allocate & release_count > 0 then
+  -- Builder active register: first beat, then the last beat, which enters
+  -- the output register once the previous frame's last beat has left
+  if push_last then
+    out := active;
+    if send then
+      out_phase := out_first;
+    else
+      out_phase := out_entered;
+    endif;
+    active_valid := false;
+    active_last := false;
+    undefine active;
+  elsif first_beat then
+    active_last := true;
+  endif;
+
+  -- Store: the command is written once its NCQ entry is written, and moves
+  -- to the active register when that is free
+  phase := store;
+  all_written := phase = store_writing & entry_done;
+  move := (phase = store_written | all_written) & !active_valid;
+  pop_fire := phase = store_need_tag & available;
+  allocate := phase = store_popped;
+
+  -- Release FIFO head: word read, then word written, when the allocator
+  -- does not read the bank
+  release_written := false;
+  if !pop_fire & release_count > 0 then
     if release_read_done then
       released := release_fifo[0];
       release_written := true;
@@ -604,96 +873,92 @@ begin
     endif;
   endif;
 
-  -- NCQ queue head: word read, then word written, when the matcher does
-  -- not read the table
-  if !ncq_bank_busy & ncq_queue_count > 0 then
-    if ncq_read_done then
-      ncq_table[ncq_queue[0].ncq].valid := true;
-      ncq_table[ncq_queue[0].ncq].offset := ncq_queue[0].tag;
-      for i: 0..NCQ_QUEUE_DEPTH-1 do
-        if i + 1 < NCQ_QUEUE_DEPTH then
-          ncq_queue[i] := ncq_queue[i + 1];
-        endif;
-      endfor;
-      undefine ncq_queue[NCQ_QUEUE_DEPTH-1];
-      ncq_queue_count := ncq_queue_count - 1;
-      ncq_read_done := false;
-    else
-      ncq_read_done := true;
-    endif;
-  endif;
-
   -- Clock edge
 
-  if OUTSTANDING_AT_OFFER & first_offer then
-    outstanding[builder[0].tag] := true;
+  -- The matcher sets the outstanding bit from the report, a cycle after the
+  -- first offer.
+  if OUTSTANDING_FROM_REPORT & frame_offered then
+    assert !outstanding[frame_offered_tag] "frame offered on an outstanding tag";
+    outstanding[frame_offered_tag] := true;
+  elsif !OUTSTANDING_FROM_REPORT & report then
+    assert !outstanding[report_tag] "frame offered on an outstanding tag";
+    outstanding[report_tag] := true;
   endif;
-  if frame_sent then
-    if !OUTSTANDING_AT_OFFER then
-      outstanding[sent.tag] := true;
-    endif;
-    builder[0] := builder[1];
-    undefine builder[1];
-    builder_count := builder_count - 1;
-    builder_offered := false;
+  frame_offered := report;
+  if report then
+    frame_offered_tag := report_tag;
   else
-    builder_offered := offered;
+    undefine frame_offered_tag;
   endif;
 
-  if late_ncq_write then
-    assert ncq_queue_count < NCQ_QUEUE_DEPTH "NCQ queue overflow";
-    ncq_queue[ncq_queue_count] := late_write;
-    ncq_queue_count := ncq_queue_count + 1;
-    late_ncq_write := false;
-    undefine late_write;
+  if move then
+    active_valid := true;
+    active_last := false;
+    active := staged;
+    undefine staged;
   endif;
 
-  -- Allocator, second cycle: tag back from the list, lowest free NCQ tag
-  -- picked, its NCQ write queued and the command handed to the builder
-  if picked then
-    assert !owned[picked_tag] "tag handed out twice";
-    owned[picked_tag] := true;
-    n := 0;
-    while ncq_bitmap[n] & n < DEPTH-1 do
-      n := n + 1;
-    endwhile;
-    assert !ncq_bitmap[n] "no NCQ tag free";
-    ncq_bitmap[n] := true;
-    context_ncq[picked_tag] := n;
-
-    if QUEUE_NCQ_ENTRY_WITH_BIT then
-      assert ncq_queue_count < NCQ_QUEUE_DEPTH "NCQ queue overflow";
-      ncq_queue[ncq_queue_count].tag := picked_tag;
-      ncq_queue[ncq_queue_count].ncq := n;
-      ncq_queue_count := ncq_queue_count + 1;
-    else
-      late_ncq_write := true;
-      late_write.tag := picked_tag;
-      late_write.ncq := n;
-    endif;
-
-    builder[builder_count].tag := picked_tag;
-    builder[builder_count].ncq := n;
-    builder_count := builder_count + 1;
+  -- First allocator cycle. The candidates are the bitmap that the target
+  -- choice saw, a cycle old.
+  if pop_fire then
+    for k: ncq_t do
+      candidates[k] := !ncq_seen[k];
+    endfor;
   endif;
+  ncq_seen := ncq_bitmap;
 
-  -- An entry is undefined once read, so that a second read of it fails.
+  -- Second allocator cycle: head entry and the lowest NCQ tag among the
+  -- candidates, bit set and the entry offered from the next cycle, which
+  -- is the grant
   if allocate then
-    picked := true;
-    picked_tag := free_list[head];
+    assert !owned[free_list[head]] "tag handed out twice";
+    staged.tag := free_list[head];
     undefine free_list[head];
     head := (head + 1) % DEPTH;
-  else
-    picked := false;
-    undefine picked_tag;
+    owned[staged.tag] := true;
+    found := false;
+    for k: ncq_t do
+      if !found & candidates[k] then
+        n := k;
+        found := true;
+      endif;
+    endfor;
+    assert found "no NCQ tag free";
+    assert !ncq_bitmap[n] "NCQ tag active twice";
+    ncq_bitmap[n] := true;
+    staged.ncq := n;
+    context_ncq[staged.tag] := n;
+    for k: ncq_t do
+      candidates[k] := false;
+    endfor;
+
+    assert !entry_valid "NCQ queue overflow";
+    entry_valid := true;
+    entry_phase := entry_granted;
+    entry := staged;
   endif;
-  chosen_last := allocate;
+
+  if request then
+    store := store_need_tag;
+  elsif pop_fire then
+    store := store_popped;
+  elsif allocate then
+    store := store_granted;
+  elsif phase = store_granted then
+    store := store_writing;
+  elsif move then
+    store := store_empty;
+  elsif all_written then
+    store := store_written;
+  endif;
 
   if release_written then
     free_list[tail] := released.tag;
     tail := (tail + 1) % DEPTH;
     owned[released.tag] := false;
-    ncq_bitmap[released.ncq] := false;
+    if FAULT != 2 then
+      ncq_bitmap[released.ncq] := false;
+    endif;
     undefine context_ncq[released.tag];
     for i: 0..RELEASE_FIFO_DEPTH-1 do
       if i + 1 < RELEASE_FIFO_DEPTH then
@@ -715,8 +980,8 @@ begin
     release_count := release_count + 1;
   endif;
 
-  -- The available flag is loaded from the count register, so it lags the
-  -- count by one cycle. Allocate and release meet in the count.
+  -- The available flag reaches the target choice a cycle after the count.
+  -- Allocate and release meet in the count.
   available := free_count > 0;
   if FAULT = 1 then
     free_count := free_count - (allocate ? 1 : 0) + (push_release ? 1 : 0);
@@ -724,17 +989,16 @@ begin
     free_count := free_count - (allocate ? 1 : 0) + (release_written ? 1 : 0);
   endif;
 
-  front := next_front;
-  stage2 := next_stage2;
-  stage3 := next_stage3;
-  stage4 := next_stage4;
-  stage5 := next_stage5;
+  expand := next_expand;
+  stage1 := next_stage1;
+  check := next_check;
+  back := next_back;
 end;
 
 ruleset request: boolean; send: boolean; stall: boolean; sdb: sdb_message_t do
   rule "clock"
     inputs_matter(request, send, stall)
-    & (sdb = 0 | response_ready(stall) & sdb_allowed(sdb, send))
+    & (sdb = 0 | response_ready() & sdb_allowed(sdb))
   ==>
   var
     no_tag: tag_t;
@@ -747,7 +1011,7 @@ ruleset request: boolean; send: boolean; stall: boolean;
         status_tag: tag_t; status_stray: boolean do
   rule "clock with a status message"
     inputs_matter(request, send, stall)
-    & response_ready(stall) & status_allowed(status_tag, status_stray, send)
+    & response_ready() & status_allowed(status_tag, status_stray)
   ==>
   begin
     clock(request, send, stall, 0, true, status_tag, status_stray);
@@ -764,8 +1028,8 @@ invariant "free count never runs ahead of the free list"
         endforall
   endforall;
 
-invariant "every tag is free, picked or owned"
-  free_count + (picked ? 1 : 0) + owned_count() = DEPTH;
+invariant "every tag is free or owned"
+  free_count + owned_count() = DEPTH;
 
 invariant "NCQ bitmap matches the owned tags"
   forall n: ncq_t do
@@ -773,8 +1037,18 @@ invariant "NCQ bitmap matches the owned tags"
       exists g: tag_t do owned[g] & context_ncq[g] = n endexists
   endforall;
 
+invariant "marks name records in use"
+  forall r: record_t do
+    !record_valid[r] ->
+      buffer_marked[r] = 0
+      & !(expand.valid & expand.mark[r])
+      & !(stage1.valid & stage1.mark[r])
+      & !(check.valid & check.mark[r])
+  endforall;
+
 liveness "every command completes and every tag returns"
-  free_count = DEPTH
-  & !picked & builder_count = 0 & ncq_queue_count = 0
+  !CHECK_LIVENESS
+  | free_count = DEPTH
+  & store = store_empty & !active_valid & out_phase = out_none & !entry_valid
   & forall n: ncq_t do !port_held[n] endforall
   & !matcher_busy();

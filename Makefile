@@ -48,9 +48,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The README's picture of the routed block, at 0.5 um a pixel
+# The README's pictures of the routed block and its clock tree, at 0.5 um a pixel
 layout-picture: $(FLOW_DIR)/final.def flow/routed_picture.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png \
-	  PICTURE_CLOCK_PNG=$(BUILD)/layout_clock.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_CLOCK_PNG=doc/layout_clock.png PICTURE_RESOLUTION=0.5 \
 	  openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/layout_picture.log; exit 1; }

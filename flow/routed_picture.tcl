@@ -8,9 +8,9 @@ read_def $::env(PICTURE_DEF)
 
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 
-# Signal wiring over the cells, with the supply mesh left out
+# Cells and the upper signal wiring, with the supply mesh and the dense M1 to M4 left out
 set routing {}
-foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
+foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M1 Layers/M2 Layers/M3 Layers/M4} {
   lappend routing -display_option [list $control false]
 }
 save_image -resolution $resolution {*}$routing $::env(PICTURE_PNG)

@@ -17,8 +17,9 @@ Clock            Functional   Scan shift   Notes
 ``reg_clk``      5 ns         10 ns        Register port only, asynchronous to ``clk``
 ================ ============ ============ =================================================
 
-Both clock pins are on M7 at the north centre, and the chip's clock nets that
-reach them must keep to M6 and M7 as the block's own trunk does. Both clocks
+Both clock pins are at the north centre, ``clk`` on M5 and ``reg_clk`` on M7.
+The chip's clock nets that reach them should keep to M6 and M7 as the block's
+own trunk does, and drop to M5 only at the ``clk`` pin. Both clocks
 must run while their resets are held.
 
 
@@ -95,11 +96,14 @@ the block on each side, so that they stay bounded at the core clock.
 Power
 -----
 
-The supply pins are the block's M8 and M9 mesh straps. Signals use M1 to M7
-only. The block's static drop is held within 2.5% per rail from those pins, so
+The supply pins are the block's M8 and M9 mesh straps, 2 um wide with a VDD
+and VSS pair every 10.8 um. Signals use M1 to M7 only. The block's static drop is held within 2.5% per rail from those pins, so
 the chip's drop to the pins must be budgeted separately, because the two add.
 For the grid analysis the macros are taken at 2.0 mW for each fakeram_256x128
 and fakeram7_64x256 and 1.0 mW for each fakeram_256x64, 32 mW in all.
+The analysis feeds each rail at twelve points, one for each bump of a 50 um
+checkerboard of VDD and VSS bumps, on the M9 strap nearest the bump. A chip
+whose bumps over the block are sparser must check the block's drop again.
 
 
 Hand-off views
@@ -112,7 +116,7 @@ View         Contents
 ============ =================================================================
 GDS          Merged layout of the block
 LEF          Abstract with pins, obstructions and supply straps
-Liberty      Timing model at the aged slow corner
+Liberty      Timing models at the aged slow corner and at the fast corner
 Netlist      Scan-inserted gate-level netlist
 SPEF         Extracted parasitics
 SDC          Constraints by mode, derived from the kit by the grade script

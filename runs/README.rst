@@ -1,0 +1,27 @@
+Runs
+====
+
+Each run that decided something has a record here. Slacks are at the slow
+corner in mode func for setup and the worst corner for hold, in ps. Before the
+sign-off runs they are the flow's own figures with ideal clocks. Overflow is
+the global router's count of gcells still one track over capacity after repair,
+all cleared by the detailed router. DRC is the sign-off count after the detailed
+router. Area is the die area, or the synthesized cell area where noted. n/r
+marks a figure that the run did not report.
+
+============================== =================== ============= ========== ======== ========= ========= === ===========
+Run                            Layout from         Stage reached WNS (ps)   TNS (ps) Hold (ps) Overflow  DRC Area (um2)
+============================== =================== ============= ========== ======== ========= ========= === ===========
+01 first synthesis, 32 targets before 7037941      synthesis     -31 (est.) n/r      n/r       n/r       n/r 7,060 cells
+01 first synthesis, 24 targets 8898b19             synthesis     met (est.) n/r      n/r       n/r       n/r 6,647 cells
+02 south row, equal channels   before 7037941      placement     -64        n/r      n/r       n/r       n/r n/r
+03 long paths, round 0         7037941             placement     -133.7     -1,651.4 n/r       n/r       n/r 56,687 die
+03 long paths, round 3         8898b19             placement     +17.4      0.0      n/r       n/r       n/r 56,687 die
+04 first full pass             cdcd26a, 24 targets sign-off      +20.5      0.0      +5.8      n/r       0   55,476 die
+05 supply mesh, before         4d0b4fd             sign-off      +0.4       0.0      +6.7      n/r       0   55,476 die
+06 frozen RTL                  2605b9f             sign-off      +18.3      0.0      +4.7      27 gcells 0   55,476 die
+============================== =================== ============= ========== ======== ========= ========= === ===========
+
+Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
+outline is fixed at 288.576 by 192.240 um. Sign-off figures are kept in
+``signoff.csv``, which the sign-off command compares with each new run.

@@ -44,6 +44,11 @@ report at the end of the ECO stage gave +8.5 ps of setup and +6.5 ps of hold
 before the mesh change and +19.0 and +8.6 ps after it, close to the sign-off
 figures.
 
+A second run on the same layout with ``--record`` wrote the main figures to
+``signoff.csv``. It gave the same figures to the last digit and ended
+``SIGNOFF OPEN``, with only the mutant draw open. Its verdict lines are in
+``06-signoff-verdicts.txt``.
+
 The project's own checks ran on the same layout. The scan shift, reset
 unknowns, power-source, floorplan and placed-netlist equivalence checks passed.
 The grade check passed everything but the clock layers of three trunk nets,

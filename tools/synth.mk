@@ -12,7 +12,7 @@ SYNTH_CONSTRAINTS = constraints/func.sdc constraints/clocks.tcl constraints/port
 SYNTH_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_[0-9]*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: synth eqcheck-synth eqcheck-place
+.PHONY: synth equivalence-synth equivalence-place
 
 synth: $(SYNTH_DIR)/rundu_vst.v
 
@@ -41,9 +41,9 @@ define eqcheck_netlist
 	tail -5 $(2)/run.log
 endef
 
-eqcheck-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+equivalence-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 	$(call eqcheck_netlist,$(SYNTH_DIR)/rundu_vst.v,$(SYNTH_EQCHECK_DIR))
 
 # The last netlist of the placement flow, scan-stitched, against the RTL
-eqcheck-place: $(FLOW_DIR)/place.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+equivalence-place: $(FLOW_DIR)/place.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 	$(call eqcheck_netlist,$(FLOW_DIR)/place.v,$(BUILD)/eqcheck/place)

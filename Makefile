@@ -32,7 +32,7 @@ signoff: backend
 	$(MAKE) checks check-floorplan check-cases
 
 # Continuous integration: every step runs, and the closing line counts them
-CI_STEPS = signoff-function place eqcheck-place signoff-early check-floorplan check-floorplan-cases
+CI_STEPS = signoff-function place equivalence-place signoff-early check-floorplan check-floorplan-cases
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -17,9 +17,8 @@ Clock            Functional   Scan shift   Notes
 ``reg_clk``      5 ns         10 ns        Register port only, asynchronous to ``clk``
 ================ ============ ============ =================================================
 
-Both clock pins are at the north centre, ``clk`` on M5 and ``reg_clk`` on M7.
-The chip's clock nets that reach them should keep to M6 and M7 as the block's
-own trunk does, and drop to M5 only at the ``clk`` pin. Both clocks
+Both clock pins are on M7 at the north centre, and the chip's clock nets that
+reach them must keep to M6 and M7 as the block's own trunk does. Both clocks
 must run while their resets are held.
 
 

@@ -190,6 +190,14 @@ set_io_pin_constraint -pin_names [port_names $north_scan_pins] \
   -region top:[expr {$north_centre + $clock_half_span}]-$north_pins_east
 place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
 
+# Clock pins on M7, the trunk's layer, so that neither clock has to come down to M5 at the edge
+foreach port $trunk_layer_pins {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $port -layer [lindex $north_pin_layers end] -location [list $x $core_height] \
+    -force_to_die_boundary
+}
+
 file mkdir $reports
 report_design_area
 write_db $results/floorplan.odb

@@ -60,6 +60,7 @@ set west_pins {vq_*}
 set east_pins {pl_*}
 set north_register_pins {reg_*}
 set north_clock_pins {clk rst_n reg_clk reg_rst_n}
+set trunk_layer_pins {clk reg_clk}
 set north_scan_pins {scan_*}
 set side_pin_layers {M4 M6}
 set north_pin_layers {M5 M7}

@@ -29,7 +29,7 @@ signoff-early: $(FLOW_DIR)/place.def
 # The whole sign-off on the routed design, then the project's own checks
 signoff: backend
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) checks check-floorplan check-cases
+	$(MAKE) -k checks check-floorplan check-cases
 
 # Continuous integration: every step runs, and the closing line counts them
 CI_STEPS = signoff-function place equivalence-place signoff-early check-floorplan check-floorplan-cases

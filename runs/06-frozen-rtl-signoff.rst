@@ -46,11 +46,10 @@ figures.
 
 A second run on the same layout with ``--record`` wrote the main figures to
 ``signoff.csv``. It gave the same figures to the last digit and ended
-``SIGNOFF OPEN``, with only the mutant draw open. Its verdict lines are in
-``06-signoff-verdicts.txt``.
+``SIGNOFF OPEN``, with only the mutant draw open.
 
 The project's own checks ran on the same layout. The scan shift, reset
 unknowns, power-source, floorplan and placed-netlist equivalence checks passed.
 The grade check passed everything but the clock layers of three trunk nets,
 each a buffer placed 1 to 2 um from the port or buffer that drives it, joined
-by 1.2 to 1.8 um of M2 or M3. That stands as an open item.
+by 1.2 to 1.8 um of M2 or M3. Run 07 took that up.

@@ -17,26 +17,26 @@ and the logic in the band between them. The clock tree alone is in
 
 ## Targets and results
 
-Figures are from the sign-off run of runs/06-frozen-rtl-signoff.rst on the
-layout of commit 2605b9f. Slacks through the macros, the power and the drop rest
+Figures are from the sign-off run of runs/07-clock-pins-on-m7.rst on the
+layout of commit 307a045. Slacks through the macros, the power and the drop rest
 on typical-only macro views and are estimates.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +18.3 ps |
-| Hold at SS and FF | met | +25.8 ps (SS), +4.7 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +25.7 ps |
+| Hold at SS and FF | met | +31.6 ps (SS), +9.5 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) |
-| Scan shift, both clocks | 10 ns | setup slack +700 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps | met; clock slew 28.6 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | 77 of 80 nets; 3 open (see below) |
-| SLVT share | at most 25% | 3.4% |
+| Scan shift, both clocks | 10 ns | setup slack +732 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps | met; clock slew 28.9 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | 81 of 82 nets; 1 open (see below) |
+| SLVT share | at most 25% | 2.6% |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um, 53.39% |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met |
 | Static IR drop per rail | at most 2.5% | 2.33% (16.3 mV) |
 | Scan chains | at most 800 flops | 20 chains, longest 598 |
 | Command and completion interval | 8 cycles each | 5.64 and 5.64 |
 | Completion latency | at most 8 cycles | 8 |
-| Cells as placed | about 48,000 | 45,599 (sign-off count); 77,632 with buffers and inverters |
+| Cells as placed | about 48,000 | 45,599 (sign-off count); 76,817 with buffers and inverters |
 | Router and DRC violations | none | 0 and 0 |
 | Power at TT, workload | | 94.5 mW |
 
@@ -53,8 +53,8 @@ the project's one open check:
 
 - Mutants, full draw: 23 of 30 caught against a bar of 26. The seven survivors
   are argued in doc/verification.rst to be invisible at the ports.
-- The project's clock-layer check: three trunk nets join a buffer to a port or
-  buffer 1 to 2 um away with 1.2 to 1.8 um of M2 or M3.
+- The project's clock-layer check: one trunk net joins a tree buffer to a
+  buffer 1.6 um away with 1.14 um of M2.
 
 Closed: the testbench and coverage, equivalence of the synthesized, placed and
 routed netlists, crossings, setup and hold in both modes at every corner, slew

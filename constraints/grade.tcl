@@ -6,7 +6,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } elseif {[info exists ::env(FLOW_HOME)]} {
   set grade_liberty_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 } else {
-  set grade_liberty_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+  error "grade: neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's Liberty can't be found"
 }
 
 # Library name and default maximum transition in ps, from the lines before the first cell

@@ -1,7 +1,7 @@
 # Floorplan and placement with laypnr; pictures with OpenROAD
 
-FLOW_DIR ?= build/flow
-FLOW_NETLIST ?= build/synth/rundu_vst.v
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/rundu_vst.v
 FLOW_SDC ?= constraints/func.sdc
 PNR_THREADS ?= 6
 LAYPNR ?= laypnr

@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and hand-off views with laypnr; layout stream with KLayout; pictures with OpenROAD
 
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/func.sdc
 PNR_THREADS ?= 6
 LAYPNR ?= laypnr

@@ -1,14 +1,14 @@
 # The project's own checks beside the sign-off command; the simulations' command lines are in tools/checks_sim.mk
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # Layout under check: the final one once it exists, else the placed one
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place.v)
-CHECK_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/place.def)
-CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
-CHECK_SYNTH ?= build/synth/rundu_vst.v
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/flow/final.v) $(BUILD)/flow/place.v)
+CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/flow/final.def) $(BUILD)/flow/place.def)
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/flow/floorplan.def
+CHECK_SYNTH ?= $(BUILD)/synth/rundu_vst.v
 CHECK_RTL ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv)))
 CHECK_MODELS ?= $(wildcard models/*.sv)
 CHECK_SDC_DIR ?= constraints

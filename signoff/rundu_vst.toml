@@ -4,10 +4,14 @@ include = "signoff/rundu_vst.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder, so that a second layout can be judged beside the main one (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rundu_vst.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/rundu_vst.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # Modes
 

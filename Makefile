@@ -3,6 +3,7 @@
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/rundu_vst.toml
 SIGNOFF_THREADS ?= 8
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -20,15 +21,15 @@ model:
 
 # Lock, design, bench, coverage and mutants need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_DIR)/place.def
+	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
 # The whole sign-off on the routed design, then the project's own checks
 signoff: backend
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) --out $(BUILD)/signoff/rundu_vst
 	$(MAKE) -k checks check-floorplan check-cases
 
 # Continuous integration: every step runs, and the closing line counts them

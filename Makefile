@@ -1,19 +1,23 @@
 # Rundu-VST build: synthesis, layout, the project's own checks and sign-off
 
 BUILD ?= build
+.DEFAULT_GOAL := all
 SIGNOFF_CONFIG = signoff/rundu_vst.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS)
 
 include tools/tools.mk
 include scripts/checks.mk
+-include tools/handoff.mk
+-include scripts/handoff.mk
+include scripts/pictures.mk
 
-.PHONY: all ci model signoff signoff-function signoff-early handoff layout-picture
+.PHONY: all ci model signoff signoff-function signoff-early handoff
 
 all: handoff
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC, with the layout picture
-handoff: backend
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+handoff: backend $(HANDOFF_VIEWS)
 
 # Protocol models, outside CI
 model:
@@ -48,10 +52,3 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# The README's pictures of the routed block and its clock tree, at 0.5 um a pixel
-layout-picture: $(FLOW_DIR)/final.def flow/routed_picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png \
-	  PICTURE_CLOCK_PNG=doc/layout_clock.png PICTURE_RESOLUTION=0.5 \
-	  openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/layout_picture.log; exit 1; }

@@ -31,9 +31,10 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off on the routed design, then the project's own checks
+# The whole sign-off on the routed design, then the project's own checks. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 signoff: backend
-	$(SIGNOFF) --out $(BUILD)/signoff/rundu_vst
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
 	$(MAKE) -k checks check-floorplan check-cases
 
 # Continuous integration: every step runs, and the closing line counts them

@@ -101,14 +101,14 @@ def wire_rectangles(words, units):
     return rectangles
 
 
-def bump_sites(die):
+def bump_sites(die, pitch):
     x0, y0, x1, y1 = die
-    columns = int((x1 - x0) // BUMP_PITCH_UM) + 1
-    rows = int((y1 - y0) // BUMP_PITCH_UM) + 1
+    columns = int((x1 - x0) // pitch) + 1
+    rows = int((y1 - y0) // pitch) + 1
     for column in range(columns):
         for row in range(rows):
-            x = (x0 + x1) / 2 + (column - (columns - 1) / 2) * BUMP_PITCH_UM
-            y = (y0 + y1) / 2 + (row - (rows - 1) / 2) * BUMP_PITCH_UM
+            x = (x0 + x1) / 2 + (column - (columns - 1) / 2) * pitch
+            y = (y0 + y1) / 2 + (row - (rows - 1) / 2) * pitch
             yield SUPPLY_NETS[(column + row) % 2], x, y
 
 
@@ -128,11 +128,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--pitch", type=float, default=BUMP_PITCH_UM, help="bump pitch in um")
     arguments = parser.parse_args()
+    if arguments.pitch <= 0:
+        parser.error("--pitch must be positive")
 
     die, shapes = supply_shapes(arguments.layout, wires=False)
     sources = {net: [] for net in SUPPLY_NETS}
-    for net, x, y in bump_sites(die):
+    for net, x, y in bump_sites(die, arguments.pitch):
         candidates = crossings(shapes[net])
         if not candidates:
             sys.exit(f"no crossing of {BUMP_LAYER} and {STRAP_LAYER} pins of {net} in {arguments.layout}")
@@ -142,7 +145,7 @@ def main():
 
     with open(arguments.output, "w") as output:
         output.write(f"# Written by scripts/power_sources.py from {arguments.layout}: bumps on a "
-                     f"{BUMP_PITCH_UM:g} um checkerboard, each at its net's nearest {BUMP_LAYER}/{STRAP_LAYER} crossing\n")
+                     f"{arguments.pitch:g} um checkerboard, each at its net's nearest {BUMP_LAYER}/{STRAP_LAYER} crossing\n")
         output.write("[power]\n")
         for net in SUPPLY_NETS:
             points = ", ".join(f'["{BUMP_LAYER}", {x:g}, {y:g}]' for x, y in sorted(sources[net]))

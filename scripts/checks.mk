@@ -40,16 +40,19 @@ check-scan-shift: $(CHECKS_DIR)/cells.v
 	  test $$status -eq 0 && grep -q '^Scan shift: 20 passed, 0 failed$$' $(CHECKS_DIR)/scan/shift.log \
 	  || { echo "FAIL: the scan shift simulation did not pass all 20 chains"; exit 1; }
 
-# Control outputs after reset, on the RTL, the synthesized netlist and the layout's netlist
+# Control outputs and assertions after reset, on the RTL, the synthesized netlist and the layout's netlist. Each
+# run's exit status goes beside its log, and a run that takes over five minutes is stopped and fails.
 check-reset-unknowns: $(CHECKS_DIR)/cells.v
 	mkdir -p $(CHECKS_DIR)/reset
-	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_RTL) $(CHECK_MODELS) \
-	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/rtl.log)
-	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_SYNTH) $(CHECK_MODELS) \
-	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/synthesized.log)
-	-$(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_NETLIST) $(CHECK_MODELS) \
-	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/layout.log)
-	sh scripts/tally.sh "Reset unknowns" $(addprefix $(CHECKS_DIR)/reset/,rtl.log synthesized.log layout.log)
+	rm -f $(CHECKS_DIR)/reset/*.log $(CHECKS_DIR)/reset/*.status
+	timeout 300 $(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_RTL) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/rtl.log); echo $$? > $(CHECKS_DIR)/reset/rtl.status
+	timeout 300 $(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_SYNTH) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/synthesized.log); echo $$? > $(CHECKS_DIR)/reset/synthesized.status
+	timeout 300 $(call check_simulation,reset_unknown_tb,,$(CHECKS_DIR)/cells.v $(CHECK_NETLIST) $(CHECK_MODELS) \
+	  tb/reset_unknown_tb.sv,$(CHECKS_DIR)/reset/layout.log); echo $$? > $(CHECKS_DIR)/reset/layout.status
+	SIMULATION_ERRORS='$(CHECK_SIMULATION_ERRORS)' SIMULATION_DETAIL='$(CHECK_SIMULATION_DETAIL)' \
+	  sh scripts/tally.sh "Reset unknowns" $(addprefix $(CHECKS_DIR)/reset/,rtl.log synthesized.log layout.log)
 
 # SLVT share, clock trunk layers and utilization of the layout; the grade in each mode's constraints as read
 check-grade:

@@ -110,9 +110,10 @@ Check          What it holds                                      Bad inputs
 ============== ================================================== ==========================
 Scan shift     A pattern shifted through each of the 20 chains    scan_chain_cut,
                of the final netlist comes out intact and in order scan_flop_loads_data
-Reset unknowns No control output is unknown after reset, in       reset_core_reset_lost
-               four-state simulation of the RTL, the synthesized
-               netlist and the final netlist
+Reset unknowns No control output is unknown after reset, and no   reset_core_reset_lost,
+               assertion or error fails, in four-state            reset_assertion_during_reset,
+               simulation of the RTL, the synthesized netlist and reset_assertion_after_reset
+               the final netlist. A run that cannot finish fails.
 Grade          SLVT at most 25% of cells, utilization against     grade_slvt_over_limit,
                the outline, clock nets above the leaf buffers on  grade_utilization_off,
                M6 and M7 only, the grade's derates and limits in  grade_clock_trunk_low,

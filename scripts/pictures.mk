@@ -7,12 +7,21 @@ SPARSE_PITCH ?= 100
 
 .PHONY: layout-picture pin-table ir-sparse $(NOTES_DIR)/ir_sparse.toml
 
-# The README's pictures of the routed block and its clock tree, at 0.5 um a pixel
-layout-picture: $(FLOW_DIR)/final.def flow/routed_picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png \
-	  PICTURE_CLOCK_PNG=doc/layout_clock.png PICTURE_RESOLUTION=0.5 \
-	  openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+# The README's floorplan picture, and the clock tree alone at 0.5 um a pixel. The routed picture that the
+# clock script also writes is left in the notes folder.
+LAYOUT_PICTURE ?= doc/layout.png
+CLOCK_PICTURE ?= doc/layout_clock.png
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+layout-picture: flow/floorplan_picture.py flow/routed_picture.tcl flow/settings.tcl
+	test -f $(NOTES_DEF) || { echo "no layout at $(NOTES_DEF)"; exit 1; }
+	mkdir -p $(NOTES_DIR)
+	FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(PICTURE_PYTHON) flow/floorplan_picture.py --def $(NOTES_DEF) \
+	  --output $(LAYOUT_PICTURE)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NOTES_DEF) PICTURE_PNG=$(NOTES_DIR)/layout_routed.png \
+	  PICTURE_CLOCK_PNG=$(CLOCK_PICTURE) PICTURE_RESOLUTION=0.5 \
+	  openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(NOTES_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(NOTES_DIR)/layout_picture.log; exit 1; }
 
 # Signal pins by edge and interface, for the integration notes
 pin-table:

@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-# Interfaces in the order of the interface document; a clock or reset keeps a row of its own
+# Interfaces as the interface document names them, with a row for each clock and reset
 GROUPS = [
     ("``vq_req``", r"vq_req_"),
     ("``vq_cpl``", r"vq_cpl_"),

@@ -57,7 +57,41 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_cells $results/final.v
+
+# Abstract for the chip. The writer closes every layer in use, M8, M9 and the threshold implants too, and its
+# obstructions on M8 and M9 would cover the supply straps. We keep them on the signal layers only.
 write_abstract_lef -bloat_occupied_layers $results/final.lef
+set tech [[ord::get_db] getTech]
+set signal_layers {}
+for {set level 1} {$level <= [[$tech findLayer $signal_top_layer] getRoutingLevel]} {incr level} {
+  lappend signal_layers [[$tech findRoutingLayer $level] getName]
+}
+set channel [open $results/final.lef]
+set lines [split [read -nonewline $channel] "\n"]
+close $channel
+set abstract {}
+set in_obstruction 0
+set kept 1
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+    set in_obstruction 0
+    set kept 1
+  } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+    set kept [expr {[lindex $words 1] in $signal_layers}]
+  }
+  if {$kept} {
+    lappend abstract $line
+  }
+  if {[lindex $words 0] eq "CLASS" && [lindex $words 1] eq "BLOCK" && [lsearch -regexp $lines {^\s*ORIGIN\M}] < 0} {
+    lappend abstract "  ORIGIN 0 0 ;"
+  }
+}
+set channel [open $results/final.lef w]
+puts $channel [join $abstract "\n"]
+close $channel
 
 # What the layout stream needs, for the merge that follows
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]

@@ -33,7 +33,40 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set clock_leaf_nets [lsort -unique $clock_leaf_nets]
-puts "Clock leaf nets: [llength $clock_leaf_nets], macro clock nets: [llength $macro_clock_nets]"
+
+# Nets above the leaf buffers, those whose every load is a buffer, from both clock ports down. The clock layer
+# range binds only the global router, and the detailed router joined two tree buffers 1.6 um apart on M2. Each
+# of these nets therefore gets the trunk's layers of its own too, which the detailed router keeps to except on
+# the way into pins.
+set clock_trunk_nets {}
+set pending [list [[$block findBTerm $core_clock_port] getNet] [[$block findBTerm $register_clock_port] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads 0
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set lib_cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+    if {$lib_cell eq "" || (![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter])} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend outputs [$pin getNet]
+      }
+    }
+  }
+  if {$loads && [llength $outputs] == $loads} {
+    lappend clock_trunk_nets [$net getName]
+    lappend pending {*}$outputs
+  }
+}
+puts "Clock trunk nets: [llength $clock_trunk_nets], leaf nets: [llength $clock_leaf_nets],\
+  macro clock nets: [llength $macro_clock_nets]"
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }

@@ -459,6 +459,51 @@ has been offered. The port layer must therefore send exactly one ending message
 per command.
 
 
+Commands held inside the block
+------------------------------
+
+The block goes on taking requests while ``pl_cmd_ready`` is low, until its
+command path is full. The path holds the first two beats of the frame at the
+pins, a frame being read out into them, one command waiting for that, one
+decoded request and two request beats. Starting from a path with no frame in
+progress, and with free tags in every pool that the requests name, ``vq_req``
+takes exactly the number of whole requests in the table while ``pl_cmd_ready``
+stays low, counting only requests that lead to a frame. In the right-hand
+column the first two beats of one more request are taken as well.
+
+=========================== ==================== ========================
+Frame at the pins           Requests of 2 beats  Requests of 3 or 4 beats
+=========================== ==================== ========================
+Register Host to Device FIS 5                    4
+SSP COMMAND frame           4                    3
+=========================== ==================== ========================
+
+A FIS fits whole into the two beats at the pins, so the frame behind it can be
+read out and one more command is held. No last beat is offered in this time,
+so none of these commands is outstanding yet. A port layer that lowers
+``pl_cmd_ready`` for want of credits therefore finds at most five frames
+waiting when it raises it again.
+
+The block keeps four frame records, which carry out the rule of Dropped
+messages for messages that are still being checked when a frame is offered. A
+frame whose last beat is first offered while a message that arrived earlier
+has not yet been checked against the outstanding tags takes a record, and the
+record is free again once every such message has been checked. While all four
+records are taken, the last beat of the next frame waits inside the block
+whatever ``pl_cmd_ready`` does, and its earlier beats may still move. That
+frame then holds its place like an SSP COMMAND frame in the table above.
+
+A Set Device Bits FIS counts as checked only once its last SActive bit has been
+checked, so a long expansion holds records for its whole length. For example,
+while ``vq_cpl_ready`` is low and an expansion has stopped, the last beats of
+exactly four frames are offered on ``pl_cmd`` and the fifth frame waits. With
+``pl_cmd_ready`` high and requests of 2 beats that each lead to a FIS, ``vq_req``
+then takes exactly eight requests: four whose frames are offered and four held
+behind them. A second SDB FIS that arrives during this time takes over the
+records once the first has been checked, and if it stops in turn, four more
+frames are offered before the next one waits.
+
+
 Segment lookups
 ---------------
 

@@ -1,61 +1,200 @@
 Integration notes
 =================
 
-``rundu_vst`` sits between the tile's virtqueue front end on its west edge and
+``rundu_vst`` is one flat block of 288.576 by 192.240 um, and its core fills
+the die. It sits between the tile's virtqueue front end on its west edge and
 the port layer on its east edge, with the register port, clocks, resets and
-scan pins on its north edge. Its ports, message formats and registers are
-specified in the interface document.
+scan pins on its north edge. The south edge is the macro row and has no pins.
+Its ports, message formats and registers are specified in the interface
+document.
+
+Every figure below comes from run 07, which is the layout of commit 307a045
+and its sign-off, unless the text names another run. The README says whether
+the block is signed off.
+
+
+Pins
+----
+
+The table lists the signal pins by edge, in their order along it. The west and
+east edges run from south to north and the north edge from west to east.
+Positions are pin centres in um from the die's lower left corner, so they are
+y on the west and east edges and x on the north edge. ``make pin-table``
+prints the table from the routed DEF of run 07 with scripts/pin_table.py.
+
+===== ============== ==== ============== ========= =======
+Edge  Interface      Pins Layers         From (um) To (um)
+===== ============== ==== ============== ========= =======
+West  ``vq_req``     259  M4 156, M6 103 91.596    114.636
+West  ``vq_cpl``     259  M4 164, M6 95  110.220   142.224
+East  ``pl_seg_rsp`` 130  M4 84, M6 46   86.604    103.980
+East  ``pl_seg_req`` 13   M4 9, M6 4     87.180    95.724
+East  ``pl_cmd``     146  M4 89, M6 57   101.136   115.728
+East  ``pl_rsp``     137  M4 86, M6 51   127.788   148.332
+North Register port  79   M5 43, M7 36   134.412   143.632
+North ``reg_rst_n``  1    M5             143.724   143.724
+North ``clk``        1    M7             143.760   143.760
+North ``reg_clk``    1    M7             143.824   143.824
+North ``rst_n``      1    M7             144.912   144.912
+North ``scan_in``    20   M5 11, M7 9    147.660   217.548
+North ``scan_out``   20   M5 13, M7 7    148.112   217.356
+North ``scan_en``    1    M7             214.288   214.288
+===== ============== ==== ============== ========= =======
+
+The side pins are on M4 and M6, the horizontal layers, and the north pins on M5
+and M7, the vertical ones. Each pin is a stub of minimum width that reaches 84
+nm into the die on M4 and M5 and 70 nm on M6 and M7. Within a group the bits
+are not in index order, because the pin placer chose each bit's slot by the
+places of the cells that it connects to. The LEF abstract holds the exact place
+of every pin. Where the ranges of two groups overlap, their pins interleave,
+for example ``vq_req`` and ``vq_cpl`` between 110.2 and 114.6 um.
 
 
 Clocks
 ------
 
-================ ============ ============ =================================================
-Clock            Functional   Scan shift   Notes
-================ ============ ============ =================================================
-``clk``          1.111 ns     10 ns        Every stream and the register file
-``reg_clk``      5 ns         10 ns        Register port only, asynchronous to ``clk``
-================ ============ ============ =================================================
+=========== ============ ============ ================================= ==================================
+Clock       Functional   Scan shift   Entry                             Drives
+=========== ============ ============ ================================= ==================================
+``clk``     1.111 ns     10 ns        M7 pin, north edge, x = 143.760   Every stream and the register file
+``reg_clk`` 5 ns         10 ns        M7 pin, north edge, x = 143.824   Register port only
+=========== ============ ============ ================================= ==================================
 
-Both clock pins are on M7 at the north centre, and the chip's clock nets that
-reach them must keep to M6 and M7 as the block's own trunk does. Both clocks
-must run while their resets are held.
+The two clocks are asynchronous. The chip's clock nets that reach these pins
+must keep to M6 and M7, as the block's own trunk does, because the
+specification allows no other layer for clock nets above the leaf buffers.
+The two pins sit on neighbouring M7 tracks, 64 nm apart, so the chip should
+part its two clock nets close to the pins to keep the coupling between them
+short. Both clocks must run while their resets are held.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, not from its pin. The chip's clock tree must therefore take the
+latency below as the block's insertion delay, and balance the registers
+outside that talk to the block against it.
+
+================================== ========== ========== ==========
+Figure                             SS         TT         FF
+================================== ========== ========== ==========
+``clk`` latency, pin to registers  295.7 ps   220.3 ps   178.0 ps
+``reg_clk`` latency                49.7 ps    34.1 ps    25.9 ps
+``clk`` port register skew         8.3 ps     7.3 ps     6.2 ps
+``reg_clk`` port register skew     0.7 ps     0.7 ps     0.7 ps
+================================== ========== ========== ==========
+
+The latency is the mean over the registers of each clock, and the skew is the
+largest distance of a port register from that mean, against 5% of the period
+(55.6 ps for ``clk``). The same figures hold in both modes. The tree's skew is
+16.3 ps, and the slowest transition at a register's clock pin is 28.9 ps at
+TT, against 60 ps.
 
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are raw,
-active low and asynchronous to the clocks, and the block synchronizes each in
-its own domain. Hold each low for at least 16 cycles of its clock.
+active low and asynchronous to the clocks. Each enters a synchronizer in its
+own domain, and the only timing at the pin is a bound of 1.111 ns to the
+synchronizer's first flop, with no hold check. Hold each low for at least 16
+cycles of its clock, with the clock running. At power-up we recommend
+releasing ``reg_rst_n`` first and ``rst_n`` after it, although either order
+works. Either reset can be applied alone, as the interface document specifies
+under Resets.
 
-Either reset can be applied alone. At power-up we recommend releasing
-``reg_rst_n`` first and ``rst_n`` after it, although either order works. After
-a core reset every target is disabled until software writes TARGET_CONFIG and
-sets APPLY, and every command in flight is lost. The port layer must be reset
-together with the block, or software must abort every outstanding command in
-the port layer before the next apply, so that no target still holds a tag or
-NCQ tag that the block will hand out again.
+A core reset alone takes hold at the third rising edge of ``clk`` at which
+``rst_n`` is sampled low. Every ready and valid output on ``clk`` falls one
+edge earlier and stays low until the reset ends, so no port takes or offers a
+beat. Every command in flight is lost and gets no completion, and a frame or a
+completion that the reset cuts short ends without its last beat. The registers
+return to their reset values and the applied depths and free counts to 0, so
+every target is disabled until software writes TARGET_CONFIG and an apply is
+accepted. Until then requests are answered as for a bad target and every
+response is dropped. A register access that meets the reset completes its
+handshake, and the core carries it out before the reset, after it, or both.
+
+A register-domain reset alone takes hold at the second rising edge of
+``reg_clk`` at which ``reg_rst_n`` is sampled low. ``reg_ack`` is held low, and
+the core keeps all its state, including the registers, the pools and the
+commands in flight, so the streams go on as before. An access that the reset
+cuts is lost for the master. A write may or may not have taken effect, and
+never takes effect twice. After the reset, a request waits until the core's
+acknowledge is seen low and then completes normally.
+
+Around a core reset the neighbours must do the following:
+
+* The port layer is reset with the block, or software aborts every
+  outstanding command in the port layer before the next apply, so that no
+  target still holds a tag or NCQ tag that the block will hand out again.
+* The port layer drops a frame on ``pl_cmd`` that ends without its last beat,
+  and the front end drops such a completion on ``vq_cpl``.
+* The front end does not send the rest of a request that the reset cut,
+  because the block takes the first beat after the reset as the first beat of a
+  new request.
+* Software recovers the requests that the reset lost, since no completion
+  comes for them.
+
+
+Modes
+-----
+
+The block has a functional mode and a scan shift mode. Each has its own
+constraints, which hold ``scan_en`` by case analysis.
+
+=========== ====================== ========= ========== =========== ==========================================
+Mode        Constraints            scan_en   ``clk``    ``reg_clk`` Effect of the case analysis
+=========== ====================== ========= ========== =========== ==========================================
+Functional  constraints/func.sdc   0         1.111 ns   5 ns        Clock gates follow their enables, macro
+                                                                    chip enables follow the logic
+Scan shift  constraints/shift.sdc  1         10 ns      10 ns       Every clock gate open, chains shift, macro
+                                                                    chip enables held low
+=========== ====================== ========= ========== =========== ==========================================
+
+In functional mode ``scan_en`` must be held at 0. In shift mode the other ports
+keep their functional budgets against the 10 ns clocks. Besides the case
+analysis, the only exceptions bound the crossings between ``clk`` and
+``reg_clk`` and the paths from the two resets by 1.111 ns, with no hold check.
 
 
 Port timing
 -----------
 
-====================================== ====== ========================= ======
-Group                                  Edge   Input and output delay    Load
-====================================== ====== ========================= ======
-``vq_req``, ``vq_cpl``                 West   500 ps                    10 fF
-``pl_cmd``, ``pl_rsp``, ``pl_seg``     East   720 ps                    10 fF
-Register port                          North  2.5 ns                    5 fF
-====================================== ====== ========================= ======
+The block was closed against these budgets, which are the specification's.
+The input and output delay is the share of the period outside the block,
+counted from the mean clock arrival at the block's registers.
+
+====================================== ====== ========================= ====== ==============
+Group                                  Edge   Input and output delay    Load   Left inside
+====================================== ====== ========================= ====== ==============
+``vq_req``, ``vq_cpl``                 West   500 ps                    10 fF  546 ps
+``pl_cmd``, ``pl_rsp``, ``pl_seg``     East   720 ps                    10 fF  326 ps
+Register port                          North  2.5 ns                    5 fF   2,320 ps
+Scan, functional mode                  North  500 ps                    10 fF
+Scan, shift mode                       North  4 ns                      10 fF
+====================================== ====== ========================= ====== ==============
 
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_R``, and the minimum input and
-output delays are 0 ps. The 720 ps of the port layer are its engines' and the
-chip wiring's share outside the block, and they leave 326 ps inside it after
-uncertainty and port-register skew. The chip must keep the route from the port
-engines at the far die edge to these pins within that share. Every stream is
-registered inside the block beside its pins, except that an incoming ready
+output delays are 0 ps. What is left inside is the period less the delay, the
+setup uncertainty (35 ps, or 150 ps on ``reg_clk``) and 30 ps for skew between
+the port registers. The 720 ps of the port layer are its engines' and the chip
+wiring's share outside the block, and the chip must keep the route from the
+port engines at the far die edge to these pins within that share. Every stream
+is registered inside the block beside its pins, except that an incoming ready
 drives the load enables of the block's output register directly.
+
+The tightest port paths of run 07 are these.
+
+================ ==================================================== =========
+Check, corner    Path                                                 Slack
+================ ==================================================== =========
+Setup, SS        ``pl_cmd_ready`` to the frame builder's output       +25.7 ps
+                 register
+Output setup, SS Segment lookup output register to                    +105.1 ps
+                 ``pl_seg_rsp_data[70]``
+Output hold, FF  ``reg_rdata[30]`` register, the end of chain 19, to   +50.4 ps
+                 ``scan_out[19]``
+================ ==================================================== =========
+
+The first is the block's worst setup path, so the port layer's budget is where
+the block has least margin.
 
 
 What the port layer must do
@@ -72,7 +211,7 @@ What the port layer must do
   and the bytes moved.
 * Send exactly one ending message for each command, and none for a tag after
   that.
-* Reset with the block, as above.
+* Reset with the block, or abort its outstanding commands, as under Resets.
 
 The virtqueue front end fills in the data length and the data-in bit of each
 request, which the block needs for the residual and the used-ring length.
@@ -83,9 +222,11 @@ Scan
 
 ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]`` are on the north edge,
 east of the register port. Chains 0 to 18 shift on ``clk`` and chain 19 on
-``reg_clk``, at 100 MHz, and none is longer than 800 flops. While ``scan_en`` is
-high the macros' chip enables are held low. In functional mode ``scan_en`` must
-be held at 0.
+``reg_clk``, at 100 MHz. In the final netlist of run 07, chains 0 to 18 hold
+597 or 598 flops and chain 19 holds 83. Every scan flop passes its data on
+inverted, so the chains with an odd number of flops (8, 17 and 19) give out
+the inverse of what was shifted in. While ``scan_en`` is high the macros' chip
+enables are held low.
 
 The tester may take 4 ns of the 10 ns shift cycle on each side of the scan
 ports. In functional mode the scan ports are still timed, with 500 ps outside
@@ -96,13 +237,41 @@ Power
 -----
 
 The supply pins are the block's M8 and M9 mesh straps, 2 um wide with a VDD
-and VSS pair every 10.8 um. Signals use M1 to M7 only. The block's static drop is held within 2.5% per rail from those pins, so
-the chip's drop to the pins must be budgeted separately, because the two add.
-For the grid analysis the macros are taken at 2.0 mW for each fakeram_256x128
-and fakeram7_64x256 and 1.0 mW for each fakeram_256x64, 32 mW in all.
-The analysis feeds each rail at twelve points, one for each bump of a 50 um
-checkerboard of VDD and VSS bumps, on the M9 strap nearest the bump. A chip
-whose bumps over the block are sparser must check the block's drop again.
+and VSS pair every 10.8 um on each layer. Signals use M1 to M7 only.
+
+The block's static drop is held within the specification's 2.5% per rail,
+measured from the points where the chip feeds the mesh. The analysis feeds
+each rail at twelve points, one for each bump of a 50 um checkerboard of VDD
+and VSS bumps centred on the block, at the crossing of its net's M9 and M8
+straps nearest to the bump. The sign-off configuration lists these points, and
+``make power-sources`` writes them. The chip must therefore put VDD and VSS
+bumps over the block on a checkerboard of 50 um pitch or finer, each on an M9
+strap of its own net. The drop from the chip's supply to the bumps adds to the
+block's own, and must be budgeted separately.
+
+=================== ======== ================ ================ ===================================
+Bumps over block    Per rail VDD drop         VSS drop         Run
+=================== ======== ================ ================ ===================================
+50 um checkerboard  12       2.33% (16.3 mV)  2.01% (14.1 mV)  Run 07 sign-off
+100 um checkerboard 3        7.98% (55.9 mV)  7.62% (53.3 mV)  Run 07 layout, ``make ir-sparse``
+=================== ======== ================ ================ ===================================
+
+At 50 um the VDD rail keeps 0.17 points (1.2 mV) of margin, and its worst
+point is the NCQ table in the north east corner. With the bumps twice as far
+apart, three for each rail over the block, the drop is more than three times
+the limit on both rails, so a sparser bump map fails the block's share. That
+row comes from a static-drop run of the sign-off command on the layout of run
+07. Its configuration is the sign-off's with only the feed points changed, and
+``make ir-sparse`` wrote and ran it at commit 2c3f3b1. Its bumps were centred
+on the block too, and a bump map that falls elsewhere over the block gives a
+different figure.
+
+The analysis takes 94.5 mW at TT, with the activity of the testbench's
+workload run. Each macro counts at its Liberty power under that activity
+(43.4 mW for the 17 macros) plus the specification's allowance of 2.0 mW for
+each fakeram_256x128 and fakeram7_64x256 and 1.0 mW for each fakeram_256x64
+(32 mW), which the sign-off adds. The macros thus count at 75.4 mW, more than
+the specification assumes.
 
 
 Hand-off views
@@ -123,3 +292,26 @@ SDC          Constraints by mode, derived from the kit by the grade script
 
 Timing figures that rest on the macros' typical-only views are estimates, and
 the README says whether the block is signed off.
+
+
+Estimates and known weaknesses
+------------------------------
+
+The kit gives the three macros a typical view only. Every slack on a path
+that touches a macro is therefore an estimate, derated by 18% late and 10%
+early in place of the cells' 13% and 5%. The macros' power, and with it the
+block's power and static drop, are estimates too. The macros have no layout in
+the kit, so DRC and LVS take them as black boxes with their LEF pins. One set
+of RC rules serves the slow and the fast corner, so the wires' parasitics are
+the same at every corner.
+
+"Verification", section "Coverage and mutants", lists the known weaknesses of
+the design. The full mutant draw catches 23 of 30 mutants against a bar of
+85%, and the survivors are argued from the RTL, not proved, to be invisible at
+the ports. The sense banks hold 64 slots, while the completion pipeline uses
+about 5.
+
+Run 07 leaves one clock trunk net with 1.14 um of M2 beside a tree buffer, so
+81 of the 82 trunk nets meet the clock-layer rule. The interface document does
+not say what the virtqueue front end must do at a core reset. The two rules for
+it under Resets follow from what the block does at its ports.

@@ -29,7 +29,7 @@ EDGE_ORDER = ("West", "East", "North", "South")
 
 
 def read_pins(path):
-    units, die, pins = 1000, None, []
+    pins = []
     text = open(path).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",

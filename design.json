@@ -68,7 +68,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=apply"
+      "+test=apply",
+      "+test=backpressure +input_delay",
+      "+test=errors +input_delay"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Counts the placed cells of a layout by class, with repair buffers by the kind of net that they serve."""
+
+import argparse
+import glob
+import re
+import sys
+from collections import Counter, defaultdict
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+DELAY = re.compile(r"^HB\d")
+TIE = re.compile(r"^TIE")
+REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|split|max_cap|max_length|fanout|wire)\d+$")
+HOLD_NAME = re.compile(r"^hold\d+$")
+PORT_BUFFER_NAME = re.compile(r"^(port_buffer|input|output)\d*$")
+SCAN_ENABLE_TREE_NAME = re.compile(r"^scan_enable_\d+_\d+_buffer$")
+CLOCK_NAME = re.compile(r"^(clk_.*_buffer|clkbuf.*|clkload.*|cts.*)$")
+REMAP_NAME = re.compile(r"^remap\d+$")
+# The synchronizers' stages, and the units' reset stage at the top
+CORE_RESET = re.compile(r"^(reset\$|u_core_reset\.)")
+REGISTER_RESET = re.compile(r"^(reg_reset\$|u_register_reset\.)")
+
+# A signal that reaches this many pins through its buffers counts as a wide net (enables and selects, mostly)
+WIDE_FANOUT = 32
+
+CLASSES = [
+    ("registers", "Registers"),
+    ("clock_gates", "Clock gates"),
+    ("logic", "Logic"),
+    ("ties", "Tie cells"),
+    ("flop_inverters", "Flop output inverters"),
+    ("repair_core_reset", "Repair, core reset"),
+    ("repair_register_reset", "Repair, register reset"),
+    ("scan_enable_tree", "Scan enable tree"),
+    ("repair_scan_enable", "Repair, scan enable"),
+    ("repair_wide", f"Repair, wide nets ({WIDE_FANOUT} pins up)"),
+    ("repair_data", "Repair, other data nets"),
+    ("repair_ports", "Repair, port nets"),
+    ("hold", "Hold cells"),
+    ("clock_tree", "Clock tree"),
+    ("port_buffers", "Port buffers"),
+]
+
+
+def read_lef_outputs(platform):
+    outputs, blocks, name, pin = defaultdict(set), set(), None, None
+    lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(f"{platform}/lef/fakeram*.lef")
+    if not lefs:
+        sys.exit(f"FAIL: no cell LEF under {platform}/lef")
+    for lef in lefs:
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name, pin = words[1], None
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"] and words[1] == "OUTPUT":
+                outputs[name].add(pin)
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(name)
+    return outputs, blocks
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    components, nets, ports = {}, {}, {}
+    section, statement = None, ""
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS", "PINS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            words, statement = statement.split(), ""
+            if words[0] != "-":
+                continue
+            if section == "COMPONENTS":
+                components[unescape(words[1])] = words[2]
+            elif section == "PINS":
+                direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
+                ports[unescape(words[1])] = direction
+            else:
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:]).split("+")[0])
+                use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+                nets[unescape(words[1])] = ([(unescape(inst), pin) for inst, pin in pins], use)
+    if not components or not nets:
+        sys.exit(f"FAIL: {path} holds no components or no nets")
+    return components, nets, ports
+
+
+def count(def_path, platform):
+    outputs, blocks = read_lef_outputs(platform)
+    components, nets, ports = read_def(def_path)
+
+    driver, loads, input_net, output_net, clock_nets = {}, defaultdict(list), {}, {}, set()
+    for net, (pins, use) in nets.items():
+        if use == "CLOCK":
+            clock_nets.add(net)
+        for inst, pin in pins:
+            if inst == "PIN":
+                if ports.get(pin) == "OUTPUT":
+                    loads[net].append(("PIN", pin))
+                else:
+                    driver[net] = ("PIN", pin)
+                continue
+            master = components.get(inst)
+            if master is None:
+                sys.exit(f"FAIL: net {net} names {inst}, which is not a component")
+            if pin in outputs.get(master, ()):
+                driver[net] = (inst, pin)
+                output_net[inst] = net
+            else:
+                loads[net].append((inst, pin))
+                if pin == "A":
+                    input_net[inst] = net
+
+    def kind(inst):
+        return components[inst] if inst != "PIN" else "PIN"
+
+    def is_repair(inst):
+        return inst != "PIN" and REPAIR_NAME.match(inst) and (BUFFER.match(kind(inst)) or INVERTER.match(kind(inst)))
+
+    def is_repeater(inst):
+        return inst != "PIN" and (BUFFER.match(kind(inst)) or INVERTER.match(kind(inst)))
+
+    # Signal behind a repeater: the net of the first driver up the chain that is no buffer or inverter
+    source_of = {}
+
+    def source(inst):
+        if inst not in source_of:
+            source_of[inst] = None
+            net = input_net.get(inst)
+            above = driver.get(net, ("PIN", None))[0] if net else "PIN"
+            source_of[inst] = source(above) if is_repeater(above) and source(above) else net
+        return source_of[inst]
+
+    # Pins that each signal reaches through its repeaters, and whether an output port is among them
+    signal_pins = Counter()
+    reaches_port = set()
+    for net, pins in loads.items():
+        above = driver.get(net, ("PIN", None))[0]
+        signal = source(above) if is_repeater(above) else net
+        for load, pin in pins:
+            if load == "PIN":
+                reaches_port.add(signal)
+                signal_pins[signal] += 1
+            elif not is_repeater(load):
+                signal_pins[signal] += 1
+
+    def repair_class(net):
+        origin = driver.get(net, ("PIN", None))
+        if origin[0] == "PIN":
+            return "repair_scan_enable" if origin[1] == "scan_en" else "repair_ports"
+        if REGISTER_RESET.match(origin[0]):
+            return "repair_register_reset"
+        if CORE_RESET.match(origin[0]):
+            return "repair_core_reset"
+        if net in reaches_port:
+            return "repair_ports"
+        if signal_pins[net] >= WIDE_FANOUT:
+            return "repair_wide"
+        return "repair_data"
+
+    # Register output, back through repair buffers that do not invert
+    def from_register_output(net):
+        while net is not None:
+            source, pin = driver.get(net, ("PIN", None))
+            if source == "PIN":
+                return False
+            if REGISTER.match(kind(source)):
+                return pin == "QN"
+            if is_repair(source) and BUFFER.match(kind(source)):
+                net = input_net.get(source)
+                continue
+            return False
+        return False
+
+    classes = Counter()
+    macros = 0
+    widest = Counter()
+    for inst, master in components.items():
+        if PHYSICAL.match(master):
+            continue
+        if master in blocks:
+            macros += 1
+            continue
+        out = output_net.get(inst)
+        if REGISTER.match(master):
+            label = "registers"
+        elif CLOCK_GATE.match(master):
+            label = "clock_gates"
+        elif TIE.match(master):
+            label = "ties"
+        elif CLOCK_NAME.match(inst) or ((BUFFER.match(master) or INVERTER.match(master)) and out in clock_nets):
+            label = "clock_tree"
+        elif SCAN_ENABLE_TREE_NAME.match(inst):
+            label = "scan_enable_tree"
+        elif PORT_BUFFER_NAME.match(inst):
+            label = "port_buffers"
+        elif HOLD_NAME.match(inst) or DELAY.match(master):
+            label = "hold"
+        elif is_repair(inst):
+            label = repair_class(source(inst))
+            if label in ("repair_wide", "repair_core_reset", "repair_scan_enable"):
+                widest[source(inst)] += 1
+        elif INVERTER.match(master) and not REMAP_NAME.match(inst) and from_register_output(input_net.get(inst)):
+            label = "flop_inverters"
+        else:
+            label = "logic"
+        classes[label] += 1
+    return classes, macros, widest, signal_pins, driver
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layouts", nargs="+", required=True, metavar="DEF",
+                        help="one layout, or several to compare side by side")
+    parser.add_argument("--name", nargs="*", default=[], help="column names, one for each DEF")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--wide", type=int, default=0, help="list so many of the widest repaired nets")
+    arguments = parser.parse_args()
+
+    names = arguments.name + [f"layout {i + 1}" for i in range(len(arguments.name), len(arguments.layouts))]
+    results = [count(layout, arguments.platform) for layout in arguments.layouts]
+
+    width = max(len(title) for _, title in CLASSES) + 2
+    print(f"{'Class':<{width}}" + "".join(f"{name:>14}" for name in names))
+    for key, title in CLASSES:
+        print(f"{title:<{width}}" + "".join(f"{classes[key]:>14,}" for classes, *_ in results))
+    print(f"{'Placed cells':<{width}}" + "".join(f"{sum(classes.values()):>14,}" for classes, *_ in results))
+    print(f"{'Macros':<{width}}" + "".join(f"{macros:>14,}" for _, macros, *_ in results))
+
+    for name, (_, _, widest, signal_pins, driver) in zip(names, results):
+        if arguments.wide:
+            print(f"\nWidest repaired nets, {name}: net, driver, pins reached, repair cells")
+            for net, cells in widest.most_common(arguments.wide):
+                print(f"  {net}  {driver.get(net, ('PIN', '?'))[0]}  {signal_pins[net]}  {cells}")
+
+
+if __name__ == "__main__":
+    main()

@@ -23,22 +23,6 @@ read_spef $results/final_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The model writer applies the grade's derates (OCV on both sides, aging late), so the model carries them and the
-# chip must not derate the block's cell again. The comment says so, with the derates as read.
+# The model writer applies the derates to the port checks but not to clock-to-output or clock tree arcs. The
+# hand-off folds them into those arcs afterwards, so this file is not the one to give the chip.
 write_timing_model -library_name ${design}_$corner $results/final_$corner.lib
-set channel [open $results/views.sdc]
-set derates [lsearch -all -inline -regexp [split [read $channel] "\n"] {^set_timing_derate [^\[]*$}]
-close $channel
-if {![llength $derates]} {
-  error "views.sdc sets no derate"
-}
-set comment "Derates folded in, not to be applied again: [join [lmap line $derates {string range $line 18 end}] {, }], with the macros' own on their cells"
-set channel [open $results/final_$corner.lib]
-set model [read $channel]
-close $channel
-if {![regsub {comment : "";} $model "comment : \"$comment\";" model]} {
-  error "no comment line in the written model"
-}
-set channel [open $results/final_$corner.lib w]
-puts -nonewline $channel $model
-close $channel

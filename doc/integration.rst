@@ -277,21 +277,150 @@ the specification assumes.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make handoff`` collects what the chip receives in ``build/handoff`` (under
+the folder that ``BUILD`` names). Every view is copied from the final database
+of the layout or written from it by the Makefile, and none needs a file outside
+that folder beyond the kit's own technology LEF and its cell and SRAM Liberty.
+``SHA256SUMS`` lists the views, and ``reports/`` holds their checks.
 
-============ =================================================================
-View         Contents
-============ =================================================================
-GDS          Merged layout of the block
-LEF          Abstract with pins, obstructions and supply straps
-Liberty      Timing models at the aged slow corner and at the fast corner
-Netlist      Scan-inserted gate-level netlist
-SPEF         Extracted parasitics
-SDC          Constraints by mode, derived from the kit by the grade script
-============ =================================================================
+=============================== ================================================
+File                            Contents
+=============================== ================================================
+``rundu_vst.gds``               Layout of the whole block
+``rundu_vst.def``               Final placement and routing, fill included
+``rundu_vst.lef``               Abstract for placing and routing the chip
+``rundu_vst.v``                 Scan-inserted netlist, without fill and taps
+``scan_chains.txt``             Chain table and shift set-up for test
+``rundu_vst.spef``              Parasitics of the routed wires
+``rundu_vst_slow.lib``          Timing model at SS, 0.63 V, 100 C, aged
+``rundu_vst_fast.lib``          Timing model at FF, 0.77 V, 0 C
+``rundu_vst_MODE_CORNER.sdc``   Constraints of ``func`` and ``shift``, resolved
+                                at the ``slow`` and the ``fast`` corner
+=============================== ================================================
 
-Timing figures that rest on the macros' typical-only views are estimates, and
-the README says whether the block is signed off.
+The GDS is the final DEF streamed with the kit's cell layouts, as the flow does
+it for the sign-off. The kit has no layout for the three SRAM masters, so they
+stay empty cells of their own names, placed where the DEF puts them. The
+chip's stream-out must put the SRAM layouts into those cells.
+
+The figures below come from the layout of run 07 (final DEF ``c91cb906``), with
+the hand-off scripts of commit ``cf2bcf1``.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The abstract has the 288.576 x 192.240 um outline, the 1,068 signal pins with
+the shapes and layers that the DEF gives them, and the ``VDD`` and ``VSS``
+straps of the M8 and M9 mesh as supply pins. M1 to M7 are each closed by one
+obstruction over the outline. The abstract writer also closed M8, M9 and the
+threshold implant layers, which put the supply straps under obstructions of
+their own layers. The final stage now keeps the obstructions on M1 to M7 only.
+
+``scripts/check_lef.py`` reads the abstract back beside the DEF. It compares
+the outline, the pin names, directions, layers, shapes and edges, holds each
+pin to the edge and layers of the floorplan (``vq_*`` west and ``pl_*`` east on
+M4 or M6, the rest north on M5 or M7), and checks the obstructions. The router
+also reads the abstract back on the kit's technology LEF (``lef_read.txt``).
+Both found 1,070 pins and no fault. The kept bad input
+``tests/cases/handoff_lef_pin_west`` moves ``pl_cmd_valid`` to the west edge,
+and the check fails on it with ``edge west in the LEF, east in the DEF``.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with one corner loaded, from
+the final database and its SPEF, under the functional constraints without
+their ``set_driving_cell`` lines. A driving cell would otherwise be counted into
+every arc.
+
+The model writer applies ``set_timing_derate`` to the checks it writes (setup
+and hold at the inputs, pulse width and period at the clocks) but not to the
+clock-to-output arcs or the clock tree arcs. Those came out the same with and
+without derates, and at SS the outputs were 21 to 73 ps too fast in setup
+against flat timing. ``scripts/handoff_liberty.py`` folds the cell delay
+derates of the constraints into those arcs: it multiplies every late table by
+1.13 and every early table by 0.95. The writer puts the early times in the
+groups that carry an ``sdf_cond``. Flat timing derates the nets by 1.05 only,
+so the folded late arcs are a few ps pessimistic. Both models carry the
+derates, so the chip must not derate the block's instance again. Where the
+chip sets derates for the whole design, it must set them to 1.0 on that
+instance.
+
+We compare each model with flat timing of the layout (netlist and SPEF) under
+the same constraints, with every port delay at 0 from its clock at the port.
+The model sits in a shell with the same ports. The table gives the model's
+port slack minus the flat slack, in ps, over all ports. A positive number
+means the model is optimistic.
+
+========================= ======= =================== ===================
+Check                     Ports   SS, least to most   FF, least to most
+========================= ======= =================== ===================
+Input setup               476     -4.81 to +0.15      -3.01 to +0.06
+Input hold                476     -10.97 to +0.13     -7.26 to +0.06
+Output setup              588     -4.16 to -0.19      -4.03 to -0.20
+Output hold               588     -0.64 to +0.12      -0.36 to +0.03
+========================= ======= =================== ===================
+
+The check fails when a model slack is more than 1 ps better or 15 ps worse
+than the flat one. The two resets stand apart. The constraints bound
+``rst_n`` and ``reg_rst_n`` by ``set_max_delay`` without clock latency, which
+the model leaves out and times as plain setup against the clock, so the model
+reads them 257 and 19 ps better at SS (158 and 12 at FF). The chip must keep
+its own bound on both resets into the block.
+
+Arcs through the SRAMs rest on the kit's typical-only views of them, so the
+models' figures on those paths are estimates, and the README says whether the
+block is signed off.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC (``constraints/func.sdc``, ``constraints/shift.sdc``) is read
+on the hand-off netlist and SPEF with the clocks propagated, and written out as
+the timer holds it. The files source nothing, need neither the sign-off's
+helper nor the kit's path, and keep the derates, limits, loads and driving
+cells. The port budgets count from a register clock pin at the mean clock
+arrival (``-reference_pin``). That pin is chosen at each corner, as the
+sign-off does, so each mode has one file for each corner.
+
+Each file is then read in a fresh session with the hand-off netlist, the
+hand-off SPEF and the kit's Liberty alone. Against the sign-off of the same
+layout (run 07), in ps:
+
+====== ====== ====== ========= ========= =======
+Mode   Corner Check  Sign-off  Hand-off  Diff
+====== ====== ====== ========= ========= =======
+func   SS     setup  +25.68    +23.06    -2.62
+func   SS     hold   +31.59    +31.51    -0.08
+func   FF     setup  +168.82   +167.97   -0.85
+func   FF     hold   +9.48     +9.68     +0.20
+shift  SS     setup  +732.19   +734.46   +2.27
+shift  SS     hold   +31.59    +31.51    -0.08
+shift  FF     setup  +889.38   +890.34   +0.96
+shift  FF     hold   +9.48     +9.68     +0.20
+====== ====== ====== ========= ========= =======
+
+The worst paths are the sign-off's, but for hold at FF, where a pair of
+``u_alloc.end_bound`` registers is worst here and the sign-off's pair in
+``u_matcher.stage5_moved`` reads no less. Most of the difference is the extraction. The sign-off
+extracts the layout again, and the same session on the sign-off's own SPEF
+reads +26.68 ps for func setup at SS. ``make check-handoff`` repeats the
+comparison after a sign-off run and fails beyond 5 ps. It also runs the kept
+bad inputs of all three checks.
+
+Netlist, scan and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_chains.txt`` is traced from the hand-off netlist. It gives for each of
+the 20 chains its scan input and output, its clock, its length, whether it
+inverts, and its first and last flop. Chains 0 to 18 shift on ``clk`` with 597
+or 598 flops, and chain 19 on ``reg_clk`` with 83. Chains 8, 17 and 19 invert.
+To shift, hold ``scan_en`` at 1 and ``rst_n`` and ``reg_rst_n`` at 1, and run
+both clocks at 10 ns. Apply ``scan_in`` on the falling edge. The shift mode's
+SDC holds the timing of this set-up.
+
+The kit's extraction rules have a single corner, so the one SPEF serves the
+slow and the fast corner, and says so in a comment under its title line.
 
 
 Estimates and known weaknesses

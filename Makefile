@@ -31,11 +31,11 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off on the routed design, then the project's own checks. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
+# The whole sign-off on the routed design, then the project's own checks and the hand-off views, whose
+# timing is compared with the sign-off's. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: backend
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
-	$(MAKE) -k checks check-floorplan check-cases
+	$(MAKE) -k checks check-floorplan check-cases handoff check-handoff
 
 # Continuous integration: every step runs, and the closing line counts them
 CI_STEPS = signoff-function place equivalence-place signoff-early check-floorplan check-floorplan-cases

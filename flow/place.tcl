@@ -17,9 +17,14 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
 
+# scan_en gets a tree planned by location after this placement, so the placer's own repair leaves its net alone
+set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 global_placement -timing_driven -density $place_density
+source flow/scan_enable_tree.tcl
 
-# Buffer trees for high-fanout nets, scan_en among them
+# Buffer trees for high-fanout nets. scan_en is constant in both modes, which would hide its tree and the logic
+# that it feeds from repair, so repair sees it free.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -29,6 +34,22 @@ optimize_mirroring
 # Legalization moves cells, so the limits are repaired again on the legal places
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# The scan enable's buffers, planned and repaired, stay as they are from here on, since timing repair after the
+# clock tree would resize and rebuffer them for slack that a constant net does not have
+set nets [list [get_nets -of_objects [get_ports $scan_enable_port]]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set_dont_touch $net
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -31,72 +31,124 @@ workload      Mixed SAS and SATA on every target, READ and WRITE 10, 12 and 16 a
               command and completion intervals over a steady window.
 latency       Single responses without contention. It prints the largest latency
               from the last response beat to the first ``vq_cpl`` beat.
-sdb           Set Device Bits FISes naming many NCQ tags, up to all 32.
+sdb           Set Device Bits FISes naming many NCQ tags, up to all 32. A full pool
+              of three NCQ tags turned over with its two releases 0 to 11 cycles
+              apart.
 sense         Sense data up to 96 bytes, its truncation and a full set of sense
-              slots.
+              slots, also with short sense data and repeated frames behind a long
+              ``vq_cpl`` stall.
 errors        Stray and duplicate messages (the four cases of S5), a bad target,
               unsupported SATA CDBs, zero, 65,536 and 65,537 blocks, underrun and
               residuals.
-backpressure  Random stalls and gaps on every stream.
+backpressure  The commands held while ``pl_cmd_ready`` is low, for both kinds of
+              frame and both request lengths, and the four frame records during
+              SDB expansions stopped by ``vq_cpl``, each count checked exactly.
+              Then random stalls and gaps on every stream.
 core_reset    A core reset alone in mid-traffic, with an access in the first cycle
-              after it ends.
+              after it ends. Two applies back to back, and a core reset in the
+              middle of a free-list rebuild.
 reg_reset     A register-domain reset alone in mid-traffic and mid-access, with an
               access in the first cycle after it ends.
 registers     Every register field, the counters and their snapshot, misaligned
               accesses and reserved bits (WRITE_ERROR).
-apply         Applies refused and taken, over-full, and with traffic present.
+apply         Applies refused and taken, over-full, and with traffic present. A SATA
+              target switched to SAS after SATA traffic and filled with SAS commands.
 ============= =====================================================================
 
-Every run ends by comparing WRITE_ERROR with the model. The ten runs take about
-5 s of simulation together. Each counterexample of the protocol models is a
+The backpressure and errors runs are made a second time with ``+input_delay``.
+The agents then drive every input on ``clk`` 500 ps (virtqueue streams) or
+720 ps (port layer) after the rising edge, as the interface budgets them, rather
+than just after it. The inputs then change after the falling edge, so a
+register that loaded half a cycle early would take the old value.
+
+Every run ends by comparing WRITE_ERROR with the model. The twelve runs take
+about 10 s of simulation together in Verilator, and every one also passes in
+the team's simulator. Each counterexample of the protocol models is a
 directed case in one of these runs, as the protocol models document lists.
 
 Coverage and mutants
 --------------------
 
 The figures below are from ``signoff run --only lock,design,bench,coverage,mutants``
-on commit 3b1c239.
+on commit 5f89bd3, in the run folder build/mut/final.
 
 ============================= ================= ===========
 Figure                        Result            Bar
 ============================= ================= ===========
 Line coverage                 99.1% (1151/1161) met
 Branch coverage               98.7% (524/531)   met
-Mutants caught, full draw     23 of 30 (76.7%)  85%, missed
+Mutants caught, full draw     25 of 30 (83.3%)  85%, missed
 Mutants caught, control draw  19 of 20 (95%)    70%, met
 ============================= ================= ===========
 
-The full draw is listed as an open item of the sign-off. We looked at each
-survivor and found none that a test written from the specification can see at
-the ports. The reasons are argued from the RTL, not proved, because the
-command's own proof of equivalence timed out on each.
+The full draw is listed as an open item of the sign-off. Two survivors of the
+earlier draw were frame records of the matcher, which only change when the
+frame builder holds a frame's last beat. The interface specification now gives
+that behaviour as a rule (Commands held inside the block), and the backpressure
+run counts the frames offered and the requests taken exactly, against the
+reference model.
 
-========================================== ================================================================
-Survivor                                   Why the ports cannot show it
-========================================== ================================================================
-Sense-slot select, index bit 3             Only matters once the lowest free slot is 8 or more, so at least
-                                           8 slots must be busy. The completion pipeline holds at most 5.
-Segment-staging clock gate, clock inverted The staging register loads the same value half a cycle early,
-                                           and nothing reads it in that cycle.
-Depth compare of the NCQ mask stuck at 1   The mask only widens. The lowest free NCQ tag is always below
-                                           the depth, because the in-use bits and the free count move
-                                           together.
-Rebuild address compare, constant changed  The rebuild address is 0 outside a rebuild, from reset and
-                                           after it wraps.
-SATA flag of matcher stage 5 stuck at 1    A SAS release then clears an NCQ in-use bit of a SAS target,
-                                           which is always 0.
-Frame record 3 always valid                Fewer free records, so the builder holds a frame's last beat
-                                           earlier. Frame timing is free in the specification.
-Frame record 3 held during SDB expansion   As above.
-NCQ-table clear, address bit 1 stuck at 1  (Control draw.) Some entries are not cleared on an apply. An
-                                           entry is read only while its in-use bit is set, and by then it
-                                           has been rewritten or is forwarded from staging.
-========================================== ================================================================
+=================================================== =============== ============================================
+Mutant                                              Caught by       What fails
+=================================================== =============== ============================================
+Frame record 3 inverted, so it reads as taken       backpressure    3 frames offered and 7 requests taken while
+                                                                    an SDB expansion is stopped, instead of 4
+                                                                    and 8
+Frame record 3 held during an unmarked SDB          backpressure    3 frames offered while a second stopped FIS
+expansion                                                           is expanded, instead of 4
+=================================================== =============== ============================================
+
+For each of the five that survive we wrote a directed test at the mutant's
+boundary, and each passes on the mutant. The command's own proof of
+equivalence ran out of time (about a minute each) on four of them and on the
+control survivor. On the clock-gate mutant the proof, which cuts the gate's
+latch out of the model, finds a difference at the cut and so decides nothing
+about the ports. Raising ``patience`` does not lengthen these proofs, so the
+setting stays at 3. The
+reasons below are argued from the RTL. Where they rest on a count inside the
+block, a temporary probe outside the testbench measured it over all runs.
+
+=================================== ==================== ==========================================================
+Survivor                            Directed test        Why the ports cannot show it
+=================================== ==================== ==========================================================
+Sense-slot select, index bit 3      sense (short sense   The bit is wrong only when the lowest free slot is 8 to 15
+(lowest-set chain stuck at 0)       behind a long stall) or 24 to 31, so at least 8 slots must be busy. The
+                                                         matcher holds at most 5 (stage 6, stage 4 or 5, stage 2
+                                                         or 3, stage 1 and the frame being parsed), which the
+                                                         stall reaches.
+Segment-staging clock gate, clock   backpressure and     The staging register loads half a cycle early. Its data
+inverted                            errors with          come from decoder flops and not from an input, so even
+                                    +input_delay         inputs arriving 720 ps after the edge do not change what
+                                                         it loads, and the banks read it two or more cycles later.
+NCQ depth select of one target      sdb (NCQ turnover)   The depth mask only widens. A command is allocated only
+stuck at 1                                               while the free count is above 0, and the free count and
+                                                         the in-use bits move in the same cycle, so a free NCQ tag
+                                                         below the depth always exists. An allocation and a
+                                                         release of one target never land in the same cycle,
+                                                         because the free-list bank serves the head read before
+                                                         the release's write.
+Rebuild address cleared in the      core_reset (two      The rebuild address is 0 outside a rebuild: from reset,
+check step instead of the decision  applies back to      after a core reset in the middle of a rebuild, and after
+                                    back, core reset     it wraps at 255. Clearing it in another step changes
+                                    in a rebuild)        nothing.
+SATA flag of matcher stage 5 stuck  apply (SATA target   A SAS release then clears an NCQ in-use bit of a SAS
+at 1                                switched to SAS)     target. Those bits are never set, because only a SATA
+                                                         target sets them and every accepted apply clears them.
+NCQ-table clear, address bit 1      apply (cleared NCQ   (Control draw.) Entries of NCQ tags 0 to 15 are not
+stuck at 1                          entry)               cleared on an apply. An entry is read only while its
+                                                         in-use bit is set, and by then it has been rewritten or
+                                                         is forwarded from staging. The clear also ends sooner,
+                                                         which only lets a stray SDB FIS during an apply be
+                                                         dropped earlier.
+=================================== ==================== ==========================================================
 
 The sense banks hold 64 slots, as the plan sets them, but the pipeline never
-has more than about 5 in use, so most of the sense storage is idle. We keep the
+has more than 5 in use, so most of the sense storage is idle. We keep the
 banks because the macro count is part of the specification, and list the
-sizing as a weakness of the plan.
+sizing as a weakness of the plan. In the same way the allocator never meets an
+allocation and a release of one target in the same cycle, so the case that the
+statement of work names as a risk is handled by serializing the two rather than
+by the count logic.
 
 The project's own checks
 ------------------------

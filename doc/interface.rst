@@ -463,13 +463,14 @@ Commands held inside the block
 ------------------------------
 
 The block goes on taking requests while ``pl_cmd_ready`` is low, until its
-command path is full. The path holds the first two beats of the frame at the
-pins, a frame being read out into them, one command waiting for that, one
-decoded request and two request beats. Starting from a path with no frame in
-progress, and with free tags in every pool that the requests name, ``vq_req``
-takes exactly the number of whole requests in the table while ``pl_cmd_ready``
-stays low, counting only requests that lead to a frame. In the right-hand
-column the first two beats of one more request are taken as well.
+command path is full. The path holds the frame at the pins, with its first two
+beats in the output register and the rest in the frame builder, one command
+waiting for the builder, one decoded request and two request beats. Starting
+from a path with no frame in progress, and with free tags in every pool that
+the requests name, ``vq_req`` takes exactly the number of whole requests in the
+table while ``pl_cmd_ready`` stays low, counting only requests that lead to a
+frame. In the right-hand column the first two beats of one more request are
+taken as well.
 
 =========================== ==================== ========================
 Frame at the pins           Requests of 2 beats  Requests of 3 or 4 beats
@@ -478,8 +479,8 @@ Register Host to Device FIS 5                    4
 SSP COMMAND frame           4                    3
 =========================== ==================== ========================
 
-A FIS fits whole into the two beats at the pins, so the frame behind it can be
-read out and one more command is held. No last beat is offered in this time,
+A FIS fits whole into the output register, so the builder takes the frame
+behind it and one more command is held. No last beat is offered in this time,
 so none of these commands is outstanding yet. A port layer that lowers
 ``pl_cmd_ready`` for want of credits therefore finds at most five frames
 waiting when it raises it again.
@@ -491,7 +492,10 @@ has not yet been checked against the outstanding tags takes a record, and the
 record is free again once every such message has been checked. While all four
 records are taken, the last beat of the next frame waits inside the block
 whatever ``pl_cmd_ready`` does, and its earlier beats may still move. That
-frame then holds its place like an SSP COMMAND frame in the table above.
+frame then holds its place like an SSP COMMAND frame in the table above. An
+SDB expansion therefore leaves the table unchanged while ``pl_cmd_ready`` stays
+low, since no last beat is offered then, and turns the FIS row into the SSP row
+only when the four records were already taken before.
 
 A Set Device Bits FIS counts as checked only once its last SActive bit has been
 checked, so a long expansion holds records for its whole length. For example,

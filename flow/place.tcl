@@ -36,15 +36,17 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# The scan enable's buffers, planned and repaired, stay as they are from here on, since timing repair after the
-# clock tree would resize and rebuffer them for slack that a constant net does not have
+# The scan enable's tree, its planned buffers and those that repair added to it, stays as it is from here on,
+# since timing repair after the clock tree would resize and rebuffer it for slack that a constant net does not
+# have. Buffers of the logic that scan_en feeds stay free.
 set nets [list [get_nets -of_objects [get_ports $scan_enable_port]]]
 while {[llength $nets]} {
   set nets [lassign $nets net]
   set_dont_touch $net
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
+    set name [get_full_name $cell]
+    if {[string match BUF* [get_property $cell ref_name]] && ![dict exists $earlier_buffers $name]} {
       set_dont_touch $cell
       lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }

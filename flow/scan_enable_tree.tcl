@@ -5,6 +5,14 @@ set dbu [$block getDefUnits]
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 unset_dont_touch [get_nets [$scan_enable_net getName]]
 
+# Buffers that stand before the tree is built; those that repair adds later can be told from them
+set earlier_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    dict set earlier_buffers [$inst getName] 1
+  }
+}
+
 # A leaf buffer drives at most 40 scan flops within 20 um, and each buffer above drives at most six buffers
 # below it, within twice the reach of the level below. Legalization can move a leaf several microns off its
 # cluster, and a BUFx16f still keeps such a leaf near 75 ps at SS, under the 100 ps limit.
@@ -97,3 +105,10 @@ set port_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox
 [[lindex $inputs 0] getInst] setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
   [expr {[$port_box yMin] - 4 * $dbu}]
 [lindex $inputs 0] connect $scan_enable_net
+
+# Repair may buffer the tree's nets but not shrink its buffers, which are sized for the limit with their loads
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_*_buffer [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}

@@ -21,6 +21,7 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 05 supply mesh, before         4d0b4fd             sign-off      +0.4       0.0      +6.7      n/r       0   55,476 die
 06 frozen RTL                  2605b9f             sign-off      +18.3      0.0      +4.7      27 gcells 0   55,476 die
 07 clock pins on M7            307a045             sign-off      +25.7      0.0      +9.5      36 gcells 0   55,476 die
+09 clock trunk layers          85b1dc6             part sign-off +24.5      0.0      +9.5      36 gcells n/r 55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

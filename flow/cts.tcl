@@ -202,10 +202,11 @@ foreach net [$block getNets] {
   }
 }
 
-# The tree builder balances everything below the trunk, the clock gates' branches and reg_clk included, and
-# keeps the trunk because its cells are dont_touch. Its nets aim 20 ps under the clock slew limit, which routed
-# wires take up, and no wire of the tree runs longer than 60 um, since the builder's own aim covers only the
-# registers' pins.
+# The tree builder balances everything below the trunk, the clock gates' branches and reg_clk included. It keeps
+# the trunk's cells, which are dont_touch, but puts stages of its own on the trunk's nets to balance the taps,
+# and the skew rose from 6 to 124 ps with those nets skipped. Its nets aim 20 ps under the clock slew limit,
+# which routed wires take up, and no wire of the tree runs longer than 60 um, since the builder's own aim covers
+# only the registers' pins.
 configure_cts_characterization -max_slew $clock_tree_slew
 clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
 

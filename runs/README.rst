@@ -21,6 +21,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 05 supply mesh, before         4d0b4fd             sign-off      +0.4       0.0      +6.7      n/r       0   55,476 die
 06 frozen RTL                  2605b9f             sign-off      +18.3      0.0      +4.7      27 gcells 0   55,476 die
 07 clock pins on M7            307a045             sign-off      +25.7      0.0      +9.5      36 gcells 0   55,476 die
+08 scan enable tree, first     f467591             part sign-off +34.7      0.0      +1.3      23 gcells n/r 55,476 die
+08 scan enable tree            01fd252             part sign-off +31.5      0.0      +2.7      24 gcells n/r 55,476 die
 09 clock trunk layers          85b1dc6             part sign-off +24.5      0.0      +9.5      36 gcells n/r 55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 

@@ -178,8 +178,11 @@ The sign-off's ``slack`` and ``electrical`` checks passed on run 08, with
 setup +31.5 ps at SS and hold +2.7 ps at FF, the latter on a path from a scan
 input port. Its ``equiv``, ``structure``, ``crossings``, ``placement``,
 ``routing``, ``grid``, ``clocks``, ``corners`` and ``parasitics`` checks passed
-too. The scan shift passed on all 20 chains, and the placed netlist is proved
-equal to the RTL.
+too. The scan shift passed on all 20 chains, the placed netlist is proved
+equal to the RTL, and the project's grade and floorplan checks and the early
+sign-off on the placed DEF passed. The layout already holds the clock nets
+above the leaf buffers to M6 and M7 in routing (commit 85b1dc6), and all 59 of
+them pass the clock-layer check.
 
 What stays open
 ---------------

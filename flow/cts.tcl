@@ -297,7 +297,8 @@ report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $repair_dont_use_cells
 
-# scan_en is constant in both modes, which hides its tree from repair, so repair sees it free
+# scan_en is constant in both modes, which hides the logic that it feeds from repair, so repair sees it free.
+# Its own buffer tree is planned and held at placement.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]

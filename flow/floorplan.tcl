@@ -190,11 +190,31 @@ set_io_pin_constraint -pin_names [port_names $north_scan_pins] \
   -region top:[expr {$north_centre + $clock_half_span}]-$north_pins_east
 place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
 
-# Clock pins on M7, the trunk's layer, so that neither clock has to come down to M5 at the edge
-foreach port $trunk_layer_pins {
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  place_pin -pin_name $port -layer [lindex $north_pin_layers end] -location [list $x $core_height] \
+# Clock pins on M7, the trunk's layer, so that neither clock has to come down to M5 at the edge. The two clocks
+# are asynchronous, so they take the ends of their span, 3 um apart, with the resets between them on M5.
+proc nearest_track {layer_name x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set best {}
+  foreach track [$grid getGridX] {
+    if {$best eq {} || abs($track - $x * $dbu) < abs($best - $x * $dbu)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
+
+set clock_pin_offset [expr {$clock_half_span - 0.5}]
+set reset_pins [lsearch -all -inline -not -exact $north_clock_pins [lindex $trunk_layer_pins 0]]
+set reset_pins [lsearch -all -inline -not -exact $reset_pins [lindex $trunk_layer_pins 1]]
+set north_clock_places [list \
+  [lindex $trunk_layer_pins 0] [lindex $north_pin_layers end] [expr {$north_centre - $clock_pin_offset}] \
+  [lindex $reset_pins 0] [lindex $north_pin_layers 0] [expr {$north_centre - 0.5}] \
+  [lindex $reset_pins 1] [lindex $north_pin_layers 0] [expr {$north_centre + 0.5}] \
+  [lindex $trunk_layer_pins 1] [lindex $north_pin_layers end] [expr {$north_centre + $clock_pin_offset}]]
+foreach {port layer x} $north_clock_places {
+  place_pin -pin_name $port -layer $layer -location [list [nearest_track $layer $x] $core_height] \
     -force_to_die_boundary
 }
 

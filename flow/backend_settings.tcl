@@ -33,7 +33,15 @@ set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10
+
+# Repair on routed wires keeps this share of the slew limit in hand, since the nets that the ECO routes anew
+# came out up to 0.5 ps over it
+set routed_slew_margin 5
+
+# Hold repair keeps this much setup slack. The port layer's inputs have a hold budget of 0 and a setup budget
+# of 720 ps, so the delay cells that their hold needs would otherwise take their setup slack down to nothing.
+set hold_setup_margin 25
 
 # Global route
 set routing_layer_adjustment 0.25

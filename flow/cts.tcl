@@ -278,14 +278,50 @@ foreach pin $macro_clock_pins {
   set_dont_touch [get_cells clk_macro_${index}_buffer]
   incr index
 }
+# The tree builder moves clock gates towards their registers, up to 90 um from the scan enable leaf that each
+# gate's test enable joined at placement, so each test enable moves to the nearest leaf of that tree. The
+# tree's nets are dont_touch, and stay so.
+set scan_enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_0_*_buffer [$inst getName]]} {
+    lappend scan_enable_leaves $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || ![string match scan_enable_0_* [$net getName]]} {
+    continue
+  }
+  lassign [pin_centre $enable] x y
+  set best {}
+  foreach leaf $scan_enable_leaves {
+    lassign [pin_centre [$leaf findITerm Y]] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  set leaf_net [[[lindex $best 0] findITerm Y] getNet]
+  unset_dont_touch [get_nets [list [$net getName] [$leaf_net getName]]]
+  $enable disconnect
+  $enable connect $leaf_net
+  set_dont_touch [get_nets [list [$net getName] [$leaf_net getName]]]
+  puts [format "Test enable of %s from %s, %.1f um away" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+
 global_connect
 detailed_placement
 
-# Port budgets follow the tree once it is built
+# Port budgets follow the tree once it is built. The constraints pick the budgets' reference register from the
+# arrivals at the time they are read, so they are read on the estimated wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
@@ -307,7 +343,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold at both corners with a margin, delay cells allowed
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $repair_dont_use_cells
 detailed_placement
 global_connect

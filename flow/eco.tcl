@@ -15,13 +15,17 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 
 set block [ord::get_db_block]
 
-# Extraction drops the router's patches from the database, so an unchanged design is saved as routed
+# Extraction drops the router's patches from the database, so an unchanged design is saved as routed. The
+# constraints pick the port budgets' reference register from the arrivals at the time they are read, so they are
+# read again on the extracted wires, as the sign-off reads them.
 proc extract_both_corners {spef} {
-  global extraction_rules
+  global extraction_rules constraints
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
 }
 
 proc report_misses {stage} {
@@ -66,7 +70,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 if {$limit_miss} {
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_design
+  repair_design -slew_margin $routed_slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
 
   # Clock nets, which that repair leaves to the tree: the driver of a pin over its slew limit takes the next larger
@@ -96,10 +100,10 @@ if {$setup_miss} {
 }
 if {$hold_miss} {
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   set_dont_use $repair_dont_use_cells
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_design
+  repair_design -slew_margin $routed_slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
 }
 

@@ -110,6 +110,8 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -setup
 report_clock_skew -hold
 foreach corner {slow fast} {

@@ -74,18 +74,21 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 # The stage fails on overflow, so detailed routing starts only from a clean global route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on global-route parasitics, with scan_en's tree seen free as after the clock tree
+# Repair on global-route parasitics, with scan_en's tree seen free as after the clock tree. The constraints are
+# read again on these wires, so that the port budgets' reference register is the one that they give.
 estimate_parasitics -global_routing
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $routed_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $repair_dont_use_cells
 
 # Repaired cells are placed and their nets routed again

@@ -3,7 +3,7 @@
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/rundu_vst.v
 FLOW_SDC ?= constraints/func.sdc
-PNR_THREADS ?= 6
+PNR_THREADS ?= 4
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 

@@ -2,7 +2,7 @@
 
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/func.sdc
-PNR_THREADS ?= 6
+PNR_THREADS ?= 4
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3

@@ -699,6 +699,11 @@ target, and every response is dropped because no tag is outstanding. The port
 layer is reset with the block, or software aborts the outstanding commands
 before the next apply.
 
+On the virtqueue side, a completion cut short on ``vq_cpl`` also ends without
+its last beat, and the front end must drop it. The block takes the first
+``vq_req`` beat after the reset as the first beat of a new request, so the
+front end must not send the rest of a request that the reset cut.
+
 A register access that meets a core reset completes its handshake, with
 ``reg_ack`` rising no later than 8 ``reg_clk`` cycles after the reset ends. The
 core carries the access out before the reset, after it, or both. When the reset

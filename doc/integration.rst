@@ -8,8 +8,9 @@ scan pins on its north edge. The south edge is the macro row and has no pins.
 Its ports, message formats and registers are specified in the interface
 document.
 
-Every figure below comes from run 07, which is the layout of commit 307a045
-and its sign-off, unless the text names another run. The README says whether
+Every figure below comes from run 10, which is the layout of commit b31ba7a,
+rebuilt from a fresh clone, and its sign-off, unless the text names another
+run. The README says whether
 the block is signed off.
 
 
@@ -20,34 +21,35 @@ The table lists the signal pins by edge, in their order along it. The west and
 east edges run from south to north and the north edge from west to east.
 Positions are pin centres in um from the die's lower left corner, so they are
 y on the west and east edges and x on the north edge. ``make pin-table``
-prints the table from the routed DEF of run 07 with scripts/pin_table.py.
+prints the table from the routed DEF of run 10 with scripts/pin_table.py.
 
 ===== ============== ==== ============== ========= =======
 Edge  Interface      Pins Layers         From (um) To (um)
 ===== ============== ==== ============== ========= =======
-West  ``vq_req``     259  M4 156, M6 103 91.596    114.636
-West  ``vq_cpl``     259  M4 164, M6 95  110.220   142.224
-East  ``pl_seg_rsp`` 130  M4 84, M6 46   86.604    103.980
-East  ``pl_seg_req`` 13   M4 9, M6 4     87.180    95.724
-East  ``pl_cmd``     146  M4 89, M6 57   101.136   115.728
-East  ``pl_rsp``     137  M4 86, M6 51   127.788   148.332
-North Register port  79   M5 43, M7 36   134.412   143.632
-North ``reg_rst_n``  1    M5             143.724   143.724
-North ``clk``        1    M7             143.760   143.760
-North ``reg_clk``    1    M7             143.824   143.824
-North ``rst_n``      1    M7             144.912   144.912
-North ``scan_in``    20   M5 11, M7 9    147.660   217.548
-North ``scan_out``   20   M5 13, M7 7    148.112   217.356
-North ``scan_en``    1    M7             214.288   214.288
+West  ``vq_req``     259  M4 161, M6 98  91.920    114.732
+West  ``vq_cpl``     259  M4 159, M6 100 110.316   142.284
+East  ``pl_seg_rsp`` 130  M4 79, M6 51   87.084    101.776
+East  ``pl_seg_req`` 13   M4 8, M6 5     89.872    96.780
+East  ``pl_cmd``     146  M4 94, M6 52   102.732   115.728
+East  ``pl_rsp``     137  M4 87, M6 50   127.020   147.372
+North Register port  79   M5 47, M7 32   134.316   143.632
+North ``clk``        1    M7             144.144   144.144
+North ``rst_n``      1    M5             145.164   145.164
+North ``reg_rst_n``  1    M5             146.268   146.268
+North ``reg_clk``    1    M7             147.152   147.152
+North ``scan_in``    20   M5 12, M7 8    147.660   217.548
+North ``scan_out``   20   M5 14, M7 6    148.140   217.452
+North ``scan_en``    1    M5             214.380   214.380
 ===== ============== ==== ============== ========= =======
 
 The side pins are on M4 and M6, the horizontal layers, and the north pins on M5
 and M7, the vertical ones. Each pin is a stub of minimum width that reaches 84
-nm into the die on M4 and M5 and 70 nm on M6 and M7. Within a group the bits
-are not in index order, because the pin placer chose each bit's slot by the
-places of the cells that it connects to. The LEF abstract holds the exact place
+nm into the die on M4 and M5 and 70 nm on M6 and M7. The floorplan fixes the
+two clock and two reset pins. Within the other groups the bits are not in
+index order, because the pin placer chose each bit's slot by the places of the
+cells that it connects to. The LEF abstract holds the exact place
 of every pin. Where the ranges of two groups overlap, their pins interleave,
-for example ``vq_req`` and ``vq_cpl`` between 110.2 and 114.6 um.
+for example ``vq_req`` and ``vq_cpl`` between 110.3 and 114.7 um.
 
 
 Clocks
@@ -56,16 +58,15 @@ Clocks
 =========== ============ ============ ================================= ==================================
 Clock       Functional   Scan shift   Entry                             Drives
 =========== ============ ============ ================================= ==================================
-``clk``     1.111 ns     10 ns        M7 pin, north edge, x = 143.760   Every stream and the register file
-``reg_clk`` 5 ns         10 ns        M7 pin, north edge, x = 143.824   Register port only
+``clk``     1.111 ns     10 ns        M7 pin, north edge, x = 144.144   Every stream and the register file
+``reg_clk`` 5 ns         10 ns        M7 pin, north edge, x = 147.152   Register port only
 =========== ============ ============ ================================= ==================================
 
 The two clocks are asynchronous. The chip's clock nets that reach these pins
 must keep to M6 and M7, as the block's own trunk does, because the
 specification allows no other layer for clock nets above the leaf buffers.
-The two pins sit on neighbouring M7 tracks, 64 nm apart, so the chip should
-part its two clock nets close to the pins to keep the coupling between them
-short. Both clocks must run while their resets are held.
+The two clock pins are 3 um apart on M7, with the two resets between them on
+M5. Both clocks must run while their resets are held.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, not from its pin. The chip's clock tree must therefore take the
@@ -75,16 +76,16 @@ outside that talk to the block against it.
 ================================== ========== ========== ==========
 Figure                             SS         TT         FF
 ================================== ========== ========== ==========
-``clk`` latency, pin to registers  295.7 ps   220.3 ps   178.0 ps
-``reg_clk`` latency                49.7 ps    34.1 ps    25.9 ps
-``clk`` port register skew         8.3 ps     7.3 ps     6.2 ps
-``reg_clk`` port register skew     0.7 ps     0.7 ps     0.7 ps
+``clk`` latency, pin to registers  349.0 ps   259.2 ps   208.7 ps
+``reg_clk`` latency                47.9 ps    33.3 ps    25.9 ps
+``clk`` port register skew         13.9 ps    8.1 ps     8.4 ps
+``reg_clk`` port register skew     0.8 ps     0.8 ps     0.8 ps
 ================================== ========== ========== ==========
 
 The latency is the mean over the registers of each clock, and the skew is the
 largest distance of a port register from that mean, against 5% of the period
 (55.6 ps for ``clk``). The same figures hold in both modes. The tree's skew is
-16.3 ps, and the slowest transition at a register's clock pin is 28.9 ps at
+23.9 ps, and the slowest transition at a register's clock pin is 29.0 ps at
 TT, against 60 ps.
 
 
@@ -180,21 +181,23 @@ port engines at the far die edge to these pins within that share. Every stream
 is registered inside the block beside its pins, except that an incoming ready
 drives the load enables of the block's output register directly.
 
-The tightest port paths of run 07 are these.
+The tightest port paths of run 10 are these.
 
 ================ ==================================================== =========
 Check, corner    Path                                                 Slack
 ================ ==================================================== =========
-Setup, SS        ``pl_cmd_ready`` to the frame builder's output       +25.7 ps
+Setup, SS        ``pl_cmd_ready`` to the frame builder's output       +26.0 ps
                  register
-Output setup, SS Segment lookup output register to                    +105.1 ps
-                 ``pl_seg_rsp_data[70]``
-Output hold, FF  ``reg_rdata[30]`` register, the end of chain 19, to   +50.4 ps
-                 ``scan_out[19]``
+Hold, FF         ``pl_seg_req_tag[7]`` to the segment lookup's input  +4.2 ps
+                 register
+Output setup, SS Segment lookup output register to                    +100.9 ps
+                 ``pl_seg_rsp_data[126]``
+Output hold, FF  ``held_write_data[17]`` register of the register      +50.2 ps
+                 port, the end of chain 19, to ``scan_out[19]``
 ================ ==================================================== =========
 
-The first is the block's worst setup path, so the port layer's budget is where
-the block has least margin.
+The first two are the block's worst setup and hold paths, so the port layer's
+budget is where the block has least margin.
 
 
 What the port layer must do
@@ -222,7 +225,7 @@ Scan
 
 ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]`` are on the north edge,
 east of the register port. Chains 0 to 18 shift on ``clk`` and chain 19 on
-``reg_clk``, at 100 MHz. In the final netlist of run 07, chains 0 to 18 hold
+``reg_clk``, at 100 MHz. In the final netlist of run 10, chains 0 to 18 hold
 597 or 598 flops and chain 19 holds 83. Every scan flop passes its data on
 inverted, so the chains with an odd number of flops (8, 17 and 19) give out
 the inverse of what was shifted in. While ``scan_en`` is high the macros' chip
@@ -252,21 +255,24 @@ block's own, and must be budgeted separately.
 =================== ======== ================ ================ ===================================
 Bumps over block    Per rail VDD drop         VSS drop         Run
 =================== ======== ================ ================ ===================================
-50 um checkerboard  12       2.33% (16.3 mV)  2.01% (14.1 mV)  Run 07 sign-off
-100 um checkerboard 3        7.98% (55.9 mV)  7.62% (53.3 mV)  Run 07 layout, ``make ir-sparse``
+50 um checkerboard  12       2.33% (16.3 mV)  2.01% (14.1 mV)  Run 10 sign-off
+100 um checkerboard 3        7.96% (55.7 mV)  7.60% (53.2 mV)  Run 10 layout, ``make ir-sparse``
 =================== ======== ================ ================ ===================================
 
 At 50 um the VDD rail keeps 0.17 points (1.2 mV) of margin, and its worst
-point is the NCQ table in the north east corner. With the bumps twice as far
-apart, three for each rail over the block, the drop is more than three times
-the limit on both rails, so a sparser bump map fails the block's share. That
-row comes from a static-drop run of the sign-off command on the layout of run
-07. Its configuration is the sign-off's with only the feed points changed, and
-``make ir-sparse`` wrote and ran it at commit 2c3f3b1. Its bumps were centred
+point is the NCQ table in the north east corner. The worst VSS point is a
+segment bank macro in the south west. With the bumps twice as far apart, three
+for each rail over the block, the drop is more than three times the limit on
+both rails, so a sparser bump map fails the block's share. The worst points
+stay at the same two macros. That row comes from a static-drop run of the
+sign-off command on the layout of run 10, rebuilt in the main checkout to the
+same final DEF. Its configuration is the sign-off's with only the feed points
+changed, and ``make ir-sparse`` wrote and ran it with the scripts of commit
+b31ba7a. Its bumps were centred
 on the block too, and a bump map that falls elsewhere over the block gives a
 different figure.
 
-The analysis takes 94.5 mW at TT, with the activity of the testbench's
+The analysis takes 94.4 mW at TT, with the activity of the testbench's
 workload run. Each macro counts at its Liberty power under that activity
 (43.4 mW for the 17 macros) plus the specification's allowance of 2.0 mW for
 each fakeram_256x128 and fakeram7_64x256 and 1.0 mW for each fakeram_256x64
@@ -303,8 +309,8 @@ it for the sign-off. The kit has no layout for the three SRAM masters, so they
 stay empty cells of their own names, placed where the DEF puts them. The
 chip's stream-out must put the SRAM layouts into those cells.
 
-The figures below come from the layout of run 07 (final DEF ``c91cb906``), with
-the hand-off scripts of commit ``cf2bcf1``.
+The figures below come from the layout of run 10 (final DEF ``45eac3c2``), with
+the hand-off scripts of commit ``b31ba7a``.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -336,8 +342,9 @@ every arc.
 The model writer applies ``set_timing_derate`` to the checks it writes (setup
 and hold at the inputs, pulse width and period at the clocks) but not to the
 clock-to-output arcs or the clock tree arcs. Those came out the same with and
-without derates, and at SS the outputs were 21 to 73 ps too fast in setup
-against flat timing. ``scripts/handoff_liberty.py`` folds the cell delay
+without derates, and on the layout of run 07, before the fold below, the
+outputs at SS were 21 to 73 ps too fast in setup against flat timing. That
+comparison without the fold was not repeated for run 10. ``scripts/handoff_liberty.py`` folds the cell delay
 derates of the constraints into those arcs: it multiplies every late table by
 1.13 and every early table by 0.95. The writer puts the early times in the
 groups that carry an ``sdf_cond``. Flat timing derates the nets by 1.05 only,
@@ -355,17 +362,17 @@ means the model is optimistic.
 ========================= ======= =================== ===================
 Check                     Ports   SS, least to most   FF, least to most
 ========================= ======= =================== ===================
-Input setup               476     -4.81 to +0.15      -3.01 to +0.06
-Input hold                476     -10.97 to +0.13     -7.26 to +0.06
-Output setup              588     -4.16 to -0.19      -4.03 to -0.20
-Output hold               588     -0.64 to +0.12      -0.36 to +0.03
+Input setup               476     -0.85 to +0.06      -2.62 to +0.08
+Input hold                476     -11.03 to +0.14     -7.01 to +0.04
+Output setup              588     -4.83 to -0.21      -4.70 to -0.19
+Output hold               588     -0.73 to +0.09      -0.40 to +0.08
 ========================= ======= =================== ===================
 
 The check fails when a model slack is more than 1 ps better or 15 ps worse
 than the flat one. The two resets stand apart. The constraints bound
 ``rst_n`` and ``reg_rst_n`` by ``set_max_delay`` without clock latency, which
 the model leaves out and times as plain setup against the clock, so the model
-reads them 257 and 19 ps better at SS (158 and 12 at FF). The chip must keep
+reads them 300 and 19 ps better at SS (183 and 13 at FF). The chip must keep
 its own bound on both resets into the block.
 
 Arcs through the SRAMs rest on the kit's typical-only views of them, so the
@@ -385,27 +392,30 @@ sign-off does, so each mode has one file for each corner.
 
 Each file is then read in a fresh session with the hand-off netlist, the
 hand-off SPEF and the kit's Liberty alone. Against the sign-off of the same
-layout (run 07), in ps:
+layout (run 10), in ps:
 
 ====== ====== ====== ========= ========= =======
 Mode   Corner Check  Sign-off  Hand-off  Diff
 ====== ====== ====== ========= ========= =======
-func   SS     setup  +25.68    +23.06    -2.62
-func   SS     hold   +31.59    +31.51    -0.08
-func   FF     setup  +168.82   +167.97   -0.85
-func   FF     hold   +9.48     +9.68     +0.20
-shift  SS     setup  +732.19   +734.46   +2.27
-shift  SS     hold   +31.59    +31.51    -0.08
-shift  FF     setup  +889.38   +890.34   +0.96
-shift  FF     hold   +9.48     +9.68     +0.20
+func   SS     setup  +25.95    +26.01    +0.06
+func   SS     hold   +14.61    +15.45    +0.84
+func   FF     setup  +172.59   +172.05   -0.54
+func   FF     hold   +4.24     +4.74     +0.50
+shift  SS     setup  +666.97   +668.73   +1.76
+shift  SS     hold   +14.61    +14.60    -0.01
+shift  FF     setup  +854.07   +855.27   +1.20
+shift  FF     hold   +4.24     +4.49     +0.25
 ====== ====== ====== ========= ========= =======
 
-The worst paths are the sign-off's, but for hold at FF, where a pair of
-``u_alloc.end_bound`` registers is worst here and the sign-off's pair in
-``u_matcher.stage5_moved`` reads no less. Most of the difference is the extraction. The sign-off
-extracts the layout again, and the same session on the sign-off's own SPEF
-reads +26.68 ps for func setup at SS. ``make check-handoff`` repeats the
-comparison after a sign-off run and fails beyond 5 ps. It also runs the kept
+The worst paths are the sign-off's, but for hold at SS. There the hand-off
+session finds ``pl_cmd_ready`` into the frame builder's output register worst,
+and the sign-off finds ``pl_seg_rsp_ready`` into the segment lookup's output
+register. Every difference is within 1.8 ps. The sign-off extracts the layout
+again, and on run 07 the same session on the sign-off's own SPEF read +26.68
+ps for func setup at SS against the sign-off's +25.68 ps, so most of the
+difference is the extraction. That trial was not repeated for run 10.
+``make check-handoff`` repeats the comparison after a sign-off run and fails
+beyond 5 ps. It also runs the kept
 bad inputs of all three checks.
 
 Netlist, scan and parasitics
@@ -435,12 +445,12 @@ of RC rules serves the slow and the fast corner, so the wires' parasitics are
 the same at every corner.
 
 "Verification", section "Coverage and mutants", lists the known weaknesses of
-the design. The full mutant draw catches 23 of 30 mutants against a bar of
-85%, and the survivors are argued from the RTL, not proved, to be invisible at
-the ports. The sense banks hold 64 slots, while the completion pipeline uses
-about 5.
+the design. In run 10 the full mutant draw catches 25 of 30 mutants, one short
+of the bar of 85% (26), so the mutant check stays open. The control draw
+catches 19 of 20. The survivors are argued from the RTL, not proved, to be
+invisible at the ports. The sense banks hold 64 slots, while the completion
+pipeline uses about 5.
 
-Run 07 leaves one clock trunk net with 1.14 um of M2 beside a tree buffer, so
-81 of the 82 trunk nets meet the clock-layer rule. The interface document does
-not say what the virtqueue front end must do at a core reset. The two rules for
-it under Resets follow from what the block does at its ports.
+In run 10 all 54 clock nets above the leaf buffers keep to M6 and M7, and the
+clock-layer check passes on every one of them (the grade check passed 108
+items and failed none).

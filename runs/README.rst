@@ -25,6 +25,7 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 08 scan enable tree            01fd252             part sign-off +31.5      0.0      +2.7      24 gcells n/r 55,476 die
 09 clock trunk layers          85b1dc6             part sign-off +24.5      0.0      +9.5      36 gcells n/r 55,476 die
 10 closing rebuild             b31ba7a             sign-off      +26.0      0.0      +4.2      61 gcells 0   55,476 die
+11 release 1.0, --release      b31ba7a             sign-off      +26.0      0.0      +4.2      61 gcells 0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

@@ -153,9 +153,10 @@ by the count logic.
 The project's own checks
 ------------------------
 
-These run with ``make checks check-floorplan check-cases`` on the final layout.
-Each has a kept bad input in tests/cases that must make it fail with a stated
-message.
+These run with ``make checks check-floorplan check-cases check-handoff`` on the
+final layout, and ``make signoff`` runs them after the sign-off. Each has a kept
+bad input in tests/cases that must make it fail with a stated message. All of
+them passed on the layout of run 10, and every bad input failed as it should.
 
 ============== ================================================== ==========================
 Check          What it holds                                      Bad inputs
@@ -176,4 +177,8 @@ Power sources  Every feed point of the IR-drop analysis lies on   sources_off_st
 Floorplan      Utilization, keep-outs, pin sides, macro           floorplan_context_bank_mx,
                orientation, chains and routing layers of the      floorplan_signal_m8,
                placed design                                      floorplan_vq_pin_north
+Hand-off       The LEF's pins against the DEF, each timing model  handoff_lef_pin_west,
+               against flat timing at its ports, and the resolved handoff_model_optimistic,
+               constraints, timed afresh with the hand-off        handoff_slack_off
+               netlist and SPEF, against the sign-off's slacks
 ============== ================================================== ==========================

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit b31ba7a, tagged ``v1.0``. It was built from a fresh
+Release 1.0 is commit b31ba7a. It was built from a fresh
 clone of that commit with an empty build folder, in two steps on one machine.
 
 ===================================================== ============ =========================

@@ -130,3 +130,13 @@ workload = "test=workload"
 # each at its net's nearest M9 strap crossing, as the chip's bump map feeds the block
 sources.VDD = [["M9", 21.6, 21.6], ["M9", 21.6, 118.8], ["M9", 64.8, 75.6], ["M9", 64.8, 172.8], ["M9", 118.8, 21.6], ["M9", 118.8, 118.8], ["M9", 172.8, 75.6], ["M9", 172.8, 172.8], ["M9", 216, 21.6], ["M9", 216, 118.8], ["M9", 270, 75.6], ["M9", 270, 172.8]]
 sources.VSS = [["M9", 16.2, 70.2], ["M9", 16.2, 167.4], ["M9", 70.2, 16.2], ["M9", 70.2, 124.2], ["M9", 124.2, 70.2], ["M9", 124.2, 167.4], ["M9", 167.4, 16.2], ["M9", 167.4, 124.2], ["M9", 221.4, 70.2], ["M9", 221.4, 167.4], ["M9", 264.6, 16.2], ["M9", 264.6, 124.2]]
+
+# Release 1.1 targets, on the bench's workload and the placed design; release 1.0 measured 94.4 mW and 77,432 cells
+
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "placed_cells"
+max = 70000.0

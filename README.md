@@ -54,7 +54,7 @@ failing test.
 
 The block is not signed off. The sign-off command ends `SIGNOFF OPEN`: every
 check passes except the full mutant draw, 25 of 30 caught against a bar of 26,
-which stands in signoff/pending. Three attempts were made on it: a specified
+which stands in tb/pending. Three attempts were made on it: a specified
 and tested count of commands held while the port layer stalls (which caught
 the two frame-record mutants), a directed test at the boundary of each other
 survivor, and a longer proof time (which does not lengthen the command's own
@@ -89,7 +89,7 @@ Known weaknesses, each written up where named:
 
 ## Release 1.0
 
-Release 1.0 is commit b31ba7a, tagged `v1.0`, built from a fresh clone with an
+Release 1.0 is commit b31ba7a, built from a fresh clone with an
 empty build folder (runs/11-release-1.0.rst). `make signoff
 SIGNOFF_FLAGS=--record` ran from synthesis to the hand-off views in 43 min and
 ended `SIGNOFF OPEN`, with every project check and hand-off check passed. The

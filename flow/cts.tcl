@@ -77,17 +77,60 @@ set core_east [microns [$core xMax]]
 set core_width [expr {$core_east - $core_west}]
 puts [format "Clock band: %.1f to %.1f um" $south_row_top $north_row_bottom]
 
-# Macros' clock pins leave the clock for the tree and join the register tree afterwards. The tree builder would
-# otherwise give them a tree of their own, clocked well before the registers that feed them.
+proc add_buffer {name master x y input_net output_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block $output_name]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+# A point in a channel's blockage moves along the channel to the band
+proc beside_blockages {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {$x > [microns [$box xMin]] && $x < [microns [$box xMax]] &&
+        $y > [microns [$box yMin]] && $y < [microns [$box yMax]]} {
+      if {[$box yMin] == [[[ord::get_db_block] getCoreArea] yMin]} {
+        set y [expr {[microns [$box yMax]] + 1.0}]
+      } else {
+        set y [expr {[microns [$box yMin]] - 1.0}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Each macro's clock comes from its own clock gate. The gate stands beside the clock pin, half a channel out,
+# and a buffer of its own beside it drives the pin, whose load is as large as a full leaf cluster's. The north
+# macros' pins lie up to 50 um along a blocked channel, so these nets get the trunk's spacing rule. The tree
+# builder then balances each gate's clock pin with the registers around it.
 set clock_net [[$block findBTerm $core_clock_port] getNet]
 set macro_clock_pins {}
+set index 0
 foreach inst $macros {
   set pin [$inst findITerm $macro_clock_pin]
-  if {[$pin getNet] ne $clock_net} {
-    error "[$inst getName]/$macro_clock_pin is not on $core_clock_port"
+  set gated_net [$pin getNet]
+  set gate [[$gated_net getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne $clock_net} {
+    error "[$inst getName]/$macro_clock_pin is not on a clock gate of $core_clock_port"
   }
   lappend macro_clock_pins $pin
+  lassign [pin_centre $pin] x y
+  set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
+  lassign [beside_blockages [expr {$x + $outward * $macro_channel / 2.0}] $y] gate_x gate_y
+  set dbu [$block getDefUnits]
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  $gate setPlacementStatus PLACED
   $pin disconnect
+  $pin connect [add_buffer clk_macro_${index}_buffer $macro_clock_buffer_cell $gate_x $gate_y $gated_net \
+    clk_macro_$index]
+  incr index
 }
 
 # Channel mouths of the south row, half a channel beyond each macro's pin edge
@@ -113,19 +156,6 @@ foreach pin $macro_clock_pins {
 set mouths [lsort -real $mouths]
 puts "Channel mouths at x = [join [lmap x $mouths {format %.1f $x}] {, }] um"
 set mouth_y [expr {$south_row_top + $macro_halo + 1.0}]
-
-proc add_buffer {name master x y input_net output_name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $output_name]
-  $output_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $output_net
-}
 
 # Trunk: root at the clock pin, spine down to the band centre, a buffer for each third of the band, and below
 # them the taps for the band and for the channel mouths of each third
@@ -197,7 +227,7 @@ foreach inst [$block getInsts] {
 # Trunk nets at double spacing; the kit's width tables leave no room for wider clock wires
 create_ndr -name $clock_rule -width *1 -spacing *2
 foreach net [$block getNets] {
-  if {[regexp {^clk_(root|spine|region_|tap_)} [$net getName]]} {
+  if {[regexp {^clk_(root|spine|region_|tap_|macro_)} [$net getName]]} {
     assign_ndr -ndr $clock_rule -net [$net getName]
   }
 }
@@ -210,74 +240,6 @@ foreach net [$block getNets] {
 configure_cts_characterization -max_slew $clock_tree_slew
 clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
 
-# Leaf buffers of the ungated tree, with the nets that feed them
-proc leaf_buffers {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal] || [string match ICG* $master]} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {![[$inst getMaster] isBlock]} {
-        set driver [[$net getFirstOutput] getInst]
-        dict set leaves [$driver getName] [list $driver [[$driver findITerm A] getNet]]
-      }
-    }
-  }
-  return [dict values $leaves]
-}
-
-set leaves [leaf_buffers $clock_net]
-puts "Clock leaf buffers: [llength $leaves]"
-
-# A point in a channel's blockage moves along the channel to the band
-proc beside_blockages {x y} {
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {$x > [microns [$box xMin]] && $x < [microns [$box xMax]] &&
-        $y > [microns [$box yMin]] && $y < [microns [$box yMax]]} {
-      if {[$box yMin] == [[[ord::get_db_block] getCoreArea] yMin]} {
-        set y [expr {[microns [$box yMax]] + 1.0}]
-      } else {
-        set y [expr {[microns [$box yMin]] - 1.0}]
-      }
-    }
-  }
-  return [list $x $y]
-}
-
-# Each macro's clock pin gets a buffer of its own beside the pin, fed from the net above the nearest leaf buffer,
-# so that it is clocked with the registers around it. The pin load is as large as a full leaf cluster's, and the
-# north macros' pins lie up to 50 um along a blocked channel, so these nets get the trunk's spacing rule.
-set index 0
-foreach pin $macro_clock_pins {
-  lassign [pin_centre $pin] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf driver feed
-    lassign [pin_centre [$driver findITerm Y]] leaf_x leaf_y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $feed $distance]
-    }
-  }
-  set inst [$pin getInst]
-  set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
-  lassign [beside_blockages [expr {$x + $outward * $macro_channel / 2.0}] $y] buffer_x buffer_y
-  set macro_net [add_buffer clk_macro_${index}_buffer $macro_clock_buffer_cell $buffer_x $buffer_y \
-    [lindex $best 0] clk_macro_$index]
-  $pin connect $macro_net
-  assign_ndr -ndr $clock_rule -net [$macro_net getName]
-  puts [format "Clock of %s from %s, %.1f um from its leaf" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
-  set_dont_touch [get_cells clk_macro_${index}_buffer]
-  incr index
-}
 # The tree builder moves clock gates towards their registers, up to 90 um from the scan enable leaf that each
 # gate's test enable joined at placement, so each test enable moves to the nearest leaf of that tree. The
 # tree's nets are dont_touch, and stay so.

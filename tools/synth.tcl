@@ -8,7 +8,7 @@ set platform $::env(PLATFORM_DIR)
 set liberty_dir $platform/lib/NLDM
 file mkdir $out
 
-set_thread_count 6
+set_thread_count 4
 
 # Libraries: LVT first, which sets the units, then RVT and SLVT, and the macros last
 foreach flavour {LVT RVT SLVT} {

@@ -79,6 +79,11 @@ set signal_top_layer M7
 
 # Placement
 set place_density 0.50
+
+# Scan flops are placed at x4. The x1 scan flop in RVT passes the 100 ps limit beyond about 6 fF at SS, and since
+# SDF* is barred from sizing, placement could only buffer behind it (run 15).
+set scan_flop_drive 4
+
 set scan_chain_count 20
 set scan_chain_limit 800
 set scan_register_chain 19

@@ -7,6 +7,10 @@ read_db $results/floorplan.odb
 read_sdc $constraints
 source $wire_rc_script
 set_dont_use $dont_use_cells
+
+# Repair chooses from every buffer that is not barred. With the pruned choice, long data nets got a BUFx2 or BUFx3
+# every 24 um of their span. The setting is kept in the database, so the later stages' repairs follow it.
+set_opt_config -disable_buffer_pruning 1
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 source flow/scan_swap.tcl

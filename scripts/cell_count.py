@@ -70,12 +70,15 @@ def unescape(name):
 
 
 def read_def(path):
-    components, nets, ports = {}, {}, {}
-    section, statement = None, ""
+    components, nets, ports, places = {}, {}, {}, {}
+    section, statement, units = None, "", 1000.0
     with open(path) as layout:
         for line in layout:
             words = line.split()
             if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
                 continue
             if words[0] in ("COMPONENTS", "NETS", "PINS") and section is None:
                 section = words[0]
@@ -93,6 +96,10 @@ def read_def(path):
                 continue
             if section == "COMPONENTS":
                 components[unescape(words[1])] = words[2]
+                for status in ("PLACED", "FIXED"):
+                    if status in words:
+                        at = words.index(status)
+                        places[unescape(words[1])] = (float(words[at + 2]) / units, float(words[at + 3]) / units)
             elif section == "PINS":
                 direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
                 ports[unescape(words[1])] = direction
@@ -102,12 +109,12 @@ def read_def(path):
                 nets[unescape(words[1])] = ([(unescape(inst), pin) for inst, pin in pins], use)
     if not components or not nets:
         sys.exit(f"FAIL: {path} holds no components or no nets")
-    return components, nets, ports
+    return components, nets, ports, places
 
 
 def count(def_path, platform):
     outputs, blocks = read_lef_outputs(platform)
-    components, nets, ports = read_def(def_path)
+    components, nets, ports, places = read_def(def_path)
 
     driver, loads, input_net, output_net, clock_nets = {}, defaultdict(list), {}, {}, set()
     for net, (pins, use) in nets.items():
@@ -153,11 +160,16 @@ def count(def_path, platform):
 
     # Pins that each signal reaches through its repeaters, and whether an output port is among them
     signal_pins = Counter()
+    signal_places = defaultdict(list)
     reaches_port = set()
     for net, pins in loads.items():
         above = driver.get(net, ("PIN", None))[0]
         signal = source(above) if is_repeater(above) else net
+        if above in places:
+            signal_places[signal].append(places[above])
         for load, pin in pins:
+            if load in places:
+                signal_places[signal].append(places[load])
             if load == "PIN":
                 reaches_port.add(signal)
                 signal_pins[signal] += 1
@@ -195,6 +207,7 @@ def count(def_path, platform):
     classes = Counter()
     macros = 0
     widest = Counter()
+    data_buffers = Counter()
     for inst, master in components.items():
         if PHYSICAL.match(master):
             continue
@@ -220,12 +233,49 @@ def count(def_path, platform):
             label = repair_class(source(inst))
             if label in ("repair_wide", "repair_core_reset", "repair_scan_enable"):
                 widest[source(inst)] += 1
+            elif label == "repair_data":
+                data_buffers[source(inst)] += 1
         elif INVERTER.match(master) and not REMAP_NAME.match(inst) and from_register_output(input_net.get(inst)):
             label = "flop_inverters"
         else:
             label = "logic"
         classes[label] += 1
-    return classes, macros, widest, signal_pins, driver
+
+    # Signals with data-net repair: driving cell, pins reached, span (half perimeter of all their pins' cells)
+    data_signals = []
+    for signal, buffers in data_buffers.items():
+        spots = signal_places[signal]
+        span = max(x for x, _ in spots) - min(x for x, _ in spots) + max(y for _, y in spots) - min(y for _, y in spots)
+        data_signals.append((kind(driver[signal][0]), signal_pins[signal], span, buffers))
+    return classes, macros, widest, signal_pins, driver, data_signals
+
+
+def band(value, edges):
+    for edge in edges:
+        if value < edge:
+            return f"under {edge:g}"
+    return f"{edges[-1]:g} up"
+
+
+def print_drivers(name, data_signals):
+    print(f"\nData-net repair of {name} by driver: signals, repair cells")
+    groups = [
+        ("Driving cell", lambda cell, pins, span: cell, 12),
+        ("Drive strength", lambda cell, pins, span: (re.search(r"x(\d+)[a-z]*_ASAP7", cell) or ["", "?"])[1], 0),
+        ("Pins reached", lambda cell, pins, span: band(pins, [2, 3, 5, 9, 17, 32]), 0),
+        ("Span in um", lambda cell, pins, span: band(span, [10, 20, 40, 80, 160]), 0),
+    ]
+    for title, key, most in groups:
+        signals, cells = Counter(), Counter()
+        for cell, pins, span, buffers in data_signals:
+            signals[key(cell, pins, span)] += 1
+            cells[key(cell, pins, span)] += buffers
+        order = [label for label, _ in cells.most_common(most or None)]
+        if not most:
+            order.sort(key=lambda label: float(re.sub(r"[^\d.]", "", label) or 0) + (1e9 if "up" in label else 0))
+        print(f"  {title}")
+        for label in order:
+            print(f"    {label:<28}{signals[label]:>8,}{cells[label]:>9,}")
 
 
 def main():
@@ -235,6 +285,7 @@ def main():
     parser.add_argument("--name", nargs="*", default=[], help="column names, one for each DEF")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--wide", type=int, default=0, help="list so many of the widest repaired nets")
+    parser.add_argument("--drivers", action="store_true", help="sort the data-net repair by driver, pins and span")
     arguments = parser.parse_args()
 
     names = arguments.name + [f"layout {i + 1}" for i in range(len(arguments.name), len(arguments.layouts))]
@@ -247,7 +298,9 @@ def main():
     print(f"{'Placed cells':<{width}}" + "".join(f"{sum(classes.values()):>14,}" for classes, *_ in results))
     print(f"{'Macros':<{width}}" + "".join(f"{macros:>14,}" for _, macros, *_ in results))
 
-    for name, (_, _, widest, signal_pins, driver) in zip(names, results):
+    for name, (_, _, widest, signal_pins, driver, data_signals) in zip(names, results):
+        if arguments.drivers:
+            print_drivers(name, data_signals)
         if arguments.wide:
             print(f"\nWidest repaired nets, {name}: net, driver, pins reached, repair cells")
             for net, cells in widest.most_common(arguments.wide):

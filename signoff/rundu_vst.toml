@@ -122,6 +122,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
 
+# Planted faults
+
+[[fault]]
+patch = "tests/faults/ncq_choice_stale.patch"
+fails = "bench"
+
 # Power
 
 [power]

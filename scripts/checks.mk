@@ -18,7 +18,8 @@ CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/gra
 # Feed points: the sign-off configuration's once they are pasted there, else the ones written here
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
 
-.PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cases
+.PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cases \
+  ir-sweep
 
 checks: check-scan-shift check-reset-unknowns check-grade check-power-sources
 
@@ -75,6 +76,28 @@ power-sources:
 
 check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOURCES)),power-sources)
 	python3 scripts/check_power_sources.py --def $(CHECK_DEF) --sources $(POWER_SOURCES)
+
+# Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
+# project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the
+# target after the table.
+IR_PITCHES ?= 50 60 70 80 90 100
+IR_SWEEP_DIR ?= $(BUILD)/ir_sweep
+IR_THREADS ?= $(SIGNOFF_THREADS)
+
+ir-sweep:
+	mkdir -p $(IR_SWEEP_DIR)
+	@for pitch in $(IR_PITCHES); do \
+	  folder=$(IR_SWEEP_DIR)/pitch_$$pitch; rm -rf $$folder; mkdir -p $$folder; start=$$(date +%s); \
+	  python3 scripts/power_sources.py --def $(CHECK_DEF) --pitch $$pitch --output $$folder/sources.toml \
+	    > $$folder/signoff.log 2>&1 \
+	  && python3 scripts/ir_sweep.py config --config $(SIGNOFF_CONFIG) --sources $$folder/sources.toml \
+	    --pitch $$pitch --output $$folder/rundu_vst.toml >> $$folder/signoff.log 2>&1 \
+	  && signoff run $$folder/rundu_vst.toml -D build=$(BUILD) -j $(IR_THREADS) --only ir --out $$folder/run \
+	    >> $$folder/signoff.log 2>&1; \
+	  echo "$$pitch um: $$(tail -n 1 $$folder/signoff.log), $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 scripts/ir_sweep.py table --output $(IR_SWEEP_DIR)/table.txt \
+	  $(foreach pitch,$(IR_PITCHES),--run $(pitch):$(IR_SWEEP_DIR)/pitch_$(pitch)/run)
 
 # Each kept bad input must fail its check with the expected message
 check-cases:

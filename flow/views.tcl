@@ -16,13 +16,23 @@ foreach {layer resistance} $mesh_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 
-# The kit's extraction rules have a single corner, so both views rest on the same parasitics
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/final_$corner.spef
-read_spef $results/final_$corner.spef
+# The kit's extraction rules have a single corner, so both views rest on the same parasitics. The hand-off
+# passes its own SPEF (VIEW_SPEF), extracted as the sign-off extracts: the router's extraction read input hold
+# at the ports up to 7 ps better than that one.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $results/final_$corner.spef
+  read_spef $results/final_$corner.spef
+}
+
+# These slacks are the model's conditions, not the sign-off's. Without the driving cells the clock and the
+# inputs arrive with ideal edges, and the port budgets count from the reference pin of the two-corner session.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # The model writer applies the derates to the port checks but not to clock-to-output or clock tree arcs. The
 # hand-off folds them into those arcs afterwards, so this file is not the one to give the chip.
-write_timing_model -library_name ${design}_$corner $results/final_$corner.lib
+set model [expr {[info exists ::env(VIEW_MODEL)] ? $::env(VIEW_MODEL) : "$results/final_$corner.lib"}]
+write_timing_model -library_name ${design}_$corner $model

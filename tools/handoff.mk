@@ -9,3 +9,13 @@ $(HANDOFF_DIR)/reports/lef_read.txt: $(HANDOFF_DIR)/rundu_vst.lef scripts/handof
 	  || { cat $@.log; exit 1; }
 	grep -E '^(LEF read back|Signal pin|Supply pin|Obstructions)' $@.log > $@
 	cat $@
+
+# Timing models for the hand-off, one corner a session, written by flow/views.tcl on the hand-off SPEF
+$(HANDOFF_DIR)/reports/views_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.sdc $(HANDOFF_DIR)/rundu_vst.spef \
+  flow/views.tcl flow/settings.tcl flow/backend_settings.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/rundu_vst.spef VIEW_MODEL=$@.new FLOW_DIR=$(FLOW_DIR) \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; rm -f $@.new; exit 1; }
+	grep -E '^worst slack' $(@D)/views_$*.log
+	mv $@.new $@

@@ -7,6 +7,8 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
 STA ?= sta
 STA_RUN = $(STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 SIGNOFF_REPORT ?= $(BUILD)/signoff/rundu_vst/report.json
 
 HANDOFF_NETLIST = $(HANDOFF_DIR)/rundu_vst.v
@@ -39,11 +41,17 @@ $(HANDOFF_DIR)/rundu_vst.lef: $(FLOW_DIR)/final.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-# SPEF, with a note after its title line, which every SPEF reader expects first
-$(HANDOFF_DIR)/rundu_vst.spef: $(FLOW_DIR)/final.spef
-	mkdir -p $(@D)
+# SPEF, extracted afresh from the hand-off DEF as the sign-off extracts it. The router's own extraction, which
+# the flow's timing uses, gave other wire capacitances, and the hand-off sessions then read hold up to 0.8 ps
+# better than the sign-off. The note goes after the title line, which every SPEF reader expects first.
+$(HANDOFF_DIR)/rundu_vst.spef: $(HANDOFF_DIR)/rundu_vst.def scripts/handoff_extract.tcl flow/settings.tcl \
+  flow/backend_settings.tcl
+	mkdir -p $(HANDOFF_REPORTS)
+	HANDOFF_DEF=$< HANDOFF_WRITTEN_SPEF=$@.written $(OPENROAD_RUN) scripts/handoff_extract.tcl \
+	  > $(HANDOFF_REPORTS)/extract.log 2>&1 || { grep -E '^(Error|\[ERROR)' $(HANDOFF_REPORTS)/extract.log; rm -f $@.written; exit 1; }
 	sed '1a // The kit has extraction rules for one corner only, so this one SPEF serves the slow and the fast corner.' \
-	  $< > $@.new
+	  $@.written > $@.new
+	rm $@.written
 	mv $@.new $@
 
 # Scan chains for test, traced from the hand-off netlist
@@ -51,10 +59,11 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_NETLIST) scripts/scan_table.py scripts
 	python3 scripts/scan_table.py $< $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# Timing models with the cell delay derates folded into the arcs that the model writer leaves underated
+# Timing models with the cell delay derates folded into the arcs that the model writer leaves underated. The
+# models come from the views script run again on the hand-off SPEF (tools/handoff.mk).
 $(HANDOFF_DIR)/rundu_vst_slow.lib: HANDOFF_CORNER_NAME = SS, 0.63 V, 100 C, with OCV and end-of-life aging
 $(HANDOFF_DIR)/rundu_vst_fast.lib: HANDOFF_CORNER_NAME = FF, 0.77 V, 0 C, with OCV
-$(HANDOFF_DIR)/rundu_vst_%.lib: $(FLOW_DIR)/final_%.lib $(FLOW_DIR)/views.sdc scripts/handoff_liberty.py
+$(HANDOFF_DIR)/rundu_vst_%.lib: $(HANDOFF_REPORTS)/views_%.lib $(FLOW_DIR)/views.sdc scripts/handoff_liberty.py
 	mkdir -p $(@D)
 	python3 scripts/handoff_liberty.py --model $< --sdc $(FLOW_DIR)/views.sdc --corner "$(HANDOFF_CORNER_NAME)" \
 	  --output $@.new || { rm -f $@.new; exit 1; }
@@ -107,9 +116,9 @@ $(HANDOFF_REPORTS)/ports_model_%.txt: $(HANDOFF_DIR)/rundu_vst_%.lib $(FLOW_DIR)
 	  || { grep -E '^Error' $(HANDOFF_REPORTS)/ports_model_$*.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The port tables stay for the checks on bad inputs
+# The port tables stay for the checks on bad inputs, and the written models beside the folded ones
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/ports_flat_$(corner).txt \
-  $(HANDOFF_REPORTS)/ports_model_$(corner).txt)
+  $(HANDOFF_REPORTS)/ports_model_$(corner).txt $(HANDOFF_REPORTS)/views_$(corner).lib)
 
 # The resets are bounded by set_max_delay in the constraints and timed as plain setup in the model
 HANDOFF_BOUNDED_PORTS = rst_n,reg_rst_n

@@ -297,7 +297,8 @@ File                            Contents
 ``rundu_vst.lef``               Abstract for placing and routing the chip
 ``rundu_vst.v``                 Scan-inserted netlist, without fill and taps
 ``scan_chains.txt``             Chain table and shift set-up for test
-``rundu_vst.spef``              Parasitics of the routed wires
+``rundu_vst.spef``              Parasitics of the routed wires, extracted as
+                                the sign-off extracts them
 ``rundu_vst_slow.lib``          Timing model at SS, 0.63 V, 100 C, aged
 ``rundu_vst_fast.lib``          Timing model at FF, 0.77 V, 0 C
 ``rundu_vst_MODE_CORNER.sdc``   Constraints of ``func`` and ``shift``, resolved
@@ -310,7 +311,7 @@ stay empty cells of their own names, placed where the DEF puts them. The
 chip's stream-out must put the SRAM layouts into those cells.
 
 The figures below come from the layout of run 10 (final DEF ``45eac3c2``), with
-the hand-off scripts of commit ``b31ba7a``.
+the hand-off scripts of commit ``b6800e8``, run against the sign-off of run 10.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -335,9 +336,13 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session of its own, with one corner loaded, from
-the final database and its SPEF, under the functional constraints without
-their ``set_driving_cell`` lines. A driving cell would otherwise be counted into
-every arc.
+the final database and the hand-off SPEF, under the functional constraints
+without their ``set_driving_cell`` lines. A driving cell would otherwise be
+counted into every arc. The layout flow writes views of its own on the
+router's extraction, and the hand-off runs the same views script again with the
+hand-off SPEF (``VIEW_SPEF``). Models written on the router's extraction read
+input hold up to 7 ps better than flat timing on the hand-off SPEF, and 522 of
+the 1,066 ports at SS failed the comparison below.
 
 The model writer applies ``set_timing_derate`` to the checks it writes (setup
 and hold at the inputs, pulse width and period at the clocks) but not to the
@@ -362,22 +367,76 @@ means the model is optimistic.
 ========================= ======= =================== ===================
 Check                     Ports   SS, least to most   FF, least to most
 ========================= ======= =================== ===================
-Input setup               476     -0.85 to +0.06      -2.62 to +0.08
-Input hold                476     -11.03 to +0.14     -7.01 to +0.04
-Output setup              588     -4.83 to -0.21      -4.70 to -0.19
-Output hold               588     -0.73 to +0.09      -0.40 to +0.08
+Input setup               476     -1.07 to +0.06      -2.71 to +0.09
+Input hold                476     -11.04 to +0.14     -7.17 to +0.06
+Output setup              588     -5.21 to -0.23      -5.04 to -0.20
+Output hold               588     -0.73 to +0.10      -0.39 to +0.08
 ========================= ======= =================== ===================
 
 The check fails when a model slack is more than 1 ps better or 15 ps worse
 than the flat one. The two resets stand apart. The constraints bound
 ``rst_n`` and ``reg_rst_n`` by ``set_max_delay`` without clock latency, which
 the model leaves out and times as plain setup against the clock, so the model
-reads them 300 and 19 ps better at SS (183 and 13 at FF). The chip must keep
+reads them 302 and 19 ps better at SS (184 and 12 at FF). The chip must keep
 its own bound on both resets into the block.
 
 Arcs through the SRAMs rest on the kit's typical-only views of them, so the
 models' figures on those paths are estimates, and the README says whether the
 block is signed off.
+
+The session that writes a model also prints its worst slack. On run 10 the
+flow's views printed a worst hold of -0.5 ps at SS and -0.9 ps at FF, where the
+sign-off reads +14.61 and +4.24 ps. These figures describe the model's
+conditions and are not checked. The session times the same netlist with the
+same derates, the same 10 ps hold uncertainty and propagated clocks, but it
+leaves out the following:
+
+- The driving cells of all inputs, the clock ports included. The clock and
+  every input arrive with an ideal edge. The clock then reaches its root buffer
+  2 to 4 ps sooner on both sides of a path, but an input loses the 3 to 9 ps
+  of its driving buffer, so every hold check from an input is tighter.
+- The reference pin of each corner. The views' constraints keep the pin of the
+  two-corner session of the final stage (``u_builder.pending_target[1]``).
+- The sign-off's extraction, in the flow's own views.
+- The sign-off's timer. The router's timer reads these input paths about
+  1.3 ps tighter than the sign-off's on the same netlist, SPEF and constraints.
+- The shift mode.
+
+The worst hold paths at FF, in ps:
+
+=============================== =========================== ===========================
+                                Views session of run 10     Sign-off of run 10
+=============================== =========================== ===========================
+Start                           ``pl_seg_rsp_ready``        ``pl_seg_req_tag[7]``
+End                             ``u_store.u_lookup_output`` ``u_store.u_lookup_input``
+                                ``.out_data[53]``           ``.entry_data[1][7]``
+``clk`` at the port             0.00                        2.2
+Reference pin, early arrival    182.04                      187.6
+Input port                      0.00                        3.3
+Data arrival                    238.48                      256.0
+Capture clock at the flop       221.33                      234.0
+Uncertainty and hold time       10.00 + 8.02                10.0 + 7.8
+Slack                           -0.87                       +4.24
+=============================== =========================== ===========================
+
+The sign-off gives the views' path +5.76 ps. At SS the views' worst hold is
+``pl_cmd_ready`` into ``u_builder.u_output.out_data[97]`` at -0.52 ps, which
+the sign-off gives +15.36 ps. Its worst there is ``pl_seg_rsp_ready`` into
+``u_store.u_lookup_output.out_data[53]`` at +14.61 ps.
+
+We repeated the views session in the router at FF, adding one of the missing
+items at a time. These sessions were run by hand and are not kept as scripts.
+
+=================================================== ========== ========================================
+Session at FF                                       Worst hold End of the worst path
+=================================================== ========== ========================================
+Views session of run 10                             -0.87      ``u_lookup_output.out_data[53]``
+With the driving cells                              +4.24      ``u_lookup_output.out_data[53]``
+With the hand-off constraints of release 1.0        +4.03      ``u_lookup_output.out_data[53]``
+and then the hand-off SPEF                          +2.82      ``u_lookup_output.out_data[108]``
+Hand-off timing session, same inputs                +4.16      ``u_lookup_input.entry_data[1][7]``
+Sign-off                                            +4.24      ``u_lookup_input.entry_data[1][7]``
+=================================================== ========== ========================================
 
 Constraints
 ~~~~~~~~~~~
@@ -397,26 +456,35 @@ layout (run 10), in ps:
 ====== ====== ====== ========= ========= =======
 Mode   Corner Check  Sign-off  Hand-off  Diff
 ====== ====== ====== ========= ========= =======
-func   SS     setup  +25.95    +26.01    +0.06
-func   SS     hold   +14.61    +15.45    +0.84
-func   FF     setup  +172.59   +172.05   -0.54
-func   FF     hold   +4.24     +4.74     +0.50
-shift  SS     setup  +666.97   +668.73   +1.76
-shift  SS     hold   +14.61    +14.60    -0.01
-shift  FF     setup  +854.07   +855.27   +1.20
-shift  FF     hold   +4.24     +4.49     +0.25
+func   SS     setup  +25.95    +24.29    -1.66
+func   SS     hold   +14.61    +12.98    -1.63
+func   FF     setup  +172.59   +172.49   -0.10
+func   FF     hold   +4.24     +4.16     -0.08
+shift  SS     setup  +666.97   +668.30   +1.33
+shift  SS     hold   +14.61    +13.90    -0.71
+shift  FF     setup  +854.07   +854.03   -0.04
+shift  FF     hold   +4.24     +3.65     -0.59
 ====== ====== ====== ========= ========= =======
 
-The worst paths are the sign-off's, but for hold at SS. There the hand-off
-session finds ``pl_cmd_ready`` into the frame builder's output register worst,
-and the sign-off finds ``pl_seg_rsp_ready`` into the segment lookup's output
-register. Every difference is within 1.8 ps. The sign-off extracts the layout
-again, and on run 07 the same session on the sign-off's own SPEF read +26.68
-ps for func setup at SS against the sign-off's +25.68 ps, so most of the
-difference is the extraction. That trial was not repeated for run 10.
+The sessions and the sign-off read the same parasitics, and the same
+constraints but for the reference pin. For ``clk`` each session picks its own
+pin nearest the mean arrival, and on run 10 it was never the sign-off's. The
+candidates' mean latencies differ by hundredths of a ps, but their early
+arrivals do not. At SS the functional constraints count from
+``u_matcher.sense_high[26]``, behind the sense clock gate, where the sign-off
+picks ``u_matcher.u_output.out_data[155]``. The gated register's early arrival
+is 1.7 ps sooner, so the input hold checks and the output setup checks read
+about 1.6 ps tighter than the sign-off's. The shift sessions differ by up to
+1.3 ps either way for the same reason. At FF the functional figures agree
+within 0.1 ps, and the worst paths are the sign-off's.
+
+Release 1.0 read the router's SPEF in these sessions. They then gave hold
+0.84 ps (SS) and 0.50 ps (FF) better than the sign-off, which is why the
+hand-off SPEF is now extracted anew.
+
 ``make check-handoff`` repeats the comparison after a sign-off run and fails
-beyond 5 ps. It also runs the kept
-bad inputs of all three checks.
+beyond 5 ps. It also runs the kept bad inputs of all three checks, and on the
+layout of run 10 each failed as it should.
 
 Netlist, scan and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,8 +497,11 @@ To shift, hold ``scan_en`` at 1 and ``rst_n`` and ``reg_rst_n`` at 1, and run
 both clocks at 10 ns. Apply ``scan_in`` on the falling edge. The shift mode's
 SDC holds the timing of this set-up.
 
-The kit's extraction rules have a single corner, so the one SPEF serves the
-slow and the fast corner, and says so in a comment under its title line.
+The SPEF is extracted from the hand-off DEF with the kit's extraction rules and
+its via resistances, in the same way as the sign-off, and equals the sign-off's
+SPEF of run 10 line for line past its header. The kit's extraction rules have
+a single corner, so the one SPEF serves the slow and the fast corner, and says
+so in a comment under its title line.
 
 
 Estimates and known weaknesses

@@ -23,7 +23,9 @@ set clock_tap_cell BUFx16f_ASAP7_75t_L
 set macro_clock_buffer_cell BUFx16f_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_tree_slew 40
-set clock_buffer_distance 60
+set clock_buffer_distance 120
+set clock_regions 2
+set clock_region_taps 12
 
 # Ports that meet logic directly
 set port_buffer_cell BUFx4_ASAP7_75t_L

@@ -55,27 +55,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $port_buffers"
 
-# Band between the macro rows, from the macros' places
-set south_row_top [microns [$core yMin]]
-set north_row_bottom [microns [$core yMax]]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend macros $inst
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
-    set south_row_top [expr {max($south_row_top, [microns [$box yMax]])}]
-  } elseif {[$box yMax] == [$core yMax]} {
-    set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
 }
-set band_middle [expr {($south_row_top + $north_row_bottom) / 2.0}]
-set core_west [microns [$core xMin]]
-set core_east [microns [$core xMax]]
-set core_width [expr {$core_east - $core_west}]
-puts [format "Clock band: %.1f to %.1f um" $south_row_top $north_row_bottom]
 
 proc add_buffer {name master x y input_net output_name} {
   set block [ord::get_db_block]
@@ -110,8 +96,10 @@ proc beside_blockages {x y} {
 # and a buffer of its own beside it drives the pin, whose load is as large as a full leaf cluster's. The north
 # macros' pins lie up to 50 um along a blocked channel, so these nets get the trunk's spacing rule. The tree
 # builder then balances each gate's clock pin with the registers around it.
+set dbu [$block getDefUnits]
 set clock_net [[$block findBTerm $core_clock_port] getNet]
 set macro_clock_pins {}
+set macro_gates {}
 set index 0
 foreach inst $macros {
   set pin [$inst findITerm $macro_clock_pin]
@@ -121,10 +109,10 @@ foreach inst $macros {
     error "[$inst getName]/$macro_clock_pin is not on a clock gate of $core_clock_port"
   }
   lappend macro_clock_pins $pin
+  lappend macro_gates [$gate getName]
   lassign [pin_centre $pin] x y
   set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
   lassign [beside_blockages [expr {$x + $outward * $macro_channel / 2.0}] $y] gate_x gate_y
-  set dbu [$block getDefUnits]
   $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
   $gate setPlacementStatus PLACED
   $pin disconnect
@@ -133,85 +121,116 @@ foreach inst $macros {
   incr index
 }
 
-# Channel mouths of the south row, half a channel beyond each macro's pin edge
-set mouths {}
-foreach pin $macro_clock_pins {
-  set inst [$pin getInst]
-  if {[[$inst getBBox] yMin] != [$core yMin]} {
-    continue
-  }
-  lassign [pin_centre $pin] x y
-  set outward [expr {$x < [microns [[$inst getBBox] xMin]] + 1.0 ? -1.0 : 1.0}]
-  set x [expr {min(max($x + $outward * $macro_channel / 2.0, $core_west + 1.0), $core_east - 1.0)}]
-  set shared 0
-  foreach mouth $mouths {
-    if {abs($mouth - $x) < $macro_channel / 2.0} {
-      set shared 1
-    }
-  }
-  if {!$shared} {
-    lappend mouths $x
+# Sinks of the clock: registers, and the clock gates apart
+set sinks {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $iterm
+  } else {
+    lappend sinks [list $iterm {*}[pin_centre $iterm]]
   }
 }
-set mouths [lsort -real $mouths]
-puts "Channel mouths at x = [join [lmap x $mouths {format %.1f $x}] {, }] um"
-set mouth_y [expr {$south_row_top + $macro_halo + 1.0}]
 
-# Trunk: root at the clock pin, spine down to the band centre, a buffer for each third of the band, and below
-# them the taps for the band and for the channel mouths of each third
+# Splits sinks into groups of equal count, halving across the wider side each time
+proc split_sinks {sinks groups} {
+  if {$groups == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first_groups [expr {$groups / 2}]
+  set first_count [expr {round(double([llength $sinks]) * $first_groups / $groups)}]
+  return [concat [split_sinks [lrange $sorted 0 $first_count-1] $first_groups] \
+    [split_sinks [lrange $sorted $first_count end] [expr {$groups - $first_groups}]]]
+}
+
+# The sink nearest the middle of a group, a legal place for a buffer
+proc group_centre {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  set best {}
+  foreach sink $sinks {
+    set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list [lindex $sink 1] [lindex $sink 2] $distance]
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# Trunk: root under the clock pin, spine at the registers' middle, a buffer for each region of equal register
+# count, and a tap at the middle of each group of equal count within a region. Equal groups get subtrees of one
+# depth from the tree builder, so it needs few stages of its own to balance them.
 lassign [pin_centre [lindex [[$block findBTerm $core_clock_port] getBPins] 0]] port_x port_y
 set root_net [add_buffer clk_root_buffer $clock_trunk_cell $port_x [expr {$port_y - 2.0}] $clock_net clk_root]
-set centre_x [expr {$core_west + $core_width / 2.0}]
-set spine_net [add_buffer clk_spine_buffer $clock_trunk_cell $centre_x $band_middle $root_net clk_spine]
+lassign [group_centre $sinks] spine_x spine_y
+set spine_net [add_buffer clk_spine_buffer $clock_trunk_cell $spine_x $spine_y $root_net clk_spine]
 
+set tap_sinks {}
 set taps {}
-foreach region {west centre east} share {0.1667 0.5 0.8333} {
-  set region_x [expr {$core_west + $share * $core_width}]
-  set region_net [add_buffer clk_region_${region}_buffer $clock_trunk_cell $region_x $band_middle $spine_net \
-    clk_region_$region]
-  lappend taps [list [add_buffer clk_tap_${region}_buffer $clock_tap_cell $region_x $band_middle $region_net \
-    clk_tap_$region] $region_x $band_middle]
-  set region_west [expr {$core_west + ($share - 0.1667) * $core_width}]
-  set region_east [expr {$core_west + ($share + 0.1667) * $core_width}]
-  foreach mouth $mouths {
-    if {$mouth >= $region_west && $mouth < $region_east} {
-      set index [lsearch $mouths $mouth]
-      lappend taps [list [add_buffer clk_tap_mouth_${index}_buffer $clock_tap_cell $mouth $mouth_y $region_net \
-        clk_tap_mouth_$index] $mouth $mouth_y]
+set region_index 0
+set tap_index 0
+foreach region [split_sinks $sinks $clock_regions] {
+  lassign [group_centre $region] region_x region_y
+  set region_net [add_buffer clk_region_${region_index}_buffer $clock_trunk_cell $region_x $region_y $spine_net \
+    clk_region_$region_index]
+  foreach group [split_sinks $region $clock_region_taps] {
+    lassign [group_centre $group] tap_x tap_y
+    set tap_net [add_buffer clk_tap_${tap_index}_buffer $clock_tap_cell $tap_x $tap_y $region_net clk_tap_$tap_index]
+    lappend taps [list $tap_net $tap_x $tap_y]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap_net
     }
+    dict set tap_sinks [$tap_net getName] [llength $group]
+    incr tap_index
   }
+  incr region_index
 }
 
-# Each sink of the clock moves to its nearest tap
-set tap_sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] eq "clk_root_buffer"} {
+# A register gate moves to its registers' middle and hangs on the spine, since the gate and the tree behind it
+# take the place of a region and its taps. Gates whose registers spread over more than half the core width
+# get deeper trees, five or six levels against two or three, and hang on the root. A macro gate, whose branch
+# is the gate and one buffer, hangs on the nearest tap and is balanced within the tap's tree. On the nearest
+# region instead, the net to the gate of the sense bank in the west corner read 82 ps.
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  $iterm disconnect
+  if {[$gate getName] in $macro_gates} {
+    lassign [pin_centre $iterm] x y
+    set best {}
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    $iterm connect [lindex $best 0]
     continue
   }
-  lassign [pin_centre $iterm] x y
-  set best {}
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+  set gate_sinks {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend gate_sinks [list $load {*}[pin_centre $load]]
     }
   }
-  $iterm disconnect
-  $iterm connect [lindex $best 0]
-  dict incr tap_sinks [[lindex $best 0] getName]
-}
-
-# A mouth with no registers near it keeps no tap
-foreach tap $taps {
-  set net [lindex $tap 0]
-  if {![dict exists $tap_sinks [$net getName]]} {
-    set driver [[$net getFirstOutput] getInst]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set taps [lsearch -all -inline -not -exact $taps $tap]
+  lassign [group_centre $gate_sinks] gate_x gate_y
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  set xs [lsort -real [lmap sink $gate_sinks {lindex $sink 1}]]
+  if {[lindex $xs end] - [lindex $xs 0] > $core_width / 2.0} {
+    $iterm connect $root_net
+  } else {
+    $iterm connect $spine_net
   }
 }
+
 dict for {tap count} $tap_sinks {
   puts [format "Clock tap %-18s %5d sinks" $tap $count]
 }
@@ -233,12 +252,31 @@ foreach net [$block getNets] {
 }
 
 # The tree builder balances everything below the trunk, the clock gates' branches and reg_clk included. It keeps
-# the trunk's cells, which are dont_touch, but puts stages of its own on the trunk's nets to balance the taps,
-# and the skew rose from 6 to 124 ps with those nets skipped. Its nets aim 20 ps under the clock slew limit,
-# which routed wires take up, and no wire of the tree runs longer than 60 um, since the builder's own aim covers
-# only the registers' pins.
+# the trunk's cells, which are dont_touch, but puts stages of its own on the trunk's nets to balance the taps.
+# Its nets aim 20 ps under the clock slew limit, which routed wires take up. A wire of the tree may run 120 um:
+# at 60 um the builder put two to four repeaters on the trunk's own nets (76 um from root to spine, up to
+# 96 um to the regions), which set the depth of the whole tree.
 configure_cts_characterization -max_slew $clock_tree_slew
 clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
+
+# The builder delays some macro branches by a buffer of its own between the macro's buffer and the pin. Where
+# the channel is blocked it puts that buffer at the nearest free place, which was 40 um past a sense bank on the
+# north edge once, so it moves beside the macro's buffer and takes its size and spacing rule.
+foreach pin $macro_clock_pins {
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  if {[string match clk_macro_*_buffer [$driver getName]]} {
+    continue
+  }
+  set macro_buffer $driver
+  while {![string match clk_macro_*_buffer [$macro_buffer getName]]} {
+    set macro_buffer [[[[$macro_buffer findITerm A] getNet] getFirstOutput] getInst]
+  }
+  $driver setLocation {*}[$macro_buffer getLocation]
+  $driver swapMaster [[ord::get_db] findMaster $macro_clock_buffer_cell]
+  assign_ndr -ndr $clock_rule -net [[$pin getNet] getName]
+  set_dont_touch [get_cells [$driver getName]]
+  puts "Clock of [[$pin getInst] getName] from [$driver getName], beside [$macro_buffer getName]"
+}
 
 # The tree builder moves clock gates towards their registers, up to 90 um from the scan enable leaf that each
 # gate's test enable joined at placement, so each test enable moves to the nearest leaf of that tree. The

@@ -71,22 +71,26 @@ M5. Both clocks must run while their resets are held.
 The port budgets count from the mean arrival of each clock at the block's
 registers, not from its pin. The chip's clock tree must therefore take the
 latency below as the block's insertion delay, and balance the registers
-outside that talk to the block against it.
+outside that talk to the block against it. The figures in this table come from
+the sign-off's clocks check on run 13 (commit cf23801), whose tree is about
+four levels shallower than run 10's (349.0 ps at SS there). A chip tree that
+was balanced to release 1.0 must be balanced again to these.
 
 ================================== ========== ========== ==========
 Figure                             SS         TT         FF
 ================================== ========== ========== ==========
-``clk`` latency, pin to registers  349.0 ps   259.2 ps   208.7 ps
-``reg_clk`` latency                47.9 ps    33.3 ps    25.9 ps
-``clk`` port register skew         13.9 ps    8.1 ps     8.4 ps
-``reg_clk`` port register skew     0.8 ps     0.8 ps     0.8 ps
+``clk`` latency, pin to registers  273.9 ps   204.4 ps   165.9 ps
+``reg_clk`` latency                48.8 ps    34.1 ps    26.7 ps
+``clk`` port register skew         9.7 ps     9.1 ps     8.7 ps
+``reg_clk`` port register skew     1.3 ps     1.2 ps     1.2 ps
 ================================== ========== ========== ==========
 
 The latency is the mean over the registers of each clock, and the skew is the
 largest distance of a port register from that mean, against 5% of the period
 (55.6 ps for ``clk``). The same figures hold in both modes. The tree's skew is
-23.9 ps, and the slowest transition at a register's clock pin is 29.0 ps at
-TT, against 60 ps.
+19.1 ps, and the slowest transition at a register's clock pin is 28.1 ps at
+TT, against 60 ps. Each SRAM macro is clocked through its own clock gate, so
+its clock pin sees an edge only in the cycles that access it.
 
 
 Resets
@@ -453,4 +457,5 @@ pipeline uses about 5.
 
 In run 10 all 54 clock nets above the leaf buffers keep to M6 and M7, and the
 clock-layer check passes on every one of them (the grade check passed 108
-items and failed none).
+items and failed none). In run 13 there are 43 such nets, and the grade check
+passed all 97 items.

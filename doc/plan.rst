@@ -397,9 +397,10 @@ the north edge east of the register port, and ``scan_en`` gets a buffer tree of
 its own.
 
 The clock gates on the context staging, segment staging, sense staging and
-completion staging registers are ICG cells whose test enable is ``scan_en``.
-``scan_en`` also holds every macro's chip enable low. In shift mode both clocks
-run at 100 MHz.
+completion staging registers, and the one in each SRAM wrapper, are ICG cells
+whose test enable is ``scan_en``. ``scan_en`` also holds every macro's chip
+enable low, so the macros stay idle while their gates are open in shift. In
+shift mode both clocks run at 100 MHz.
 
 
 Floorplan
@@ -514,17 +515,57 @@ M8, M9       Power mesh only
 Clocking
 --------
 
-``clk`` enters on M7 at the north centre. Its trunk runs on M7 down to the band
-and on M6 along it, and it feeds leaf buffers in each region of the band. Only
-leaf nets use M1 to M5.
+``clk`` enters on M7 at the north centre. A root buffer under the pin drives the
+spine buffer at the middle of the registers, which drives two region buffers,
+and each region buffer drives twelve taps. The registers are split into the two
+regions and then into the taps by halving each group across its wider side, so
+every tap serves the same number of registers (383 in run 13) and stands at the
+middle of them. The tree builder then builds and balances the trees below the
+taps, four to six cells down to the registers. These trunk nets and every other
+net above the leaf buffers run on M6 and M7. Only leaf nets use M1 to M5.
+
+The depth of the tree sets the clock latency, and with it the spread between
+early and late arrivals under the aging derates that hold repair has to cover.
+Each level costs 25 to 40 ps at SS. The builder may space its cells up to
+120 um. With 60 um it put two to four repeaters of its own on the trunk's nets
+of release 1.0 (76 um from the root to the spine, up to 96 um from the spine to
+a region), and then balanced every other branch to them. In run 13 (commit
+cf23801) a register
+is 8 to 10 cells from the pin, against 12 or 13 in release 1.0, and the latency
+is 273.9 ps at SS, 204.4 ps at TT and 165.9 ps at FF, against 349.0, 259.2
+and 208.7 ps.
+
+The clock gates of the registers are moved to the middle of their registers and
+hang on the spine, since a gate and its tree take the place of a region and its
+taps. Where a gate's registers spread over more than half the core width (stage
+5, stage 6 and segment staging), its tree is five or six levels deep, and the
+gate hangs on the root instead.
+
+Each macro's clock comes from its own clock gate in the SRAM wrapper, enabled
+by the macro's chip enable, so the macro sees an edge only in the cycles that
+access it. The gate stands half a channel out from the clock pin, and a BUFx16f
+beside it drives the pin (25 fF), because the strongest ICG of the kit reaches
+86 ps on that load at SS. The gate hangs on the nearest tap, and the builder
+balances it with that tap's registers.
+
+The kit's SRAM model charges 2.42 mW a macro for its clock pin at every edge,
+selected or not, where a production SRAM gates its own clock when it is
+deselected. Nearly all of the saving from the macro gates is therefore the
+model's, and the rest is the toggling of the macro clock nets. On the bench's
+workload, by the power check of run 13, the macros' clock pins draw 3.9 mW
+against 41.2 mW in release 1.0, and the block 57.3 mW against 94.4 mW (both
+estimates, on the macros' typical views). The clock tree draws 5.2 mW
+against 5.1 mW: its macro nets now toggle only with the accesses (about 0.3 mW
+less), but it has 41 more cells and 17 more gates that are clocked in every
+cycle.
 
 A macro's clock pin lies within 0.5 um of its top edge. In the south row that
-edge faces the band, so the leaf buffer at a channel mouth drives the pin over
-about 10 um, well inside the 60 ps clock transition limit. In the north row the
-top edge is at the die edge, so the clock pins lie 42 to 47 um from the band at
-the far end of their channels. That leaf net is about half the 84 um one that
-the design review found over the limit, and its slew is checked after the clock
-tree.
+edge faces the band, so the macro's buffer at the channel mouth drives the pin
+over about 10 um, well inside the 60 ps clock transition limit. In the north row
+the top edge is at the die edge, so the clock pins lie 42 to 47 um from the band
+at the far end of their blocked channels. That net is about half the 84 um one
+that the design review found over the limit. It keeps to M6 and M7 at double
+spacing, and its slew is checked after the clock tree.
 The same orientation puts the north macros' read data next to the band, which
 serves the NCQ read and the sense read.
 

@@ -118,12 +118,15 @@ at 0.7 V. The tree's own power still rose by 0.1 mW, since it holds 41 more
 cells and 17 more gates that are clocked in every cycle. Both figures rest on
 the macros' typical-only views and are estimates.
 
-What was not checked
---------------------
+What was checked
+----------------
 
-The equivalence, gate-level simulation and crossings checks were not run on
-this change, and neither were DRC, LVS or the static drop. The design and bench
-checks ran on the RTL of commit 42d89e3, and the power check on run 13's layout
-only. The flow's own timing does not see the macros' clocks in shift mode,
-where the gates' test enable is held at 1. The sign-off's slack check, which
-times them, passed in both modes on run 13's layout.
+The design and bench checks ran on the RTL of commit 42d89e3 and passed. On
+run 13's routed layout, which carries the same gates, the sign-off's
+``structure``, ``equiv``, ``crossings`` and ``gatesim`` checks passed, and the
+project's equivalence check proved the placed netlist equal to the RTL. The
+flow's own timing does not see the macros' clocks in shift mode, where the
+gates' test enable is held at 1. The sign-off's slack check, which times them,
+passed in both modes on run 13's layout. DRC, LVS and the static drop were not
+run, and the layout of this run itself (commit ca6cd45) was taken only to
+global route.

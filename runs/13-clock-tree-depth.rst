@@ -131,9 +131,9 @@ Sign-off checks on the routed layout
 
 The layout of commit cf23801 was routed through the flow's final stage at 4
 threads in this worktree, and the sign-off ran its ``slack`` and
-``electrical`` checks (``--out build/signoff/slack``), then ``clocks`` and
-``power`` in folders of their own. All four passed. None of these runs was
-recorded.
+``electrical`` checks (``--out build/signoff/slack``), then ``clocks``,
+``power`` and ``structure``, ``equiv``, ``crossings`` and ``gatesim`` in
+folders of their own. All passed. None of these runs was recorded.
 
 ::
 
@@ -142,6 +142,10 @@ recorded.
   figures: period_ns=1.111 setup_slack_ns=0.042125 hold_slack_ns=0.008944
   PASS  clocks       16 of 16 items passed, 1324 s
   PASS  power        4 of 4 items passed, 352 s
+  PASS  structure    6 of 6 items passed, 34 s
+  PASS  equiv        6 of 6 items passed, 60 s
+  PASS  crossings    7 of 7 items passed, 68 s
+  PASS  gatesim      24 of 24 items passed, 330 s
 
 =============================================== ============ ============
 Sign-off figure                                 Run 10       Run 13
@@ -190,11 +194,18 @@ trees below the taps and the gated trees, and the trunk's long nets still cost
 about 40 ps a level at SS.
 
 Hold cells fell by 2,164, but the placed count did not fall, because repair of
-data nets rose by 1,380 cells with the synthesis and placement of the macro
-gates (run 12 shows the same rise without this change). The release's goal of
-70,000 placed cells is not met by this.
+data nets rose by 1,380 cells. At placement the two netlists carry the same
+repair (17,405 and 17,060 cells on data nets). The rise comes in the setup
+repair after the tree, which starts from 161 failing ends at -50.2 ps (the
+command output register behind ``pl_cmd_ready``) against 19 at -40.4 ps in the
+release flow, and inserts 834 more buffers than it removes, where the
+release's removed as many as it inserted. Run 12's flow starts from 169 failing
+ends, so the rise comes with the macro gates' netlist and not with the new
+trunk, and its cause was not found. The release's goal of 70,000 placed cells
+is not met by this.
 
-Only the ``slack``, ``electrical``, ``clocks`` and ``power`` checks of the
-sign-off ran, on run 13's routed layout alone. The two rebuilds were judged at
-global route. DRC, LVS, the static drop, the bench on the netlist and the
-equivalence checks were not run, and no whole sign-off was made.
+Eight checks of the sign-off ran, on run 13's routed layout alone, and the two
+rebuilds were judged at global route. DRC, LVS, the static drop, the routing
+and grid checks, mutants and the goals were not run, and no whole sign-off was
+made. The release 1.1 goal of 65 mW is met by the power check's figure (57.3
+mW), but the goals check itself was not run.

@@ -396,10 +396,49 @@ ends on the first stage of a synchronizer. ``scan_in`` and ``scan_out`` sit on
 the north edge east of the register port, and ``scan_en`` gets a buffer tree of
 its own.
 
-The clock gates on the context staging, segment staging, sense staging and
-completion staging registers are ICG cells whose test enable is ``scan_en``.
+Every clock gate is an ICG cell behind rvst_clock_gate whose test enable is
+``scan_en``, so in shift mode every gate is open and every chain shifts.
 ``scan_en`` also holds every macro's chip enable low. In shift mode both clocks
 run at 100 MHz.
+
+In functional mode a register group that keeps its value in most cycles is
+clocked through a gate whose enable is the group's load condition. The gate
+saves the clock of the idle flops and also takes their hold multiplexers out of
+the logic. A gate's clock pin sees the edge before the registers behind it do,
+so its enable comes from flops or a short decode of them. No enable takes a
+ready or valid from the pins.
+
+================================= ======================= =======================================================
+Registers                         Gates                   Enable
+================================= ======================= =======================================================
+Store context and segment staging 2                       Command load
+Matcher sense and completion      5                       Sense beat by half, stage 5 load and advance, sense
+staging                                                   output load
+Decoder request fields            1 per beat, 4           Beat taken at that beat index
+Skid buffer entries               2 per buffer, 6         Entry free (count and write pointer)
+FIFO entries (release FIFO,       1 per entry, 35         Push at that entry
+lookup answers)
+Output register spare entries     1 per stream, 3         Push
+Builder pending and active        2                       Command load, and active register free
+command
+Matcher outstanding bits          16 groups of 32         Reset, a frame offer in the group, or a checked stage 3
+                                                          message in the group
+Allocator tables of a target      6 per target            Reset or layout (depth and SATA flag), also an
+                                                          allocation or a release but not both (free count),
+                                                          layout (pool end), also an allocation (head), also a
+                                                          tail advance (tail), layout or a SATA allocation or
+                                                          release (NCQ bitmap)
+Register file, core side          1 per target, 1 per     Reset, or a write of that target's word, the counter's
+                                  counter, 1 snapshot     event, the snapshot strobe
+================================= ======================= =======================================================
+
+A skid buffer's free entry loads the pins in every cycle, as described under
+Streams at the pins, so its gate is open whenever the entry is free and closed
+while it holds a beat. The data flops of the output registers stay on the
+ungated clock. Behind a gate they were placed where the path from the pins'
+ready missed the clock (see runs/). The allocator's free count has no hold arm
+behind its gate, which keeps the count loop through the target select as short
+as before.
 
 
 Floorplan

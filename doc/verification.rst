@@ -70,15 +70,17 @@ Coverage and mutants
 --------------------
 
 The figures below are from ``signoff run --only lock,design,bench,coverage,mutants``
-on commit 5f89bd3, in the run folder build/mut/final.
+on commit c3bce5c, which adds the register clock gates, in the run folder
+build/signoff/function. The draw of commit 5f89bd3 gave the same full-draw
+result and 19 of 20 in the control draw.
 
 ============================= ================= ===========
 Figure                        Result            Bar
 ============================= ================= ===========
-Line coverage                 99.1% (1151/1161) met
-Branch coverage               98.7% (524/531)   met
+Line coverage                 99.1% (1143/1153) met
+Branch coverage               98.6% (511/518)   met
 Mutants caught, full draw     25 of 30 (83.3%)  85%, missed
-Mutants caught, control draw  19 of 20 (95%)    70%, met
+Mutants caught, control draw  18 of 20 (90%)    70%, met
 ============================= ================= ===========
 
 The full draw is listed as an open item of the sign-off. Two survivors of the
@@ -98,8 +100,10 @@ Frame record 3 held during an unmarked SDB          backpressure    3 frames off
 expansion                                                           is expanded, instead of 4
 =================================================== =============== ============================================
 
-For each of the five that survive we wrote a directed test at the mutant's
-boundary, and each passes on the mutant. The command's own proof of
+For the survivors of the earlier draw we wrote a directed test at the mutant's
+boundary, and each passes on the mutant. The two that the clock gates brought
+into the draw have no directed test, because the testbench is locked for this
+release. The command's own proof of
 equivalence ran out of time (about a minute each) on four of them and on the
 control survivor. On the clock-gate mutant the proof, which cuts the gate's
 latch out of the model, finds a difference at the cut and so decides nothing
@@ -109,17 +113,20 @@ reasons below are argued from the RTL. Where they rest on a count inside the
 block, a temporary probe outside the testbench measured it over all runs.
 
 =================================== ==================== ==========================================================
-Survivor                            Directed test        Why the ports cannot show it
+Survivor                            Directed test        Why no run shows it
 =================================== ==================== ==========================================================
 Sense-slot select, index bit 3      sense (short sense   The bit is wrong only when the lowest free slot is 8 to 15
 (lowest-set chain stuck at 0)       behind a long stall) or 24 to 31, so at least 8 slots must be busy. The
                                                          matcher holds at most 5 (stage 6, stage 4 or 5, stage 2
                                                          or 3, stage 1 and the frame being parsed), which the
                                                          stall reaches.
-Segment-staging clock gate, clock   backpressure and     The staging register loads half a cycle early. Its data
-inverted                            errors with          come from decoder flops and not from an input, so even
-                                    +input_delay         inputs arriving 720 ps after the edge do not change what
-                                                         it loads, and the banks read it two or more cycles later.
+Outstanding bits of tags 128 to     none                 The ports can show it. A tag of that group keeps its bit
+159, the clear writes 1                                  after its completion, so a repeated or stray message for
+                                                         it would be accepted and answered a second time. No run
+                                                         tests a message for a tag of 128 to 159 whose bit is
+                                                         clear. A probe counted such tests over all twelve runs
+                                                         and found them only in groups 0, 1 and 3 (errors, apply,
+                                                         core_reset) and in the odd groups (sense, one each).
 NCQ depth select of one target      sdb (NCQ turnover)   The depth mask only widens. A command is allocated only
 stuck at 1                                               while the free count is above 0, and the free count and
                                                          the in-use bits move in the same cycle, so a free NCQ tag
@@ -134,6 +141,11 @@ check step instead of the decision  applies back to      after a core reset in t
 SATA flag of matcher stage 5 stuck  apply (SATA target   A SAS release then clears an NCQ in-use bit of a SAS
 at 1                                switched to SAS)     target. Those bits are never set, because only a SATA
                                                          target sets them and every accepted apply clears them.
+Free count of target 0, bit 7 of    none                 (Control draw.) The ports can show it. A release while
+the increment stuck at 0                                 the free count is 128 or more loses 128 from the count,
+                                                         which the state registers and the available flag show.
+                                                         No run gives target 0 a depth above 32, and a probe saw
+                                                         its free count reach 32 at most.
 NCQ-table clear, address bit 1      apply (cleared NCQ   (Control draw.) Entries of NCQ tags 0 to 15 are not
 stuck at 1                          entry)               cleared on an apply. An entry is read only while its
                                                          in-use bit is set, and by then it has been rewritten or

@@ -116,6 +116,11 @@ On the routed layout the sign-off's ``equiv``, ``crossings``, ``rtl`` and
   PASS  crossings    7 of 7 items passed, 67 s
   PASS  rtl          6 of 6 items passed, 76 s
 
+The sign-off's gate-level simulation passes on the synthesized and the final
+netlist (24 of 24 items, build/signoff/gatesim), and so do the project's scan
+shift check (20 of 20 chains) and reset check (27 of 27 on the RTL, the
+synthesized and the final netlist).
+
 Mutants
 -------
 
@@ -131,9 +136,11 @@ document gives the argument and the probe counts.
 What stays open
 ---------------
 
-The gated clock branches cost 4,756 more hold cells, most of them on the skid
-buffer entries, which capture the pins' data, on the builder's active register
-and on the FIFO entries. They take back more than half of the placed cells
+The gated clock branches cost 4,756 more hold cells. Counted by the register
+that each chain of hold cells ends at, the decoder's skid buffer entries, which
+capture the pins' data, take 1,492 against 216 in release 1.0, the builder's
+active register 717 against 60, the release FIFO 511 against 34 and the
+lookup answer FIFO 397. They take back more than half of the placed cells
 that the gates saved, so release 1.1's target of 70,000 placed cells is still
 missed by 3,665. Balancing the gated branches in the clock tree is the next
 step. The placement of c3bce5c missed by 14.8 ps on the path from
@@ -145,7 +152,6 @@ The output registers' data flops (0.60 mW) and the skid buffer entries
 Setup slack at the slow corner fell from +26.0 to +18.2 ps and hold slack at
 the fast corner from +4.2 to +1.0 ps, both still met.
 
-Not run here: the whole sign-off (routing, DRC, LVS, IR drop, gate-level
-simulation and the rest), the scan shift and reset checks of the project, and
-a proof of the new netlist against the RTL of release 1.0, which was stopped
-unfinished after 180 s.
+Not run here: the whole sign-off (routing, DRC, LVS, IR drop and the rest),
+the project's grade, power-source and hand-off checks, and a proof of the new
+netlist against the RTL of release 1.0.

@@ -15,15 +15,16 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 source flow/scan_swap.tcl
 
-# Scan flops at the drive of the settings, in their own threshold voltage
-set strong_flops 0
+# One cell for every scan flop
+set scan_flop_master [[ord::get_db] findMaster $scan_flop_cell]
+set resized_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^SDFHx[0-9]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
-    $inst swapMaster [[ord::get_db] findMaster SDFHx${scan_flop_drive}_ASAP7_75t_$flavour]
-    incr strong_flops
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getMaster] ne $scan_flop_master} {
+    $inst swapMaster $scan_flop_master
+    incr resized_flops
   }
 }
-puts "Scan flops at x$scan_flop_drive: $strong_flops"
+puts "Scan flops made $scan_flop_cell: $resized_flops"
 global_connect
 
 # First placement for the scan order, with the pins left free

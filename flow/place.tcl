@@ -11,12 +11,16 @@ set_dont_use $dont_use_cells
 # Repair chooses from every buffer that is not barred. With the pruned choice, long data nets got a BUFx2 or BUFx3
 # every 24 um of their span. The setting is kept in the database, so the later stages' repairs follow it.
 set_opt_config -disable_buffer_pruning 1
+
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 source flow/scan_swap.tcl
 
 # One cell for every scan flop
 set scan_flop_master [[ord::get_db] findMaster $scan_flop_cell]
+if {$scan_flop_master eq "NULL"} {
+  error "scan flop cell $scan_flop_cell is not in the libraries"
+}
 set resized_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getMaster] ne $scan_flop_master} {

@@ -82,7 +82,7 @@ set place_density 0.50
 
 # Every scan flop is placed as this cell. The x1 scan flop in RVT passes the 100 ps limit beyond about 6 fF at SS,
 # and since SDF* is barred from sizing, placement could only buffer behind it. The LVT x2 flop drives 14 fF within
-# the limit with the x1's clock pin and power; x4 cost 5 mW more (run 15).
+# the limit and keeps the x1's clock pin and power, where x4 cost 5 mW more (run 15).
 set scan_flop_cell SDFHx2_ASAP7_75t_L
 
 set scan_chain_count 20

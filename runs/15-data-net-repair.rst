@@ -189,8 +189,10 @@ x4 form with 69,624 to 70,349. Most of the data-net repair that is left
 stronger drivers do not shorten. Synthesis still times the flops as DFFHQNx1
 in RVT, so its own estimate does not see the change.
 
-Only the sign-off's ``slack``, ``electrical`` and ``power`` checks ran on the
-new layouts. DRC, LVS, IR drop, equivalence, the scan shift, the bench and the
-hand-off views were not run, and neither were the early sign-off and the
-floorplan check of CI. Leakage at SS was not looked at. The LVT flops leak
+Of the sign-off, only ``slack``, ``electrical`` and ``power`` ran on the final
+layouts. On the placement of commit 75f0e71 the early sign-off and the
+floorplan check passed, and the equivalence check proved the placed netlist
+equal to the RTL (run by hand with 4 threads, since the job file asks for 6).
+DRC, LVS, IR drop, the routed netlist's equivalence, the scan shift, the bench
+and the hand-off views were not run. Leakage at SS was not looked at. The LVT flops leak
 more there, and the sign-off's power is at the typical corner.

@@ -176,8 +176,10 @@ x2 LVT, all buffers, cells   69,770         70,172         69,913
 x2 LVT, setup / hold         +19.9 / +10.3  +29.6 / +10.0  +24.6 / +10.0
 ============================ ============== ============== ==============
 
-The hold repair itself varies most: release 1.0 ended with 6,010 to 8,908 hold
-cells over the three seeds.
+The hold repair itself varies most. Release 1.0 ended with 6,010 to 8,908 hold
+cells over the three seeds, so part of the gain in the seed of the flow (7,662
+cells) is luck of the hold repair. Over the three seeds the mean fell from
+76,435 to 69,952 cells, by 6,483.
 
 What failed or went unchecked
 -----------------------------

@@ -68,11 +68,11 @@ directed case in one of these runs, as the protocol models document lists.
 
 The RTL also holds assertions, which every run checks. In the tag allocator,
 ``ncq_tag_not_free`` holds that each NCQ tag given to a SATA target is free and
-below the target's depth in the cycle it is issued. A choice takes its
+below the target's depth in the cycle it is handed out. A choice takes its
 candidates from the bitmap of the cycle before, and a pop's bit goes in at the
-end of its pending cycle, so a second choice of one target within two cycles of
-a pop would issue the same tag again. The pending and grant cycles hold such a
-choice off. The planted fault ncq_choice_stale (tests/faults) lets a request
+end of its pending cycle, so a second choice of one target within two cycles
+of a pop would hand out the same tag again. The pending and grant cycles hold
+such a choice off. The planted fault ncq_choice_stale (tests/faults) lets a request
 choose again in its own pending cycle. With it all 12 runs fail, and in 10 of
 them this assertion is the first error (``signoff run --only faults`` on commit
 21680cb, run folder build/signoff/faults).

@@ -444,7 +444,7 @@ Constraints
 Each mode's SDC (``constraints/func.sdc``, ``constraints/shift.sdc``) is read
 on the hand-off netlist and SPEF with the clocks propagated, and written out as
 the timer holds it. The files source nothing, need neither the sign-off's
-helper nor the kit's path, and keep the derates, limits, loads and driving
+SDC procedures nor the kit's path, and keep the derates, limits, loads and driving
 cells. The port budgets count from a register clock pin at the mean clock
 arrival (``-reference_pin``). That pin is chosen at each corner, as the
 sign-off does, so each mode has one file for each corner.

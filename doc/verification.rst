@@ -73,9 +73,10 @@ candidates from the bitmap of the cycle before, and a pop's bit goes in at the
 end of its pending cycle, so a second choice of one target within two cycles
 of a pop would hand out the same tag again. The pending and grant cycles hold
 such a choice off. The planted fault ncq_choice_stale (tests/faults) lets a request
-choose again in its own pending cycle. With it all 12 runs fail, and in 10 of
-them this assertion is the first error (``signoff run --only faults`` on commit
-21680cb, run folder build/signoff/faults).
+choose again in its own pending cycle. With it all 12 runs fail. The assertion
+fails in 11 of them and is the first error in 9. The sense run, which sets every
+target to SAS, fails on a free count instead (``signoff run --only faults``
+on commit 21680cb, run folder build/signoff/faults).
 
 Coverage and mutants
 --------------------

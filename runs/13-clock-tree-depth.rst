@@ -86,7 +86,9 @@ regions of eight taps were the shallowest but left four clock pins over 60 ps
 at global route, and twelve taps left none. With the macro gates on the
 nearest region rather than the nearest tap, one rebuild read 82 ps on the clock
 pin of the west sense bank's gate, which the builder feeds from a region's net
-55 um away, so they hang on taps, at 10 ps more latency.
+55 um away, so they hang on taps, at 10 ps more latency. With the macro gates on
+taps, eight taps a region no longer gained (268 and 272 ps on two placements)
+and left the sense staging gate's clock pin at 70 ps, so twelve stay.
 
 Before and after
 ----------------

@@ -123,7 +123,7 @@ What was checked
 
 The design and bench checks ran on the RTL of commit 42d89e3 and passed. On
 run 13's routed layout, which carries the same gates, the sign-off's
-``structure``, ``equiv``, ``crossings`` and ``gatesim`` checks passed, and the
+``structure``, ``equiv``, ``crossings``, ``gatesim`` and ``rtl`` checks passed, and the
 project's equivalence check proved the placed netlist equal to the RTL. The
 flow's own timing does not see the macros' clocks in shift mode, where the
 gates' test enable is held at 1. The sign-off's slack check, which times them,

@@ -134,8 +134,9 @@ Sign-off checks on the routed layout
 The layout of commit cf23801 was routed through the flow's final stage at 4
 threads in this worktree, and the sign-off ran its ``slack`` and
 ``electrical`` checks (``--out build/signoff/slack``), then ``clocks``,
-``power`` and ``structure``, ``equiv``, ``crossings`` and ``gatesim`` in
-folders of their own. All passed. None of these runs was recorded.
+``power``, ``structure``, ``equiv``, ``crossings``, ``gatesim`` and ``rtl`` in
+folders of their own, and the early checks on the placed design. All passed.
+None of these runs was recorded.
 
 ::
 
@@ -148,6 +149,7 @@ folders of their own. All passed. None of these runs was recorded.
   PASS  equiv        6 of 6 items passed, 60 s
   PASS  crossings    7 of 7 items passed, 68 s
   PASS  gatesim      24 of 24 items passed, 330 s
+  PASS  rtl          6 of 6 items passed, 419 s
 
 =============================================== ============ ============
 Sign-off figure                                 Run 10       Run 13
@@ -206,7 +208,7 @@ ends, so the rise comes with the macro gates' netlist and not with the new
 trunk, and its cause was not found. The release's goal of 70,000 placed cells
 is not met by this.
 
-Eight checks of the sign-off ran, on run 13's routed layout alone, and the two
+Nine checks of the sign-off ran, on run 13's routed layout alone, and the two
 rebuilds were judged at global route. DRC, LVS, the static drop, the routing
 and grid checks, mutants and the goals were not run, and no whole sign-off was
 made. The release 1.1 goal of 65 mW is met by the power check's figure (57.3

@@ -152,6 +152,11 @@ The output registers' data flops (0.60 mW) and the skid buffer entries
 Setup slack at the slow corner fell from +26.0 to +18.2 ps and hold slack at
 the fast corner from +4.2 to +1.0 ps, both still met.
 
-Not run here: the whole sign-off (routing, DRC, LVS, IR drop and the rest),
-the project's grade, power-source and hand-off checks, and a proof of the new
-netlist against the RTL of release 1.0.
+A proof of the final netlist against the RTL of release 1.0, without the
+synthesis hints, ended undecided after its budget of 900 s ("INCONCLUSIVE
+(exit 2): budget-exhausted", 10,972 registers without a partner), so it shows
+nothing either way. The equivalence of the two RTL versions rests on the
+testbench and on the gates' enables being the old load conditions.
+
+Not run here: the whole sign-off (routing, DRC, LVS, IR drop and the rest)
+and the project's grade, power-source and hand-off checks.

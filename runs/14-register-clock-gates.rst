@@ -72,7 +72,7 @@ Figure                          Release 1.0     c3bce5c
 Registers                       11,443          11,443
 Synthesized cells               46,333          38,649
 Clock gates                     7               247
-Placed cells before clock tree  69,054          59,361 (85cdf59)
+Placed cells before clock tree  69,054          59,319
 Placed cells, final             77,432          73,665
 Hold cells, final               8,908           13,664
 Clock tree cells, final         575             868
@@ -98,9 +98,11 @@ corners. The gates' enables are timed at their clock pins, and the tightest,
 the builder's active gate, keeps 158 ps of setup slack at the slow corner::
 
   PASS  slack        36 of 36 items passed, 279 s
-  figures: period_ns=1.111 setup_slack_ns=0.01817 hold_slack_ns=0.001002 A placed DEF copied to final.def cannot stand in, because the
-power check extracts routed nets only: on the release's placement it stopped
-with "extraction found no routed net".
+  figures: period_ns=1.111 setup_slack_ns=0.01817 hold_slack_ns=0.001002
+
+A placed DEF copied to final.def cannot stand in for the routed layout,
+because the power check extracts routed nets only. On the release's placement
+it stopped with "extraction found no routed net".
 
 The function is unchanged. The testbench passes with the same figures
 (intervals 5.64 cycles, completion latency 8, lookup latency 4), and the
@@ -147,7 +149,7 @@ step. The placement of c3bce5c missed by 14.8 ps on the path from
 ``u_matcher.u_input.in_ready`` to ``pl_rsp_ready``, which the placement of
 85cdf59 met with the same skid buffer, and the clock tree stage repaired it.
 The output registers' data flops (0.60 mW) and the skid buffer entries
-(0.62 mW) are the largest groups left on the ungated or mostly open clock.
+(0.64 mW) are the largest groups left on the ungated or mostly open clock.
 
 Setup slack at the slow corner fell from +26.0 to +18.2 ps and hold slack at
 the fast corner from +4.2 to +1.0 ps, both still met.

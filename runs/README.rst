@@ -26,6 +26,10 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 09 clock trunk layers          85b1dc6             part sign-off +24.5      0.0      +9.5      36 gcells n/r 55,476 die
 10 closing rebuild             b31ba7a             sign-off      +26.0      0.0      +4.2      61 gcells 0   55,476 die
 11 release 1.0, --release      b31ba7a             sign-off      +26.0      0.0      +4.2      61 gcells 0   55,476 die
+12 macro clock gates           ca6cd45             global route  +7.7       0.0      +0.9      n/r       n/r 55,476 die
+13 clock tree depth            cf23801             part sign-off +42.1      0.0      +8.9      n/r       n/r 55,476 die
+14 register clock gates        c3bce5c             part sign-off +18.2      0.0      +1.0      n/r       n/r 55,476 die
+15 data-net repair             75f0e71             part sign-off +35.9      0.0      +8.8      n/r       n/r 55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

@@ -80,7 +80,7 @@ check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOUR
 # Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
 # project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the
 # target after the table.
-IR_PITCHES ?= 50 60 70 80 90 100
+IR_PITCHES ?= 50 60 70 80 85 90 100
 IR_SWEEP_DIR ?= $(BUILD)/ir_sweep
 IR_THREADS ?= $(SIGNOFF_THREADS)
 

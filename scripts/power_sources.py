@@ -10,10 +10,10 @@ SUPPLY_NETS = ("VDD", "VSS")
 BUMP_LAYER = "M9"
 STRAP_LAYER = "M8"
 
-# Bumps stand on a 50 um checkerboard of VDD and VSS centred on the block, the fine pitch of a flip-chip 7 nm
-# die. M9 is the kit's top metal, so each bump lands on its net's M9 strap at the crossing with an M8 strap
+# Bumps stand on an 85 um checkerboard of VDD and VSS centred on the block, the sparsest pitch at which both rails
+# kept within the drop limit in the sweep of run 16 (make ir-sweep). M9 is the kit's top metal, so each bump lands on its net's M9 strap at the crossing with an M8 strap
 # nearest to it, where the via stack takes its current into the mesh.
-BUMP_PITCH_UM = 50.0
+BUMP_PITCH_UM = 85.0
 
 
 def numbers(words):

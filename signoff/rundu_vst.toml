@@ -132,10 +132,11 @@ fails = "bench"
 
 [power]
 workload = "test=workload"
-# Feed points written by scripts/power_sources.py (make power-sources): a 50 um checkerboard of VDD and VSS bumps,
-# each at its net's nearest M9 strap crossing, as the chip's bump map feeds the block
-sources.VDD = [["M9", 21.6, 21.6], ["M9", 21.6, 118.8], ["M9", 64.8, 75.6], ["M9", 64.8, 172.8], ["M9", 118.8, 21.6], ["M9", 118.8, 118.8], ["M9", 172.8, 75.6], ["M9", 172.8, 172.8], ["M9", 216, 21.6], ["M9", 216, 118.8], ["M9", 270, 75.6], ["M9", 270, 172.8]]
-sources.VSS = [["M9", 16.2, 70.2], ["M9", 16.2, 167.4], ["M9", 70.2, 16.2], ["M9", 70.2, 124.2], ["M9", 124.2, 70.2], ["M9", 124.2, 167.4], ["M9", 167.4, 16.2], ["M9", 167.4, 124.2], ["M9", 221.4, 70.2], ["M9", 221.4, 167.4], ["M9", 264.6, 16.2], ["M9", 264.6, 124.2]]
+# Feed points written by scripts/power_sources.py (make power-sources): an 85 um checkerboard of VDD and VSS bumps,
+# each at its net's nearest M9 strap crossing, as the chip's bump map feeds the block. 85 um is the sparsest pitch
+# at which both rails passed in the sweep of run 16 (make ir-sweep); 90 um put VDD over the limit.
+sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 183.6], ["M9", 97.2, 97.2], ["M9", 183.6, 10.8], ["M9", 183.6, 183.6], ["M9", 270, 97.2]]
+sources.VSS = [["M9", 16.2, 91.8], ["M9", 102.6, 16.2], ["M9", 102.6, 178.2], ["M9", 189, 91.8], ["M9", 275.4, 16.2], ["M9", 275.4, 178.2]]
 
 # Release 1.1 targets, on the bench's workload and the placed design; release 1.0 measured 94.4 mW and 77,432 cells
 

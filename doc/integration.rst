@@ -8,10 +8,33 @@ scan pins on its north edge. The south edge is the macro row and has no pins.
 Its ports, message formats and registers are specified in the interface
 document.
 
-Every figure below comes from run 10, which is the layout of commit b31ba7a,
-rebuilt from a fresh clone, and its sign-off, unless the text names another
-run. The README says whether
-the block is signed off.
+Every figure below comes from run 16, which is the whole design of commit
+a72802f rebuilt in the main build (final DEF ``07f22464``), and its sign-off,
+unless the text names another run. The README says whether the block is
+signed off.
+
+Release 1.1 gates the clock of every SRAM macro, adds 247 clock gates on
+register groups, builds a shallower core clock tree and places the scan flops
+as SDFHx2 in LVT. The interface, the port budgets, the modes and the resets are
+those of release 1.0 (run 10, commit b31ba7a). The figures that a chip built for release 1.0
+must take up again are these:
+
+=================================== ================= =================
+Figure                              Run 10            Run 16
+=================================== ================= =================
+``clk`` latency, SS / TT / FF       349.0 / 259.2 /   283.5 / 209.8 /
+                                    208.7 ps          168.5 ps
+Setup slack, SS / hold slack, FF    +26.0 / +4.2 ps   +32.2 / +5.4 ps
+Power at TT, workload               94.4 mW           48.6 mW
+Static drop at 50 um, VDD / VSS     2.33% / 2.01%     1.15% / 1.05%
+Bump checkerboard, largest pitch    50 um             85 um
+``clk`` chains of 597 flops         8, 17             8, 18
+=================================== ================= =================
+
+The power and the static drop rest on the macros' typical-only views and are
+estimates. The pins keep their edges, layers and counts, but most of them moved
+along their edge, as the table under Pins gives. The hand-off views change with the
+layout and are described under Hand-off views.
 
 
 Pins
@@ -21,24 +44,25 @@ The table lists the signal pins by edge, in their order along it. The west and
 east edges run from south to north and the north edge from west to east.
 Positions are pin centres in um from the die's lower left corner, so they are
 y on the west and east edges and x on the north edge. ``make pin-table``
-prints the table from the routed DEF of run 10 with scripts/pin_table.py.
+prints the table from the routed DEF of run 16 with scripts/pin_table.py
+(``make pin-table BUILD=...`` names the build folder that holds it).
 
 ===== ============== ==== ============== ========= =======
 Edge  Interface      Pins Layers         From (um) To (um)
 ===== ============== ==== ============== ========= =======
-West  ``vq_req``     259  M4 161, M6 98  91.920    114.732
-West  ``vq_cpl``     259  M4 159, M6 100 110.316   142.284
-East  ``pl_seg_rsp`` 130  M4 79, M6 51   87.084    101.776
-East  ``pl_seg_req`` 13   M4 8, M6 5     89.872    96.780
-East  ``pl_cmd``     146  M4 94, M6 52   102.732   115.728
-East  ``pl_rsp``     137  M4 87, M6 50   127.020   147.372
-North Register port  79   M5 47, M7 32   134.316   143.632
+West  ``vq_req``     259  M4 144, M6 115 87.440    119.568
+West  ``vq_cpl``     259  M4 163, M6 96  97.260    141.228
+East  ``pl_seg_rsp`` 130  M4 78, M6 52   86.604    102.928
+East  ``pl_seg_req`` 13   M4 8, M6 5     86.672    103.696
+East  ``pl_cmd``     146  M4 83, M6 63   102.156   114.832
+East  ``pl_rsp``     137  M4 81, M6 56   125.712   191.148
+North Register port  79   M5 45, M7 34   136.080   143.632
 North ``clk``        1    M7             144.144   144.144
 North ``rst_n``      1    M5             145.164   145.164
 North ``reg_rst_n``  1    M5             146.268   146.268
 North ``reg_clk``    1    M7             147.152   147.152
-North ``scan_in``    20   M5 12, M7 8    147.660   217.548
-North ``scan_out``   20   M5 14, M7 6    148.140   217.452
+North ``scan_in``    20   M5 11, M7 9    147.660   217.548
+North ``scan_out``   20   M5 13, M7 7    148.236   217.452
 North ``scan_en``    1    M5             214.380   214.380
 ===== ============== ==== ============== ========= =======
 
@@ -49,7 +73,11 @@ two clock and two reset pins. Within the other groups the bits are not in
 index order, because the pin placer chose each bit's slot by the places of the
 cells that it connects to. The LEF abstract holds the exact place
 of every pin. Where the ranges of two groups overlap, their pins interleave,
-for example ``vq_req`` and ``vq_cpl`` between 110.3 and 114.7 um.
+for example ``vq_req`` and ``vq_cpl`` between 97.3 and 119.6 um. Note that
+``pl_rsp`` is split: 111 of its pins lie between 125.7 and 148.4 um, and 26
+bits of ``pl_rsp_data`` (among bits 96 to 127) lie between 189.7 and 191.1 um,
+at the north east corner. In run 10 the whole group lay between 127.0 and
+147.4 um.
 
 
 Clocks
@@ -72,24 +100,25 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, not from its pin. The chip's clock tree must therefore take the
 latency below as the block's insertion delay, and balance the registers
 outside that talk to the block against it. The figures in this table come from
-the sign-off's clocks check on run 13 (commit cf23801), whose tree is about
-four levels shallower than run 10's (349.0 ps at SS there). A chip tree that
-was balanced to release 1.0 must be balanced again to these.
+the sign-off's clocks check on run 16, whose tree is about four levels
+shallower than run 10's (349.0 ps at SS there). A chip tree that was balanced
+to release 1.0 must be balanced again to these.
 
 ================================== ========== ========== ==========
 Figure                             SS         TT         FF
 ================================== ========== ========== ==========
-``clk`` latency, pin to registers  273.9 ps   204.4 ps   165.9 ps
-``reg_clk`` latency                48.8 ps    34.1 ps    26.7 ps
-``clk`` port register skew         9.7 ps     9.1 ps     8.7 ps
-``reg_clk`` port register skew     1.3 ps     1.2 ps     1.2 ps
+``clk`` latency, pin to registers  283.5 ps   209.8 ps   168.5 ps
+``reg_clk`` latency                57.0 ps    41.1 ps    32.6 ps
+``clk`` port register skew         14.6 ps    11.1 ps    10.4 ps
+``reg_clk`` port register skew     0.7 ps     0.8 ps     0.8 ps
 ================================== ========== ========== ==========
 
 The latency is the mean over the registers of each clock, and the skew is the
 largest distance of a port register from that mean, against 5% of the period
-(55.6 ps for ``clk``). The same figures hold in both modes. The tree's skew is
-19.1 ps, and the slowest transition at a register's clock pin is 28.1 ps at
-TT, against 60 ps. Each SRAM macro is clocked through its own clock gate, so
+(55.6 ps for ``clk``). The same figures hold in both modes. The spread of
+``clk`` over all its registers is 28.9 ps at SS (23.9 ps in run 10), and the
+slowest transition at a register's clock pin is 42.1 ps at TT (29.0 ps in run
+10), against 60 ps. Each SRAM macro is clocked through its own clock gate, so
 its clock pin sees an edge only in the cycles that access it.
 
 
@@ -185,19 +214,19 @@ port engines at the far die edge to these pins within that share. Every stream
 is registered inside the block beside its pins, except that an incoming ready
 drives the load enables of the block's output register directly.
 
-The tightest port paths of run 10 are these.
+The tightest port paths of run 16 are these.
 
 ================ ==================================================== =========
 Check, corner    Path                                                 Slack
 ================ ==================================================== =========
-Setup, SS        ``pl_cmd_ready`` to the frame builder's output       +26.0 ps
+Setup, SS        ``pl_seg_rsp_ready`` to the segment lookup's output  +32.2 ps
                  register
-Hold, FF         ``pl_seg_req_tag[7]`` to the segment lookup's input  +4.2 ps
-                 register
-Output setup, SS Segment lookup output register to                    +100.9 ps
-                 ``pl_seg_rsp_data[126]``
-Output hold, FF  ``held_write_data[17]`` register of the register      +50.2 ps
-                 port, the end of chain 19, to ``scan_out[19]``
+Hold, FF         ``pl_seg_req_valid`` to the write pointer of the     +5.4 ps
+                 segment lookup's input buffer
+Output setup, SS Segment lookup output register to                    +91.8 ps
+                 ``pl_seg_rsp_data[30]``
+Output hold, FF  Snapshot of counter 1 in the register file, the end  +47.5 ps
+                 of chain 10, to ``scan_out[10]``
 ================ ==================================================== =========
 
 The first two are the block's worst setup and hold paths, so the port layer's
@@ -229,10 +258,11 @@ Scan
 
 ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]`` are on the north edge,
 east of the register port. Chains 0 to 18 shift on ``clk`` and chain 19 on
-``reg_clk``, at 100 MHz. In the final netlist of run 10, chains 0 to 18 hold
-597 or 598 flops and chain 19 holds 83. Every scan flop passes its data on
-inverted, so the chains with an odd number of flops (8, 17 and 19) give out
-the inverse of what was shifted in. While ``scan_en`` is high the macros' chip
+``reg_clk``, at 100 MHz. In the final netlist of run 16, chains 8 and 18 hold
+597 flops, the other ``clk`` chains 598 and chain 19 holds 83. Every scan flop
+passes its data on inverted, so the chains with an odd number of flops (8, 18
+and 19) give out the inverse of what was shifted in. In run 10 chain 17 was
+the second of 597 flops. While ``scan_en`` is high the macros' chip
 enables are held low.
 
 The tester may take 4 ns of the 10 ns shift cycle on each side of the scan
@@ -248,40 +278,70 @@ and VSS pair every 10.8 um on each layer. Signals use M1 to M7 only.
 
 The block's static drop is held within the specification's 2.5% per rail,
 measured from the points where the chip feeds the mesh. The analysis feeds
-each rail at twelve points, one for each bump of a 50 um checkerboard of VDD
-and VSS bumps centred on the block, at the crossing of its net's M9 and M8
-straps nearest to the bump. The sign-off configuration lists these points, and
-``make power-sources`` writes them. The chip must therefore put VDD and VSS
-bumps over the block on a checkerboard of 50 um pitch or finer, each on an M9
-strap of its own net. The drop from the chip's supply to the bumps adds to the
-block's own, and must be budgeted separately.
+each rail at one point for each bump of a checkerboard of VDD and VSS bumps
+centred on the block, at the crossing of its net's M9 and M8 straps nearest to
+the bump. ``make power-sources`` writes these points for the sign-off
+configuration. ``make ir-sweep`` runs the sign-off's static-drop check once for
+each pitch of ``IR_PITCHES`` on the same layout, each in a run folder of its
+own and with a configuration that differs from the sign-off's only in its feed
+points, and prints the worst point of each rail.
 
-=================== ======== ================ ================ ===================================
-Bumps over block    Per rail VDD drop         VSS drop         Run
-=================== ======== ================ ================ ===================================
-50 um checkerboard  12       2.33% (16.3 mV)  2.01% (14.1 mV)  Run 10 sign-off
-100 um checkerboard 3        7.96% (55.7 mV)  7.60% (53.2 mV)  Run 10 layout, ``make ir-sparse``
-=================== ======== ================ ================ ===================================
+On the layout of run 16 (commit a72802f, final DEF ``07f22464``) the sweep gave
+the following:
 
-At 50 um the VDD rail keeps 0.17 points (1.2 mV) of margin, and its worst
-point is the NCQ table in the north east corner. The worst VSS point is a
-segment bank macro in the south west. With the bumps twice as far apart, three
-for each rail over the block, the drop is more than three times the limit on
-both rails, so a sparser bump map fails the block's share. The worst points
-stay at the same two macros. That row comes from a static-drop run of the
-sign-off command on the layout of run 10, rebuilt in the main checkout to the
-same final DEF. Its configuration is the sign-off's with only the feed points
-changed, and ``make ir-sparse`` wrote and ran it with the scripts of commit
-b31ba7a. Its bumps were centred
-on the block too, and a bump map that falls elsewhere over the block gives a
-different figure.
+========== ============== ================ ================ =============
+Pitch (um) Bumps per rail VDD drop         VSS drop         Result
+========== ============== ================ ================ =============
+50         12             1.15% (8.0 mV)   1.05% (7.3 mV)   pass
+60         10             1.35% (9.4 mV)   1.27% (8.9 mV)   pass
+70         8 VDD, 7 VSS   1.74% (12.2 mV)  1.57% (11.0 mV)  pass
+80         6              2.21% (15.5 mV)  1.87% (13.1 mV)  pass
+85         6              2.39% (16.7 mV)  2.09% (14.6 mV)  pass
+90         6              2.60% (18.2 mV)  2.43% (17.0 mV)  VDD over
+100        3              3.98% (27.9 mV)  3.97% (27.8 mV)  both over
+========== ============== ================ ================ =============
 
-The analysis takes 94.4 mW at TT, with the activity of the testbench's
-workload run. Each macro counts at its Liberty power under that activity
-(43.4 mW for the 17 macros) plus the specification's allowance of 2.0 mW for
-each fakeram_256x128 and fakeram7_64x256 and 1.0 mW for each fakeram_256x64
-(32 mW), which the sign-off adds. The macros thus count at 75.4 mW, more than
-the specification assumes.
+The chip must therefore put VDD and VSS bumps over the block on a checkerboard
+of 85 um pitch or finer, each on an M9 strap of its own net. At 85 um the VDD
+rail keeps 0.11 points (0.8 mV) of margin, and its worst point is the NCQ table
+in the north east corner. The worst VSS point is segment bank 1 in the south
+west. Note that the drop depends on where the bumps fall as well as on their
+number. At 90 um there are as many bumps as at 80 and 85 um, and VDD is over.
+A bump map that is not centred on the block gives other figures. The drop from
+the chip's supply to the bumps adds to the block's own, and must be budgeted
+separately.
+
+The sign-off of run 16 itself fed the mesh at the twelve points of the 50 um
+checkerboard, which the sign-off configuration of commit a72802f lists, and
+read 1.15% on VDD at the free list and 1.05% on VSS at segment bank 1. In run
+10 the same points gave 2.33% and 2.01%, and a 100 um checkerboard 7.96% and
+7.60%, so release 1.0 asked for a pitch of 50 um.
+
+The analysis takes 48.6 mW at TT, with the activity of the testbench's
+workload run. The power check of run 16 splits it as follows:
+
+======================= ========== ==========
+Class                   Run 10     Run 16
+======================= ========== ==========
+Macros                  75.4 mW    38.1 mW
+Sequential              10.4 mW    4.5 mW
+Clock network           5.1 mW     3.0 mW
+Combinational           3.5 mW     3.0 mW
+Total                   94.4 mW    48.6 mW
+======================= ========== ==========
+
+Leakage is 2.26 mW of the total, and 2.19 mW of that is in the macros. The
+macros' 38.1 mW, 78% of the block, are their Liberty power under the
+workload's activity (6.1 mW, against 43.4 mW in run 10) plus the
+specification's allowance of 2.0 mW for each fakeram_256x128 and
+fakeram7_64x256 and 1.0 mW for each fakeram_256x64 (32 mW), which the sign-off
+adds. The kit's SRAM model charges its clock pin at every edge, selected or
+not, about 2.4 mW a macro at 900 MHz. Each macro's clock gate now passes an
+edge only in the cycles that access it, which removes most of that charge. A
+production SRAM gates its own clock when deselected, so this part of the fall
+is the model's more than the design's. The macros' figures, and with them the
+total and the static drop, rest on the macros' typical-only views and are
+estimates.
 
 
 Hand-off views
@@ -314,8 +374,10 @@ it for the sign-off. The kit has no layout for the three SRAM masters, so they
 stay empty cells of their own names, placed where the DEF puts them. The
 chip's stream-out must put the SRAM layouts into those cells.
 
-The figures below come from the layout of run 10 (final DEF ``45eac3c2``), with
-the hand-off scripts of commit ``b6800e8``, run against the sign-off of run 10.
+The figures below come from the layout of run 16 (final DEF ``07f22464``), with
+the hand-off scripts of the same commit (a72802f), run against the sign-off of
+run 16 by ``make checks check-floorplan check-cases handoff check-handoff`` in
+the main build.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -332,8 +394,8 @@ the outline, the pin names, directions, layers, shapes and edges, holds each
 pin to the edge and layers of the floorplan (``vq_*`` west and ``pl_*`` east on
 M4 or M6, the rest north on M5 or M7), and checks the obstructions. The router
 also reads the abstract back on the kit's technology LEF (``lef_read.txt``).
-Both found 1,070 pins and no fault. The kept bad input
-``tests/cases/handoff_lef_pin_west`` moves ``pl_cmd_valid`` to the west edge,
+Both found 1,070 pins (1,068 signal pins and the two supplies) and no fault.
+The kept bad input ``tests/cases/handoff_lef_pin_west`` moves ``pl_cmd_valid`` to the west edge,
 and the check fails on it with ``edge west in the LEF, east in the DEF``.
 
 Timing models
@@ -344,20 +406,21 @@ the final database and the hand-off SPEF, under the functional constraints
 without their ``set_driving_cell`` lines. A driving cell would otherwise be
 counted into every arc. The layout flow writes views of its own on the
 router's extraction, and the hand-off runs the same views script again with the
-hand-off SPEF (``VIEW_SPEF``). Models written on the router's extraction read
-input hold up to 7 ps better than flat timing on the hand-off SPEF, and 522 of
-the 1,066 ports at SS failed the comparison below.
+hand-off SPEF (``VIEW_SPEF``). On run 10, models written on the router's
+extraction read input hold up to 7 ps better than flat timing on the hand-off
+SPEF, and 522 of the 1,066 ports at SS failed the comparison below.
 
 The model writer applies ``set_timing_derate`` to the checks it writes (setup
 and hold at the inputs, pulse width and period at the clocks) but not to the
 clock-to-output arcs or the clock tree arcs. Those came out the same with and
 without derates, and on the layout of run 07, before the fold below, the
 outputs at SS were 21 to 73 ps too fast in setup against flat timing. That
-comparison without the fold was not repeated for run 10. ``scripts/handoff_liberty.py`` folds the cell delay
-derates of the constraints into those arcs: it multiplies every late table by
-1.13 and every early table by 0.95. The writer puts the early times in the
-groups that carry an ``sdf_cond``. Flat timing derates the nets by 1.05 only,
-so the folded late arcs are a few ps pessimistic. Both models carry the
+comparison without the fold was not repeated for run 10 or run 16.
+``scripts/handoff_liberty.py`` folds the cell delay derates of the constraints
+into those arcs: it multiplies every late table by 1.13 and every early table
+by 0.95. The writer puts the early times in the groups that carry an
+``sdf_cond``. Flat timing derates the nets by 1.05 only, so the folded late
+arcs are a few ps pessimistic. Both models carry the
 derates, so the chip must not derate the block's instance again. Where the
 chip sets derates for the whole design, it must set them to 1.0 on that
 instance.
@@ -371,27 +434,30 @@ means the model is optimistic.
 ========================= ======= =================== ===================
 Check                     Ports   SS, least to most   FF, least to most
 ========================= ======= =================== ===================
-Input setup               476     -1.07 to +0.06      -2.71 to +0.09
-Input hold                476     -11.04 to +0.14     -7.17 to +0.06
-Output setup              588     -5.21 to -0.23      -5.04 to -0.20
-Output hold               588     -0.73 to +0.10      -0.39 to +0.08
+Input setup               476     -6.79 to +0.04      -3.50 to +0.10
+Input hold                476     -13.88 to +0.18     -6.94 to +0.04
+Output setup              588     -5.34 to -0.32      -5.34 to -0.36
+Output hold               588     -0.61 to +0.03      -0.30 to +0.07
 ========================= ======= =================== ===================
 
 The check fails when a model slack is more than 1 ps better or 15 ps worse
-than the flat one. The two resets stand apart. The constraints bound
+than the flat one, so every port passes. The most pessimistic port at SS is
+``pl_rsp_data[56]`` in hold (-13.88 ps, against -11.04 ps on run 10), within
+1.2 ps of the bound. The two resets stand apart. The constraints bound
 ``rst_n`` and ``reg_rst_n`` by ``set_max_delay`` without clock latency, which
 the model leaves out and times as plain setup against the clock, so the model
-reads them 302 and 19 ps better at SS (184 and 12 at FF). The chip must keep
+reads them 247 and 39 ps better at SS (155 and 24 at FF). The chip must keep
 its own bound on both resets into the block.
 
 Arcs through the SRAMs rest on the kit's typical-only views of them, so the
 models' figures on those paths are estimates, and the README says whether the
 block is signed off.
 
-The session that writes a model also prints its worst slack. On run 10 the
-flow's views printed a worst hold of -0.5 ps at SS and -0.9 ps at FF, where the
-sign-off reads +14.61 and +4.24 ps. These figures describe the model's
-conditions and are not checked. The session times the same netlist with the
+The session that writes a model also prints its worst slack. On run 16 the
+hand-off's views session printed a worst hold of +10.5 ps at SS and -4.2 ps at
+FF, where the sign-off reads +25.78 and +5.43 ps (on run 10 the flow's views
+printed -0.5 and -0.9 ps against +14.61 and +4.24 ps). These figures describe
+the model's conditions and are not checked. The session times the same netlist with the
 same derates, the same 10 ps hold uncertainty and propagated clocks, but it
 leaves out the following:
 
@@ -400,36 +466,44 @@ leaves out the following:
   2 to 4 ps sooner on both sides of a path, but an input loses the 3 to 9 ps
   of its driving buffer, so every hold check from an input is tighter.
 - The reference pin of each corner. The views' constraints keep the pin of the
-  two-corner session of the final stage (``u_builder.pending_target[1]``).
+  two-corner session of the final stage. On run 16 that is entry 30 of the
+  release FIFO (``u_alloc.u_release_fifo.g_entry[30].data[9]``), a register
+  behind its clock gate, where the sign-off picks
+  ``u_matcher.stage5_length[23]`` at FF.
 - The sign-off's extraction, in the flow's own views.
-- The sign-off's timer. The router's timer reads these input paths about
-  1.3 ps tighter than the sign-off's on the same netlist, SPEF and constraints.
+- The sign-off's timer. On run 10 the router's timer read these input paths
+  about 1.3 ps tighter than the sign-off's on the same netlist, SPEF and
+  constraints.
 - The shift mode.
 
-The worst hold paths at FF, in ps:
+The worst hold paths at FF, in ps. The views session's path was reported from
+the same session script on the same inputs, in a scratch folder.
 
 =============================== =========================== ===========================
-                                Views session of run 10     Sign-off of run 10
+                                Views session of run 16     Sign-off of run 16
 =============================== =========================== ===========================
-Start                           ``pl_seg_rsp_ready``        ``pl_seg_req_tag[7]``
-End                             ``u_store.u_lookup_output`` ``u_store.u_lookup_input``
-                                ``.out_data[53]``           ``.entry_data[1][7]``
+Start                           ``pl_seg_req_valid``        ``pl_seg_req_valid``
+End                             ``u_store.u_lookup_input``  ``u_store.u_lookup_input``
+                                ``.write_pointer``          ``.write_pointer``
 ``clk`` at the port             0.00                        2.2
-Reference pin, early arrival    182.04                      187.6
-Input port                      0.00                        3.3
-Data arrival                    238.48                      256.0
-Capture clock at the flop       221.33                      234.0
-Uncertainty and hold time       10.00 + 8.02                10.0 + 7.8
-Slack                           -0.87                       +4.24
+Reference pin, early arrival    146.20                      151.7
+Input port                      0.00                        2.7
+Data arrival                    191.66                      206.6
+Capture clock at the flop       179.90                      185.2
+Uncertainty and hold time       10.00 + 5.97                10.0 + 6.0
+Slack                           -4.21                       +5.43
 =============================== =========================== ===========================
 
-The sign-off gives the views' path +5.76 ps. At SS the views' worst hold is
-``pl_cmd_ready`` into ``u_builder.u_output.out_data[97]`` at -0.52 ps, which
-the sign-off gives +15.36 ps. Its worst there is ``pl_seg_rsp_ready`` into
-``u_store.u_lookup_output.out_data[53]`` at +14.61 ps.
+Both find the same worst path on run 16. The views session reads the
+reference pin 5.5 ps sooner, loses the 2.7 ps of the input's driving buffer and
+reads the data path behind the pin another 6.7 ps faster, while its capture
+clock is only 5.3 ps sooner. At SS the views' worst hold is
+``pl_seg_rsp_ready`` into ``u_store.u_lookup_output.out_data[94]`` at
++10.48 ps, which is also the sign-off's worst path there (+25.78 ps).
 
-We repeated the views session in the router at FF, adding one of the missing
-items at a time. These sessions were run by hand and are not kept as scripts.
+On run 10 we repeated the views session in the router at FF, adding one of the
+missing items at a time. These sessions were run by hand, are not kept as
+scripts and were not repeated for run 16.
 
 =================================================== ========== ========================================
 Session at FF                                       Worst hold End of the worst path
@@ -455,40 +529,45 @@ sign-off does, so each mode has one file for each corner.
 
 Each file is then read in a fresh session with the hand-off netlist, the
 hand-off SPEF and the kit's Liberty alone. Against the sign-off of the same
-layout (run 10), in ps:
+layout (run 16), in ps:
 
 ====== ====== ====== ========= ========= =======
 Mode   Corner Check  Sign-off  Hand-off  Diff
 ====== ====== ====== ========= ========= =======
-func   SS     setup  +25.95    +24.29    -1.66
-func   SS     hold   +14.61    +12.98    -1.63
-func   FF     setup  +172.59   +172.49   -0.10
-func   FF     hold   +4.24     +4.16     -0.08
-shift  SS     setup  +666.97   +668.30   +1.33
-shift  SS     hold   +14.61    +13.90    -0.71
-shift  FF     setup  +854.07   +854.03   -0.04
-shift  FF     hold   +4.24     +3.65     -0.59
+func   SS     setup  +32.20    +32.37    +0.17
+func   SS     hold   +25.78    +25.86    +0.08
+func   FF     setup  +176.41   +175.70   -0.71
+func   FF     hold   +5.43     +4.70     -0.73
+shift  SS     setup  +735.18   +741.43   +6.25
+shift  SS     hold   +25.78    +22.56    -3.22
+shift  FF     setup  +894.86   +893.69   -1.17
+shift  FF     hold   +5.43     +5.61     +0.18
 ====== ====== ====== ========= ========= =======
 
 The sessions and the sign-off read the same parasitics, and the same
 constraints but for the reference pin. For ``clk`` each session picks its own
-pin nearest the mean arrival, and on run 10 it was never the sign-off's. The
-candidates' mean latencies differ by hundredths of a ps, but their early
-arrivals do not. At SS the functional constraints count from
-``u_matcher.sense_high[26]``, behind the sense clock gate, where the sign-off
-picks ``u_matcher.u_output.out_data[155]``. The gated register's early arrival
-is 1.7 ps sooner, so the input hold checks and the output setup checks read
-about 1.6 ps tighter than the sign-off's. The shift sessions differ by up to
-1.3 ps either way for the same reason. At FF the functional figures agree
-within 0.1 ps, and the worst paths are the sign-off's.
+pin nearest the mean arrival, and on run 16, as on run 10, it was never the
+sign-off's. The candidates' mean latencies differ by hundredths of a ps, but
+their early and late arrivals do not, and with more registers behind clock
+gates the spread between them grew. The sign-off picks
+``u_matcher.sense_out[489]`` at SS in both modes, a register behind the sense
+output clock gate. The shift session at SS picks
+``u_matcher.expand_target[2]``, whose late arrival is 6.2 ps sooner. Its worst
+setup path is the bound on ``rst_n`` (``set_max_delay``), which counts from
+that pin, so it reads 6.25 ps better than the sign-off. The functional figures
+agree within 0.8 ps, and the worst paths of every row are the sign-off's.
 
 Release 1.0 read the router's SPEF in these sessions. They then gave hold
 0.84 ps (SS) and 0.50 ps (FF) better than the sign-off, which is why the
 hand-off SPEF is now extracted anew.
 
 ``make check-handoff`` repeats the comparison after a sign-off run and fails
-beyond 5 ps. It also runs the kept bad inputs of all three checks, and on the
-layout of run 10 each failed as it should.
+beyond 5 ps. On run 16 it fails on the shift row at SS (``FAIL: shift SS
+setup: +741.43 ps against the sign-off's +735.18 ps``), for the reason above,
+and that failure stands. The functional files agree with the sign-off, while
+the shift file at the slow corner reads the reset bound 6.25 ps optimistic, at
+a slack of over 700 ps. The kept bad inputs of all three checks each failed as
+they should.
 
 Netlist, scan and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,14 +575,14 @@ Netlist, scan and parasitics
 ``scan_chains.txt`` is traced from the hand-off netlist. It gives for each of
 the 20 chains its scan input and output, its clock, its length, whether it
 inverts, and its first and last flop. Chains 0 to 18 shift on ``clk`` with 597
-or 598 flops, and chain 19 on ``reg_clk`` with 83. Chains 8, 17 and 19 invert.
+or 598 flops, and chain 19 on ``reg_clk`` with 83. Chains 8, 18 and 19 invert.
 To shift, hold ``scan_en`` at 1 and ``rst_n`` and ``reg_rst_n`` at 1, and run
 both clocks at 10 ns. Apply ``scan_in`` on the falling edge. The shift mode's
 SDC holds the timing of this set-up.
 
 The SPEF is extracted from the hand-off DEF with the kit's extraction rules and
 its via resistances, in the same way as the sign-off, and equals the sign-off's
-SPEF of run 10 line for line past its header. The kit's extraction rules have
+SPEF of run 16 line for line past its header. The kit's extraction rules have
 a single corner, so the one SPEF serves the slow and the fast corner, and says
 so in a comment under its title line.
 
@@ -520,13 +599,14 @@ of RC rules serves the slow and the fast corner, so the wires' parasitics are
 the same at every corner.
 
 "Verification", section "Coverage and mutants", lists the known weaknesses of
-the design. In run 10 the full mutant draw catches 25 of 30 mutants, one short
+the design. In run 16 the full mutant draw catches 25 of 30 mutants, one short
 of the bar of 85% (26), so the mutant check stays open. The control draw
-catches 19 of 20. The survivors are argued from the RTL, not proved, to be
-invisible at the ports. The sense banks hold 64 slots, while the completion
-pipeline uses about 5.
+catches 18 of 20 (19 of 20 in run 10). Five of the seven survivors are argued
+from the RTL, not proved, to be invisible at the ports. The other two, one in
+each draw, can show at the ports, but no run of the testbench reaches them.
+The sense banks hold 64 slots, while the completion pipeline uses about 5.
 
-In run 10 all 54 clock nets above the leaf buffers keep to M6 and M7, and the
-clock-layer check passes on every one of them (the grade check passed 108
-items and failed none). In run 13 there are 43 such nets, and the grade check
-passed all 97 items.
+In run 16 all 69 clock nets above the leaf buffers keep to M6 and M7, and the
+clock-layer check passes on every one of them (the grade check passed 123
+items and failed none). Run 10 had 54 such nets. The nets added since are the
+trees below the register and macro clock gates.

@@ -84,7 +84,8 @@ Coverage and mutants
 The figures below are from ``signoff run --only lock,design,bench,coverage,mutants``
 on commit c3bce5c, which adds the register clock gates, in the run folder
 build/signoff/function. The draw of commit 5f89bd3 gave the same full-draw
-result and 19 of 20 in the control draw.
+result and 19 of 20 in the control draw. The whole sign-off of run 16 (commit
+a72802f) gave the figures of the table and the same seven survivors.
 
 ============================= ================= ===========
 Figure                        Result            Bar
@@ -179,8 +180,13 @@ The project's own checks
 
 These run with ``make checks check-floorplan check-cases check-handoff`` on the
 final layout, and ``make signoff`` runs them after the sign-off. Each has a kept
-bad input in tests/cases that must make it fail with a stated message. All of
-them passed on the layout of run 10, and every bad input failed as it should.
+bad input in tests/cases that must make it fail with a stated message. On the
+layout of run 16 (commit a72802f) every check passed but the hand-off check,
+whose fresh timing of the shift mode at SS reads 6.25 ps more setup slack than
+the sign-off, beyond its 5 ps (the integration notes give the cause). The bad
+inputs of the scan, reset, grade, power-source and hand-off checks each failed
+as they should. Those of the floorplan check (``make check-floorplan-cases``)
+were not run on run 16.
 
 ============== ================================================== ==========================
 Check          What it holds                                      Bad inputs

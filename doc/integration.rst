@@ -16,8 +16,8 @@ signed off.
 Release 1.1 gates the clock of every SRAM macro, adds 247 clock gates on
 register groups, builds a shallower core clock tree and places the scan flops
 as SDFHx2 in LVT. The interface, the port budgets, the modes and the resets are
-those of release 1.0 (run 10, commit b31ba7a). The figures that a chip built for release 1.0
-must take up again are these:
+those of release 1.0 (run 10, commit b31ba7a). The figures that a chip built
+for release 1.0 must take up again are these:
 
 =================================== ================= =================
 Figure                              Run 10            Run 16
@@ -33,8 +33,8 @@ Bump checkerboard, largest pitch    50 um             85 um
 
 The power and the static drop rest on the macros' typical-only views and are
 estimates. The pins keep their edges, layers and counts, but most of them moved
-along their edge, as the table under Pins gives. The hand-off views change with the
-layout and are described under Hand-off views.
+along their edge, as the table under Pins gives. The hand-off views change with
+the layout and are described under Hand-off views.
 
 
 Pins
@@ -100,8 +100,8 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, not from its pin. The chip's clock tree must therefore take the
 latency below as the block's insertion delay, and balance the registers
 outside that talk to the block against it. The figures in this table come from
-the sign-off's clocks check on run 16, whose tree is about four levels
-shallower than run 10's (349.0 ps at SS there). A chip tree that was balanced
+the sign-off's clocks check on run 16, whose tree is shallower than run 10's
+(349.0 ps at SS there). A chip tree that was balanced
 to release 1.0 must be balanced again to these.
 
 ================================== ========== ========== ==========
@@ -284,7 +284,7 @@ the bump. ``make power-sources`` writes these points for the sign-off
 configuration. ``make ir-sweep`` runs the sign-off's static-drop check once for
 each pitch of ``IR_PITCHES`` on the same layout, each in a run folder of its
 own and with a configuration that differs from the sign-off's only in its feed
-points, and prints the worst point of each rail.
+points, and writes a table of the worst drop on each rail.
 
 On the layout of run 16 (commit a72802f, final DEF ``07f22464``) the sweep gave
 the following:
@@ -395,8 +395,9 @@ pin to the edge and layers of the floorplan (``vq_*`` west and ``pl_*`` east on
 M4 or M6, the rest north on M5 or M7), and checks the obstructions. The router
 also reads the abstract back on the kit's technology LEF (``lef_read.txt``).
 Both found 1,070 pins (1,068 signal pins and the two supplies) and no fault.
-The kept bad input ``tests/cases/handoff_lef_pin_west`` moves ``pl_cmd_valid`` to the west edge,
-and the check fails on it with ``edge west in the LEF, east in the DEF``.
+The kept bad input ``tests/cases/handoff_lef_pin_west`` moves ``pl_cmd_valid``
+to the west edge, and the check fails on it with ``edge west in the LEF, east
+in the DEF``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -457,9 +458,9 @@ The session that writes a model also prints its worst slack. On run 16 the
 hand-off's views session printed a worst hold of +10.5 ps at SS and -4.2 ps at
 FF, where the sign-off reads +25.78 and +5.43 ps (on run 10 the flow's views
 printed -0.5 and -0.9 ps against +14.61 and +4.24 ps). These figures describe
-the model's conditions and are not checked. The session times the same netlist with the
-same derates, the same 10 ps hold uncertainty and propagated clocks, but it
-leaves out the following:
+the model's conditions and are not checked. The session times the same
+netlist with the same derates, the same 10 ps hold uncertainty and propagated
+clocks, but it leaves out the following:
 
 - The driving cells of all inputs, the clock ports included. The clock and
   every input arrive with an ideal edge. The clock then reaches its root buffer
@@ -548,8 +549,7 @@ The sessions and the sign-off read the same parasitics, and the same
 constraints but for the reference pin. For ``clk`` each session picks its own
 pin nearest the mean arrival, and on run 16, as on run 10, it was never the
 sign-off's. The candidates' mean latencies differ by hundredths of a ps, but
-their early and late arrivals do not, and with more registers behind clock
-gates the spread between them grew. The sign-off picks
+their early and late arrivals do not. The sign-off picks
 ``u_matcher.sense_out[489]`` at SS in both modes, a register behind the sense
 output clock gate. The shift session at SS picks
 ``u_matcher.expand_target[2]``, whose late arrival is 6.2 ps sooner. Its worst

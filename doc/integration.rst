@@ -608,5 +608,5 @@ The sense banks hold 64 slots, while the completion pipeline uses about 5.
 
 In run 16 all 69 clock nets above the leaf buffers keep to M6 and M7, and the
 clock-layer check passes on every one of them (the grade check passed 123
-items and failed none). Run 10 had 54 such nets. The nets added since are the
-trees below the register and macro clock gates.
+items and failed none). Run 10 had 54 such nets and run 13, before the
+register clock gates, 43.

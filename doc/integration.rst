@@ -554,7 +554,17 @@ their early and late arrivals do not. The sign-off picks
 output clock gate. The shift session at SS picks
 ``u_matcher.expand_target[2]``, whose late arrival is 6.2 ps sooner. Its worst
 setup path is the bound on ``rst_n`` (``set_max_delay``), which counts from
-that pin, so it reads 6.25 ps better than the sign-off. The functional figures
+that pin, so it reads 6.25 ps better than the sign-off. The cause is the clock
+gates. With ``scan_en`` held at 1, a static timer passes no rising edge through
+the kit's clock gate, whose test enable is then constant, so the shift session
+leaves every gated register out of the mean arrival, and out of its timing as
+well. The sign-off times those registers in shift mode. Setting the case
+analysis after the port budgets was tried on run 16: the shift files then took
+the functional files' pin, but that pin is itself behind a gate, has no clock
+arrival once ``scan_en`` is held, and the shift setup read 156 ps better than
+the sign-off, so the change was not kept. A chip team that times the shift
+mode with the kit's Liberty must expect the same, and should time shift paths
+into gated registers with the test enable left free. The functional figures
 agree within 0.8 ps, and the worst paths of every row are the sign-off's.
 
 Release 1.0 read the router's SPEF in these sessions. They then gave hold

@@ -31,6 +31,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 14 register clock gates        c3bce5c             part sign-off +18.2      0.0      +1.0      n/r       n/r 55,476 die
 15 data-net repair             75f0e71             part sign-off +35.9      0.0      +8.8      n/r       n/r 55,476 die
 16 power and area, integrated  a72802f             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+17 release 1.1 rebuild         c2ab02d             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+17 release 1.1, --release      c2ab02d             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

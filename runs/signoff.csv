@@ -4,16 +4,16 @@ rundu_vst,bench_completion_interval_cycles,5.64
 rundu_vst,bench_completion_latency_cycles,8
 rundu_vst,bench_cycles,10153
 rundu_vst,bench_lookup_latency_cycles,4
-rundu_vst,cell_area_um2,10089.4
+rundu_vst,cell_area_um2,9549.13
 rundu_vst,core_area_um2,30620.8
 rundu_vst,die_area_um2,55475.9
 rundu_vst,excepted_endpoints,324
 rundu_vst,exceptions,8
-rundu_vst,hold_slack_ns,0.004241
+rundu_vst,hold_slack_ns,0.005435
 rundu_vst,max_delays_ns,1.111
 rundu_vst,period_ns,1.111
-rundu_vst,power_mw,94.3881
-rundu_vst,setup_slack_ns,0.025954
-rundu_vst,synth_cells,46316
-rundu_vst,timed_endpoints,51493
-rundu_vst,wire_length_um,774010
+rundu_vst,power_mw,48.5698
+rundu_vst,setup_slack_ns,0.032203
+rundu_vst,synth_cells,38414
+rundu_vst,timed_endpoints,52005
+rundu_vst,wire_length_um,738851

@@ -8,84 +8,128 @@ frames and Set Device Bits FISes back into used-ring completions. It is one flat
 block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
 512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of run 10](doc/layout.png)
+![Floorplan of run 17](doc/layout.png)
 
-The block as built in run 10 (commit b31ba7a), 288.6 by 192.2 um, drawn
-without its routing. The eight segment and four context banks stand along the
-south edge, and the three sense banks, the free-tag list and the NCQ table along
-the north edge. The standard cells are grey in the band between them. Each
-macro's pin edge is drawn heavier, and the signal pins are coloured by
-interface. The clock tree alone is in
+The block as built in run 17, the rebuild of release 1.1 (commit c2ab02d),
+288.6 by 192.2 um, drawn without its routing. The eight segment and four
+context banks stand along the south edge, and the three sense banks, the
+free-tag list and the NCQ table along the north edge. The standard cells are
+grey in the band between them. Each macro's pin edge is drawn heavier, and the
+signal pins are coloured by interface. The clock tree alone is in
 [doc/layout_clock.png](doc/layout_clock.png).
 
 ## Targets and results
 
-Every figure is from run 10 (runs/10-closing-rebuild.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit b31ba7a, from a fresh clone with an empty
-build folder. Slacks through the macros, the power and the drop rest on
-typical-only macro views and are estimates.
+Release 1.1 figures are from run 17 (runs/17-release-1.1.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit c2ab02d, from a fresh clone with an empty
+build folder. Release 1.0 figures are from run 10 on commit b31ba7a. Slacks
+through the macros, the power and the drop rest on typical-only macro views
+and are estimates.
 
-| Target | Requirement | Measured in run 10 |
-|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +26.0 ps |
-| Hold at SS and FF | met | +14.6 ps (SS), +4.2 ps (FF) |
-| Register clock | 5.0 ns | met (in the slack check) |
-| Scan shift, both clocks | 10 ns | setup slack +667 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 29.0 ps at TT |
-| Clock nets above the leaf buffers | M6 and M7 only | all 54 nets |
-| SLVT share | at most 25% | 4.3% (3,305 of 77,432 cells, grade check) |
-| Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2), 53.39% |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | met |
-| Static IR drop per rail | at most 2.5% | 2.33% (16.3 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 598 |
-| Command and completion interval | 8 cycles each | 5.64 and 5.64 |
-| Completion latency | at most 8 cycles | 8 |
-| Cells as placed | about 48,000 | 45,599 logic cells (sign-off count); 77,432 with buffers, inverters and hold cells |
-| Router and DRC violations | none | 0 and 0 |
-| Mutants, full draw | 85% of 30 | 25 of 30 (83.3%), open |
-| Power at TT, workload | | 94.4 mW |
+| Target | Requirement | Release 1.1, run 17 | Release 1.0, run 10 |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +32.2 ps | +26.0 ps |
+| Hold at SS and FF | met | +25.8 ps (SS), +5.4 ps (FF) | +14.6 ps (SS), +4.2 ps (FF) |
+| Register clock | 5.0 ns | met (in the slack check) | met |
+| Scan shift, both clocks | 10 ns | setup slack +735 ps | +667 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 42.1 ps | met; 29.0 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | all 69 nets | all 54 nets |
+| SLVT share | at most 25% | 1.2% (807 of 66,836 cells) | 4.3% |
+| Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
+| Static IR drop per rail | at most 2.5% | 2.39% (16.7 mV) at 85 um bumps | 2.33% (16.3 mV) at 50 um bumps |
+| Scan chains | at most 800 flops | 20 chains, longest 598 | 20, longest 598 |
+| Command and completion interval | 8 cycles each | 5.64 and 5.64 | 5.64 and 5.64 |
+| Completion latency | at most 8 cycles | 8 | 8 |
+| Cells as placed | about 48,000 | 38,393 logic cells (sign-off count); 66,836 with buffers, inverters and hold cells | 45,599; 77,432 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 |
+| Mutants, full draw | 85% of 30 | 25 of 30 (83.3%), open | 25 of 30, open |
+| Power at TT, workload (release 1.1 goal) | at most 65 mW | 48.6 mW | 94.4 mW |
+| Placed cells (release 1.1 goal) | at most 70,000 | 66,836 | 77,432 |
+
+Power by class at TT on the workload, release 1.1 against release 1.0: macros
+38.1 against 75.4 mW (of which the specification's allowance is 32 mW in
+both), sequential 4.5 against 10.4, clock tree 3.0 against 5.1, combinational
+3.0 against 3.5. Leakage is 2.3 mW in both.
 
 ## Status
 
-The RTL is frozen. The outline is fixed at a die and core of 288.576 by
-192.240 um (55,475.9 um2), 53% utilization from the synthesis of the frozen RTL
-and 3:2. Later RTL changes need a reason from a report, a review finding or a
-failing test.
+The block is not signed off. The sign-off command ends `SIGNOFF OPEN` on the
+full mutant draw, 25 of 30 caught against a bar of 26, which stands in
+tb/pending with the argument for each survivor (doc/verification.rst). The
+testbench is locked for release 1.1, so the two new survivors of the
+clock-gated RTL, which no run of that testbench reaches, are listed rather than
+caught. Three attempts on the draw were made for release 1.0.
 
-The block is not signed off. The sign-off command ends `SIGNOFF OPEN`: every
-check passes except the full mutant draw, 25 of 30 caught against a bar of 26,
-which stands in tb/pending. Three attempts were made on it: a specified
-and tested count of commands held while the port layer stalls (which caught
-the two frame-record mutants), a directed test at the boundary of each other
-survivor, and a longer proof time (which does not lengthen the command's own
-proofs). Of the five survivors, four change no output and one needs eight busy
-sense slots where the matcher holds five, as doc/verification.rst argues for
-each.
+One of the project's own checks fails and is listed in tb/pending too. The
+hand-off check compares fresh timing of the hand-off views with the sign-off,
+and in shift mode at SS it reads the `rst_n` bound 6.3 ps more optimistic than
+the sign-off, beyond its 5 ps. With `scan_en` held at 1, a static timer passes
+no rising edge through the kit's clock gate, so the hand-off session leaves the
+gated registers out of the mean clock arrival that the budgets count from
+(doc/integration.rst, Hand-off views).
 
 Closed: the testbench and coverage, the control mutant draw, equivalence of
 the synthesized, placed and routed netlists, crossings, setup and hold in both
 modes at every corner, slew and capacitance, placement, routing, DRC and LVS
 (against the macros' LEF pins, since the kit has no LVS deck), the grid and
-static drop, the goals, the lock, and the project's scan shift, reset-unknown
-(which also fails on any failed assertion), grade with the clock-layer rule,
-power-source, floorplan and hand-off checks.
+static drop, both release 1.1 goals, the planted allocator fault, the lock,
+and the project's scan shift, reset-unknown, grade with the clock-layer rule,
+power-source and floorplan checks, and the hand-off checks but for the shift
+row above.
+
+Release 1.1 took power and cells out of the block (runs 12 to 16):
+
+- Every SRAM macro is clocked through a clock gate enabled by its accesses.
+  The kit's SRAM model charges its clock pin at every edge, where a production
+  SRAM gates its own clock when deselected, so most of the 37 mW that this saves
+  is the model's and the rest is the toggling of the macro clock nets.
+- 247 clock gates in the RTL units clock 6,897 registers only when they load,
+  which also takes their hold multiplexers out (runs/14-register-clock-gates.rst).
+- The core clock tree is four levels shallower: 283.5 ps of latency at SS,
+  against 349.0 ps (runs/13-clock-tree-depth.rst).
+- Scan flops are placed as SDFHx2 in LVT, which cut the data-net repair
+  buffers from 16,621 to 10,623 (runs/15-data-net-repair.rst).
+- The static drop passes at an 85 um bump checkerboard, which is now the chip's
+  requirement (doc/integration.rst, Power).
 
 Known weaknesses, each written up where named:
 
-- Hold at FF is +4.2 ps, against +9.5 ps in run 07. The worst ends are
-  port-layer inputs with a hold budget of 0, whose delay cells come out of the
-  setup slack of the same paths (runs/10-closing-rebuild.rst).
-- The count as placed, 77,432, is far above the estimate of 48,000. Data-net
-  repair for the transition limit, an inverter behind most QN-only scan flops
-  and hold cells make up the difference, and the trials to take them out did
-  not pay (runs/08-cell-count.rst).
-- The static drop passes only with a 50 um bump map over the block. At a 100 um
-  map it reads 7.96% (doc/integration.rst, Power).
+- Hold cells rose from 8,908 to 11,906. The shallower tree alone took them to
+  6,744, but the gated branches reach their registers later than the ungated
+  flops that feed them (runs/16-power-and-area.rst).
+- The tree is 283.5 ps at SS, not the 250 ps aimed at. The trunk's long nets
+  still cost about 40 ps a level (runs/13-clock-tree-depth.rst).
+- The static drop at 85 um keeps 0.11 points of margin on VDD, and 90 um fails.
+- 26 bits of `pl_rsp_data` were placed at the north east corner, away from the
+  rest of their group (doc/integration.rst, Pins).
+- The count as placed, 66,836, is still far above the estimate of 48,000,
+  mainly data-net repair, inverters behind QN-only scan flops and hold cells.
+- Leakage at SS is not checked, and the LVT scan flops leak more there.
+- The planted allocator fault fails the bench, but the scoreboard would catch
+  it too; that the new NCQ tag assertion fires rests on the runs' logs
+  (doc/verification.rst).
 - The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
   allocator never meets an allocation and a release of one target in the same
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
   (doc/protocol_models.rst).
+
+## Release 1.1
+
+Release 1.1 is commit c2ab02d, built from a fresh clone with an empty build
+folder (runs/17-release-1.1.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the hand-off views in 35 min and ended `SIGNOFF OPEN`, with
+28 checks passed and every project check passed but the hand-off check's shift
+row at SS, which is listed. The release run, `signoff run
+signoff/rundu_vst.toml --release`, took 20 min and ended:
+
+    SIGNOFF FAIL rundu_vst (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of the table above, and both goals of the release are
+met: 48.6 mW against at most 65 mW, and 66,836 placed cells against at most
+70,000. Release 1.1 is not signed off, for the full mutant draw and the listed
+hand-off miss.
 
 ## Release 1.0
 
@@ -112,6 +156,7 @@ change no output or need a state that the design never reaches
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off views with their checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make backend` | Layout from synthesis to GDS in build/flow |
 | `make model` | The protocol models (outside CI) |
+| `make ir-sweep` | The static drop at bump checkerboards from 50 to 100 um, after a sign-off run |
 | `make layout-picture` | The pictures above |
 
 `make` keeps its results in build/, which may be a link to a cache folder. A
@@ -138,12 +183,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 | Folder | Contents |
 |---|---|
 | rtl/, models/ | The RTL, one module per file, and behavioural models of the three macros |
-| tb/ | Testbench, reference model and the benches of the project's own checks |
+| tb/ | Testbench, reference model, the benches of the project's own checks and the open items (tb/pending) |
 | formal/ | Murphi models of the tag protocol |
 | constraints/ | SDC by mode and the grade script |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO and views |
-| scripts/, tests/cases/ | The project's own checks and the bad inputs that each must fail on |
-| signoff/ | Sign-off configuration, locked limits and open items |
+| scripts/, tests/cases/, tests/faults/ | The project's own checks, the bad inputs that each must fail on, and the faults planted for the sign-off |
+| signoff/ | Sign-off configuration, locked limits and release goals |
 | doc/ | Specification (plan, interface), review, protocol models, verification, integration |
 | runs/ | Run table and records |
 | tools/ | Everything that names the team's tools |

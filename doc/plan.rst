@@ -558,8 +558,9 @@ Clocking
 spine buffer at the middle of the registers, which drives two region buffers,
 and each region buffer drives twelve taps. The registers are split into the two
 regions and then into the taps by halving each group across its wider side, so
-every tap serves the same number of registers (383 in run 13) and stands at the
-middle of them. The tree builder then builds and balances the trees below the
+every tap serves the same number of sinks and stands at the middle of them
+(383 in run 13, and 95 or 96 in release 1.1, where most registers sit behind
+the gates that hang higher up). The tree builder then builds and balances the trees below the
 taps, four to six cells down to the registers. These trunk nets and every other
 net above the leaf buffers run on M6 and M7. Only leaf nets use M1 to M5.
 
@@ -572,7 +573,8 @@ a region), and then balanced every other branch to them. In run 13 (commit
 cf23801) a register
 is 8 to 10 cells from the pin, against 12 or 13 in release 1.0, and the latency
 is 273.9 ps at SS, 204.4 ps at TT and 165.9 ps at FF, against 349.0, 259.2
-and 208.7 ps.
+and 208.7 ps. With the register gates of release 1.1 as well (run 17, commit
+c2ab02d) it is 283.5 ps at SS, 209.8 ps at TT and 168.5 ps at FF.
 
 The clock gates of the registers are moved to the middle of their registers and
 hang on the spine, since a gate and its tree take the place of a region and its
@@ -596,7 +598,8 @@ against 41.2 mW in release 1.0, and the block 57.3 mW against 94.4 mW (both
 estimates, on the macros' typical views). The clock tree draws 5.2 mW
 against 5.1 mW: its macro nets now toggle only with the accesses (about 0.3 mW
 less), but it has 41 more cells and 17 more gates that are clocked in every
-cycle.
+cycle. With the register gates as well, release 1.1 (run 17) draws 48.6 mW,
+of which 3.0 mW in the clock tree.
 
 A macro's clock pin lies within 0.5 um of its top edge. In the south row that
 edge faces the band, so the macro's buffer at the channel mouth drives the pin

@@ -315,7 +315,9 @@ The sign-off of run 16 itself fed the mesh at the twelve points of the 50 um
 checkerboard, which the sign-off configuration of commit a72802f lists, and
 read 1.15% on VDD at the free list and 1.05% on VSS at segment bank 1. In run
 10 the same points gave 2.33% and 2.01%, and a 100 um checkerboard 7.96% and
-7.60%, so release 1.0 asked for a pitch of 50 um.
+7.60%, so release 1.0 asked for a pitch of 50 um. Since commit d547efc the configuration
+lists the 85 um points, and the release rebuild of release 1.1 (run 17, commit
+c2ab02d, the same final DEF) read 2.39% on VDD and 2.09% on VSS from them.
 
 The analysis takes 48.6 mW at TT, with the activity of the testbench's
 workload run. The power check of run 16 splits it as follows:

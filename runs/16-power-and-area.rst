@@ -99,8 +99,8 @@ about 9 minutes a pitch):
 Pitch (um) Bumps a rail VDD              VSS              ir
 ========== ============ ================ ================ =======
 50         12           1.15% (8.0 mV)   1.05% (7.3 mV)   pass
-60         9            1.35% (9.4 mV)   1.27% (8.9 mV)   pass
-70         8            1.74% (12.2 mV)  1.57% (11.0 mV)  pass
+60         10           1.35% (9.4 mV)   1.27% (8.9 mV)   pass
+70         8 and 7      1.74% (12.2 mV)  1.57% (11.0 mV)  pass
 80         6            2.21% (15.5 mV)  1.87% (13.1 mV)  pass
 85         6            2.39% (16.7 mV)  2.09% (14.6 mV)  pass
 90         6            2.60% (18.2 mV)  2.43% (17.0 mV)  fail

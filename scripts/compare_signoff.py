@@ -7,11 +7,12 @@ import json
 import re
 import sys
 
-# The hand-off SPEF is the router's own extraction and the sign-off extracts the layout again with another
-# extractor, so the slacks may differ by this much (ps)
+# The hand-off sessions read the netlist with the kit's Liberty, and the sign-off reads the database with its own
+# corrected copy, so the slacks may differ by this much (ps)
 TOLERANCE = 5.0
 KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 WORST = re.compile(r"^Worst (setup|hold) slack: (-?[0-9.]+) ps, (.*)$")
+UNCLOCKED = re.compile(r"^Unclocked registers: ([0-9]+)$")
 
 
 def signoff_slack(report, check, mode, corner):
@@ -31,9 +32,14 @@ def session_slacks(path):
         match = WORST.match(line.strip())
         if match:
             found[match.group(1)] = (float(match.group(2)), match.group(3))
+        match = UNCLOCKED.match(line.strip())
+        if match:
+            found["unclocked"] = int(match.group(1))
     for check in ("setup", "hold"):
         if check not in found:
             raise ValueError(f"{path} gives no worst {check} slack")
+    if "unclocked" not in found:
+        raise ValueError(f"{path} gives no count of unclocked registers")
     return found
 
 
@@ -59,7 +65,8 @@ def main():
     lines = [f"Fresh sessions on the hand-off views against the sign-off report {arguments.report}",
              f"(verdict {report.get('verdict')}), worst slack in ps, tolerance {TOLERANCE} ps",
              "",
-             f"{'Mode':6s} {'Corner':6s} {'Check':6s} {'Sign-off':>9s} {'Hand-off':>9s} {'Diff':>7s}  Worst path in the hand-off session"]
+             f"{'Mode':6s} {'Corner':6s} {'Check':6s} {'Sign-off':>9s} {'Hand-off':>9s} {'Diff':>7s} {'Unclocked':>9s}  "
+             "Worst path in the hand-off session"]
     for entry in arguments.session:
         mode, corner, log = entry.split(":", 2)
         try:
@@ -76,10 +83,12 @@ def main():
                 continue
             difference = slack - reference
             lines.append(f"{mode:6s} {KIT_CORNERS[corner]:6s} {check:6s} {reference:+9.2f} {slack:+9.2f} "
-                         f"{difference:+7.2f}  {path}")
+                         f"{difference:+7.2f} {found['unclocked']:9d}  {path}")
             if abs(difference) > TOLERANCE:
                 faults.append(f"{mode} {KIT_CORNERS[corner]} {check}: {slack:+.2f} ps against the sign-off's "
                               f"{reference:+.2f} ps")
+        if found["unclocked"]:
+            faults.append(f"{mode} {KIT_CORNERS[corner]}: {found['unclocked']} registers unclocked")
     lines += [f"FAIL: {fault}" for fault in faults]
     lines.append(f"Slack comparison: {len(faults)} faults")
 

@@ -22,7 +22,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rundu_vst.gds rundu_vst.def rundu_vs
   $(addprefix $(HANDOFF_REPORTS)/,lef_check.txt lef_read.txt $(foreach corner,$(HANDOFF_CORNERS),model_$(corner).txt) \
   $(foreach session,$(HANDOFF_SESSIONS),timing_$(session).log)) $(HANDOFF_DIR)/SHA256SUMS
 
-.PHONY: check-handoff check-handoff-lef check-handoff-ports check-handoff-slack check-handoff-cases
+.PHONY: check-handoff check-handoff-lef check-handoff-ports check-handoff-slack check-handoff-session \
+  check-handoff-cases
 
 # Layout, DEF and netlist as the flow wrote them
 $(HANDOFF_DIR)/rundu_vst.gds: $(FLOW_DIR)/final.gds
@@ -166,6 +167,17 @@ check-handoff-slack:
 	python3 scripts/compare_signoff.py --report $(HANDOFF_CHECK_REPORT) --def $(HANDOFF_CHECK_DEF) \
 	  $(foreach session,$(HANDOFF_SESSIONS),--session $(subst _,:,$(session)):$(HANDOFF_CHECK_TIMING)/timing_$(session).log) \
 	  --output $(HANDOFF_CHECK_DIR)/signoff_slack.txt
+
+# A fresh session on a given SDC, then the comparison, for a bad input that edits the constraints
+HANDOFF_CHECK_SESSION ?= shift_slow
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/rundu_vst_$(HANDOFF_CHECK_SESSION).sdc
+
+check-handoff-session:
+	mkdir -p $(HANDOFF_CHECK_TIMING)
+	HANDOFF_CORNER=$(lastword $(subst _, ,$(HANDOFF_CHECK_SESSION))) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_CHECK_SDC) $(STA_RUN) scripts/handoff_timing.tcl \
+	  > $(HANDOFF_CHECK_TIMING)/timing_$(HANDOFF_CHECK_SESSION).log 2>&1
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-slack
 
 # After the sign-off: the hand-off's slack against it, and each kept bad input of these checks
 check-handoff: $(HANDOFF_REPORTS)/signoff_slack.txt check-handoff-cases

@@ -11,6 +11,15 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $design
 read_spef $::env(HANDOFF_SPEF)
 
+# Shift mode holds scan_en at 1, which opens every clock gate. The kit's gate models switch their rising clock
+# arc off once the test enable is a constant, so the timer would leave every gated register without an active
+# edge, out of its timing and out of the budgets' mean arrival. The test enables of the gates are therefore
+# left unknown, and the timer passes both edges through each gate as the sign-off does.
+if {[file rootname [file tail $::env(HANDOFF_MODE_SDC)]] eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_logic_dc [get_pins -of_objects $clock_gates -filter "name == SE"]
+}
+
 # The port budgets take their reference pin from the propagated tree, which the sign-off also picks at each corner
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)

@@ -23,5 +23,19 @@ foreach {check delay} {setup max hold min} {
   set slack [worst_slack -$delay]
   puts [format "Worst %s slack: %.2f ps, %s to %s" $check $slack $start $end]
 }
+
+# Every register of the block captures on the rising edge, so one whose clock pin sees no rising edge is untimed
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [string match -nocase *inf $arrival]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "Unclocked registers: [llength $unclocked]"
+foreach pin [lrange $unclocked 0 9] {
+  puts "  $pin"
+}
+
 report_checks -path_delay max -digits 2 -format full_clock_expanded
 report_checks -path_delay min -digits 2 -format full_clock_expanded

@@ -19,7 +19,7 @@ CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/gra
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
 
 .PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cases \
-  ir-sweep
+  check-bench-run ir-sweep
 
 checks: check-scan-shift check-reset-unknowns check-grade check-power-sources
 
@@ -100,6 +100,23 @@ ir-sweep:
 	  $(foreach pitch,$(IR_PITCHES),--run $(pitch):$(IR_SWEEP_DIR)/pitch_$(pitch)/run)
 
 # Each kept bad input must fail its check with the expected message
+# One bench run on the RTL, for a planted fault that an assertion must catch. The run's error lines are
+# printed, so the fault's entry can name the assertion that it expects.
+CHECK_BENCH ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+CHECK_BENCH_TOP ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'))
+CHECK_BENCH_RUN ?= +test=workload
+CHECK_BENCH_PERIOD ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'))
+
+check-bench-run: $(CHECKS_DIR)/cells.v
+	mkdir -p $(CHECKS_DIR)/bench
+	timeout 600 $(call check_simulation,$(CHECK_BENCH_TOP),,$(CHECKS_DIR)/cells.v $(CHECK_RTL) $(CHECK_MODELS) \
+	  $(CHECK_BENCH) $(CHECK_BENCH_RUN) +period_ns=$(CHECK_BENCH_PERIOD),$(CHECKS_DIR)/bench/run.log); \
+	  status=$$?; grep -E '$(CHECK_SIMULATION_ERRORS)|$(CHECK_SIMULATION_DETAIL)|^BENCH (PASS|FAIL)' \
+	    $(CHECKS_DIR)/bench/run.log | head -20; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(CHECKS_DIR)/bench/run.log \
+	  && ! grep -q '^BENCH FAIL' $(CHECKS_DIR)/bench/run.log \
+	  || { echo "FAIL: the bench run $(CHECK_BENCH_RUN) did not pass"; exit 1; }
+
 check-cases:
 	@for folder in $(CHECK_CASES); do \
 	  name=$$(basename $$folder); out=$(abspath $(CHECKS_DIR))/cases/$$name; rm -rf $$out; mkdir -p $$out; \

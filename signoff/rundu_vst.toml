@@ -128,6 +128,13 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 patch = "tests/faults/ncq_choice_stale.patch"
 fails = "bench"
 
+# The same fault is also caught by the scoreboard, so this entry asks the run's output for the assertion's name
+[[fault]]
+name = "ncq_choice_stale_assertion"
+patch = "tests/faults/ncq_choice_stale.patch"
+command = "make check-bench-run"
+says = "ncq_tag_not_free"
+
 # Power
 
 [power]

@@ -530,56 +530,63 @@ cells. The port budgets count from a register clock pin at the mean clock
 arrival (``-reference_pin``). That pin is chosen at each corner, as the
 sign-off does, so each mode has one file for each corner.
 
+In shift mode ``scan_en`` is held at 1, which opens every clock gate. The
+kit's clock gate model has two conditional arcs from ``CLK`` to ``GCLK``,
+falling edges only, and an unconditional arc for both edges that the timer
+uses only when no condition holds. Once the test enable is a constant 1, one
+condition always holds, so a static timer with the kit's Liberty passes only
+the falling edge through the gate, and every register behind a gate is left
+without an active edge. The shift files therefore hold ``set_logic_dc`` on the
+test enable (``SE``) of each of the 264 gates, so that the timer takes it as
+unknown there, while ``scan_en`` stays at 1 everywhere else. The timer warns
+once for each gate that the propagated 1 differs from the constraint, which is
+expected. The sign-off's own copy of the kit's Liberty drops the condition
+from the gate's arc, and it times the same registers.
+
 Each file is then read in a fresh session with the hand-off netlist, the
-hand-off SPEF and the kit's Liberty alone. Against the sign-off of the same
-layout (run 16), in ps:
+hand-off SPEF and the kit's Liberty alone. The session also counts the
+register clock pins (11,460, the 17 macros included) that see no rising edge,
+on which every register of the block captures. Against the sign-off of the
+same layout (run 16, equal to release 1.1's), with the files of commit
+8044bdf, in ps:
 
-====== ====== ====== ========= ========= =======
-Mode   Corner Check  Sign-off  Hand-off  Diff
-====== ====== ====== ========= ========= =======
-func   SS     setup  +32.20    +32.37    +0.17
-func   SS     hold   +25.78    +25.86    +0.08
-func   FF     setup  +176.41   +175.70   -0.71
-func   FF     hold   +5.43     +4.70     -0.73
-shift  SS     setup  +735.18   +741.43   +6.25
-shift  SS     hold   +25.78    +22.56    -3.22
-shift  FF     setup  +894.86   +893.69   -1.17
-shift  FF     hold   +5.43     +5.61     +0.18
-====== ====== ====== ========= ========= =======
+====== ====== ====== ========= ========= ======= =========
+Mode   Corner Check  Sign-off  Hand-off  Diff    Unclocked
+====== ====== ====== ========= ========= ======= =========
+func   SS     setup  +32.20    +32.37    +0.17   0
+func   SS     hold   +25.78    +25.86    +0.08   0
+func   FF     setup  +176.41   +175.70   -0.71   0
+func   FF     hold   +5.43     +4.70     -0.73   0
+shift  SS     setup  +735.18   +735.35   +0.17   0
+shift  SS     hold   +25.78    +25.86    +0.08   0
+shift  FF     setup  +894.86   +894.16   -0.70   0
+shift  FF     hold   +5.43     +4.70     -0.73   0
+====== ====== ====== ========= ========= ======= =========
 
+The shift files of release 1.1 held no such line. Their sessions left 9,085 of
+the 11,460 register clock pins unclocked, and picked the budgets' reference
+pin among the ungated registers only, whose late arrival was 6.2 ps sooner, so
+the bound on ``rst_n`` read +741.43 ps at SS, 6.25 ps better than the sign-off.
 The sessions and the sign-off read the same parasitics, and the same
-constraints but for the reference pin. For ``clk`` each session picks its own
-pin nearest the mean arrival, and on run 16, as on run 10, it was never the
-sign-off's. The candidates' mean latencies differ by hundredths of a ps, but
-their early and late arrivals do not. The sign-off picks
-``u_matcher.sense_out[489]`` at SS in both modes, a register behind the sense
-output clock gate. The shift session at SS picks
-``u_matcher.expand_target[2]``, whose late arrival is 6.2 ps sooner. Its worst
-setup path is the bound on ``rst_n`` (``set_max_delay``), which counts from
-that pin, so it reads 6.25 ps better than the sign-off. The cause is the clock
-gates. With ``scan_en`` held at 1, a static timer passes no rising edge through
-the kit's clock gate, whose test enable is then constant, so the shift session
-leaves every gated register out of the mean arrival, and out of its timing as
-well. The sign-off times those registers in shift mode. Setting the case
-analysis after the port budgets was tried on run 16: the shift files then took
-the functional files' pin, but that pin is itself behind a gate, has no clock
-arrival once ``scan_en`` is held, and the shift setup read 156 ps better than
-the sign-off, so the change was not kept. A chip team that times the shift
-mode with the kit's Liberty must expect the same, and should time shift paths
-into gated registers with the test enable left free. The functional figures
-agree within 0.8 ps, and the worst paths of every row are the sign-off's.
+constraints but for the reference pin, which each picks nearest the mean
+arrival. The candidates' mean latencies differ by hundredths of a ps, but
+their early and late arrivals do not, which leaves the differences of the
+table. The worst paths of every row are the sign-off's.
+
+A chip team that times the shift mode from these files with the kit's
+Liberty must keep the ``set_logic_dc`` lines. A session that instead holds
+``scan_en`` at 1 on its own will leave the gated registers untimed.
 
 Release 1.0 read the router's SPEF in these sessions. They then gave hold
 0.84 ps (SS) and 0.50 ps (FF) better than the sign-off, which is why the
 hand-off SPEF is now extracted anew.
 
-``make check-handoff`` repeats the comparison after a sign-off run and fails
-beyond 5 ps. On run 16 it fails on the shift row at SS (``FAIL: shift SS
-setup: +741.43 ps against the sign-off's +735.18 ps``), for the reason above,
-and that failure stands. The functional files agree with the sign-off, while
-the shift file at the slow corner reads the reset bound 6.25 ps optimistic, at
-a slack of over 700 ps. The kept bad inputs of all three checks each failed as
-they should.
+``make check-handoff`` repeats the comparison after a sign-off run. It fails
+beyond 5 ps, or on any unclocked register in any mode and corner. With the
+files above it passed. The kept bad input ``handoff_register_unclocked``
+removes one gate's ``set_logic_dc`` line from the shift file at SS and fails
+with ``FAIL: shift SS: 10 registers unclocked``. The other kept bad inputs of
+the three checks also failed as they should.
 
 Netlist, scan and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

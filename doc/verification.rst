@@ -78,6 +78,17 @@ fails in 11 of them and is the first error in 9. The sense run, which sets every
 target to SAS, fails on a free count instead (``signoff run --only faults``
 on commit 21680cb, run folder build/signoff/faults).
 
+Because the scoreboard catches that fault as well, a passing faults check
+alone would not show that the assertion fires. A second entry therefore plants
+the same fault and runs the workload run on the RTL in the simulator
+(``make check-bench-run``), which prints each failure with its scope, and the
+entry passes only when that output names ``ncq_tag_not_free``. On commit
+f775787 the faults check passed both entries, the second with "the command
+exited with 2 and printed 'ncq_tag_not_free'". The sign-off command accepts
+the same expected text beside an entry that names a failing check, but does
+not apply it there (an entry with a text that the run never printed still
+passed), so the command form is used.
+
 Coverage and mutants
 --------------------
 
@@ -209,6 +220,9 @@ Floorplan      Utilization, keep-outs, pin sides, macro           floorplan_cont
                placed design                                      floorplan_vq_pin_north
 Hand-off       The LEF's pins against the DEF, each timing model  handoff_lef_pin_west,
                against flat timing at its ports, and the resolved handoff_model_optimistic,
-               constraints, timed afresh with the hand-off        handoff_slack_off
-               netlist and SPEF, against the sign-off's slacks
+               constraints, timed afresh with the hand-off        handoff_slack_off,
+               netlist and SPEF, against the sign-off's slacks,   handoff_register_unclocked
+               with no register left unclocked
+Bench run      One bench run on the RTL in the simulator, with    the planted fault
+               its failures and their scopes printed              ncq_choice_stale
 ============== ================================================== ==========================

@@ -128,6 +128,16 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 patch = "tests/faults/ncq_choice_stale.patch"
 fails = "bench"
 
+# The two mutant survivors that the ports can show, each kept with the run that now catches it
+
+[[fault]]
+patch = "tests/faults/outstanding_group_kept.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/free_count_bit7_lost.patch"
+fails = "bench:run/test=apply"
+
 # Power
 
 [power]

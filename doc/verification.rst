@@ -39,7 +39,9 @@ sense         Sense data up to 96 bytes, its truncation and a full set of sense
               ``vq_cpl`` stall.
 errors        Stray and duplicate messages (the four cases of S5), a bad target,
               unsupported SATA CDBs, zero, 65,536 and 65,537 blocks, underrun and
-              residuals.
+              residuals. Then all 512 tags held at once on SAS and SATA targets,
+              each command ended with its message repeated or its SActive bit
+              doubled, and a stray for every tag once they are free.
 backpressure  The commands held while ``pl_cmd_ready`` is low, for both kinds of
               frame and both request lengths, and the four frame records during
               SDB expansions stopped by ``vq_cpl``, each count checked exactly.
@@ -53,6 +55,8 @@ registers     Every register field, the counters and their snapshot, misaligned
               accesses and reserved bits (WRITE_ERROR).
 apply         Applies refused and taken, over-full, and with traffic present. A SATA
               target switched to SAS after SATA traffic and filled with SAS commands.
+              Target 0 at a depth of 256 filled, drained and filled again, with
+              TARGET_STATE read every eight commands, then every pool full at once.
 ============= =====================================================================
 
 The backpressure and errors runs are made a second time with ``+input_delay``.
@@ -62,8 +66,9 @@ than just after it. The inputs then change after the falling edge, so a
 register that loaded half a cycle early would take the old value.
 
 Every run ends by comparing WRITE_ERROR with the model. The twelve runs take
-about 10 s of simulation together in Verilator, and every one also passes in
-the team's simulator. Each counterexample of the protocol models is a
+about 5 s of simulation together in Verilator (5.3 s in the sign-off's bench
+check on commit 615d207, against the 40 s that design.json allows), and every
+one also passes in the team's simulator. Each counterexample of the protocol models is a
 directed case in one of these runs, as the protocol models document lists.
 
 The RTL also holds assertions, which every run checks. In the tag allocator,
@@ -82,26 +87,27 @@ Coverage and mutants
 --------------------
 
 The figures below are from ``signoff run --only lock,design,bench,coverage,mutants``
-on commit c3bce5c, which adds the register clock gates, in the run folder
-build/signoff/function. The draw of commit 5f89bd3 gave the same full-draw
-result and 19 of 20 in the control draw. The whole sign-off of run 16 (commit
-a72802f) gave the figures of the table and the same seven survivors.
+on commit 615d207, which adds directed tests for the two survivors that the
+ports can show, in the run folder build/signoff/function. Release 1.1 (commit
+c2ab02d) had the same coverage and caught 25 of 30 in the full draw and 18 of
+20 in the control draw, as had the draw of commit c3bce5c and the whole
+sign-off of run 16. The RTL and the draw are unchanged since, so the new
+figures come from the testbench alone.
 
 ============================= ================= ===========
 Figure                        Result            Bar
 ============================= ================= ===========
 Line coverage                 99.1% (1143/1153) met
 Branch coverage               98.6% (511/518)   met
-Mutants caught, full draw     25 of 30 (83.3%)  85%, missed
-Mutants caught, control draw  18 of 20 (90%)    70%, met
+Mutants caught, full draw     26 of 30 (86.7%)  85%, met
+Mutants caught, control draw  19 of 20 (95%)    70%, met
 ============================= ================= ===========
 
-The full draw is listed as an open item of the sign-off. Two survivors of the
-earlier draw were frame records of the matcher, which only change when the
-frame builder holds a frame's last beat. The interface specification now gives
-that behaviour as a rule (Commands held inside the block), and the backpressure
-run counts the frames offered and the requests taken exactly, against the
-reference model.
+Two survivors of an earlier draw were frame records of the matcher, which
+only change when the frame builder holds a frame's last beat. The interface
+specification now gives that behaviour as a rule (Commands held inside the
+block), and the backpressure run counts the frames offered and the requests
+taken exactly, against the reference model.
 
 =================================================== =============== ============================================
 Mutant                                              Caught by       What fails
@@ -111,17 +117,40 @@ Frame record 3 inverted, so it reads as taken       backpressure    3 frames off
                                                                     and 8
 Frame record 3 held during an unmarked SDB          backpressure    3 frames offered while a second stopped FIS
 expansion                                                           is expanded, instead of 4
+Outstanding bits of tags 128 to 159, the clear      errors (both    A repeat or stray for a tag of 128 to 159
+writes 1                                            runs)           is accepted, and its command is completed a
+                                                                    second time
+Free count of target 0, bit 7 of the increment      apply           TARGET_STATE[0] reads a free count of 7
+stuck at 0 (control draw)                                           with 121 commands held, instead of 135
 =================================================== =============== ============================================
 
-For the survivors of the earlier draw we wrote a directed test at the mutant's
-boundary, and each passes on the mutant. The two that the clock gates brought
-into the draw have no directed test, because the testbench is locked for this
-release. The command's own proof of
-equivalence ran out of time (about a minute each) on four of them and on the
-control survivor. On the clock-gate mutant the proof, which cuts the gate's
-latch out of the model, finds a difference at the cut and so decides nothing
-about the ports. Raising ``patience`` does not lengthen these proofs, so the
-setting stays at 3. The
+The last two rows came into the draw with the clock gates. Both can be seen at
+the ports, and release 1.1 kept them as survivors because its testbench was
+locked for the release. Each now has a phase of its own, written from the
+interface specification. The errors run holds all 512 tags at once, on SAS and
+SATA targets whose pools are narrower than 32 tags, so that every group of 32
+tags has both kinds. It ends each command with its SSP RESPONSE repeated right
+behind it or its SActive bit in two SDB FISes back to back, then sends a stray
+for every tag, and checks DROPPED against the model after each wave. The apply
+run lays out target 0 at 256 tags, target 1 at the SATA limit of 32 and the
+rest on the other targets, so the depths add up to 512. It fills target 0 to
+its depth, drains it and fills it again, reading TARGET_STATE after every
+eight commands, and holds a request back while no tag is free.
+
+Both mutants are kept as planted faults in tests/faults, outstanding_group_kept
+for the errors run and free_count_bit7_lost for the apply run, and ``signoff
+run --only faults`` finds each caught by its run (commit 89ae992, run folder
+build/signoff/faults). With outstanding_group_kept planted, the RTL's
+assertion ``offered_tag_idle`` also fails in six more runs, because a frame is
+offered on a tag whose outstanding bit is still set. The mutant draw simulates
+the RTL without its assertions. Built that way by hand, the testbench before
+these phases passed all twelve runs on either mutant, and with them only the
+two errors runs fail on the first and only the apply run on the second.
+
+Five mutants survive. For each we wrote a directed test at the mutant's
+boundary, and each passes on the mutant. The command's own proof of
+equivalence ends undecided on all five, at its limit of 8 time frames. Raising
+``patience`` does not lengthen these proofs, so the setting stays at 3. The
 reasons below are argued from the RTL. Where they rest on a count inside the
 block, a temporary probe outside the testbench measured it over all runs.
 
@@ -133,13 +162,6 @@ Sense-slot select, index bit 3      sense (short sense   The bit is wrong only w
                                                          matcher holds at most 5 (stage 6, stage 4 or 5, stage 2
                                                          or 3, stage 1 and the frame being parsed), which the
                                                          stall reaches.
-Outstanding bits of tags 128 to     none                 The ports can show it. A tag of that group keeps its bit
-159, the clear writes 1                                  after its completion, so a repeated or stray message for
-                                                         it would be accepted and answered a second time. No run
-                                                         tests a message for a tag of 128 to 159 whose bit is
-                                                         clear. A probe counted such tests over all twelve runs
-                                                         and found them only in groups 0, 1 and 3 (errors, apply,
-                                                         core_reset) and in the odd groups (sense, one each).
 NCQ depth select of one target      sdb (NCQ turnover)   The depth mask only widens. A command is allocated only
 stuck at 1                                               while the free count is above 0, and the free count and
                                                          the in-use bits move in the same cycle, so a free NCQ tag
@@ -154,11 +176,6 @@ check step instead of the decision  applies back to      after a core reset in t
 SATA flag of matcher stage 5 stuck  apply (SATA target   A SAS release then clears an NCQ in-use bit of a SAS
 at 1                                switched to SAS)     target. Those bits are never set, because only a SATA
                                                          target sets them and every accepted apply clears them.
-Free count of target 0, bit 7 of    none                 (Control draw.) The ports can show it. A release while
-the increment stuck at 0                                 the free count is 128 or more loses 128 from the count,
-                                                         which the state registers and the available flag show.
-                                                         No run gives target 0 a depth above 32, and a probe saw
-                                                         its free count reach 32 at most.
 NCQ-table clear, address bit 1      apply (cleared NCQ   (Control draw.) Entries of NCQ tags 0 to 15 are not
 stuck at 1                          entry)               cleared on an apply. An entry is read only while its
                                                          in-use bit is set, and by then it has been rewritten or

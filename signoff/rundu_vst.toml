@@ -135,6 +135,16 @@ patch = "tests/faults/ncq_choice_stale.patch"
 command = "make check-bench-run"
 says = "ncq_tag_not_free"
 
+# The two mutant survivors that the ports can show, each kept with the run that now catches it
+
+[[fault]]
+patch = "tests/faults/outstanding_group_kept.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/free_count_bit7_lost.patch"
+fails = "bench:run/test=apply"
+
 # Power
 
 [power]

@@ -756,7 +756,9 @@ Ordering and contention
 
 Completions from responses leave ``vq_cpl`` in the order in which their messages
 ended on ``pl_rsp``. The completions of one SDB FIS leave in ascending NCQ tag
-order, and ``pl_rsp_ready`` is low until the FIS has been expanded. Immediate
+order. The block's input buffer can still take the beat that follows an FIS
+with several SActive bits, and ``pl_rsp_ready`` is then low until the FIS has
+been expanded. Immediate
 answers leave in request order among themselves, and their order against
 completions from responses is free. Frames leave ``pl_cmd`` in request order.
 

@@ -140,9 +140,11 @@ after the last message moved, and DROPPED read 19 fewer than the model. The bloc
 FIS while the one before it is still being expanded, and it expands the
 dropped bits at one every two cycles here: the 22-bit stray FISes moved 42 to
 44 cycles apart, the first two in consecutive cycles. The interface
-specification says that ``pl_rsp_ready`` is low until a FIS has been expanded,
-which this does not match, and it gives no bound on when a drop is counted.
-The phase now waits 300 cycles before the snapshot.
+specification said that ``pl_rsp_ready`` is low until a FIS has been expanded,
+which this does not match: the block's two-beat input buffer takes the beat
+behind an FIS before the expansion holds the input off. The specification now
+says so (Ordering and contention). It still gives no bound on when a drop is
+counted, so the phase waits 300 cycles before the snapshot.
 
 The two new phases also pass in the team's simulator, as do the other ten
 runs. The netlist simulations of the bench (gatesim) and the rest of the

@@ -505,7 +505,7 @@ clock is only 5.3 ps sooner. At SS the views' worst hold is
 +10.48 ps, which is also the sign-off's worst path there (+25.78 ps).
 
 On run 10 we repeated the views session in the router at FF, adding one of the
-missing items at a time. These sessions were run by hand, are not kept as
+missing items at a time. These sessions were run outside the make flow, are not kept as
 scripts and were not repeated for run 16.
 
 =================================================== ========== ========================================

@@ -154,7 +154,7 @@ run --only faults`` finds each caught by its run (commit 89ae992, run folder
 build/signoff/faults). With outstanding_group_kept planted, the RTL's
 assertion ``offered_tag_idle`` also fails in six more runs, because a frame is
 offered on a tag whose outstanding bit is still set. The mutant draw simulates
-the RTL without its assertions. Built that way by hand, the testbench before
+the RTL without its assertions. Built that way outside the sign-off, the testbench before
 these phases passed all twelve runs on either mutant, and with them only the
 two errors runs fail on the first and only the apply run on the second.
 

@@ -194,7 +194,7 @@ in RVT, so its own estimate does not see the change.
 Of the sign-off, only ``slack``, ``electrical`` and ``power`` ran on the final
 layouts. On the placement of commit 75f0e71 the early sign-off and the
 floorplan check passed, and the equivalence check proved the placed netlist
-equal to the RTL (run by hand with 4 threads, since the job file asks for 6).
+equal to the RTL (run outside the make flow with 4 threads, since the job file asks for 6).
 DRC, LVS, IR drop, the routed netlist's equivalence, the scan shift, the bench
 and the hand-off views were not run. Leakage at SS was not looked at. The LVT flops leak
 more there, and the sign-off's power is at the typical corner.

@@ -130,7 +130,7 @@ also fails the workload, sdb, backpressure (both), reg_reset and apply runs, as
 soon as a frame is offered on a tag of 128 to 159 whose bit is still set. The
 fault check therefore does not show on its own that the new phase catches the
 mutant, since the mutant draw simulates without assertions. We built the bench
-by hand with Verilator's ``--no-assert`` on each planted fault. With the
+outside the sign-off with Verilator's ``--no-assert`` on each planted fault. With the
 testbench of 34d20f1 all twelve runs passed on both. With the new phases only
 the two errors runs failed on the first (second completions) and only the
 apply run on the second.

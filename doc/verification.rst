@@ -208,13 +208,12 @@ The project's own checks
 
 These run with ``make checks check-floorplan check-cases check-handoff`` on the
 final layout, and ``make signoff`` runs them after the sign-off. Each has a kept
-bad input in tests/cases that must make it fail with a stated message. On the
-layout of run 16 (commit a72802f) every check passed but the hand-off check,
-whose fresh timing of the shift mode at SS reads 6.25 ps more setup slack than
-the sign-off, beyond its 5 ps (the integration notes give the cause). The bad
+bad input in tests/cases that must make it fail with a stated message. In the
+release 1.2 rebuild (run 20, commit 32e66e1) every check passed, and the bad
 inputs of the scan, reset, grade, power-source and hand-off checks each failed
 as they should. Those of the floorplan check (``make check-floorplan-cases``)
-were not run on run 16.
+ran in ``.ci/run`` on the same commit and failed as they should. The bench-run
+check is seen to fail on its planted fault in the sign-off's faults check.
 
 ============== ================================================== ==========================
 Check          What it holds                                      Bad inputs

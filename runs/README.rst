@@ -33,8 +33,16 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 16 power and area, integrated  a72802f             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 17 release 1.1 rebuild         c2ab02d             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 17 release 1.1, --release      c2ab02d             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+18 survivor tests              615d207             function      n/r        n/r      n/r       n/r       n/r n/r
+19 hand-off shift timing       8044bdf             hand-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+20 release 1.2 rebuild         32e66e1             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+20 release 1.2, --release      32e66e1             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
 outline is fixed at 288.576 by 192.240 um. Sign-off figures are kept in
 ``signoff.csv``, which the sign-off command compares with each new run.
+
+Runs 18 and 19 kept the layout of run 16. Run 18 changed the testbench and ran
+the function checks alone, and run 19 remade the hand-off views and compared
+them with run 16's sign-off.

@@ -8,10 +8,11 @@ frames and Set Device Bits FISes back into used-ring completions. It is one flat
 block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
 512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of run 17](doc/layout.png)
+![Floorplan of release 1.1 and 1.2](doc/layout.png)
 
 The block as built in run 17, the rebuild of release 1.1 (commit c2ab02d),
-288.6 by 192.2 um, drawn without its routing. The eight segment and four
+288.6 by 192.2 um, drawn without its routing. Release 1.2 rebuilt the same
+layout (run 20, final DEF equal byte for byte). The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
 grey in the band between them. Each macro's pin edge is drawn heavier, and the
@@ -20,63 +21,72 @@ signal pins are coloured by interface. The clock tree alone is in
 
 ## Targets and results
 
-Release 1.1 figures are from run 17 (runs/17-release-1.1.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit c2ab02d, from a fresh clone with an empty
-build folder. Release 1.0 figures are from run 10 on commit b31ba7a. Slacks
-through the macros, the power and the drop rest on typical-only macro views
-and are estimates.
+Release 1.2 figures are from run 20 (runs/20-release-1.2.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit 32e66e1, from a fresh clone with an empty
+build folder. Release 1.1 figures are from run 17 on commit c2ab02d. Release
+1.2 changed the testbench and the hand-off constraints only, so the layout and
+its figures are release 1.1's. Slacks through the macros, the power and the
+drop rest on typical-only macro views and are estimates.
 
-| Target | Requirement | Release 1.1, run 17 | Release 1.0, run 10 |
+| Target | Requirement | Release 1.2, run 20 | Release 1.1, run 17 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +32.2 ps | +26.0 ps |
-| Hold at SS and FF | met | +25.8 ps (SS), +5.4 ps (FF) | +14.6 ps (SS), +4.2 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +32.2 ps | +32.2 ps |
+| Hold at SS and FF | met | +25.8 ps (SS), +5.4 ps (FF) | same |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +735 ps | +667 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 42.1 ps | met; 29.0 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | all 69 nets | all 54 nets |
-| SLVT share | at most 25% | 1.2% (807 of 66,836 cells) | 4.3% |
+| Scan shift, both clocks | 10 ns | setup slack +735 ps | +735 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 42.1 ps | same |
+| Clock nets above the leaf buffers | M6 and M7 only | all 69 nets | same |
+| SLVT share | at most 25% | 1.2% (807 of 66,836 cells) | same |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 2.39% (16.7 mV) at 85 um bumps | 2.33% (16.3 mV) at 50 um bumps |
-| Scan chains | at most 800 flops | 20 chains, longest 598 | 20, longest 598 |
-| Command and completion interval | 8 cycles each | 5.64 and 5.64 | 5.64 and 5.64 |
+| Static IR drop per rail | at most 2.5% | 2.39% (16.7 mV) at 85 um bumps | same |
+| Scan chains | at most 800 flops | 20 chains, longest 598 | same |
+| Command and completion interval | 8 cycles each | 5.64 and 5.64 | same |
 | Completion latency | at most 8 cycles | 8 | 8 |
-| Cells as placed | about 48,000 | 38,393 logic cells (sign-off count); 66,836 with buffers, inverters and hold cells | 45,599; 77,432 |
+| Cells as placed | about 48,000 | 38,393 logic cells (sign-off count); 66,836 with buffers, inverters and hold cells | same |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Mutants, full draw | 85% of 30 | 25 of 30 (83.3%), open | 25 of 30, open |
-| Power at TT, workload (release 1.1 goal) | at most 65 mW | 48.6 mW | 94.4 mW |
-| Placed cells (release 1.1 goal) | at most 70,000 | 66,836 | 77,432 |
+| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 25 of 30 (83.3%), open |
+| Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 18 of 20 (90%) |
+| Hand-off shift timing against the sign-off | within 5 ps, no register unclocked | +0.17 ps at SS, 0 unclocked | +6.25 ps, 9,085 unclocked, open |
+| Power at TT, workload (release 1.1 goal) | at most 65 mW | 48.6 mW | 48.6 mW |
+| Placed cells (release 1.1 goal) | at most 70,000 | 66,836 | 66,836 |
 
-Power by class at TT on the workload, release 1.1 against release 1.0: macros
-38.1 against 75.4 mW (of which the specification's allowance is 32 mW in
-both), sequential 4.5 against 10.4, clock tree 3.0 against 5.1, combinational
-3.0 against 3.5. Leakage is 2.3 mW in both.
+Power by class at TT on the workload: macros 38.1 mW (of which the
+specification's allowance is 32 mW), sequential 4.5, clock tree 3.0,
+combinational 3.0 and leakage 2.3 mW. Release 1.0 drew 94.4 mW
+(runs/17-release-1.1.rst compares the two).
 
 ## Status
 
-The block is not signed off. The sign-off command ends `SIGNOFF OPEN` on the
-full mutant draw, 25 of 30 caught against a bar of 26, which stands in
-tb/pending with the argument for each survivor (doc/verification.rst). The
-testbench is locked for release 1.1, so the two new survivors of the
-clock-gated RTL, which no run of that testbench reaches, are listed rather than
-caught. Three attempts on the draw were made for release 1.0.
+The block is signed off as release 1.2 (commit 32e66e1). From one fresh clone
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` and the
+release run `signoff run signoff/rundu_vst.toml --release` both ended
+`SIGNOFF PASS`, and every one of the project's own checks passed, with each
+kept bad input failing as it should (runs/20-release-1.2.rst). Nothing stands
+in the open items.
 
-One of the project's own checks fails and is listed in tb/pending too. The
-hand-off check compares fresh timing of the hand-off views with the sign-off,
-and in shift mode at SS it reads the `rst_n` bound 6.3 ps more optimistic than
-the sign-off, beyond its 5 ps. With `scan_en` held at 1, a static timer passes
-no rising edge through the kit's clock gate, so the hand-off session leaves the
-gated registers out of the mean clock arrival that the budgets count from
-(doc/integration.rst, Hand-off views).
-
-Closed: the testbench and coverage, the control mutant draw, equivalence of
-the synthesized, placed and routed netlists, crossings, setup and hold in both
+Closed: the testbench and coverage, both mutant draws, equivalence of the
+synthesized, placed and routed netlists, crossings, setup and hold in both
 modes at every corner, slew and capacitance, placement, routing, DRC and LVS
 (against the macros' LEF pins, since the kit has no LVS deck), the grid and
-static drop, both release 1.1 goals, the planted allocator fault, the lock,
-and the project's scan shift, reset-unknown, grade with the clock-layer rule,
-power-source and floorplan checks, and the hand-off checks but for the shift
-row above.
+static drop, both release 1.1 goals, the four planted-fault entries, the lock, and
+the project's scan shift, reset-unknown, grade with the clock-layer rule,
+power-source, floorplan and hand-off checks.
+
+Release 1.2 closed the two items that release 1.1 left open:
+
+- The errors run now sends repeated, stray and double-SDB messages for tags of
+  every 32-tag group on SAS and SATA targets, and the apply run fills, drains
+  and refills target 0 at a depth of 256. The two survivors that the ports
+  can show are caught, and are kept as planted faults
+  (runs/18-survivor-tests.rst).
+- The hand-off shift constraints hold `set_logic_dc` on the clock gates' test
+  enables, so that a static timer with the kit's Liberty passes the rising
+  clock edge through them. Release 1.1's shift files left 9,085 register clock
+  pins unclocked. The hand-off check now counts them in every mode and corner
+  (runs/19-handoff-shift-timing.rst).
+- A second planted-fault entry shows that the NCQ tag assertion itself fires
+  on the allocator fault, not only the scoreboard (doc/verification.rst).
 
 Release 1.1 took power and cells out of the block (runs 12 to 16):
 
@@ -95,9 +105,21 @@ Release 1.1 took power and cells out of the block (runs 12 to 16):
 
 Known weaknesses, each written up where named:
 
-- Hold cells rose from 8,908 to 11,906. The shallower tree alone took them to
-  6,744, but the gated branches reach their registers later than the ungated
-  flops that feed them (runs/16-power-and-area.rst).
+- Four survivors of the full draw and one of the control draw remain. Each
+  changes no output or needs a state that the design never reaches, as argued
+  from the RTL, and the command's proof of equivalence ends undecided on each
+  (doc/verification.rst).
+- With the planted fault of the tags 128 to 159, an RTL assertion fails six
+  other runs too, so the faults check alone does not show the new phase
+  catching it. The mutant draw, which runs without assertions, does.
+- The interface specification gives no bound on when a dropped message reaches
+  the DROPPED counter (runs/18-survivor-tests.rst).
+- A chip team that times shift mode from its own SDC with the kit's Liberty
+  must leave the clock gates' test enables unknown, as the hand-off files do
+  (doc/integration.rst, Hand-off views).
+- Hold cells rose from 8,908 to 11,906 in release 1.1. The shallower tree
+  alone took them to 6,744, but the gated branches reach their registers later
+  than the ungated flops that feed them (runs/16-power-and-area.rst).
 - The tree is 283.5 ps at SS, not the 250 ps aimed at. The trunk's long nets
   still cost about 40 ps a level (runs/13-clock-tree-depth.rst).
 - The static drop at 85 um keeps 0.11 points of margin on VDD, and 90 um fails.
@@ -106,14 +128,25 @@ Known weaknesses, each written up where named:
 - The count as placed, 66,836, is still far above the estimate of 48,000,
   mainly data-net repair, inverters behind QN-only scan flops and hold cells.
 - Leakage at SS is not checked, and the LVT scan flops leak more there.
-- The planted allocator fault fails the bench, but the scoreboard would catch
-  it too; that the new NCQ tag assertion fires rests on the runs' logs
-  (doc/verification.rst).
 - The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
   allocator never meets an allocation and a release of one target in the same
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
   (doc/protocol_models.rst).
+
+## Release 1.2
+
+Release 1.2 is commit 32e66e1, built from a fresh clone with an empty build
+folder (runs/20-release-1.2.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the hand-off views in 32 min and ended `SIGNOFF PASS`, with
+29 checks passed and every project check passed. The release run, `signoff run
+signoff/rundu_vst.toml --release`, took 21 min and ended:
+
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF equals release 1.1's (SHA-256 07f22464...), and every figure of
+the table above equals release 1.1's but the mutant draws and the hand-off
+comparison. Release 1.2 is signed off.
 
 ## Release 1.1
 
@@ -156,6 +189,7 @@ change no output or need a state that the design never reaches
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off views with their checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make backend` | Layout from synthesis to GDS in build/flow |
 | `make model` | The protocol models (outside CI) |
+| `make check-bench-run` | One bench run on the RTL in the simulator (`CHECK_BENCH_RUN=+test=NAME`, the workload by default), with its failures and their scopes printed |
 | `make ir-sweep` | The static drop at bump checkerboards from 50 to 100 um, after a sign-off run |
 | `make layout-picture` | The pictures above |
 
@@ -183,7 +217,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 | Folder | Contents |
 |---|---|
 | rtl/, models/ | The RTL, one module per file, and behavioural models of the three macros |
-| tb/ | Testbench, reference model, the benches of the project's own checks and the open items (tb/pending) |
+| tb/ | Testbench, reference model and the benches of the project's own checks; open items, when there are any, stand in tb/pending |
 | formal/ | Murphi models of the tag protocol |
 | constraints/ | SDC by mode and the grade script |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO and views |

@@ -34,8 +34,12 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set setup_margin 10
-set hold_margin 10
-set eco_hold_margin 10
+
+# Hold repair keeps 3 ps in hand. On one routed layout the sign-off's hold slack at FF came out below this
+# flow's own extraction by 0.35 ps at the median endpoint and by at most 2.5 ps on 99% of them, and global route
+# read the worst endpoint as routing did (run 21).
+set hold_margin 3
+set eco_hold_margin 3
 
 # Repair on routed wires keeps this share of the slew limit in hand, since the nets that the ECO routes anew
 # came out up to 0.5 ps over it

@@ -259,24 +259,34 @@ foreach net [$block getNets] {
 configure_cts_characterization -max_slew $clock_tree_slew
 clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
 
-# The builder delays some macro branches by a buffer of its own between the macro's buffer and the pin. Where
-# the channel is blocked it puts that buffer at the nearest free place, which was 40 um past a sense bank on the
-# north edge once, so it moves beside the macro's buffer and takes its size and spacing rule.
+# The builder delays some macro branches by a buffer of its own between the macro's buffer and the pin, to
+# balance the macro with the registers of its tap. Those buffers go. A macro's input pins have a hold time of
+# 50 ps, so a macro clocked with its registers needs a delay cell on most of them, while its inputs keep over
+# 100 ps of setup slack at SS. Without them nine macros came 15 to 20 ps earlier and the delay cells on macro
+# pins fell from 1,000 to 550 (run 21).
+set removed 0
 foreach pin $macro_clock_pins {
   set driver [[[$pin getNet] getFirstOutput] getInst]
-  if {[string match clk_macro_*_buffer [$driver getName]]} {
+  set delay_buffers {}
+  while {![string match clk_macro_*_buffer [$driver getName]]} {
+    lappend delay_buffers $driver
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![llength $delay_buffers]} {
     continue
   }
-  set macro_buffer $driver
-  while {![string match clk_macro_*_buffer [$macro_buffer getName]]} {
-    set macro_buffer [[[[$macro_buffer findITerm A] getNet] getFirstOutput] getInst]
+  $pin disconnect
+  $pin connect [[$driver findITerm Y] getNet]
+  foreach buffer $delay_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
   }
-  $driver setLocation {*}[$macro_buffer getLocation]
-  $driver swapMaster [[ord::get_db] findMaster $macro_clock_buffer_cell]
-  assign_ndr -ndr $clock_rule -net [[$pin getNet] getName]
-  set_dont_touch [get_cells [$driver getName]]
-  puts "Clock of [[$pin getInst] getName] from [$driver getName], beside [$macro_buffer getName]"
 }
+puts "Macro clock delay buffers removed: $removed"
+
+source flow/scan_reorder.tcl
 
 # The tree builder moves clock gates towards their registers, up to 90 um from the scan enable leaf that each
 # gate's test enable joined at placement, so each test enable moves to the nearest leaf of that tree. The
@@ -341,10 +351,8 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold at both corners with a margin, delay cells allowed
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
-set_dont_use $repair_dont_use_cells
+# Hold waits for global route. Repaired here on placement's wire estimates as well, it took 360 more delay
+# cells for the same hold slack at sign-off (run 21).
 detailed_placement
 global_connect
 check_placement -verbose

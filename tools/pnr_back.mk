@@ -24,7 +24,7 @@ BACK_PNR = $(BACK_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-gue
 
 BACK_COMMON = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) flow/settings.tcl flow/backend_settings.tcl \
   flow/corners.tcl
-CTS_INPUTS = $(FLOW_DIR)/place.odb $(BACK_COMMON) flow/cts.tcl
+CTS_INPUTS = $(FLOW_DIR)/place.odb $(BACK_COMMON) flow/cts.tcl flow/scan_reorder.tcl
 GRT_INPUTS = $(FLOW_DIR)/cts.odb $(BACK_COMMON) flow/global_route.tcl tools/hooks/pre_global_route.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/grt.odb $(BACK_COMMON) flow/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.odb $(BACK_COMMON) flow/eco.tcl

@@ -47,7 +47,7 @@ CLASSES = [
 
 
 def read_lef_outputs(platform):
-    outputs, blocks, name, pin = defaultdict(set), set(), None, None
+    outputs, blocks, masters, name, pin = defaultdict(set), set(), set(), None, None
     lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(f"{platform}/lef/fakeram*.lef")
     if not lefs:
         sys.exit(f"FAIL: no cell LEF under {platform}/lef")
@@ -56,13 +56,14 @@ def read_lef_outputs(platform):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name, pin = words[1], None
+                masters.add(name)
             elif name and words[:1] == ["PIN"]:
                 pin = words[1]
             elif name and pin and words[:1] == ["DIRECTION"] and words[1] == "OUTPUT":
                 outputs[name].add(pin)
             elif name and words[:2] == ["CLASS", "BLOCK"]:
                 blocks.add(name)
-    return outputs, blocks
+    return outputs, blocks, masters
 
 
 def unescape(name):
@@ -71,9 +72,13 @@ def unescape(name):
 
 def read_def(path):
     components, nets, ports, places = {}, {}, {}, {}
-    section, statement, units = None, "", 1000.0
-    with open(path) as layout:
-        for line in layout:
+    section, statement, units, declared, read, ended = None, "", 1000.0, {}, Counter(), False
+    try:
+        layout = open(path)
+    except OSError as error:
+        sys.exit(f"FAIL: cannot read the layout {path} ({error.strerror})")
+    with layout:
+        for number, line in enumerate(layout, 1):
             words = line.split()
             if not words:
                 continue
@@ -82,8 +87,14 @@ def read_def(path):
                 continue
             if words[0] in ("COMPONENTS", "NETS", "PINS") and section is None:
                 section = words[0]
+                declared[section] = int(words[1])
+                continue
+            if words[:2] == ["END", "DESIGN"] and section is None:
+                ended = True
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if statement:
+                    sys.exit(f"FAIL: {path} line {number}: {section} ends inside a statement")
                 section = None
                 continue
             if section is None:
@@ -92,8 +103,9 @@ def read_def(path):
             if not statement.rstrip().endswith(";"):
                 continue
             words, statement = statement.split(), ""
-            if words[0] != "-":
-                continue
+            if words[0] != "-" or len(words) < 3:
+                sys.exit(f"FAIL: {path} line {number}: cannot parse the {section} statement '{' '.join(words)[:80]}'")
+            read[section] += 1
             if section == "COMPONENTS":
                 components[unescape(words[1])] = words[2]
                 for status in ("PLACED", "FIXED"):
@@ -107,14 +119,26 @@ def read_def(path):
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:]).split("+")[0])
                 use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
                 nets[unescape(words[1])] = ([(unescape(inst), pin) for inst, pin in pins], use)
+
+    # A layout cut short or with statements that were skipped cannot be counted
+    if section is not None:
+        sys.exit(f"FAIL: {path} ends inside its {section} section")
+    if not ended:
+        sys.exit(f"FAIL: {path} has no END DESIGN line")
     if not components or not nets:
         sys.exit(f"FAIL: {path} holds no components or no nets")
+    for name, number in declared.items():
+        if read[name] != number:
+            sys.exit(f"FAIL: {path} declares {number:,} {name} but holds {read[name]:,}")
     return components, nets, ports, places
 
 
 def count(def_path, platform):
-    outputs, blocks = read_lef_outputs(platform)
+    outputs, blocks, masters = read_lef_outputs(platform)
     components, nets, ports, places = read_def(def_path)
+    unknown = sorted(set(components.values()) - masters)
+    if unknown:
+        sys.exit(f"FAIL: {def_path} places cells that no LEF defines: {' '.join(unknown[:5])}")
 
     driver, loads, input_net, output_net, clock_nets = {}, defaultdict(list), {}, {}, set()
     for net, (pins, use) in nets.items():
@@ -286,6 +310,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--wide", type=int, default=0, help="list so many of the widest repaired nets")
     parser.add_argument("--drivers", action="store_true", help="sort the data-net repair by driver, pins and span")
+    parser.add_argument("--max-hold", type=int, metavar="N",
+                        help="end with a PASS or FAIL line for each layout, failing above N hold cells")
     arguments = parser.parse_args()
 
     names = arguments.name + [f"layout {i + 1}" for i in range(len(arguments.name), len(arguments.layouts))]
@@ -305,6 +331,19 @@ def main():
             print(f"\nWidest repaired nets, {name}: net, driver, pins reached, repair cells")
             for net, cells in widest.most_common(arguments.wide):
                 print(f"  {net}  {driver.get(net, ('PIN', '?'))[0]}  {signal_pins[net]}  {cells}")
+
+    if arguments.max_hold is None:
+        return
+    print()
+    failed = False
+    for layout, (classes, *_) in zip(arguments.layouts, results):
+        held = classes["hold"]
+        if held > arguments.max_hold:
+            failed = True
+            print(f"FAIL: {held:,} hold cells in {layout}, above the limit of {arguments.max_hold:,}")
+        else:
+            print(f"PASS: {held:,} hold cells in {layout}, within the limit of {arguments.max_hold:,}")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -13,15 +13,15 @@ CHECK_RTL ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 
 CHECK_MODELS ?= $(wildcard models/*.sv)
 CHECK_SDC_DIR ?= constraints
 CHECK_MODES ?= $(or $(shell python3 -c 'import tomllib; print(*[mode["name"] for mode in tomllib.load(open("signoff/rundu_vst.toml", "rb")).get("mode", [])])' 2>/dev/null),func shift)
-CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_*)
+CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_* tests/cases/cells_*)
 
 # Feed points: the sign-off configuration's once they are pasted there, else the ones written here
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
 
-.PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cases \
-  check-bench-run ir-sweep
+.PHONY: checks check-scan-shift check-reset-unknowns check-grade check-power-sources power-sources check-cells \
+  check-cases check-bench-run ir-sweep
 
-checks: check-scan-shift check-reset-unknowns check-grade check-power-sources
+checks: check-scan-shift check-reset-unknowns check-grade check-power-sources check-cells
 
 # The kit models its RVT cells only. LVT and SLVT cells have the same function, so they take copies under
 # their own names; the primitives inside are guarded and are defined once.
@@ -76,6 +76,17 @@ power-sources:
 
 check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOURCES)),power-sources)
 	python3 scripts/check_power_sources.py --def $(CHECK_DEF) --sources $(POWER_SOURCES)
+
+# Hold cells of the final layout, counted by class
+# Release 1.3's own target, not a limit of the specification
+CHECK_MAX_HOLD_CELLS ?= 6000
+CHECK_CELLS_DEF ?= $(FLOW_DIR)/final.def
+
+check-cells:
+	mkdir -p $(CHECKS_DIR)/cells
+	python3 scripts/cell_count.py --def $(CHECK_CELLS_DEF) --platform $(CHECK_PLATFORM) \
+	  --max-hold $(CHECK_MAX_HOLD_CELLS) > $(CHECKS_DIR)/cells/count.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/cells/count.log; exit $$status
 
 # Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
 # project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the

@@ -241,4 +241,17 @@ Hand-off       The LEF's pins against the DEF, each timing model  handoff_lef_pi
                with no register left unclocked
 Bench run      One bench run on the RTL in the simulator, with    the planted fault
                its failures and their scopes printed              ncq_choice_stale
+Hold cells     At most 6,000 hold cells in the final layout,      cells_hold_over_limit,
+               counted by class with ``scripts/cell_count.py``.   cells_layout_cut_short
+               A layout that cannot be read in full fails.
 ============== ================================================== ==========================
+
+The hold-cell limit is release 1.3's own target, not one of the
+specification's, and is set once as ``CHECK_MAX_HOLD_CELLS`` in
+scripts/checks.mk. The check came after run 20. On the release 1.2 layout
+(commit 32e66e1), ``make check-cells`` at commit 0065496 fails with 11,906
+hold cells and passes with the limit raised to 12,000. Its bad inputs fail as
+they should on that layout. One adds 6,001 delay cells under hold names (17,907 in all), and
+the other stops halfway through the nets. A cell counts as a hold cell by its
+name (``hold`` and a number) or its master (HB), so a layout from before hold
+repair passes with none.

@@ -1,0 +1,16 @@
+# Allocator unit alone, at the core clock of functional mode
+
+set core_period 1111
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. constraints grade.tcl]
+
+# Every input of the unit comes from a register of the store, the matcher or the register file, or through a
+# single two-way choice after one. They are timed from the clock edge, which leaves those few gates out.
+set unit_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set_input_delay 0 -clock clk $unit_inputs
+set_output_delay 0 -clock clk [all_outputs]

@@ -47,3 +47,20 @@ equivalence-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 # The last netlist of the placement flow, scan-stitched, against the RTL
 equivalence-place: $(FLOW_DIR)/place.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 	$(call eqcheck_netlist,$(FLOW_DIR)/place.v,$(BUILD)/eqcheck/place)
+
+# The tag allocator alone at each number of targets, for the cost of its target select and count loop
+ALLOCATOR_TRIAL_DIR = $(BUILD)/allocator_trial
+ALLOCATOR_TRIAL_TARGETS ?= 24 48
+ALLOCATOR_SOURCES = $(addprefix rtl/,rvst_fifo.sv rvst_lowest_set.sv rvst_rmw_queue.sv rvst_sram_256x64.sv \
+	rvst_clock_gate.sv rvst_tag_alloc.sv)
+
+.PHONY: allocator-trial
+
+allocator-trial: tools/allocator_trial.tcl scripts/allocator_trial.sdc $(ALLOCATOR_SOURCES)
+	for targets in $(ALLOCATOR_TRIAL_TARGETS); do \
+	  folder=$(ALLOCATOR_TRIAL_DIR)/$$targets; rm -rf $$folder; mkdir -p $$folder; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/allocator_trial.tcl $$folder $$targets $(ALLOCATOR_SOURCES) \
+	    > $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
+	  grep -h 'FLOW-040]' $$folder/synth.log; \
+	  cat $$folder/allocator.txt; \
+	done

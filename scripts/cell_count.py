@@ -112,7 +112,8 @@ def read_def(path):
     return components, nets, ports, places
 
 
-def count(def_path, platform):
+def classify(def_path, platform):
+    """Class of each placed cell and macro of a layout, by instance name; physical cells have none."""
     outputs, blocks = read_lef_outputs(platform)
     components, nets, ports, places = read_def(def_path)
 
@@ -204,15 +205,14 @@ def count(def_path, platform):
             return False
         return False
 
-    classes = Counter()
-    macros = 0
+    labels = {}
     widest = Counter()
     data_buffers = Counter()
     for inst, master in components.items():
         if PHYSICAL.match(master):
             continue
         if master in blocks:
-            macros += 1
+            labels[inst] = "macros"
             continue
         out = output_net.get(inst)
         if REGISTER.match(master):
@@ -239,7 +239,7 @@ def count(def_path, platform):
             label = "flop_inverters"
         else:
             label = "logic"
-        classes[label] += 1
+        labels[inst] = label
 
     # Signals with data-net repair: driving cell, pins reached, span (half perimeter of all their pins' cells)
     data_signals = []
@@ -247,6 +247,13 @@ def count(def_path, platform):
         spots = signal_places[signal]
         span = max(x for x, _ in spots) - min(x for x, _ in spots) + max(y for _, y in spots) - min(y for _, y in spots)
         data_signals.append((kind(driver[signal][0]), signal_pins[signal], span, buffers))
+    return labels, components, widest, signal_pins, driver, data_signals
+
+
+def count(def_path, platform):
+    labels, _, widest, signal_pins, driver, data_signals = classify(def_path, platform)
+    classes = Counter(label for label in labels.values() if label != "macros")
+    macros = sum(1 for label in labels.values() if label == "macros")
     return classes, macros, widest, signal_pins, driver, data_signals
 
 

@@ -13,7 +13,7 @@ CHECK_RTL ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 
 CHECK_MODELS ?= $(wildcard models/*.sv)
 CHECK_SDC_DIR ?= constraints
 CHECK_MODES ?= $(or $(shell python3 -c 'import tomllib; print(*[mode["name"] for mode in tomllib.load(open("signoff/rundu_vst.toml", "rb")).get("mode", [])])' 2>/dev/null),func shift)
-CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_*)
+CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_* tests/cases/leakage_*)
 
 # Feed points: the sign-off configuration's once they are pasted there, else the ones written here
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
@@ -132,3 +132,13 @@ check-cases:
 	  grep -qF -- "$$expected" $$out/check.log || { echo "$$name: the check failed, but not with '$$expected'"; exit 1; }; \
 	  echo "$$name: fails as it should ($$(grep -F -- "$$expected" $$out/check.log | head -1))"; \
 	done
+
+# Leakage of the final layout at SS and TT, by class and threshold flavour. No limit is set on it.
+LEAKAGE_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+
+.PHONY: leakage
+
+leakage:
+	mkdir -p $(CHECKS_DIR)/leakage
+	FLOW_HOME=$(LEAKAGE_FLOW_HOME) python3 scripts/leakage.py --flow-dir $(FLOW_DIR) --platform $(CHECK_PLATFORM) \
+	  --output $(CHECKS_DIR)/leakage

@@ -253,15 +253,47 @@ The allocator loop
 
 Each target's free count and NCQ bitmap must take an allocation and a release
 in the same cycle. The update is kept local to the target. The allocation and
-release target numbers are decoded to one-hot strobes, and each target adds 1,
-subtracts 1 or does both to its own count and bitmap. The target select reads
-only a registered available flag per target (free count above zero), so the
-one-cycle loop never runs through the 48-way select. The lowest free NCQ tag of
-the chosen target is found in the next cycle, and the same target is not
-chosen again until its bitmap has been updated. No sequence at the pins can
-break that rule, because every request takes at least two beats, so the
-allocator's RTL asserts it, together with every free count staying between
-zero and its depth.
+release target numbers are decoded to one-hot strobes. Each target subtracts 1
+from its own count on an allocation and adds 1 on a release, and leaves the
+count as it is when both come in one cycle, while its bitmap sets the allocated
+bit and clears the released one. The target select reads only registered state
+of each target, among it an available flag (free count above zero), so the
+one-cycle loop never runs through the select, which is a 24-way choice in the
+block as built. The lowest free NCQ tag of the chosen target is found in the
+next cycle, and the same target is not chosen again until its bitmap has been
+updated. No sequence at the pins can break that rule, because every request
+takes at least two beats, so the allocator's RTL asserts it, together with every
+free count staying between zero and its depth.
+
+The select and the loop both grow with ``NUM_TARGETS``. We synthesized the
+allocator alone at 24 and at 48 targets with the block's libraries, cell
+restrictions and 1111 ps clock (``make allocator-trial`` at commit 01776af,
+results in ``build/allocator_trial/24`` and ``build/allocator_trial/48``). The
+select is the logic in front of the chosen target's 70 registers. The loop is
+the logic in front of every target's count, available flag and count clock
+gate. Paths are timed at SS under the specification's derates with an ideal
+clock. The unit's inputs are timed from the clock edge, which leaves out the
+store's register and the two-way choice in front of the select.
+
+=============================== ===================== =====================
+Figure                          24 targets (built)    48 targets
+=============================== ===================== =====================
+Select, gates and area          882, 119.1 um2        1,687, 235.0 um2
+Select, worst arrival and slack 569 ps, +497 ps       742 ps, +324 ps
+Loop, registers and clock gates 264                   528
+Loop, gates and area            1,526, 160.5 um2      3,402, 356.7 um2
+Loop, worst arrival and slack   913 ps, +133 ps       978 ps, +68 ps
+Allocator, cells and area       13,188, 2,668.8 um2   23,417, 4,141.7 um2
+=============================== ===================== =====================
+
+Both parts about double from 24 to 48 targets. The loop's worst path runs from
+the allocation's target register through the target decode and the 9-bit add or
+subtract into a count. At 48 targets the decode takes one more gate, which
+costs the loop 65 ps, and the select keeps a wide margin at either size.
+Synthesis spends spare time on area, so these paths are as slow as the clock
+allows rather than as fast as they could be built. By the synthesis estimate of
+the layout the whole allocator met the clock with 13 ps to spare at 24 targets
+and 5 ps at 48.
 
 The apply
 ~~~~~~~~~

@@ -345,6 +345,48 @@ is the model's more than the design's. The macros' figures, and with them the
 total and the static drop, rest on the macros' typical-only views and are
 estimates.
 
+The power above is at TT. ``make leakage`` gives the leakage of a final layout
+at SS and at TT by class of cell and by threshold flavour. It times the final
+netlist with the kit's Liberty of each corner for every threshold flavour, and
+with the macros' single typical view at both corners, and it classes the cells
+as scripts/cell_count.py does. No target is set on it. On the release 1.2
+layout (commit 32e66e1, final DEF ``07f22464``, the layout of run 16) the script
+of commit 16c66bc gave the following. It ran as ``make leakage
+FLOW_DIR=RELEASE/flow``, where RELEASE is the build folder of the release 1.2
+rebuild.
+
+=============================== ======= ============ ============
+Class                           Cells   SS (uW)      TT (uW)
+=============================== ======= ============ ============
+Registers (scan flops)          11,443  360.8        37.8
+Clock gates                     264     1.0          0.1
+Clock tree                      828     31.5         2.9
+Hold cells                      11,906  5.0          0.4
+Repair buffers                  14,986  56.3         6.6
+Other logic                     27,409  92.9         9.9
+All cells                       66,836  547.5        57.8
+Macros (estimate)               17      2,191.3      2,191.3
+Total                           66,853  2,738.8      2,249.1
+=============================== ======= ============ ============
+
+=============================== ======= ============ ============
+Flavour                         Cells   SS (uW)      TT (uW)
+=============================== ======= ============ ============
+LVT                             15,068  434.0        45.0
+RVT                             50,961  62.3         4.4
+SLVT                            807     51.2         8.4
+=============================== ======= ============ ============
+
+The cells leak 9.5 times as much at SS as at TT. Two thirds of it is in the
+scan flops, every one an SDFHx2 in LVT at 31.5 nW each at SS, and LVT cells
+are 23% of the cells but 79% of their leakage there. The kit has no SS view of
+the macros, so their typical figure stands at both corners, and the SS total
+is likely to understate their part. The TT total lies within 0.5% of the
+sign-off's 2.26 mW, although this count weighs leakage that depends on a cell's
+state by the timer's default signal probabilities rather than by the workload.
+The 94,836 tap, fill and decap cells are not counted, because the netlist does
+not hold them and the kit's Liberty has no figure for them.
+
 
 Hand-off views
 --------------

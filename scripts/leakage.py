@@ -61,8 +61,11 @@ def run_timer(corner, netlist, output):
     environment = dict(os.environ, LEAKAGE_CORNER=corner, LEAKAGE_NETLIST=netlist, LEAKAGE_REPORT=report)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "leakage.tcl")
     with open(log, "w") as log_file:
-        timer = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                                 env=environment, stdout=log_file, stderr=subprocess.STDOUT)
+        try:
+            timer = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                     env=environment, stdout=log_file, stderr=subprocess.STDOUT)
+        except OSError as error:
+            fail(f"the timer could not start: {error}")
     return timer, report, log
 
 

@@ -9,8 +9,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] .. constraints grade.tcl]
 
-# Every input of the unit comes from a register of the store, the matcher or the register file, or through a
-# single two-way choice after one. They are timed from the clock edge, which leaves those few gates out.
+# The inputs are timed from the clock edge, as if each came straight from a register. The logic in front of them
+# in the block is left out, such as the store's two-way choice that drives alloc_select_target.
 set unit_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set_input_delay 0 -clock clk $unit_inputs
 set_output_delay 0 -clock clk [all_outputs]

@@ -111,3 +111,29 @@ $(FLOW_DIR)/final.png $(FLOW_DIR)/final_clock.png &: $(FLOW_DIR)/final.def flow/
 	  PICTURE_CLOCK_PNG=$(FLOW_DIR)/final_clock.png $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl \
 	  > $(FLOW_DIR)/final.picture.log 2>&1 || { cat $(FLOW_DIR)/final.picture.log; exit 1; }
 	@test -s $(FLOW_DIR)/final.png
+
+# Reports on the final layout, outside the checks: hold cells by the endpoint that each serves, in both modes at
+# both corners, and the clock arrivals at the registers and macros
+HOLD_DIR ?= $(BUILD)/hold
+.PHONY: hold-classes clock-arrivals
+
+hold-classes: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HOLD_DIR)
+	for mode in func shift; do \
+	  HOLD_OUTPUT=$(HOLD_DIR) HOLD_MODE=$$mode HOLD_DB=$(FLOW_DIR)/final.odb HOLD_SDC=constraints/$$mode.sdc \
+	    HOLD_SPEF=$(FLOW_DIR)/final.spef $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess \
+	    --allow $(BACK_ALLOW) scripts/hold_chains.tcl > $(HOLD_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(HOLD_DIR)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_classes.py $(HOLD_DIR) --groups 20 | tee $(HOLD_DIR)/classes.txt
+
+clock-arrivals: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HOLD_DIR)
+	for corner in fast slow; do \
+	  ARRIVAL_CORNER=$$corner ARRIVAL_DB=$(FLOW_DIR)/final.odb ARRIVAL_SDC=constraints/func.sdc \
+	    ARRIVAL_SPEF=$(FLOW_DIR)/final.spef ARRIVAL_OUTPUT=$(HOLD_DIR)/arrivals_$$corner.txt \
+	    $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess --allow $(BACK_ALLOW) scripts/clock_arrivals.tcl \
+	    > $(HOLD_DIR)/arrivals_$$corner.log 2>&1 || { tail -5 $(HOLD_DIR)/arrivals_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_arrivals.py fast=$(HOLD_DIR)/arrivals_fast.txt slow=$(HOLD_DIR)/arrivals_slow.txt \
+	  | tee $(HOLD_DIR)/arrivals.txt

@@ -178,17 +178,167 @@ set north_centre [expr {max($north_centre, $north_pins_west + $register_span + $
 if {$north_centre + $clock_half_span + $scan_span > $north_pins_east} {
   error "the north pins do not fit between the sense banks and the NCQ table"
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] \
-  -region left:[expr {$south_row_top + $macro_halo}]-[expr {$north_row_bottom - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names $east_pins] \
-  -region right:[expr {$south_row_top + $macro_halo}]-[expr {$core_height - $edge_margin}]
-set_io_pin_constraint -pin_names [port_names $north_register_pins $north_clock_pins] \
-  -region top:$north_pins_west-[expr {$north_centre - $clock_half_span}]
-set_io_pin_constraint -pin_names [port_names $north_clock_pins] \
-  -region top:[expr {$north_centre - $clock_half_span}]-[expr {$north_centre + $clock_half_span}]
-set_io_pin_constraint -pin_names [port_names $north_scan_pins] \
-  -region top:[expr {$north_centre + $clock_half_span}]-$north_pins_east
-place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers -exclude bottom:*
+# Pin slots on an edge: every second track of each pin layer, as the pin placer spaces them, and two tracks
+# clear of the supply straps that reach the edge on that layer (M6 at the sides, M5 and M7 at the north).
+# At one track from a wide M6 strap, place_pin moved pins on by a track, which broke the bit order.
+proc pin_slots {edge layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set slots {}
+  foreach layer_name $layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$edge eq "north" ? [$grid getGridX] : [$grid getGridY]}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set straps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+            continue
+          }
+          if {$edge eq "north" && [$wire yMax] >= [$die yMax]} {
+            lappend straps [list [$wire xMin] [$wire xMax]]
+          } elseif {$edge eq "west" && [$wire xMin] <= [$die xMin]} {
+            lappend straps [list [$wire yMin] [$wire yMax]]
+          } elseif {$edge eq "east" && [$wire xMax] >= [$die xMax]} {
+            lappend straps [list [$wire yMin] [$wire yMax]]
+          }
+        }
+      }
+    }
+    for {set index 0} {$index < [llength $tracks]} {incr index 2} {
+      set track [lindex $tracks $index]
+      set clear 1
+      foreach strap $straps {
+        if {$track > [lindex $strap 0] - 2 * $pitch && $track < [lindex $strap 1] + 2 * $pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend slots [list $track $layer_name]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $slots]
+}
+
+# The ports of one interface in the order of pin_interfaces, each bus from bit 0
+proc interface_ports {interface} {
+  global pin_interfaces
+  set ports {}
+  foreach base [dict get $pin_interfaces $interface] {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $base} {
+        lappend bits [list -1 $name]
+      } elseif {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] && $bus eq $base} {
+        lappend bits [list $bit $name]
+      }
+    }
+    if {[llength $bits] == 0} {
+      error "no port of interface $interface is named $base"
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend ports [lindex $bit 1]
+    }
+  }
+  return $ports
+}
+
+# Places an interface on consecutive slots from start, going north or east (direction 1) or south or west (-1),
+# with its ports in order towards north and east either way; returns the two ends of its span in um
+proc place_span {interface edge start direction} {
+  global pin_slots core_width core_height
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set ports [interface_ports $interface]
+  set free {}
+  foreach slot $pin_slots($edge) {
+    set position [expr {double([lindex $slot 0]) / $dbu}]
+    if {($direction > 0 && $position >= $start) || ($direction < 0 && $position <= $start)} {
+      lappend free $slot
+    }
+  }
+  if {$direction < 0} {
+    set free [lreverse $free]
+  }
+  if {[llength $free] < [llength $ports]} {
+    error "the $edge edge has [llength $free] free pin slots from $start um, too few for the [llength $ports] of $interface"
+  }
+  set taken [lrange $free 0 [expr {[llength $ports] - 1}]]
+  if {$direction < 0} {
+    set taken [lreverse $taken]
+  }
+  foreach port $ports slot $taken {
+    lassign $slot track layer_name
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    # A pin is a stub of the layer's width and minimum area, and its location is the stub's centre
+    set depth [expr {ceil([$layer getArea] / [$layer getWidth] / 2.0) * 2.0 / $dbu}]
+    set position [expr {double($track) / $dbu}]
+    switch $edge {
+      west {set location [list [expr {$depth / 2.0}] $position]}
+      east {set location [list [expr {$core_width - $depth / 2.0}] $position]}
+      north {set location [list $position [expr {$core_height - $depth / 2.0}]]}
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set placed [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {$placed != $track} {
+      error "$port was placed at [expr {double($placed) / $dbu}] um, off its slot at $position um on $layer_name"
+    }
+  }
+  set span [list [expr {double([lindex $taken 0 0]) / $dbu}] [expr {double([lindex $taken end 0]) / $dbu}]]
+  puts [format "Pin span %-10s %-5s %8.3f to %8.3f um, %3d pins" $interface $edge {*}$span [llength $ports]]
+  return $span
+}
+
+# place_pin takes microns back to database units by truncation and reports a snap of one unit for about half
+# of the pins, although every slot is a track; the report is held back for the spans only.
+suppress_message PPL 70
+foreach edge {west east} {
+  set pin_slots($edge) [pin_slots $edge $side_pin_layers]
+}
+set pin_slots(north) [pin_slots north $north_pin_layers]
+set band_south [expr {$south_row_top + $macro_halo}]
+
+# West edge. The decoder's segment entries go down into the south row, so vq_req starts at the foot of the
+# band. The completion output stands under the sense banks, so vq_cpl ends at their halo.
+place_span vq_req west $band_south 1
+place_span vq_cpl west [expr {$north_row_bottom - $macro_halo}] -1
+
+# East edge, from the south row up. The segment lookup reads the segment banks of the south row, the frame
+# builder sits above it in the band, and the matcher's input stage feeds the NCQ table at the north edge.
+lassign [place_span pl_seg_req east $band_south 1] low high
+lassign [place_span pl_seg_rsp east [expr {$high + $pin_span_gap}] 1] low high
+lassign [place_span pl_cmd east [expr {$high + $pin_span_gap}] 1] low high
+place_span pl_rsp east [expr {$core_height - $edge_margin}] -1
+
+# North edge: the register port against the clocks' west end, over the register file, and scan to their east
+lassign [place_span register north [expr {$north_centre - $clock_half_span - $pin_span_gap}] -1] low high
+if {$low < $north_pins_west} {
+  error "the register port reaches [format %.3f $low] um, over the sense banks"
+}
+lassign [place_span scan north [expr {$north_centre + $clock_half_span + $pin_span_gap}] 1] low high
+if {$high > $north_pins_east} {
+  error "the scan pins reach [format %.3f $high] um, over the NCQ table"
+}
+unsuppress_message PPL 70
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $north_clock_pins &&
+      [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] ports belong to no pin span: [join [lrange $unplaced 0 4] {, }]"
+}
 
 # Clock pins on M7, the trunk's layer, so that neither clock has to come down to M5 at the edge. The two clocks
 # are asynchronous, so they take the ends of their span, 3 um apart, with the resets between them on M5.

@@ -56,8 +56,6 @@ set free_list_pattern {^u_alloc\.}
 set sense_bank_pattern {^u_matcher\.}
 
 # Floorplan: pins
-set west_pins {vq_*}
-set east_pins {pl_*}
 set north_register_pins {reg_*}
 set north_clock_pins {clk rst_n reg_clk reg_rst_n}
 set trunk_layer_pins {clk reg_clk}
@@ -65,6 +63,20 @@ set north_scan_pins {scan_*}
 set side_pin_layers {M4 M6}
 set north_pin_layers {M5 M7}
 set north_pin_pitch 0.15
+
+# Floorplan: pin spans. Each interface's ports in their order along the edge, south to north or west to east:
+# the control bits, then each bus from bit 0.
+set pin_interfaces {
+  vq_req {vq_req_valid vq_req_ready vq_req_last vq_req_data}
+  vq_cpl {vq_cpl_valid vq_cpl_ready vq_cpl_last vq_cpl_data}
+  pl_seg_req {pl_seg_req_valid pl_seg_req_ready pl_seg_req_tag pl_seg_req_index}
+  pl_seg_rsp {pl_seg_rsp_valid pl_seg_rsp_ready pl_seg_rsp_data}
+  pl_cmd {pl_cmd_valid pl_cmd_ready pl_cmd_last pl_cmd_target pl_cmd_tag pl_cmd_data}
+  pl_rsp {pl_rsp_valid pl_rsp_ready pl_rsp_last pl_rsp_target pl_rsp_data}
+  register {reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata}
+  scan {scan_en scan_in scan_out}
+}
+set pin_span_gap 1.0
 
 # Power grid
 set power_net VDD

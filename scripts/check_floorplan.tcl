@@ -290,6 +290,116 @@ foreach {group names} $misplaced {
   expect {[llength $names] == 0} {[llength $names] $group pins misplaced: [join [lrange [lsort -unique $names] 0 4] {, }]}
 }
 
+# One span for each interface, with no other interface's pin inside it, and every bus in bit order and in one
+# piece. Positions run south to north on the west and east edges and west to east on the north edge.
+set interfaces {
+  vq_req {^vq_req_}
+  vq_cpl {^vq_cpl_}
+  pl_cmd {^pl_cmd_}
+  pl_rsp {^pl_rsp_}
+  pl_seg_req {^pl_seg_req_}
+  pl_seg_rsp {^pl_seg_rsp_}
+  {register port} {^reg_(req|write|addr|wdata|ack|rdata)(\[|$)}
+  {clocks and resets} {^(clk|rst_n|reg_clk|reg_rst_n)$}
+  scan {^scan_(en|in|out)(\[|$)}
+}
+set along {}
+set outsiders {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set owner ""
+  foreach {interface pattern} $interfaces {
+    if {[regexp $pattern $name]} {
+      set owner $interface
+      break
+    }
+  }
+  if {$owner eq ""} {
+    lappend outsiders $name
+    continue
+  }
+  lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+  set edge [expr {$x0 <= $die_x0 + 1e-6 ? "west" : $x1 >= $die_x1 - 1e-6 ? "east" :
+    $y1 >= $die_y1 - 1e-6 ? "north" : "south"}]
+  set position [expr {$edge in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  dict lappend along $edge [list $position $owner $name]
+}
+expect {[llength $outsiders] == 0} {pins of no interface: [join [lrange [lsort $outsiders] 0 4] {, }]}
+
+set edges_of {}
+dict for {edge pins} $along {
+  set pins [lsort -real -index 0 $pins]
+  set places {}
+  set index 0
+  foreach pin $pins {
+    lassign $pin position owner name
+    dict lappend places $owner $index
+    if {![dict exists $edges_of $owner] || $edge ni [dict get $edges_of $owner]} {
+      dict lappend edges_of $owner $edge
+    }
+    incr index
+  }
+  dict for {owner indices} $places {
+    set first [lindex $indices 0]
+    set last [lindex $indices end]
+    set strangers {}
+    foreach pin [lrange $pins $first $last] {
+      if {[lindex $pin 1] ne $owner} {
+        lappend strangers [lindex $pin 2]
+      }
+    }
+    set low [format %.3f [lindex $pins $first 0]]
+    set high [format %.3f [lindex $pins $last 0]]
+    puts [format "Pin span %-17s %-5s %8s to %8s um, %3d pins" $owner $edge $low $high [llength $indices]]
+    expect {[llength $strangers] == 0} {interface $owner is split on the $edge edge: its span from $low to $high um\
+      holds [llength $strangers] pins of other interfaces ([join [lrange $strangers 0 2] {, }])}
+
+    # The slots of a span lie a track or two apart on one layer or the other, so a wider gap leaves part of the
+    # interface away from the rest. The clocks and resets stand 1 um apart on purpose.
+    set widest 0.0
+    for {set k 1} {$k < [llength $indices]} {incr k} {
+      set gap [expr {[lindex $pins [lindex $indices $k] 0] - [lindex $pins [lindex $indices [expr {$k - 1}]] 0]}]
+      set widest [expr {max($widest, $gap)}]
+    }
+    if {$owner ne "clocks and resets"} {
+      expect {$widest <= 1.0} {interface $owner leaves a gap of [format %.3f $widest] um between two of its pins\
+        on the $edge edge, over 1 um}
+    }
+
+    # Buses of the interface: bit order along the edge, and no other pin between their bits
+    set buses {}
+    foreach index $indices {
+      lassign [lindex $pins $index] position owner name
+      if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+        dict lappend buses $bus [list $bit $index $position]
+      }
+    }
+    dict for {bus bits} $buses {
+      set bits [lsort -integer -index 0 $bits]
+      set disorder {}
+      for {set k 1} {$k < [llength $bits]} {incr k} {
+        lassign [lindex $bits [expr {$k - 1}]] previous_bit previous_index previous_position
+        lassign [lindex $bits $k] bit index position
+        if {$index <= $previous_index} {
+          lappend disorder "bit $bit at [format %.3f $position] um before bit $previous_bit at [format %.3f $previous_position] um"
+        }
+      }
+      expect {[llength $disorder] == 0} {bus $bus of $owner is out of bit order on the $edge edge in\
+        [llength $disorder] places: [lindex $disorder 0]}
+      set indices_of_bus [lsort -integer [lmap entry $bits {lindex $entry 1}]]
+      set width [expr {[lindex $indices_of_bus end] - [lindex $indices_of_bus 0] + 1}]
+      expect {$width == [llength $bits]} {bus $bus of $owner has [expr {$width - [llength $bits]}] other pins\
+        between its bits on the $edge edge}
+    }
+  }
+}
+dict for {owner edges} $edges_of {
+  expect {[llength $edges] == 1} {interface $owner has pins on the [join $edges { and }] edges}
+}
+
 # Supply mesh on M8 and M9, nothing of a signal above M7
 set high_signals {}
 foreach net [$block getNets] {

@@ -33,51 +33,111 @@ Bump checkerboard, largest pitch    50 um             85 um
 
 The power and the static drop rest on the macros' typical-only views and are
 estimates. The pins keep their edges, layers and counts, but most of them moved
-along their edge, as the table under Pins gives. The hand-off views change with
-the layout and are described under Hand-off views.
+along their edge in release 1.1, and all but the clock and reset pins moved
+again after release 1.2, as described under Pins. The hand-off views change
+with the layout and are described under Hand-off views.
 
 
 Pins
 ----
 
-The table lists the signal pins by edge, in their order along it. The west and
-east edges run from south to north and the north edge from west to east.
-Positions are pin centres in um from the die's lower left corner, so they are
-y on the west and east edges and x on the north edge. ``make pin-table``
-prints the table from the routed DEF of run 16 with scripts/pin_table.py
-(``make pin-table BUILD=...`` names the build folder that holds it).
+Every signal pin has a slot of its own, set by the floorplan script, so the
+pins stand in the same places in every build. Each interface takes one span of
+neighbouring slots on its edge, and no pin of another interface lies inside
+it. Within a span come the control bits and then each bus from bit 0, in the
+order of the table below. The west and east edges run from south to north and
+the north edge from west to east, so bit 0 of a bus is its southmost pin on a
+side edge and its westmost pin on the north edge. For example,
+``pl_cmd_valid`` is the lowest pin of ``pl_cmd``, ``pl_cmd_tag[8]`` is followed
+by ``pl_cmd_data[0]``, and ``pl_cmd_data[127]`` is the highest.
+
+================= ===== =========================================================================
+Interface         Edge  Pins in order along the edge
+================= ===== =========================================================================
+``vq_req``        West  valid, ready, last, data[0] to data[255]
+``vq_cpl``        West  valid, ready, last, data[0] to data[255]
+``pl_seg_req``    East  valid, ready, tag[0] to tag[8], index[0], index[1]
+``pl_seg_rsp``    East  valid, ready, data[0] to data[127]
+``pl_cmd``        East  valid, ready, last, target[0] to target[5], tag[0] to tag[8], data[0] to data[127]
+``pl_rsp``        East  valid, ready, last, target[0] to target[5], data[0] to data[127]
+Register port     North req, write, ack, addr[0] to addr[11], wdata[0] to wdata[31], rdata[0] to rdata[31]
+Clocks and resets North ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_clk``
+Scan              North en, in[0] to in[19], out[0] to out[19]
+================= ===== =========================================================================
+
+Each name in the table carries its interface's prefix (``vq_req_``, ``reg_``,
+``scan_`` and so on).
+
+A slot is every second track of a pin layer, the spacing that the pin placer
+kept in release 1.2. The side pins are on M4 and M6, the horizontal layers, and
+the north pins on M5 and M7, the vertical ones. The slots of both layers are
+taken in the order of their positions, so the layers mostly alternate from pin
+to pin and a span holds 7 pins in every 0.384 um. Slots within two tracks of a
+supply strap on their own layer are left out, because the M6 straps reach the
+side edges every 10.8 um and the M5 and M7 straps reach the north edge. Spans
+that follow each other on an edge are 1 um apart. Each pin is a stub of minimum
+width that reaches 84 nm into the die on M4 and M5 and 70 nm on M6 and M7. The
+LEF abstract holds the exact place of every pin.
+
+Each span stands beside the logic that its interface serves, as the placement
+of release 1.2 showed it. On the west edge ``vq_req`` starts at the foot of the
+band above the south macro row, into whose segment banks the decoder writes the
+segment entries, and ``vq_cpl`` ends at the halo of the sense banks, under
+which the completion output stage stands. On the east edge ``pl_seg_req``,
+``pl_seg_rsp`` and ``pl_cmd`` rise from the south row in that order, because the
+segment lookup reads the segment banks and the frame builder lies above it.
+``pl_rsp`` ends 1 um below the north east corner, on the side of the NCQ table,
+which the matcher reads in the second cycle of a completion. The register port
+ends 1 um west of the clock and reset pins, over the register file, and the
+scan pins start 1 um east of them. The clock and reset pins keep their places.
+
+``make pin-table`` prints the table below with scripts/pin_table.py from the
+routed DEF of a build (``make pin-table BUILD=...`` names the build folder).
+This table was printed from the routed DEF of commit c337bc8, which was built
+by ``make backend`` but has not been signed off.
 
 ===== ============== ==== ============== ========= =======
 Edge  Interface      Pins Layers         From (um) To (um)
 ===== ============== ==== ============== ========= =======
-West  ``vq_req``     259  M4 144, M6 115 87.440    119.568
-West  ``vq_cpl``     259  M4 163, M6 96  97.260    141.228
-East  ``pl_seg_rsp`` 130  M4 78, M6 52   86.604    102.928
-East  ``pl_seg_req`` 13   M4 8, M6 5     86.672    103.696
-East  ``pl_cmd``     146  M4 83, M6 63   102.156   114.832
-East  ``pl_rsp``     137  M4 81, M6 56   125.712   191.148
-North Register port  79   M5 45, M7 34   136.080   143.632
+West  ``vq_req``     259  M4 155, M6 104 86.028    100.880
+West  ``vq_cpl``     259  M4 155, M6 104 128.652   143.436
+East  ``pl_seg_req`` 13   M4 7, M6 6     86.028    86.672
+East  ``pl_seg_rsp`` 130  M4 79, M6 51   87.696    95.248
+East  ``pl_cmd``     146  M4 86, M6 60   96.272    104.460
+East  ``pl_rsp``     137  M4 81, M6 56   183.468   191.148
+North Register port  79   M5 43, M7 36   138.128   142.608
 North ``clk``        1    M7             144.144   144.144
 North ``rst_n``      1    M5             145.164   145.164
 North ``reg_rst_n``  1    M5             146.268   146.268
 North ``reg_clk``    1    M7             147.152   147.152
-North ``scan_in``    20   M5 11, M7 9    147.660   217.548
-North ``scan_out``   20   M5 13, M7 7    148.236   217.452
-North ``scan_en``    1    M5             214.380   214.380
+North ``scan_en``    1    M5             148.716   148.716
+North ``scan_in``    20   M5 11, M7 9    148.752   149.776
+North ``scan_out``   20   M5 12, M7 8    149.868   150.924
 ===== ============== ==== ============== ========= =======
 
-The side pins are on M4 and M6, the horizontal layers, and the north pins on M5
-and M7, the vertical ones. Each pin is a stub of minimum width that reaches 84
-nm into the die on M4 and M5 and 70 nm on M6 and M7. The floorplan fixes the
-two clock and two reset pins. Within the other groups the bits are not in
-index order, because the pin placer chose each bit's slot by the places of the
-cells that it connects to. The LEF abstract holds the exact place
-of every pin. Where the ranges of two groups overlap, their pins interleave,
-for example ``vq_req`` and ``vq_cpl`` between 97.3 and 119.6 um. Note that
-``pl_rsp`` is split: 111 of its pins lie between 125.7 and 148.4 um, and 26
-bits of ``pl_rsp_data`` (among bits 96 to 127) lie between 189.7 and 191.1 um,
-at the north east corner. In run 10 the whole group lay between 127.0 and
-147.4 um.
+The pins moved from release 1.2, in which the pin placer chose each bit's slot
+within a region of its edge by the places of the cells that it connects to.
+Every span changed but that of the clock and reset pins, as the next table
+gives, and a chip whose wiring was planned to the pins of release 1.2 must be
+planned again. In release 1.2 the bits of every bus were out of index order,
+``vq_req`` and ``vq_cpl`` overlapped between 97.3 and 119.6 um, ``pl_seg_req``,
+``pl_seg_rsp`` and ``pl_cmd`` overlapped between 86.6 and 114.8 um, and 26 bits
+of ``pl_rsp_data`` stood at the north east corner, 41.3 um from the rest of
+``pl_rsp``. The release 1.2 figures are those of run 16, whose layout release
+1.2 kept.
+
+================= ===== ===================== =====================
+Interface         Edge  Release 1.2 (um)      Commit c337bc8 (um)
+================= ===== ===================== =====================
+``vq_req``        West  87.440 to 119.568     86.028 to 100.880
+``vq_cpl``        West  97.260 to 141.228     128.652 to 143.436
+``pl_seg_req``    East  86.672 to 103.696     86.028 to 86.672
+``pl_seg_rsp``    East  86.604 to 102.928     87.696 to 95.248
+``pl_cmd``        East  102.156 to 114.832    96.272 to 104.460
+``pl_rsp``        East  125.712 to 191.148    183.468 to 191.148
+Register port     North 136.080 to 143.632    138.128 to 142.608
+Scan              North 147.660 to 217.548    148.716 to 150.924
+================= ===== ===================== =====================
 
 
 Clocks

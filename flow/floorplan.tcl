@@ -298,8 +298,8 @@ proc place_span {interface edge start direction} {
   return $span
 }
 
-# place_pin takes microns back to database units by truncation and reports a snap of one unit for about half
-# of the pins, although every slot is a track; the report is held back for the spans only.
+# place_pin reports a snap of one database unit for about half of the pins although every slot is a track, so
+# that report is held back while the spans are placed. place_span checks the place of every pin itself.
 suppress_message PPL 70
 foreach edge {west east} {
   set pin_slots($edge) [pin_slots $edge $side_pin_layers]
@@ -329,6 +329,8 @@ if {$high > $north_pins_east} {
   error "the scan pins reach [format %.3f $high] um, over the NCQ table"
 }
 unsuppress_message PPL 70
+
+# Every signal pin but the clocks and resets lies in a span
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $north_clock_pins &&

@@ -33,13 +33,18 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 # Repair: SLVT is free from here on, fractional drives stay out but for the delay cells of hold repair
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
-set setup_margin 10
 
-# Hold repair keeps 3 ps in hand. On one routed layout the sign-off's hold slack at FF came out below this
-# flow's own extraction by 0.35 ps at the median endpoint and by at most 2.5 ps on 99% of them, and global route
-# read the worst endpoint as routing did (run 21).
-set hold_margin 3
-set eco_hold_margin 3
+# Setup repair aims 45 ps past the clock at SS. This flow's extraction reads about 9% more wire capacitance than
+# the sign-off's, and with 10 ps in hand the sign-off's setup slack on the new pin plan was +25.6 ps, below
+# release 1.2's +32.2 (run 21).
+set setup_margin 45
+
+# Hold repair keeps 11 ps in hand, on the ends that miss it. On one routed layout the sign-off read the hold
+# slack at FF below this flow's own extraction by 0.65 ps at the median end and by at most 5.3 ps at the 2,561
+# ends under 15 ps, most of them on the segment banks' data pins (run 21). 6 ps gave +2.2 ps at sign-off, and
+# 11 ps keeps release 1.2's +5.4 ps.
+set hold_margin 11
+set eco_hold_margin 11
 
 # Repair on routed wires keeps this share of the slew limit in hand, since the nets that the ECO routes anew
 # came out up to 0.5 ps over it
@@ -47,7 +52,8 @@ set routed_slew_margin 5
 
 # Hold repair keeps this much setup slack. The port layer's inputs have a hold budget of 0 and a setup budget
 # of 720 ps, so the delay cells that their hold needs would otherwise take their setup slack down to nothing.
-set hold_setup_margin 25
+# With 25 ps the routed layout's hold repair took setup from +36.6 to +31.9 ps (run 21).
+set hold_setup_margin 40
 
 # Global route
 set routing_layer_adjustment 0.25

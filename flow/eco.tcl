@@ -38,7 +38,7 @@ file copy -force $results/route.odb $results/eco.odb
 extract_both_corners $results/eco_before.spef
 report_misses "Routed"
 set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < 0}]
+set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 if {!$setup_miss && !$hold_miss && !$limit_miss} {
   puts "ECO: nothing to repair"
@@ -100,7 +100,12 @@ if {$setup_miss} {
 }
 if {$hold_miss} {
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+  set hold_repair_margin $eco_hold_margin
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+  }
   set_dont_use $repair_dont_use_cells
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $routed_slew_margin

@@ -88,7 +88,12 @@ repair_design -slew_margin $routed_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set hold_repair_margin $hold_margin
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+  source $::env(HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+}
 set_dont_use $repair_dont_use_cells
 
 # Repaired cells are placed and their nets routed again

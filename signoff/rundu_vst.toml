@@ -155,7 +155,8 @@ workload = "test=workload"
 sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 183.6], ["M9", 97.2, 97.2], ["M9", 183.6, 10.8], ["M9", 183.6, 183.6], ["M9", 270, 97.2]]
 sources.VSS = [["M9", 16.2, 91.8], ["M9", 102.6, 16.2], ["M9", 102.6, 178.2], ["M9", 189, 91.8], ["M9", 275.4, 16.2], ["M9", 275.4, 178.2]]
 
-# Release 1.1 targets, on the bench's workload and the placed design; release 1.0 measured 94.4 mW and 77,432 cells
+# Project targets beside the specification's: power on the bench's workload from release 1.1 (release 1.0
+# measured 94.4 mW), and placed cells from release 1.3 (release 1.2 placed 66,836, release 1.1's goal was 70,000)
 
 [[goal]]
 figure = "power_mw"
@@ -163,4 +164,4 @@ max = 65.0
 
 [[goal]]
 figure = "placed_cells"
-max = 70000.0
+max = 61000.0

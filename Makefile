@@ -35,7 +35,7 @@ signoff-early: $(FLOW_DIR)/place.def
 # timing is compared with the sign-off's. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: backend
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
-	$(MAKE) -k checks check-floorplan check-cases handoff check-handoff
+	$(MAKE) -k checks check-floorplan check-cases handoff check-handoff leakage
 
 # Continuous integration: every step runs, and the closing line counts them
 CI_STEPS = signoff-function place equivalence-place signoff-early check-floorplan check-floorplan-cases

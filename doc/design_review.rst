@@ -6,7 +6,9 @@ working concrete cases through it. Findings S1 to S8 and m1 to m17 were fixed
 in the plan before the RTL was written. Cases 1 to 4 were worked through the
 fixed plan afterwards, and their answers are now part of the design. Rows P1
 to P4 are the counterexamples of the protocol models, and row R1 is a change
-to the reset structure made after placement. Test names are testbench runs
+to the reset structure made after placement. Rows R2 to R7 are the review of
+release 1.3's pin spans, scan restitch, early macro clocks and hold repair,
+worked through the revised plan. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -296,3 +298,58 @@ run table, and the other entries are flow and sign-off runs.
        rejected, because both copies sample one first stage that may be
        metastable and could disagree.
      - +test=core_reset, placed timing
+   * - R2
+     - The pin spans put ``pl_seg_req_ready`` at the foot of the east band and
+       ``pl_rsp_ready`` near the top, 100 to 108 um apart. The reset
+       synchronizer's one second stage drives both gates, and the plan allows
+       185 ps of wire, about 50 um, to each.
+     - Serious
+     - No change of the spans. The 50 um are the unbuffered estimate, and the
+       repair buffers the net. The plan gives the distance and the measured
+       slack.
+     - Run 21, routed layout: 92.3 ps of setup slack at SS to
+       ``pl_seg_req_ready`` and 93.7 ps to ``pl_cmd_valid`` from the second
+       stage
+   * - R3
+     - The derates part the port registers' clock paths from the reference
+       register's by 28 to 45 ps at SS, more than the 30 ps skew allowance of
+       the port budgets, whose output and input rows have no spare.
+     - Serious
+     - The allowance is the nominal skew that the clock check bounds. The
+       derates are timed in the sign-off's slack, which the plan now says.
+     - Run 21: the sign-off's slack and clocks checks pass in both modes at
+       every corner
+   * - R4
+     - A shift path within one leaf escapes hold repair only with 21 ps of
+       clock to output over the scan input's hold time. An SDFHx1 in SLVT gives
+       about 7.5 ps of slack and would be padded.
+     - Minor
+     - Every scan flop is the LVT SDFHx2, which repair may not resize. The plan
+       gives its slack of about 14 ps and the 10 ps uncertainty.
+     - Run 21: 406 shift-path delay cells on 398 ends, against 536 steps
+       between leaves
+   * - R5
+     - The restitch's halving cannot give 19 equal groups, whole leaves balance
+       the chains only to a leaf, the nearest-neighbour walk may end a chain on
+       a synchronizer's first stage, and the CI check of chains runs before
+       the restitch.
+     - Minor
+     - The plan states the odd split, the balance to one leaf (583 to 616
+       flops), that the restitch keeps the end rule and the 800-flop limit, and
+       that the scan shift simulation runs on the final netlist.
+     - Run 21 restitch log; make check-scan-shift on the final netlist
+   * - R6
+     - The early macro clocks name no corner, and the clock gate's enable,
+       timed at the gate's own clock pin, loses the same time as the macro's
+       inputs, which the plan did not check.
+     - Minor
+     - The plan gives 18 to 26 ps at SS, the ten macros, and the slacks of
+       the macro inputs and gate enables.
+     - Run 21, routed layout: macro inputs 203 ps or more, gate enables 217 ps
+       or more at SS
+   * - R7
+     - The plan's 25 to 35 ps of derate spread at FF is beyond what 0.18 of
+       the 168.5 ps latency can give.
+     - Minor
+     - Corrected to up to about 30 ps at FF.
+     - The plan, Hold

@@ -419,14 +419,28 @@ Needed         ceil(F / 800) chains for F ``clk`` flops, F from the first synthe
 
 The first plan estimated about 11,400 ``clk`` flops at 48 targets, which needs
 15 chains and leaves four in reserve. The 19 ``clk`` chains are balanced to
-within one flop.
+within one flop at placement, and to within one clock leaf once they are
+stitched again after the tree (583 to 616 flops in run 21).
 
 Chains are stitched after the first global placement, and the flops of each
 chain are ordered by placement as in "Low Power DFT by Scan Chain Reordering",
-Chapter 3, which shortens the scan wiring and the toggling it causes. No chain
-ends on the first stage of a synchronizer. ``scan_in`` and ``scan_out`` sit on
-the north edge east of the register port, and ``scan_en`` gets a buffer tree of
-its own.
+Chapter 3, which shortens the scan wiring and the toggling it causes. Once the
+clock tree is built they are stitched again by clock leaf, each chain keeping
+its clock. The ``clk`` leaves are cut into 19 groups of about equal flop count
+by halving across the wider side of their places, the odd count split as 9 and
+10 and so on down, each chain walks its leaves from the north edge by nearest
+neighbour, and within a leaf its flops the same way. A shift path between two
+flops on one leaf shares the whole clock path, so the early and late derates
+cancel. With the LVT SDFHx2 that every scan flop is, and which repair may not
+resize, such a path keeps about 14 ps of hold slack at FF against the 10 ps of
+uncertainty, which is above the repair's margin. Between leaves that part near
+the root the derates leave up to about 30 ps at FF, which in release 1.2 took
+delay cells on 5,000 shift paths. Only the 536 steps from one leaf to the next
+remain (run 21). The restitch stops the flow on a chain over 800 flops, keeps
+the first stage of a synchronizer off every chain's end as the first stitch
+does, and the scan shift simulation runs through every chain of the final
+netlist, which is the scan-inserted netlist of the hand-off. ``scan_in`` and ``scan_out`` sit on the north edge east
+of the clock pins, and ``scan_en`` gets a buffer tree of its own.
 
 Every clock gate is an ICG cell behind rvst_clock_gate whose test enable is
 ``scan_en``, the one in each SRAM wrapper included, so in shift mode every gate
@@ -470,8 +484,7 @@ Streams at the pins, so its gate is open whenever the entry is free and closed
 while it holds a beat. The data flops of the output registers stay on the
 ungated clock. Behind a gate they were placed where the path from the pins'
 ready missed the clock (see runs/). The allocator's free count has no hold arm
-behind its gate, which keeps the count loop through the target select as short
-as before.
+behind its gate, so the gate adds no logic to the count loop.
 
 
 Floorplan
@@ -551,23 +564,29 @@ straps cross them on M5 to M7.
 Pins
 ~~~~
 
-====== ====== ============= ==================================================
+====== ====== ============= ==================================================================
 Edge   Pins   Layers        Groups
-====== ====== ============= ==================================================
+====== ====== ============= ==================================================================
 West   518    M4, M6        ``vq_req`` 259, ``vq_cpl`` 259
-East   426    M4, M6        ``pl_cmd`` 146, ``pl_rsp`` 137, ``pl_seg`` 143
+East   426    M4, M6        ``pl_seg_req`` 13, ``pl_seg_rsp`` 130, ``pl_cmd`` 146, ``pl_rsp`` 137
 North  124    M5, M7        Register port 79, clocks and resets 4, scan 41
 South  0                    Macro row flush with the edge
-====== ====== ============= ==================================================
+====== ====== ============= ==================================================================
 
-The west pins are spread over the band's stretch of the west edge, ``vq_cpl``
-in the upper part beside the completion output and ``vq_req`` below it. At 259
-pins a layer over the 63 um of the example band, a pin falls on every fifth M4
-track and every fourth M6 track. If global routing shows congestion there, pins
-move onto M6 over the macro rows, which obstruct only M1 to M4. The east pins
-are spread over the band's 110 um. ``clk`` and ``reg_clk`` are on M7 at the
-north centre, because a clock net above the leaf buffers may use only M6 and M7.
-The port registers sit within about 50 um of their pins.
+Each interface takes one span of its edge, with its control bits first and then
+each bus from bit 0, and no other interface's pin inside it. A pin slot is every
+second track of a pin layer, two tracks clear of the supply straps, and the two
+layers of an edge alternate, so 7 pins fit in 0.384 um and the largest span,
+``vq_req``, is 14.9 um long. Spans are 1 um apart. Each span stands beside the
+logic that it serves: ``vq_req`` at the foot of the west band by the segment
+banks that the decoder fills, ``vq_cpl`` under the sense banks by the completion
+output, ``pl_seg_req``, ``pl_seg_rsp`` and ``pl_cmd`` up the east edge from the
+south row, and ``pl_rsp`` at the top of the east edge by the NCQ table that a
+completion reads first. ``clk`` and ``reg_clk`` are on M7 at the north centre,
+because a clock net above the leaf buffers may use only M6 and M7, with the
+register port west of them and scan east. The integration notes give the span
+of each interface. Release 1.2 left each bit's slot to the pin placer, which
+spread ``pl_rsp`` over 65 um and put the bits of every bus out of order.
 
 Layers
 ~~~~~~
@@ -619,7 +638,14 @@ by the macro's chip enable, so the macro sees an edge only in the cycles that
 access it. The gate stands half a channel out from the clock pin, and a BUFx16f
 beside it drives the pin (25 fF), because the strongest ICG of the kit reaches
 86 ps on that load at SS. The gate hangs on the nearest tap, and the builder
-balances it with that tap's registers.
+balances it with that tap's registers. Where it does so with a delay buffer of
+its own between the macro's buffer and the pin, that buffer is taken out again,
+so the macro is clocked about 20 ps ahead of its registers at SS (18 to 26 ps
+in run 21). On the final layout of run 21 these are the three sense banks,
+context banks 1 and 3, segment banks 1, 3, 5 and 7 and the NCQ table. A macro's inputs have a hold time
+of 50 ps, while on the routed layout of run 21 they keep 203 ps of setup slack
+or more at SS and the enables of the macros' clock gates 217 ps, so an early
+macro clock saves delay cells and costs nothing that binds.
 
 The kit's SRAM model charges 2.42 mW a macro for its clock pin at every edge,
 selected or not, where a production SRAM gates its own clock when it is
@@ -647,9 +673,10 @@ serves the NCQ read and the sense read.
 centre, under the same layer rule. The two clocks are asynchronous, and every
 path between them is a synchronizer or a qualified crossing.
 
-The macros need 50 ps of hold on every input at every corner, so about 2,600
-macro inputs take one or two hold cells each. They are placed in the band
-beside the channel mouths, and the cell estimate allows 3,000 to 5,000 of them.
+The macros need 50 ps of hold on every input at every corner. The first plan
+expected one or two hold cells on about 2,600 macro inputs. With the early
+macro clocks and the hold repair described under Timing margins, about 270
+delay cells serve the macro inputs (run 21).
 
 
 Power grid
@@ -704,6 +731,28 @@ transition is 100 ps on data nets and 60 ps on clock nets at SS. LVT is the main
 flavour, SLVT stays below 25% of cells, and RVT may be used where there is
 slack.
 
+Hold
+~~~~
+
+Hold is met at SS and at FF, and FF binds. Gated and ungated registers are
+clocked alike, with the same median arrival at FF within 1 ps, so the delay
+that hold needs comes from the derates on the part of two clock paths that
+they do not share. Clock reconvergence pessimism removal gives back the shared
+part, so two registers on one leaf need nothing, while two registers whose
+clocks part near the root differ by about 0.18 of their remaining latency, up
+to about 30 ps at FF, and every check keeps 10 ps of uncertainty on top. The first registers behind the input pins pay the same against
+the clock path of the port budgets' reference register. The hold cells
+therefore follow the tree: shift paths take none within a leaf (see Test), the
+macros are clocked early (see Clocking), and the rest are repaired.
+
+Hold is repaired once on the global route's parasitics, and again on the routed
+layout where it misses there. Both repairs mend only the ends that miss their
+margin. The repair's default also pads ends that meet the margin narrowly,
+which in run 21 took 2,500 of 4,400 delay cells. The margin of 11 ps comes from
+the routed layout of run 21, on which the sign-off read hold at FF up to 5.3 ps
+below the flow's own extraction at the ends under 15 ps, and it keeps release
+1.2's hold slack of 5.4 ps at FF.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -716,7 +765,9 @@ Register port    5,000    2,500     2,500   150          30        2,320
 ================ ======== ========= ======= ============ ========= ========
 
 All figures are in ps. "Skew" is the allowance for clock skew between the port
-registers. The port layer's 326 ps are the tightest.
+registers, which the sign-off's clock check holds to 30 ps of the mean arrival.
+The early and late derates on the port registers' clock paths come on top and
+are timed in the slack itself. The port layer's 326 ps are the tightest.
 
 ================================== ======== ==========================================
 Port-layer path                    Budget   Use
@@ -728,7 +779,11 @@ Pin to input register              326      40 input buffer, 30 setup, 256 wire
 
 The 185 ps of wire on the output side keep the port registers within about
 50 um of their pins. The reset synchronizer beside the east edge has the same
-allowance to the east gates, and the west gates have the virtqueue's 546 ps for
+allowance to the east gates. With the pin spans of release 1.3 those gates lie
+about 97 um apart along the edge, from ``pl_seg_req`` at the foot of the band
+to ``pl_rsp`` at the top, and the synchronizer's second stage, placed between
+them, reaches them with buffered wire and keeps 92 ps of setup slack at SS on
+the routed layout of run 21. The west gates have the virtqueue's 546 ps for
 the crossing of about 290 um. ``vq_cpl_ready`` drives 259 enables with the virtqueue's
 546 ps and is easier.
 

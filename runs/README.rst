@@ -37,12 +37,16 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 19 hand-off shift timing       8044bdf             hand-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 20 release 1.2 rebuild         32e66e1             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 20 release 1.2, --release      32e66e1             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
+21 hold cells                  e586f95             part sign-off +48.5      0.0      +6.3      63 gcells n/r 55,476 die
+22 pin spans                   c337bc8             part sign-off +33.1      0.0      +8.4      24 gcells n/r 55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
 outline is fixed at 288.576 by 192.240 um. Sign-off figures are kept in
 ``signoff.csv``, which the sign-off command compares with each new run.
 
+Runs 21 and 22 ran the sign-off's slack check alone on their layouts (run 21
+also its clocks and electrical checks), so their DRC count is not reported.
 Runs 18 and 19 kept the layout of run 16. Run 18 changed the testbench and ran
 the function checks alone, and run 19 remade the hand-off views and compared
 them with run 16's sign-off.

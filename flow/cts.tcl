@@ -262,8 +262,8 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $cl
 # The builder delays some macro branches by a buffer of its own between the macro's buffer and the pin, to
 # balance the macro with the registers of its tap. Those buffers go. A macro's input pins have a hold time of
 # 50 ps, so a macro clocked with its registers needs a delay cell on most of them, while its inputs keep over
-# 100 ps of setup slack at SS. Without them nine macros came 15 to 20 ps earlier and the delay cells on macro
-# pins fell from 1,000 to 550 (run 21).
+# 100 ps of setup slack at SS. Without them nine macros came 18 to 26 ps earlier at SS and the delay cells on
+# macro pins fell from 1,000 to 550 (run 21, step 7).
 set removed 0
 foreach pin $macro_clock_pins {
   set driver [[[$pin getNet] getFirstOutput] getInst]
@@ -275,6 +275,7 @@ foreach pin $macro_clock_pins {
   if {![llength $delay_buffers]} {
     continue
   }
+  puts "Clock of [[$pin getInst] getName]: delay buffers taken out: [llength $delay_buffers]"
   $pin disconnect
   $pin connect [[$driver findITerm Y] getNet]
   foreach buffer $delay_buffers {

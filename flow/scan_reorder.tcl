@@ -2,7 +2,7 @@
 #
 # A shift path between two flops on one leaf buffer shares its whole clock path, so the derates cancel and it
 # needs no hold delay. Between leaves that split near the root, the early and late derates on the rest of the
-# tree take 25 to 35 ps at FF, which the placement-time order paid for in delay cells on most shift paths. The
+# tree take up to 30 ps at FF, which the placement-time order paid for in delay cells on most shift paths. The
 # leaves are therefore cut into chains by location, each chain walks its leaves one after the other, and only
 # the steps between leaves remain.
 

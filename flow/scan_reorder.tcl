@@ -68,15 +68,18 @@ if {[llength [concat {*}$chain_flops]] != [llength $scan_flops]} {
   error "the chains hold [llength [concat {*}$chain_flops]] of [llength $scan_flops] scan flops"
 }
 
-# The element that the scan_out port reads, back through buffers: the port itself or a buffer's input
+# The element that the scan_out port reads: the port itself, or the input of the buffers that serve the port
+# alone. Repair may have put the chain's end behind buffers or inverters that also drive logic, and rewiring
+# one of those would change the function.
 proc scan_out_reader {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net [$bterm getNet]
   set reader $bterm
   while {1} {
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set inst [[$net getFirstOutput] getInst]
+    set alone [expr {$reader eq $bterm ? [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 :
+      [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+    if {[string match SDFH* [[$inst getMaster] getName]] || ![is_repeater $inst] || !$alone} {
       return $reader
     }
     set reader [$inst findITerm A]

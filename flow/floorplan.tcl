@@ -312,12 +312,14 @@ set band_south [expr {$south_row_top + $macro_halo}]
 place_span vq_req west $band_south 1
 place_span vq_cpl west [expr {$north_row_bottom - $macro_halo}] -1
 
-# East edge, from the south row up. The segment lookup reads the segment banks of the south row, the frame
-# builder sits above it in the band, and the matcher's input stage feeds the NCQ table at the north edge.
+# East edge, from the south row up. The segment lookup reads the segment banks of the south row, and the frame
+# builder sits above it in the band. pl_rsp follows directly. At the top of the edge, beside the NCQ table, its
+# input stage drew logic into the north east corner, the point of the mesh farthest from the bumps, where the
+# static drop on VDD rose to 2.62% (run 21), and the reset gates of the east pins lay 100 um apart.
 lassign [place_span pl_seg_req east $band_south 1] low high
 lassign [place_span pl_seg_rsp east [expr {$high + $pin_span_gap}] 1] low high
 lassign [place_span pl_cmd east [expr {$high + $pin_span_gap}] 1] low high
-place_span pl_rsp east [expr {$core_height - $edge_margin}] -1
+place_span pl_rsp east [expr {$high + $pin_span_gap}] 1
 
 # North edge: the register port against the clocks' west end, over the register file, and scan to their east
 lassign [place_span register north [expr {$north_centre - $clock_half_span - $pin_span_gap}] -1] low high

@@ -304,12 +304,13 @@ run table, and the other entries are flow and sign-off runs.
        synchronizer's one second stage drives both gates, and the plan allows
        185 ps of wire, about 50 um, to each.
      - Serious
-     - No change of the spans. The 50 um are the unbuffered estimate, and the
-       repair buffers the net. The plan gives the distance and the measured
-       slack.
+     - The 50 um are the unbuffered estimate, and the repair buffers the net,
+       which met with 92.3 ps to spare at SS. ``pl_rsp`` then moved directly
+       above ``pl_cmd`` for the static drop, which puts every east gate within
+       30 um.
      - Run 21, routed layout: 92.3 ps of setup slack at SS to
        ``pl_seg_req_ready`` and 93.7 ps to ``pl_cmd_valid`` from the second
-       stage
+       stage. Release 1.3 (run 23): the slack check
    * - R3
      - The derates part the port registers' clock paths from the reference
        register's by 28 to 45 ps at SS, more than the 30 ps skew allowance of

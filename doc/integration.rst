@@ -84,10 +84,11 @@ of release 1.2 showed it. On the west edge ``vq_req`` starts at the foot of the
 band above the south macro row, into whose segment banks the decoder writes the
 segment entries, and ``vq_cpl`` ends at the halo of the sense banks, under
 which the completion output stage stands. On the east edge ``pl_seg_req``,
-``pl_seg_rsp`` and ``pl_cmd`` rise from the south row in that order, because the
-segment lookup reads the segment banks and the frame builder lies above it.
-``pl_rsp`` ends 1 um below the north east corner, on the side of the NCQ table,
-which the matcher reads in the second cycle of a completion. The register port
+``pl_seg_rsp``, ``pl_cmd`` and ``pl_rsp`` rise from the south row in that order,
+because the segment lookup reads the segment banks and the frame builder lies
+above it. ``pl_rsp`` follows directly, since at the top of the edge its input
+stage drew logic into the north east corner, where the block's static drop is
+highest. The register port
 ends 1 um west of the clock and reset pins, over the register file, and the
 scan pins start 1 um east of them. The clock and reset pins keep their places.
 

@@ -580,9 +580,12 @@ layers of an edge alternate, so 7 pins fit in 0.384 um and the largest span,
 ``vq_req``, is 14.9 um long. Spans are 1 um apart. Each span stands beside the
 logic that it serves: ``vq_req`` at the foot of the west band by the segment
 banks that the decoder fills, ``vq_cpl`` under the sense banks by the completion
-output, ``pl_seg_req``, ``pl_seg_rsp`` and ``pl_cmd`` up the east edge from the
-south row, and ``pl_rsp`` at the top of the east edge by the NCQ table that a
-completion reads first. ``clk`` and ``reg_clk`` are on M7 at the north centre,
+output, ``pl_seg_req``, ``pl_seg_rsp``, ``pl_cmd`` and ``pl_rsp`` up the east edge
+from the south row. ``pl_rsp`` first stood at the top of the east edge, beside
+the NCQ table that a completion reads first, but its input stage then drew
+logic into the north east corner, the point of the mesh farthest from the
+bumps, and the static drop on VDD rose to 2.62% there (run 21). Directly above
+``pl_cmd`` it is 2.39%, as in release 1.2. ``clk`` and ``reg_clk`` are on M7 at the north centre,
 because a clock net above the leaf buffers may use only M6 and M7, with the
 register port west of them and scan east. The integration notes give the span
 of each interface. Release 1.2 left each bit's slot to the pin placer, which
@@ -780,10 +783,10 @@ Pin to input register              326      40 input buffer, 30 setup, 256 wire
 The 185 ps of wire on the output side keep the port registers within about
 50 um of their pins. The reset synchronizer beside the east edge has the same
 allowance to the east gates. With the pin spans of release 1.3 those gates lie
-about 97 um apart along the edge, from ``pl_seg_req`` at the foot of the band
-to ``pl_rsp`` at the top, and the synchronizer's second stage, placed between
-them, reaches them with buffered wire and keeps 92 ps of setup slack at SS on
-the routed layout of run 21. The west gates have the virtqueue's 546 ps for
+within 30 um of each other along the edge, from ``pl_seg_req`` at 86 um to
+``pl_rsp`` at 113 um. With ``pl_rsp`` at the top of the edge they lay about
+97 um apart, and the synchronizer's second stage, placed between them, still
+reached them with buffered wire and 92 ps of setup slack at SS (run 21). The west gates have the virtqueue's 546 ps for
 the crossing of about 290 um. ``vq_cpl_ready`` drives 259 enables with the virtqueue's
 546 ps and is easier.
 

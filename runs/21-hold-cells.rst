@@ -164,11 +164,60 @@ clock path of the port budgets' reference register, which they do not share.
 Clocking them that much early would take them past the clock check's 30 ps
 window around the mean, so we left them there.
 
+The restitch broke the function
+-------------------------------
+
+The whole sign-off on the main build after step 13 failed its equivalence
+check::
+
+  FAIL  equiv        3 of 6 items passed, 267 s
+          fail outputs: 1 of 568 outputs differ from the synthesised netlist: vq_cpl_data[48]
+          fail registers: 733 of 11460 registers' next states differ from the synthesised netlist: ...
+
+and the workload failed on the final netlist, so the power and drop checks
+could not run. The netlist right after the restitch already differed, while
+the placed one proved equal. At placement, repair had put some chains' last
+flop behind buffers and inverters that drive logic as well as the
+``scan_out`` port, and the restitch rewired the first of them to the new last
+flop, which then drove that logic. It now rewires the port, or the buffers that
+serve the port alone (commit 37e1fb9). The netlist after the restitch and the
+final netlist of the rebuilt layout prove equal to the RTL. Steps 1 to 13 ran
+with that fault on 20 nets, which changes the timing of those nets alone, and
+their figures are kept as measured. The layout rebuilt with the fix is that of
+release 1.3 (run 23).
+
+The static drop
+---------------
+
+With the fix, the whole sign-off on the main build (commit 37e1fb9, final DEF
+``e2061291``, 2,759 hold cells and 58,068 placed cells) passed every check but
+the static drop and ``record``::
+
+  FAIL  ir           1 of 2 items passed, 874 s
+          fail drop/VDD: 2.6244 % (at most 2.5), 18.4 mV at load_slew18843 (255.42, 190.35)
+
+The worst point lay in the pocket of logic between the NCQ table and the north
+east corner, beside the top of the ``pl_rsp`` span, where the matcher's input
+stage and its port-net buffers had gathered. That corner is the point of the
+mesh farthest from the 85 um bumps, and release 1.2 read its 2.39% on the NCQ
+table beside it. ``pl_rsp`` moved directly above ``pl_cmd`` (commit 57631e0),
+and on that layout ``signoff run --only slack,power,ir`` passed::
+
+  VDD worst 2.390% at u_store.u_ncq_table.u_macro (244.644, 171.408)
+  VSS worst 2.099% at u_store.g_segment[1].u_bank.u_macro (37.608, 41.904)
+  figures: power_mw=49.089 period_ns=1.111 setup_slack_ns=0.042144 hold_slack_ns=0.006309
+
+That layout has 3,449 hold cells and 59,247 placed cells. Its port inputs sit
+further from the matcher and the NCQ table, and their paths took more delay
+cells. It is the layout of release 1.3.
+
 What failed or was not checked
 ------------------------------
 
 Steps 5 and 6 failed as described. Steps 8 and 10 failed the sign-off's hold
-check by 0.015 and 0.53 ps. The scan wiring between flops nearly doubled,
-since the chains now follow leaves rather than the shortest path. Apart from
-the checks named above, the steps ran no sign-off; release 1.3 (run 23) ran
-the whole of it on the final commit.
+check by 0.015 and 0.53 ps, step 13 the equivalence check and the fixed layout
+the static drop. The scan wiring between flops nearly doubled,
+since the chains now follow leaves rather than the shortest path. The project's equivalence check in CI proves the placed netlist, which comes
+before the restitch, so it could not see the fault. Apart from the checks named
+above, the steps ran no sign-off, and release 1.3 (run 23) ran the whole of it
+on the final commit.

@@ -81,3 +81,7 @@ the north edge, over the NCQ table and free-tag list, to the matcher's input
 registers, and still meet their budgets. Two port paths lost setup slack
 against release 1.2, ``vq_req`` inputs (175.4 to 135.6 ps) and ``pl_seg_req``
 inputs (41.3 to 35.8 ps), from a scratch timing session that was not kept.
+
+Run 21 later found the static drop on VDD at 2.62% beside the top of the
+``pl_rsp`` span, in the north east corner, and ``pl_rsp`` moved directly above
+``pl_cmd`` (105.5 to 113.2 um), which brought it back to 2.39%.

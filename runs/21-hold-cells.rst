@@ -161,8 +161,10 @@ The input registers already sit at the mean arrival: the first registers
 behind the pins capture at 187.6 ps at FF against 184 ps for the registers at
 large. Their remaining need, 28 ps at the median end, is the derate on the
 clock path of the port budgets' reference register, which they do not share.
-Clocking them that much early would take them past the clock check's 30 ps
-window around the mean, so we left them there.
+The clock check allows a port register 5% of the period (55.6 ps) from the
+mean, so clocking these registers about 28 ps early would fit it, and would
+leave the input paths' setup to the entries (short wires from the pins) far
+from binding. It was not tried in this release, and stays open.
 
 The restitch broke the function
 -------------------------------

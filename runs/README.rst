@@ -39,6 +39,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 20 release 1.2, --release      32e66e1             sign-off      +32.2      0.0      +5.4      47 gcells 0   55,476 die
 21 hold cells                  e586f95             part sign-off +48.5      0.0      +6.3      63 gcells n/r 55,476 die
 22 pin spans                   c337bc8             part sign-off +33.1      0.0      +8.4      24 gcells n/r 55,476 die
+23 release 1.3 rebuild         7297e2a             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
+23 release 1.3, --release      7297e2a             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

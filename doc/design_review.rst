@@ -316,8 +316,9 @@ run table, and the other entries are flow and sign-off runs.
        register's by 28 to 45 ps at SS, more than the 30 ps skew allowance of
        the port budgets, whose output and input rows have no spare.
      - Serious
-     - The allowance is the nominal skew that the clock check bounds. The
-       derates are timed in the sign-off's slack, which the plan now says.
+     - The allowance is the plan's own bound on the nominal skew, inside the
+       clock check's 5% of the period. The derates are timed in the
+       sign-off's slack, which the plan now says.
      - Run 21: the sign-off's slack and clocks checks pass in both modes at
        every corner
    * - R4
@@ -344,8 +345,9 @@ run table, and the other entries are flow and sign-off runs.
        timed at the gate's own clock pin, loses the same time as the macro's
        inputs, which the plan did not check.
      - Minor
-     - The plan gives 18 to 26 ps at SS, the ten macros, and the slacks of
-       the macro inputs and gate enables.
+     - The plan gives the corner, the macros and their lead (13 to 57 ps at
+       SS in release 1.3), and the slacks of the macro inputs and gate
+       enables.
      - Run 21, routed layout: macro inputs 203 ps or more, gate enables 217 ps
        or more at SS
    * - R7

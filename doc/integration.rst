@@ -8,10 +8,17 @@ scan pins on its north edge. The south edge is the macro row and has no pins.
 Its ports, message formats and registers are specified in the interface
 document.
 
-Every figure below comes from run 16, which is the whole design of commit
-a72802f rebuilt in the main build (final DEF ``07f22464``), and its sign-off,
-unless the text names another run. The README says whether the block is
-signed off.
+Every figure below comes from run 23, the rebuild of release 1.3 (commit
+7297e2a, final DEF ``e9c4c2f7``) from a fresh clone, and its sign-off, unless
+the text names another run. The README says whether the block is signed off.
+
+Release 1.3 keeps the function, the interface, the port budgets, the modes and
+the resets of release 1.2. It places every pin by script, one span per
+interface, stitches the scan chains again by clock leaf after the clock tree,
+clocks nine macros ahead of their registers and repairs hold at the ends that
+miss its margin alone, which took the hold cells from 11,906 to 3,449. A chip
+built for release 1.2 must take up the new pin places, the new chain lengths
+and the figures of the last column below.
 
 Release 1.1 gates the clock of every SRAM macro, adds 247 clock gates on
 register groups, builds a shallower core clock tree and places the scan flops
@@ -19,17 +26,18 @@ as SDFHx2 in LVT. The interface, the port budgets, the modes and the resets are
 those of release 1.0 (run 10, commit b31ba7a). The figures that a chip built
 for release 1.0 must take up again are these:
 
-=================================== ================= =================
-Figure                              Run 10            Run 16
-=================================== ================= =================
-``clk`` latency, SS / TT / FF       349.0 / 259.2 /   283.5 / 209.8 /
-                                    208.7 ps          168.5 ps
-Setup slack, SS / hold slack, FF    +26.0 / +4.2 ps   +32.2 / +5.4 ps
-Power at TT, workload               94.4 mW           48.6 mW
-Static drop at 50 um, VDD / VSS     2.33% / 2.01%     1.15% / 1.05%
-Bump checkerboard, largest pitch    50 um             85 um
-``clk`` chains of 597 flops         8, 17             8, 18
-=================================== ================= =================
+=================================== ================= ================= =================
+Figure                              Run 10            Run 16            Run 23
+=================================== ================= ================= =================
+``clk`` latency, SS / TT / FF       349.0 / 259.2 /   283.5 / 209.8 /   269.6 / 198.6 /
+                                    208.7 ps          168.5 ps          159.2 ps
+Setup slack, SS / hold slack, FF    +26.0 / +4.2 ps   +32.2 / +5.4 ps   +42.1 / +6.3 ps
+Power at TT, workload               94.4 mW           48.6 mW           49.1 mW
+Static drop at 50 um, VDD / VSS     2.33% / 2.01%     1.15% / 1.05%     n/r
+Static drop at 85 um, VDD / VSS     n/r               2.39% / 2.09%     2.39% / 2.10%
+Bump checkerboard, largest pitch    50 um             85 um             85 um
+``clk`` chain lengths               597 and 598       597 and 598       578 to 616
+=================================== ================= ================= =================
 
 The power and the static drop rest on the macros' typical-only views and are
 estimates. The pins keep their edges, layers and counts, but most of them moved
@@ -94,8 +102,7 @@ scan pins start 1 um east of them. The clock and reset pins keep their places.
 
 ``make pin-table`` prints the table below with scripts/pin_table.py from the
 routed DEF of a build (``make pin-table BUILD=...`` names the build folder).
-This table was printed from the routed DEF of commit c337bc8, which was built
-by ``make backend`` but has not been signed off.
+This table was printed from the routed DEF of release 1.3 (run 23).
 
 ===== ============== ==== ============== ========= =======
 Edge  Interface      Pins Layers         From (um) To (um)
@@ -105,7 +112,7 @@ West  ``vq_cpl``     259  M4 155, M6 104 128.652   143.436
 East  ``pl_seg_req`` 13   M4 7, M6 6     86.028    86.672
 East  ``pl_seg_rsp`` 130  M4 79, M6 51   87.696    95.248
 East  ``pl_cmd``     146  M4 86, M6 60   96.272    104.460
-East  ``pl_rsp``     137  M4 81, M6 56   183.468   191.148
+East  ``pl_rsp``     137  M4 81, M6 56   105.516   113.196
 North Register port  79   M5 43, M7 36   138.128   142.608
 North ``clk``        1    M7             144.144   144.144
 North ``rst_n``      1    M5             145.164   145.164
@@ -128,14 +135,14 @@ of ``pl_rsp_data`` stood at the north east corner, 41.3 um from the rest of
 1.2 kept.
 
 ================= ===== ===================== =====================
-Interface         Edge  Release 1.2 (um)      Commit c337bc8 (um)
+Interface         Edge  Release 1.2 (um)      Release 1.3 (um)
 ================= ===== ===================== =====================
 ``vq_req``        West  87.440 to 119.568     86.028 to 100.880
 ``vq_cpl``        West  97.260 to 141.228     128.652 to 143.436
 ``pl_seg_req``    East  86.672 to 103.696     86.028 to 86.672
 ``pl_seg_rsp``    East  86.604 to 102.928     87.696 to 95.248
 ``pl_cmd``        East  102.156 to 114.832    96.272 to 104.460
-``pl_rsp``        East  125.712 to 191.148    183.468 to 191.148
+``pl_rsp``        East  125.712 to 191.148    105.516 to 113.196
 Register port     North 136.080 to 143.632    138.128 to 142.608
 Scan              North 147.660 to 217.548    148.716 to 150.924
 ================= ===== ===================== =====================
@@ -161,25 +168,25 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, not from its pin. The chip's clock tree must therefore take the
 latency below as the block's insertion delay, and balance the registers
 outside that talk to the block against it. The figures in this table come from
-the sign-off's clocks check on run 16, whose tree is shallower than run 10's
-(349.0 ps at SS there). A chip tree that was balanced
-to release 1.0 must be balanced again to these.
+the sign-off's clocks check on run 23. The tree is 14 ps shallower at SS than
+release 1.2's (run 16), and 79 ps shallower than release 1.0's (run 10). A chip
+tree that was balanced to an earlier release must be balanced again to these.
 
 ================================== ========== ========== ==========
 Figure                             SS         TT         FF
 ================================== ========== ========== ==========
-``clk`` latency, pin to registers  283.5 ps   209.8 ps   168.5 ps
-``reg_clk`` latency                57.0 ps    41.1 ps    32.6 ps
-``clk`` port register skew         14.6 ps    11.1 ps    10.4 ps
-``reg_clk`` port register skew     0.7 ps     0.8 ps     0.8 ps
+``clk`` latency, pin to registers  269.6 ps   198.6 ps   159.2 ps
+``reg_clk`` latency                58.6 ps    42.7 ps    34.1 ps
+``clk`` port register skew         12.7 ps    15.9 ps    16.8 ps
+``reg_clk`` port register skew     0.7 ps     0.7 ps     0.7 ps
 ================================== ========== ========== ==========
 
 The latency is the mean over the registers of each clock, and the skew is the
 largest distance of a port register from that mean, against 5% of the period
 (55.6 ps for ``clk``). The same figures hold in both modes. The spread of
-``clk`` over all its registers is 28.9 ps at SS (23.9 ps in run 10), and the
-slowest transition at a register's clock pin is 42.1 ps at TT (29.0 ps in run
-10), against 60 ps. Each SRAM macro is clocked through its own clock gate, so
+``clk`` over all its registers is 26.7 ps at SS (28.9 ps in run 16), and the
+slowest transition at a register's clock pin is 28.9 ps at TT (42.1 ps in run
+16), against 60 ps. Each SRAM macro is clocked through its own clock gate, so
 its clock pin sees an edge only in the cycles that access it.
 
 
@@ -275,7 +282,12 @@ port engines at the far die edge to these pins within that share. Every stream
 is registered inside the block beside its pins, except that an incoming ready
 drives the load enables of the block's output register directly.
 
-The tightest port paths of run 16 are these.
+The block's worst setup path in run 23 is a port path, ``pl_cmd_ready`` to
+the frame builder's output register at +42.1 ps at SS, and the next is
+``pl_seg_rsp_ready`` to the segment lookup's output register at +43.6 ps, so
+the port layer's budget is where the block has least setup margin. The worst
+hold path at FF, +6.3 ps, runs from the context staging registers to a context
+bank. In run 16 the tightest port paths were these.
 
 ================ ==================================================== =========
 Check, corner    Path                                                 Slack
@@ -289,9 +301,6 @@ Output setup, SS Segment lookup output register to                    +91.8 ps
 Output hold, FF  Snapshot of counter 1 in the register file, the end  +47.5 ps
                  of chain 10, to ``scan_out[10]``
 ================ ==================================================== =========
-
-The first two are the block's worst setup and hold paths, so the port layer's
-budget is where the block has least margin.
 
 
 What the port layer must do
@@ -318,13 +327,28 @@ Scan
 ----
 
 ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]`` are on the north edge,
-east of the register port. Chains 0 to 18 shift on ``clk`` and chain 19 on
-``reg_clk``, at 100 MHz. In the final netlist of run 16, chains 8 and 18 hold
-597 flops, the other ``clk`` chains 598 and chain 19 holds 83. Every scan flop
-passes its data on inverted, so the chains with an odd number of flops (8, 18
-and 19) give out the inverse of what was shifted in. In run 10 chain 17 was
-the second of 597 flops. While ``scan_en`` is high the macros' chip
-enables are held low.
+east of the clock pins. Chains 0 to 18 shift on ``clk`` and chain 19 on
+``reg_clk``, at 100 MHz. The chains are stitched again by clock leaf after the
+clock tree, so their lengths and their flops differ from release 1.2's, and
+each whole leaf stays on one chain. In the final netlist of run 23 they hold:
+
+===== ====== ======= ===== ====== ======= ===== ====== =======
+Chain Flops  Inverts Chain Flops  Inverts Chain Flops  Inverts
+===== ====== ======= ===== ====== ======= ===== ====== =======
+0     604    yes     7     616    no      14    592    no
+1     602    no      8     598    no      15    607    yes
+2     578    no      9     604    no      16    603    yes
+3     602    no      10    600    no      17    580    yes
+4     589    yes     11    598    no      18    605    yes
+5     595    yes     12    594    yes     19    83     yes
+6     596    no      13    597    no
+===== ====== ======= ===== ====== ======= ===== ====== =======
+
+Every scan flop passes its data on inverted, and some chains also pass through
+an inverter of repair between a port and their first or last flop, so whether
+a chain gives out the inverse of what was shifted in does not follow from its
+length. ``scan_chains.txt`` of the hand-off gives it for each chain. While
+``scan_en`` is high the macros' chip enables are held low.
 
 The tester may take 4 ns of the 10 ns shift cycle on each side of the scan
 ports. In functional mode the scan ports are still timed, with 500 ps outside
@@ -380,20 +404,23 @@ read 1.15% on VDD at the free list and 1.05% on VSS at segment bank 1. In run
 lists the 85 um points, and the release rebuild of release 1.1 (run 17, commit
 c2ab02d, the same final DEF) read 2.39% on VDD and 2.09% on VSS from them.
 
-The analysis takes 48.6 mW at TT, with the activity of the testbench's
-workload run. The power check of run 16 splits it as follows:
+The analysis takes 49.1 mW at TT, with the activity of the testbench's
+workload run. The power check of run 23 splits it as follows:
 
-======================= ========== ==========
-Class                   Run 10     Run 16
-======================= ========== ==========
-Macros                  75.4 mW    38.1 mW
-Sequential              10.4 mW    4.5 mW
-Clock network           5.1 mW     3.0 mW
-Combinational           3.5 mW     3.0 mW
-Total                   94.4 mW    48.6 mW
-======================= ========== ==========
+======================= ========== ========== ==========
+Class                   Run 10     Run 16     Run 23
+======================= ========== ========== ==========
+Macros                  75.4 mW    38.1 mW    38.1 mW
+Sequential              10.4 mW    4.5 mW     4.5 mW
+Clock network           5.1 mW     3.0 mW     3.3 mW
+Combinational           3.5 mW     3.0 mW     3.1 mW
+Total                   94.4 mW    48.6 mW    49.1 mW
+======================= ========== ========== ==========
 
-Leakage is 2.26 mW of the total, and 2.19 mW of that is in the macros. The
+Leakage is 2.28 mW of the total, and 2.19 mW of that is in the macros. The
+sweep above ran on the layout of run 16, and was not repeated for release 1.3.
+The sign-off of run 23, fed at the 85 um points, read 2.39% (16.7 mV) on VDD
+at the NCQ table and 2.10% on VSS at segment bank 1. The
 macros' 38.1 mW, 78% of the block, are their Liberty power under the
 workload's activity (6.1 mW, against 43.4 mW in run 10) plus the
 specification's allowance of 2.0 mW for each fakeram_256x128 and
@@ -410,43 +437,44 @@ The power above is at TT. ``make leakage`` gives the leakage of a final layout
 at SS and at TT by class of cell and by threshold flavour. It times the final
 netlist with the kit's Liberty of each corner for every threshold flavour, and
 with the macros' single typical view at both corners, and it classes the cells
-as scripts/cell_count.py does. No target is set on it. On the release 1.2
-layout (commit 32e66e1, final DEF ``07f22464``, the layout of run 16) the script
-of commit 16c66bc gave the following. It ran as ``make leakage
-FLOW_DIR=RELEASE/flow``, where RELEASE is the build folder of the release 1.2
-rebuild.
+as scripts/cell_count.py does. No target is set on it. ``make signoff`` runs
+it after the hand-off checks, and on the release 1.3 layout (run 23, commit
+7297e2a, final DEF ``e9c4c2f7``) it gave the following, with release 1.2's
+cells (run 16's layout, at commit 16c66bc) beside them.
 
-=============================== ======= ============ ============
-Class                           Cells   SS (uW)      TT (uW)
-=============================== ======= ============ ============
-Registers (scan flops)          11,443  360.8        37.8
-Clock gates                     264     1.0          0.1
-Clock tree                      828     31.5         2.9
-Hold cells                      11,906  5.0          0.4
-Repair buffers                  14,986  56.3         6.6
-Other logic                     27,409  92.9         9.9
-All cells                       66,836  547.5        57.8
-Macros (estimate)               17      2,191.3      2,191.3
-Total                           66,853  2,738.8      2,249.1
-=============================== ======= ============ ============
+=============================== ======= ======== ======== =========== ============
+Class                           Cells   SS (uW)  TT (uW)  Cells (1.2) SS (1.2, uW)
+=============================== ======= ======== ======== =========== ============
+Registers (scan flops)          11,443  361.2    37.9     11,443      360.8
+Clock gates                     264     1.0      0.1      264         1.0
+Clock tree                      907     32.2     3.0      828         31.5
+Hold cells                      3,449   1.6      0.1      11,906      5.0
+Repair buffers                  16,190  149.0    21.8     14,986      56.3
+Other logic                     26,994  134.1    16.5     27,409      92.9
+All cells                       59,247  679.1    79.4     66,836      547.5
+Macros (estimate)               17      2,191.3  2,191.3  17          2,191.3
+Total                           59,264  2,870.4  2,270.7  66,853      2,738.8
+=============================== ======= ======== ======== =========== ============
 
-=============================== ======= ============ ============
-Flavour                         Cells   SS (uW)      TT (uW)
-=============================== ======= ============ ============
-LVT                             15,068  434.0        45.0
-RVT                             50,961  62.3         4.4
-SLVT                            807     51.2         8.4
-=============================== ======= ============ ============
+=============================== ======= ======== ======== =========== ============
+Flavour                         Cells   SS (uW)  TT (uW)  Cells (1.2) SS (1.2, uW)
+=============================== ======= ======== ======== =========== ============
+LVT                             15,510  439.4    45.6     15,068      434.0
+RVT                             41,195  56.2     4.0      50,961      62.3
+SLVT                            2,542   183.6    29.8     807         51.2
+=============================== ======= ======== ======== =========== ============
 
-The cells leak 9.5 times as much at SS as at TT. Two thirds of it is in the
-scan flops, every one an SDFHx2 in LVT at 31.5 nW each at SS, and LVT cells
-are 23% of the cells but 79% of their leakage there. The kit has no SS view of
-the macros, so their typical figure stands at both corners, and the SS total
-is likely to understate their part. The TT total lies within 0.5% of the
-sign-off's 2.26 mW, although this count weighs leakage that depends on a cell's
-state by the timer's default signal probabilities rather than by the workload.
-The 94,836 tap, fill and decap cells are not counted, because the netlist does
-not hold them and the kit's Liberty has no figure for them.
+The cells leak 8.6 times as much at SS as at TT. The scan flops, every one an
+SDFHx2 in LVT at 31.6 nW each at SS, leak 53% of it, and the SLVT cells,
+4.3% of the cells, another 27%. The cells' leakage at SS rose by 132 uW from
+release 1.2, since setup repair now aims 45 ps past the clock and took 1,735
+more SLVT cells, while the 8,457 fewer hold cells leaked little. The kit has no SS view of the macros, so their typical figure
+stands at both corners, and the SS total is likely to understate their part.
+The TT total lies within 0.6% of the sign-off's 2.28 mW, although this count
+weighs leakage that depends on a cell's state by the timer's default signal
+probabilities rather than by the workload. The 91,175 tap, fill and decap
+cells are not counted, because the netlist does not hold them and the kit's
+Liberty has no figure for them.
 
 
 Hand-off views
@@ -696,8 +724,8 @@ Netlist, scan and parasitics
 
 ``scan_chains.txt`` is traced from the hand-off netlist. It gives for each of
 the 20 chains its scan input and output, its clock, its length, whether it
-inverts, and its first and last flop. Chains 0 to 18 shift on ``clk`` with 597
-or 598 flops, and chain 19 on ``reg_clk`` with 83. Chains 8, 18 and 19 invert.
+inverts, and its first and last flop. Chains 0 to 18 shift on ``clk`` with 578
+to 616 flops, and chain 19 on ``reg_clk`` with 83 (the table under Scan).
 To shift, hold ``scan_en`` at 1 and ``rst_n`` and ``reg_rst_n`` at 1, and run
 both clocks at 10 ns. Apply ``scan_in`` on the falling edge. The shift mode's
 SDC holds the timing of this set-up.

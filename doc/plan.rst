@@ -643,9 +643,10 @@ beside it drives the pin (25 fF), because the strongest ICG of the kit reaches
 86 ps on that load at SS. The gate hangs on the nearest tap, and the builder
 balances it with that tap's registers. Where it does so with a delay buffer of
 its own between the macro's buffer and the pin, that buffer is taken out again,
-so the macro is clocked about 20 ps ahead of its registers at SS (18 to 26 ps
-in run 21). On the final layout of run 21 these are the three sense banks,
-context banks 1 and 3, segment banks 1, 3, 5 and 7 and the NCQ table. A macro's inputs have a hold time
+so the macro is clocked ahead of its registers. In release 1.3 (run 23) these
+are the three sense banks, context banks 1 and 3 and segment banks 1, 3, 5 and
+7, which come 13 to 57 ps ahead of the registers' median arrival at SS, while
+the other eight macros stay balanced with their registers. A macro's inputs have a hold time
 of 50 ps, while on the routed layout of run 21 they keep 203 ps of setup slack
 or more at SS and the enables of the macros' clock gates 217 ps, so an early
 macro clock saves delay cells and costs nothing that binds.
@@ -678,8 +679,9 @@ path between them is a synchronizer or a qualified crossing.
 
 The macros need 50 ps of hold on every input at every corner. The first plan
 expected one or two hold cells on about 2,600 macro inputs. With the early
-macro clocks and the hold repair described under Timing margins, about 270
-delay cells serve the macro inputs (run 21).
+macro clocks and the hold repair described under Timing margins, 938 delay
+cells serve the macro inputs in release 1.3 (run 23), most of them on the
+segment banks that stay balanced.
 
 
 Power grid
@@ -743,8 +745,11 @@ that hold needs comes from the derates on the part of two clock paths that
 they do not share. Clock reconvergence pessimism removal gives back the shared
 part, so two registers on one leaf need nothing, while two registers whose
 clocks part near the root differ by about 0.18 of their remaining latency, up
-to about 30 ps at FF, and every check keeps 10 ps of uncertainty on top. The first registers behind the input pins pay the same against
-the clock path of the port budgets' reference register. The hold cells
+to about 30 ps at FF, and every check keeps 10 ps of uncertainty on top. The
+first registers behind the input pins pay the same against the clock path of
+the port budgets' reference register. They are clocked at the mean arrival,
+and could come up to 5% of the period ahead of it within the clock check,
+which release 1.3 has not tried. The hold cells
 therefore follow the tree: shift paths take none within a leaf (see Test), the
 macros are clocked early (see Clocking), and the rest are repaired.
 
@@ -768,7 +773,8 @@ Register port    5,000    2,500     2,500   150          30        2,320
 ================ ======== ========= ======= ============ ========= ========
 
 All figures are in ps. "Skew" is the allowance for clock skew between the port
-registers, which the sign-off's clock check holds to 30 ps of the mean arrival.
+registers. The sign-off's clock check holds each port register within 5% of the
+period (55.6 ps) of the mean arrival, and the plan keeps them within 30 ps.
 The early and late derates on the port registers' clock paths come on top and
 are timed in the slack itself. The port layer's 326 ps are the tightest.
 

@@ -209,10 +209,11 @@ The project's own checks
 These run with ``make checks check-floorplan check-cases check-handoff`` on the
 final layout, and ``make signoff`` runs them after the sign-off. Each has a kept
 bad input in tests/cases that must make it fail with a stated message. In the
-release 1.2 rebuild (run 20, commit 32e66e1) every check passed, and the bad
-inputs of the scan, reset, grade, power-source and hand-off checks each failed
-as they should. Those of the floorplan check (``make check-floorplan-cases``)
-ran in ``.ci/run`` on the same commit and failed as they should. The bench-run
+release 1.3 rebuild (run 23, commit 7297e2a) every check passed, and the bad
+inputs of the scan, reset, grade, power-source, hold-cell, leakage and
+hand-off checks each failed as they should. Those of the floorplan check
+(``make check-floorplan-cases``) ran in ``.ci/run`` on the same commit and
+failed as they should. The bench-run
 check is seen to fail on its planted fault in the sign-off's faults check.
 
 ============== ================================================== ==========================
@@ -233,7 +234,10 @@ Power sources  Every feed point of the IR-drop analysis lies on   sources_off_st
                a wire or pin of its own net
 Floorplan      Utilization, keep-outs, pin sides, macro           floorplan_context_bank_mx,
                orientation, chains and routing layers of the      floorplan_signal_m8,
-               placed design                                      floorplan_vq_pin_north
+               placed design, and each interface in one span of   floorplan_vq_pin_north,
+               its edge with its buses in bit order               floorplan_pl_rsp_split,
+                                                                  floorplan_pl_rsp_gap,
+                                                                  floorplan_bits_swapped
 Hand-off       The LEF's pins against the DEF, each timing model  handoff_lef_pin_west,
                against flat timing at its ports, and the resolved handoff_model_optimistic,
                constraints, timed afresh with the hand-off        handoff_slack_off,
@@ -244,13 +248,17 @@ Bench run      One bench run on the RTL in the simulator, with    the planted fa
 Hold cells     At most 6,000 hold cells in the final layout,      cells_hold_over_limit,
                counted by class with ``scripts/cell_count.py``.   cells_layout_cut_short
                A layout that cannot be read in full fails.
+Leakage        The leakage at SS and TT by class and flavour      leakage_flop_without_figure
+               (``make leakage``). A cell without a leakage
+               figure, or a missing Liberty or layout, fails.
 ============== ================================================== ==========================
 
 The hold-cell limit is release 1.3's own target, not one of the
 specification's, and is set once as ``CHECK_MAX_HOLD_CELLS`` in
 scripts/checks.mk. The check came after run 20. On the release 1.2 layout
 (commit 32e66e1), ``make check-cells`` at commit 0065496 fails with 11,906
-hold cells and passes with the limit raised to 12,000. Its bad inputs fail as
+hold cells and passes with the limit raised to 12,000. On release 1.3 (run
+23) it passed with 3,449. Its bad inputs fail as
 they should on that layout. One adds 6,001 delay cells under hold names (17,907 in all), and
 the other stops halfway through the nets. A cell counts as a hold cell by its
 name (``hold`` and a number) or its master (HB), so a layout from before hold

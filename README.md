@@ -8,100 +8,99 @@ frames and Set Device Bits FISes back into used-ring completions. It is one flat
 block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
 512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of release 1.1 and 1.2](doc/layout.png)
+![Floorplan of release 1.3](doc/layout.png)
 
-The block as built in run 17, the rebuild of release 1.1 (commit c2ab02d),
-288.6 by 192.2 um, drawn without its routing. Release 1.2 rebuilt the same
-layout (run 20, final DEF equal byte for byte). The eight segment and four
+The block as built in run 23, the rebuild of release 1.3 (commit 7297e2a),
+288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
 grey in the band between them. Each macro's pin edge is drawn heavier, and the
-signal pins are coloured by interface. The clock tree alone is in
-[doc/layout_clock.png](doc/layout_clock.png).
+signal pins are coloured by interface, each interface in one span of its edge.
+The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
 
 ## Targets and results
 
-Release 1.2 figures are from run 20 (runs/20-release-1.2.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit 32e66e1, from a fresh clone with an empty
-build folder. Release 1.1 figures are from run 17 on commit c2ab02d. Release
-1.2 changed the testbench and the hand-off constraints only, so the layout and
-its figures are release 1.1's. Slacks through the macros, the power and the
-drop rest on typical-only macro views and are estimates.
+Release 1.3 figures are from run 23 (runs/23-release-1.3.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit 7297e2a, from a fresh clone with an empty
+build folder. Release 1.2 figures are from run 20 on commit 32e66e1, whose
+layout was release 1.1's. Slacks through the macros, the power and the drop
+rest on typical-only macro views and are estimates.
 
-| Target | Requirement | Release 1.2, run 20 | Release 1.1, run 17 |
+| Target | Requirement | Release 1.3, run 23 | Release 1.2, run 20 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +32.2 ps | +32.2 ps |
-| Hold at SS and FF | met | +25.8 ps (SS), +5.4 ps (FF) | same |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +42.1 ps | +32.2 ps |
+| Hold at SS and FF | met | +7.3 ps (SS), +6.3 ps (FF) | +25.8 ps (SS), +5.4 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +735 ps | +735 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 42.1 ps | same |
-| Clock nets above the leaf buffers | M6 and M7 only | all 69 nets | same |
-| SLVT share | at most 25% | 1.2% (807 of 66,836 cells) | same |
+| Scan shift, both clocks | 10 ns | setup slack +744 ps | +735 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 28.9 ps | met; 42.1 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | all 81 nets | all 69 nets |
+| SLVT share | at most 25% | 4.3% (2,542 cells) | 1.2% (807 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 2.39% (16.7 mV) at 85 um bumps | same |
-| Scan chains | at most 800 flops | 20 chains, longest 598 | same |
+| Static IR drop per rail | at most 2.5% | 2.39% (16.7 mV) at 85 um bumps | 2.39% (16.7 mV) |
+| Scan chains | at most 800 flops | 20 chains, longest 616 | 20 chains, longest 598 |
 | Command and completion interval | 8 cycles each | 5.64 and 5.64 | same |
 | Completion latency | at most 8 cycles | 8 | 8 |
-| Cells as placed | about 48,000 | 38,393 logic cells (sign-off count); 66,836 with buffers, inverters and hold cells | same |
+| Cells as placed | about 48,000 | 38,393 logic cells (sign-off count); 59,247 with buffers, inverters and hold cells | 38,393; 66,836 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 25 of 30 (83.3%), open |
-| Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 18 of 20 (90%) |
-| Hand-off shift timing against the sign-off | within 5 ps, no register unclocked | +0.17 ps at SS, 0 unclocked | +6.25 ps, 9,085 unclocked, open |
-| Power at TT, workload (release 1.1 goal) | at most 65 mW | 48.6 mW | 48.6 mW |
-| Placed cells (release 1.1 goal) | at most 70,000 | 66,836 | 66,836 |
+| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 26 of 30 |
+| Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
+| Placed cells (release 1.3 goal) | at most 61,000 | 59,247 | 66,836 |
+| Hold cells (release 1.3 goal) | at most 6,000 | 3,449 | 11,906 |
+| Power at TT, workload (release 1.1 goal) | at most 65 mW | 49.1 mW | 48.6 mW |
+| Clock latency at SS | | 269.6 ps | 283.5 ps |
+| Port register skew, `clk` | within 5% of the period | 16.8 ps (FF) | 14.6 ps |
 
 Power by class at TT on the workload: macros 38.1 mW (of which the
-specification's allowance is 32 mW), sequential 4.5, clock tree 3.0,
-combinational 3.0 and leakage 2.3 mW. Release 1.0 drew 94.4 mW
-(runs/17-release-1.1.rst compares the two).
+specification's allowance is 32 mW), sequential 4.5, clock tree 3.3,
+combinational 3.1 and leakage 2.3 mW.
+
+Four figures are worse than release 1.2's, for these reasons. Hold at SS fell
+from +25.8 to +7.3 ps because the hold repair now mends only the ends that miss
+its margin at FF, where hold binds, and no longer pads the rest. Power rose by
+0.5 mW, mostly in the clock tree (907 cells against 828), which the tree
+builder grew on the placement of the new pin spans. The port registers' skew
+rose by 2.2 ps to 16.8 ps, against the clock check's 55.6 ps. SLVT grew to
+4.3% of the cells, which setup repair took when it aimed 45 ps past the clock
+in place of 10 ps (runs/21-hold-cells.rst).
 
 ## Status
 
-The block is signed off as release 1.2 (commit 32e66e1). From one fresh clone
+The block is signed off as release 1.3 (commit 7297e2a). From one fresh clone
 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` and the
 release run `signoff run signoff/rundu_vst.toml --release` both ended
 `SIGNOFF PASS`, and every one of the project's own checks passed, with each
-kept bad input failing as it should (runs/20-release-1.2.rst). Nothing stands
-in the open items.
+kept bad input failing as it should (runs/23-release-1.3.rst). Both goals of
+the release are met. Nothing stands in the open items.
 
 Closed: the testbench and coverage, both mutant draws, equivalence of the
 synthesized, placed and routed netlists, crossings, setup and hold in both
 modes at every corner, slew and capacitance, placement, routing, DRC and LVS
 (against the macros' LEF pins, since the kit has no LVS deck), the grid and
-static drop, both release 1.1 goals, the four planted-fault entries, the lock, and
+static drop, the release goals, the four planted-fault entries, the lock, and
 the project's scan shift, reset-unknown, grade with the clock-layer rule,
-power-source, floorplan and hand-off checks.
+power-source, floorplan with the pin spans, hold-cell and hand-off checks.
 
-Release 1.2 closed the two items that release 1.1 left open:
+Release 1.3 took the hold cells out at their cause and gave every interface
+one pin span (runs 21 and 22):
 
-- The errors run now sends repeated, stray and double-SDB messages for tags of
-  every 32-tag group on SAS and SATA targets, and the apply run fills, drains
-  and refills target 0 at a depth of 256. The two survivors that the ports
-  can show are caught, and are kept as planted faults
-  (runs/18-survivor-tests.rst).
-- The hand-off shift constraints hold `set_logic_dc` on the clock gates' test
-  enables, so that a static timer with the kit's Liberty passes the rising
-  clock edge through them. Release 1.1's shift files left 9,085 register clock
-  pins unclocked. The hand-off check now counts them in every mode and corner
-  (runs/19-handoff-shift-timing.rst).
-- A second planted-fault entry shows that the NCQ tag assertion itself fires
-  on the allocator fault, not only the scoreboard (doc/verification.rst).
-
-Release 1.1 took power and cells out of the block (runs 12 to 16):
-
-- Every SRAM macro is clocked through a clock gate enabled by its accesses.
-  The kit's SRAM model charges its clock pin at every edge, where a production
-  SRAM gates its own clock when deselected, so most of the 37 mW that this saves
-  is the model's and the rest is the toggling of the macro clock nets.
-- 247 clock gates in the RTL units clock 6,897 registers only when they load,
-  which also takes their hold multiplexers out (runs/14-register-clock-gates.rst).
-- The core clock tree is four levels shallower: 283.5 ps of latency at SS,
-  against 349.0 ps (runs/13-clock-tree-depth.rst).
-- Scan flops are placed as SDFHx2 in LVT, which cut the data-net repair
-  buffers from 16,621 to 10,623 (runs/15-data-net-repair.rst).
-- The static drop passes at an 85 um bump checkerboard, which is now the chip's
-  requirement (doc/integration.rst, Power).
+- The hold cells did not come from late gated branches: at FF the gated and
+  ungated registers have the same median clock arrival. They came from the
+  early and late derates on the part of two clock paths that is not shared.
+  The scan chains are therefore stitched again by clock leaf once the tree is
+  built, which took the shift paths' delay cells from 6,731 to about 400.
+- The tree builder's own delay buffers on nine macro branches are taken out,
+  so those macros are clocked 13 to 57 ps ahead of the registers at SS, since
+  their inputs have a 50 ps hold time and over 200 ps of setup slack.
+- Hold is repaired once at global route and on the routed layout, at the ends
+  that miss an 11 ps margin alone. The margin comes from the measured gap
+  between the flow's extraction and the sign-off's on the same layout, and the
+  repair's default padding of ends that meet it took over half the cells.
+- Every interface's pins stand in one span of their edge in bit order, placed
+  by script, and the floorplan check holds each span. The pins moved from
+  release 1.2 (doc/integration.rst, Pins).
+- Leakage at SS is measured by class (doc/integration.rst, Power), and the
+  plan gives the allocator's select at 24 and 48 targets.
 
 Known weaknesses, each written up where named:
 
@@ -117,22 +116,46 @@ Known weaknesses, each written up where named:
 - A chip team that times shift mode from its own SDC with the kit's Liberty
   must leave the clock gates' test enables unknown, as the hand-off files do
   (doc/integration.rst, Hand-off views).
-- Hold cells rose from 8,908 to 11,906 in release 1.1. The shallower tree
-  alone took them to 6,744, but the gated branches reach their registers later
-  than the ungated flops that feed them (runs/16-power-and-area.rst).
-- The tree is 283.5 ps at SS, not the 250 ps aimed at. The trunk's long nets
-  still cost about 40 ps a level (runs/13-clock-tree-depth.rst).
-- The static drop at 85 um keeps 0.11 points of margin on VDD, and 90 um fails.
-- 26 bits of `pl_rsp_data` were placed at the north east corner, away from the
-  rest of their group (doc/integration.rst, Pins).
-- The count as placed, 66,836, is still far above the estimate of 48,000,
-  mainly data-net repair, inverters behind QN-only scan flops and hold cells.
-- Leakage at SS is not checked, and the LVT scan flops leak more there.
+- The first registers behind the input pins still take about 740 delay cells.
+  They are clocked at the mean arrival, and clocking them up to 5% of the
+  period early, which the clock check allows, was not tried
+  (runs/21-hold-cells.rst).
+- The other eight macros keep the tree builder's balance with their
+  registers, and their inputs take most of the 938 delay cells on macro pins.
+- The flow's own extraction reads about 9% more wire capacitance than the
+  sign-off's, so its hold margin and setup target carry that gap.
+- The project's equivalence check in CI proves the placed netlist, before the
+  scan restitch. A fault of the restitch shows only in the sign-off's
+  equivalence check, as one did in run 21.
+- The scan wiring between flops grew from 14,128 to about 25,000 um, since
+  the chains follow the clock leaves.
+- The static drop at 85 um keeps 0.11 points of margin on VDD, at the NCQ
+  table, and a span at the north east corner put it over.
+- The tree is 269.6 ps at SS, not the 250 ps aimed at.
+- The count as placed, 59,247, is still above the estimate of 48,000, mainly
+  data-net repair and inverters behind QN-only scan flops.
+- The kit gives the macros a typical view only, so their leakage at SS is not
+  known (doc/integration.rst, Power).
 - The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
   allocator never meets an allocation and a release of one target in the same
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
   (doc/protocol_models.rst).
+
+## Release 1.3
+
+Release 1.3 is commit 7297e2a, built from a fresh clone with an empty build
+folder (runs/23-release-1.3.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the hand-off views in 39 min and ended `SIGNOFF PASS`, with
+29 checks passed and every project check passed. The release run, `signoff run
+signoff/rundu_vst.toml --release`, took 23 min and ended:
+
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both goals of the release are met, 59,247 placed cells against at most 61,000
+and 3,449 hold cells against at most 6,000. The final DEF has the SHA-256
+e9c4c2f7..., and the layout repeats from the committed files. Release 1.3 is
+signed off.
 
 ## Release 1.2
 
@@ -145,8 +168,8 @@ signoff/rundu_vst.toml --release`, took 21 min and ended:
     SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The final DEF equals release 1.1's (SHA-256 07f22464...), and every figure of
-the table above equals release 1.1's but the mutant draws and the hand-off
-comparison. Release 1.2 is signed off.
+the release 1.2 column above equals release 1.1's but the mutant draws and the
+hand-off comparison. Release 1.2 is signed off.
 
 ## Release 1.1
 
@@ -190,6 +213,9 @@ change no output or need a state that the design never reaches
 | `make backend` | Layout from synthesis to GDS in build/flow |
 | `make model` | The protocol models (outside CI) |
 | `make check-bench-run` | One bench run on the RTL in the simulator (`CHECK_BENCH_RUN=+test=NAME`, the workload by default), with its failures and their scopes printed |
+| `make hold-classes` | Hold cells of the final layout by the endpoint that each serves, with the mode and corner that needed them and the clock arrivals at FF |
+| `make clock-arrivals` | The spread of clock arrivals at the registers and macros, gated and ungated, at FF and SS |
+| `make leakage` | Leakage of the final layout at SS and TT by cell class and threshold flavour (also run by `make signoff`) |
 | `make ir-sweep` | The static drop at bump checkerboards from 50 to 100 um, after a sign-off run |
 | `make layout-picture` | The pictures above |
 

@@ -101,6 +101,14 @@ Longest scan chain                  598           616
 Router and DRC violations           0, 0          0, 0
 =================================== ============= =============
 
+Four figures are worse than release 1.2's. Hold at SS fell because hold
+repair now mends only the ends that miss its margin at FF, where hold binds,
+and no longer pads the others. The power rose by 0.5 mW, 0.38 mW of it in the
+clock tree, which the tree builder grew by 79 cells on the placement of the
+new pin spans. The port register skew rose by 2.2 ps, against the clock
+check's 55.6 ps. The SLVT share and the cells' leakage at SS rose because
+setup repair aims 45 ps past the clock (run 21).
+
 Hold cells by the endpoint that each serves (``make hold-classes`` on the
 release layout)::
 

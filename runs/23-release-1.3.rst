@@ -72,8 +72,11 @@ The release run ended::
   SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Every bad input in tests/cases failed as it should. The floorplan check's bad
-inputs (``make check-floorplan-cases``) are not part of ``make signoff``; they
-ran in ``.ci/run`` on a fresh clone of the same commit (see below).
+inputs (``make check-floorplan-cases``) are not part of ``make signoff``. They
+ran in ``.ci/run`` on a fresh clone of commit 136911f, which differs from
+7297e2a in documents, pictures and the recorded figures only, with an empty
+HOME: all six of its steps passed in 6 min 40 s, and each of the six floorplan
+bad inputs failed as it should.
 
 Before and after
 ----------------

@@ -11,6 +11,7 @@ include scripts/checks.mk
 -include tools/handoff.mk
 -include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/eco.mk
 
 .PHONY: all ci model signoff signoff-function signoff-early handoff
 

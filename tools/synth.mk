@@ -25,16 +25,17 @@ $(SYNTH_DIR)/rundu_vst.v: tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) 
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
 # The scan outputs are taken off both sides, since the RTL ties them low and the layout stitches the chains.
+# $(1) netlist, $(2) run folder, and optionally $(3) the RTL and $(4) the synthesis folder whose stages give hints
 define eqcheck_netlist
 	rm -rf $(2)
 	mkdir -p $(2)/reference $(2)/netlist
 	gatesyn ref --top rundu_vst $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
-		--findings $(2)/reference/findings.txt -o $(2)/reference/rundu_vst.v $(SYNTH_SOURCES) \
+		--findings $(2)/reference/findings.txt -o $(2)/reference/rundu_vst.v $(or $(3),$(SYNTH_SOURCES)) \
 		> $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/\([(,]\s*\)scan_out,\s*/\1/' \
 		-e 's/output \[19:0\] scan_out;/wire [19:0] scan_out;/' \
 		$(1) > $(2)/netlist/rundu_vst.v
-	cp -r $(SYNTH_DIR)/stages $(2)/stages
+	cp -r $(or $(4),$(SYNTH_DIR))/stages $(2)/stages
 	libraries=$$(printf "'%s', " $(SYNTH_LIBERTY)); \
 		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml.in > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }

@@ -6,12 +6,12 @@ SIGNOFF_CONFIG = signoff/rundu_vst.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS)
 
+include scripts/eco.mk
 include tools/tools.mk
 include scripts/checks.mk
 -include tools/handoff.mk
 -include scripts/handoff.mk
 include scripts/pictures.mk
-include scripts/eco.mk
 
 .PHONY: all ci model signoff signoff-function signoff-early handoff
 

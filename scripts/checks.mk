@@ -147,10 +147,11 @@ check-cases:
 
 # Leakage of the final layout at SS and TT, by class and threshold flavour. No limit is set on it.
 LEAKAGE_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+LEAKAGE_FLOW_DIR ?= $(FLOW_DIR)
 
 .PHONY: leakage
 
 leakage:
 	mkdir -p $(CHECKS_DIR)/leakage
-	FLOW_HOME=$(LEAKAGE_FLOW_HOME) python3 scripts/leakage.py --flow-dir $(FLOW_DIR) --platform $(CHECK_PLATFORM) \
+	FLOW_HOME=$(LEAKAGE_FLOW_HOME) python3 scripts/leakage.py --flow-dir $(LEAKAGE_FLOW_DIR) --platform $(CHECK_PLATFORM) \
 	  --output $(CHECKS_DIR)/leakage

@@ -4,10 +4,18 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_SOURCE)/design.json
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_BASE_FLOW_DIR = $(BUILD)/flow
 
-.PHONY: eco-source
+# The patch changes only logic behind the decoder's registers, so only endpoints that read them are compared
+ECO_CHANGED_UNIT = u_decoder.
+
+.PHONY: eco-source eco-cone
 
 eco-source: $(ECO_DESIGN)
+eco-cone: $(ECO_PATCH_DIR)/patch.tcl
 
 # A patch that no longer applies exactly stops the build
 $(ECO_DESIGN): $(ECO_PATCHES) design.json scripts/eco_design.py $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
@@ -20,3 +28,14 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json scripts/eco_design.py $(wildcard rtl/*
 	done
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@.new
 	mv $@.new $@
+
+# The change's cone, from the routed release 1.3 netlist and the resynthesized patched RTL
+$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/cone.json &: $(ECO_BASE_FLOW_DIR)/final.v $(ECO_SYNTH_DIR)/rundu_vst.v \
+  scripts/eco_cone.py
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_cone.py --routed $(ECO_BASE_FLOW_DIR)/final.v --synthesized $(ECO_SYNTH_DIR)/rundu_vst.v \
+	  --liberty $(SYNTH_LIBERTY) --changed $(ECO_CHANGED_UNIT) --tcl $(ECO_PATCH_DIR)/patch.tcl.new \
+	  --report $(ECO_PATCH_DIR)/cone.json > $(ECO_PATCH_DIR)/cone.log 2>&1 \
+	  || { cat $(ECO_PATCH_DIR)/cone.log; rm -f $(ECO_PATCH_DIR)/patch.tcl.new; exit 1; }
+	cat $(ECO_PATCH_DIR)/cone.log
+	mv $(ECO_PATCH_DIR)/patch.tcl.new $(ECO_PATCH_DIR)/patch.tcl

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Finds the cells that a functional ECO must add to and remove from a routed netlist.
 
-Both netlists are simulated for one cycle from the same random register states, inputs and macro outputs. The
-endpoints (register D pins, macro inputs, clock-gate enables and outputs) whose values differ are the change. Each
-is driven anew from a copy of its cone in the resynthesized netlist, cut wherever a net of that cone has the same
-values as a net of the routed one, which is then used in its place. Cells of the routed netlist left with no load
-are removed. The match rests on simulation only; the equivalence proof of the ECO'd netlist is what confirms it.
+The endpoints (register D pins, macro inputs, clock-gate enables and outputs) whose logic reads a register of the
+changed unit are compared between the routed and the resynthesized netlist, cut at the same register outputs,
+inputs and macro outputs: first by one cycle of random simulation, then, where that finds no difference, by a
+proof in the SMT solver. Each endpoint that differs is driven anew from a copy of its cone in the new netlist,
+cut wherever a net of that cone has the same values as a net of the routed one and the solver proves them equal.
+Cells of the routed netlist left with no load are removed.
 """
 import argparse
 import collections
@@ -13,6 +14,7 @@ import gzip
 import hashlib
 import json
 import re
+import subprocess
 import sys
 
 import numpy as np
@@ -312,6 +314,138 @@ def endpoints(netlist, library):
     return found
 
 
+# Liberty functions as SMT terms
+def smt_term(text, operand):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()&|]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = disjunction()
+            take()
+            return term
+        if token in ("0", "1"):
+            return "false" if token == "0" else "true"
+        return operand(token)
+
+    def conjunction():
+        terms = [primary()]
+        while peek() in ("*", "&") or peek() not in (None, "+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return disjunction()
+
+
+class Solver:
+    """One solver session: nets are defined on first use, cut at the sources that both netlists share"""
+
+    def __init__(self, netlists, library, held, timeout_ms):
+        self.netlists = netlists
+        self.library = library
+        self.held = held
+        self.defined = set()
+        self.process = subprocess.Popen(["z3", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE, text=True)
+        self.send(f"(set-option :timeout {timeout_ms})")
+        self.checks = collections.Counter()
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def symbol(self, tag, net):
+        if net in ("const0", "const1"):
+            return "false" if net == "const0" else "true"
+        netlist = self.netlists[tag]
+        name, pin = netlist.driver[net]
+        if name == "port":
+            if pin in self.held:
+                return "false"
+            return self.declare(f"port:{pin}")
+        master, connections = netlist.cells[name]
+        cell = self.library[master]
+        if is_source(cell):
+            function = cell["outputs"][pin.split("[")[0]]
+            if cell["sequential"] and not cell["gate"] and function in ("IQN", "IQ"):
+                state = self.declare(f"register:{name}")
+                return f"(not {state})" if function == "IQN" else state
+            return self.declare(f"output:{name}/{pin}")
+        key = f"{tag}:{net}"
+        if key not in self.defined:
+            stack = [(net, False)]
+            while stack:
+                current, expanded = stack.pop()
+                current_key = f"{tag}:{current}"
+                if current_key in self.defined:
+                    continue
+                driver_name, driver_pin = netlist.driver[current]
+                driver_master, driver_connections = netlist.cells[driver_name]
+                inputs = [driver_connections[variable] for variable in
+                          re.findall(r"[A-Za-z_]\w*", self.library[driver_master]["outputs"][driver_pin])]
+                pending = [input_net for input_net in inputs if self.needs_definition(tag, input_net)]
+                if not expanded and pending:
+                    stack.append((current, True))
+                    stack.extend((input_net, False) for input_net in pending)
+                    continue
+                term = smt_term(self.library[driver_master]["outputs"][driver_pin],
+                                lambda variable: self.symbol(tag, driver_connections[variable]))
+                self.send(f"(define-fun |{current_key}| () Bool {term})")
+                self.defined.add(current_key)
+        return f"|{key}|"
+
+    def needs_definition(self, tag, net):
+        if net in ("const0", "const1"):
+            return False
+        netlist = self.netlists[tag]
+        name, _ = netlist.driver[net]
+        if name == "port" or is_source(self.library[netlist.cells[name][0]]):
+            return False
+        return f"{tag}:{net}" not in self.defined
+
+    def declare(self, name):
+        if name not in self.defined:
+            self.send(f"(declare-const |{name}| Bool)")
+            self.defined.add(name)
+        return f"|{name}|"
+
+    def equal(self, first, second, complement=False):
+        """'unsat' where the two terms are equal (or complements) under every input, else 'sat' or 'unknown'"""
+        relation = "=" if complement else "xor"
+        self.send(f"(push 1) (assert ({relation} {first} {second})) (check-sat) (pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        self.checks[answer] += 1
+        return answer
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
@@ -319,6 +453,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_en"])
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--changed", required=True,
+                        help="start of the names of the changed unit's registers, such as u_decoder.")
+    parser.add_argument("--timeout-ms", type=int, default=20000)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -335,8 +472,66 @@ def main():
     missing = sorted(set(new_ends) - set(routed_ends))
     if missing:
         raise SystemExit(f"{len(missing)} endpoints of the new netlist are not in the routed one, such as {missing[:5]}")
-    changed = sorted(end for end, net in new_ends.items()
-                     if not np.array_equal(new_values[net], routed_values[routed_ends[end]]))
+    # Only logic that reads the changed unit's registers can change
+    def reader(netlist):
+        memo = {}
+
+        def reads(net):
+            if net in memo:
+                return memo[net]
+            memo[net] = False
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return False
+            master, connections = netlist.cells[driver[0]]
+            cell = library[master]
+            if is_source(cell):
+                memo[net] = driver[0].startswith(arguments.changed)
+                return memo[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                name, _ = netlist.driver[current]
+                master, connections = netlist.cells[name]
+                inputs = [input_net for pin, input_net in connections.items() if pin in library[master]["inputs"]]
+                unknown = [input_net for input_net in inputs if input_net not in memo]
+                if unknown:
+                    for input_net in unknown:
+                        driver = netlist.driver.get(input_net)
+                        if driver is None or driver[0] == "port":
+                            memo[input_net] = False
+                        elif is_source(library[netlist.cells[driver[0]][0]]):
+                            memo[input_net] = driver[0].startswith(arguments.changed)
+                        else:
+                            memo[input_net] = None
+                            stack.append(input_net)
+                    continue
+                memo[current] = any(memo[input_net] for input_net in inputs)
+                stack.pop()
+            return memo[net]
+        return reads
+
+    routed_reads = reader(routed)
+    new_reads = reader(synthesized)
+    candidates = sorted(end for end, net in new_ends.items() if new_reads(net) or routed_reads(routed_ends[end]))
+    solver = Solver({"routed": routed, "new": synthesized}, library, set(arguments.hold), arguments.timeout_ms)
+    changed = []
+    proofs = collections.Counter()
+    for end in candidates:
+        new_net_name = new_ends[end]
+        routed_net_name = routed_ends[end]
+        if not np.array_equal(new_values[new_net_name], routed_values[routed_net_name]):
+            # The solver must agree with the simulation, or its terms are wrong
+            answer = solver.equal(solver.symbol("new", new_net_name), solver.symbol("routed", routed_net_name))
+            if answer != "sat":
+                raise SystemExit(f"the solver answers {answer} for {end}, which differs in simulation")
+            changed.append(end)
+            proofs["simulation"] += 1
+            continue
+        answer = solver.equal(solver.symbol("new", new_net_name), solver.symbol("routed", routed_net_name))
+        proofs[answer] += 1
+        if answer != "unsat":
+            changed.append(end)
 
     # Routed nets by their values, preferring register outputs, then nets that no buffer drives
     def rank(net):
@@ -384,11 +579,12 @@ def main():
             return resolved[net]
         if not constant or driver_master.startswith("TIE"):
             match = by_value.get(value.tobytes())
-            if match is not None:
+            if match is not None and solver.equal(solver.symbol("new", net), solver.symbol("routed", match)) == "unsat":
                 resolved[net] = match
                 return match
             complement = by_value.get((~value).tobytes())
-            if complement is not None and not constant:
+            if complement is not None and not constant and solver.equal(
+                    solver.symbol("new", net), solver.symbol("routed", complement), complement=True) == "unsat":
                 output = new_net()
                 counter["cell"] += 1
                 added_cells.append((f"{arguments.prefix}cell_{counter['cell']}", INVERTER,
@@ -487,8 +683,14 @@ def main():
         "added_by_master": dict(sorted(masters.items())),
         "removed_by_master": dict(sorted(collections.Counter(routed.cells[name][0] for name in removed).items())),
         "matched_nets": sum(1 for net in resolved if not resolved[net].startswith(arguments.prefix)),
+        "endpoints_read_changed_unit": len(candidates),
+        "endpoint_verdicts": dict(proofs),
+        "solver_answers": dict(solver.checks),
     }
     json.dump(report, open(arguments.report, "w"), indent=1)
+    print(f"ECO cone: {len(candidates)} endpoints read {arguments.changed}*, {proofs['simulation']} differ in "
+          f"simulation, {proofs['unsat']} proved equal, {proofs['sat']} proved different, "
+          f"{proofs['unknown']} undecided (taken as changed)")
     print(f"ECO cone: {len(changed)} endpoints change, {len(added_cells)} cells added, {len(removed)} removed, "
           f"{len(rewires)} pins rewired, {report['matched_nets']} nets of the new netlist matched")
 

@@ -1,6 +1,8 @@
 # Hand-off views for chip integration, taken from the final layout into one folder, and their checks
 
 HANDOFF_DIR ?= $(BUILD)/handoff
+# The ECO'd layout is handed off. HANDOFF_FLOW_DIR=$(BUILD)/flow gives release 1.3's views.
+HANDOFF_FLOW_DIR ?= $(ECO_FLOW_DIR)
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 HANDOFF_THREADS ?= 2
 HANDOFF_MODES = func shift
@@ -9,7 +11,7 @@ STA ?= sta
 STA_RUN = $(STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
-SIGNOFF_REPORT ?= $(BUILD)/signoff/rundu_vst/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/rundu_vst_eco/report.json
 
 HANDOFF_NETLIST = $(HANDOFF_DIR)/rundu_vst.v
 HANDOFF_SPEF = $(HANDOFF_DIR)/rundu_vst.spef
@@ -26,19 +28,19 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rundu_vst.gds rundu_vst.def rundu_vs
   check-handoff-cases
 
 # Layout, DEF and netlist as the flow wrote them
-$(HANDOFF_DIR)/rundu_vst.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/rundu_vst.gds: $(HANDOFF_FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/rundu_vst.def: $(FLOW_DIR)/final.def
+$(HANDOFF_DIR)/rundu_vst.def: $(HANDOFF_FLOW_DIR)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/rundu_vst.v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/rundu_vst.v: $(HANDOFF_FLOW_DIR)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/rundu_vst.lef: $(FLOW_DIR)/final.lef
+$(HANDOFF_DIR)/rundu_vst.lef: $(HANDOFF_FLOW_DIR)/final.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -64,9 +66,9 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_NETLIST) scripts/scan_table.py scripts
 # models come from the views script run again on the hand-off SPEF (tools/handoff.mk).
 $(HANDOFF_DIR)/rundu_vst_slow.lib: HANDOFF_CORNER_NAME = SS, 0.63 V, 100 C, with OCV and end-of-life aging
 $(HANDOFF_DIR)/rundu_vst_fast.lib: HANDOFF_CORNER_NAME = FF, 0.77 V, 0 C, with OCV
-$(HANDOFF_DIR)/rundu_vst_%.lib: $(HANDOFF_REPORTS)/views_%.lib $(FLOW_DIR)/views.sdc scripts/handoff_liberty.py
+$(HANDOFF_DIR)/rundu_vst_%.lib: $(HANDOFF_REPORTS)/views_%.lib $(HANDOFF_FLOW_DIR)/views.sdc scripts/handoff_liberty.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_liberty.py --model $< --sdc $(FLOW_DIR)/views.sdc --corner "$(HANDOFF_CORNER_NAME)" \
+	python3 scripts/handoff_liberty.py --model $< --sdc $(HANDOFF_FLOW_DIR)/views.sdc --corner "$(HANDOFF_CORNER_NAME)" \
 	  --output $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
@@ -101,17 +103,17 @@ $(HANDOFF_REPORTS)/signoff_slack.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HA
 	mv $@.new $@
 
 # Port slack of each model against flat timing of the layout, under the constraints that the model was written from
-$(HANDOFF_REPORTS)/ports_flat_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(FLOW_DIR)/views.sdc scripts/model_ports.tcl
+$(HANDOFF_REPORTS)/ports_flat_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_FLOW_DIR)/views.sdc scripts/model_ports.tcl
 	mkdir -p $(HANDOFF_REPORTS)
-	HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=flat HANDOFF_VIEWS_SDC=$(FLOW_DIR)/views.sdc HANDOFF_WORK=$(HANDOFF_REPORTS) \
+	HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=flat HANDOFF_VIEWS_SDC=$(HANDOFF_FLOW_DIR)/views.sdc HANDOFF_WORK=$(HANDOFF_REPORTS) \
 	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_PORT_TABLE=$@.new \
 	  $(STA_RUN) scripts/model_ports.tcl > $(HANDOFF_REPORTS)/ports_flat_$*.log 2>&1 \
 	  || { grep -E '^Error' $(HANDOFF_REPORTS)/ports_flat_$*.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF_REPORTS)/ports_model_%.txt: $(HANDOFF_DIR)/rundu_vst_%.lib $(FLOW_DIR)/views.sdc scripts/model_ports.tcl
+$(HANDOFF_REPORTS)/ports_model_%.txt: $(HANDOFF_DIR)/rundu_vst_%.lib $(HANDOFF_FLOW_DIR)/views.sdc scripts/model_ports.tcl
 	mkdir -p $(HANDOFF_REPORTS)
-	HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=model HANDOFF_VIEWS_SDC=$(FLOW_DIR)/views.sdc HANDOFF_WORK=$(HANDOFF_REPORTS) \
+	HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=model HANDOFF_VIEWS_SDC=$(HANDOFF_FLOW_DIR)/views.sdc HANDOFF_WORK=$(HANDOFF_REPORTS) \
 	  HANDOFF_MODEL=$< HANDOFF_PORT_TABLE=$@.new \
 	  $(STA_RUN) scripts/model_ports.tcl > $(HANDOFF_REPORTS)/ports_model_$*.log 2>&1 \
 	  || { grep -E '^Error' $(HANDOFF_REPORTS)/ports_model_$*.log; rm -f $@.new; exit 1; }

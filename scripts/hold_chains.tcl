@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 
 # Hold cells as the cell count names them: repair's hold buffers and every delay cell
 set block [ord::get_db_block]
+set hold_names {}
 set hold_outputs {}
 set channel [open $output_dir/cells.txt w]
 foreach inst [$block getInsts] {
@@ -35,6 +36,7 @@ foreach inst [$block getInsts] {
     lappend loads [$bterm getName]
   }
   puts $channel [join [list $name $master [$input_net getName] [$output_net getName] {*}$loads] "\t"]
+  lappend hold_names $name
   lappend hold_outputs [get_pins $name/Y]
 }
 close $channel
@@ -48,3 +50,39 @@ foreach corner {fast slow} {
   report_checks -path_delay min -through $hold_outputs -corner $corner -format json -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint > $output_dir/${mode}_$corner.json
 }
+
+# A hold cell on a side branch of an endpoint, whose worst path runs through another hold cell, is on none of these
+# paths. Each such cell gets the worst path through itself, one JSON document a cell.
+set on_paths {}
+foreach corner {fast slow} {
+  set channel [open $output_dir/${mode}_$corner.json]
+  foreach {match instance} [regexp -all -inline {"instance": "([^"]*)"} [read $channel]] {
+    dict set on_paths $instance 1
+  }
+  close $channel
+}
+set side_cells {}
+set untimed 0
+foreach name $hold_names {
+  if {[dict exists $on_paths $name]} {
+    continue
+  }
+  if {[get_property [get_pins $name/Y] slack_min] eq "INF"} {
+    incr untimed
+  } else {
+    lappend side_cells $name
+  }
+}
+puts "Hold cells on side branches: [llength $side_cells], on no timed path in this mode: $untimed"
+foreach corner {fast slow} {
+  close [open $output_dir/${mode}_${corner}_side.json w]
+  foreach name $side_cells {
+    report_checks -path_delay min -through [get_pins $name/Y] -corner $corner -format json \
+      >> $output_dir/${mode}_${corner}_side.json
+  }
+}
+
+# The margin that hold repair keeps, to weigh each side cell by
+set channel [open $output_dir/hold_margin.txt w]
+puts $channel $hold_margin
+close $channel

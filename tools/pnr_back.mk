@@ -117,9 +117,13 @@ $(FLOW_DIR)/final.png $(FLOW_DIR)/final_clock.png &: $(FLOW_DIR)/final.def flow/
 # Reports on the final layout, outside the checks: hold cells by the endpoint that each serves, in both modes at
 # both corners, and the clock arrivals at the registers and macros
 HOLD_DIR ?= $(BUILD)/hold
-.PHONY: hold-classes clock-arrivals
+.PHONY: hold-classes hold-history clock-arrivals
 
-hold-classes: $(FLOW_DIR)/final.odb
+# A layout in another folder, such as a release's, is read as it stands and never rebuilt
+OWN_LAYOUT = $(if $(filter $(abspath $(BUILD)/flow),$(abspath $(FLOW_DIR))),$(FLOW_DIR)/final.odb)
+
+hold-classes: $(OWN_LAYOUT)
+	@test -f $(FLOW_DIR)/final.odb || { echo "FAIL: no $(FLOW_DIR)/final.odb"; exit 1; }
 	@mkdir -p $(HOLD_DIR)
 	for mode in func shift; do \
 	  HOLD_OUTPUT=$(HOLD_DIR) HOLD_MODE=$$mode HOLD_DB=$(FLOW_DIR)/final.odb HOLD_SDC=constraints/$$mode.sdc \
@@ -128,6 +132,18 @@ hold-classes: $(FLOW_DIR)/final.odb
 	    || { tail -5 $(HOLD_DIR)/$$mode.log; exit 1; }; \
 	done
 	python3 scripts/hold_classes.py $(HOLD_DIR) --groups 20 | tee $(HOLD_DIR)/classes.txt
+
+# The cells of each stage's database, to tell where the hold cells came from; reads the files of hold-classes
+HISTORY_STAGES = cts grt route eco final
+
+hold-history: hold-classes
+	for stage in $(HISTORY_STAGES); do \
+	  test -f $(FLOW_DIR)/$$stage.odb || { echo "FAIL: no $(FLOW_DIR)/$$stage.odb"; exit 1; }; \
+	  HISTORY_DB=$(FLOW_DIR)/$$stage.odb HISTORY_OUTPUT=$(HOLD_DIR)/history_$$stage.txt $(LAYPNR) \
+	    -threads $(PNR_THREADS) -no_init -exit --no-guess --allow $(BACK_ALLOW) scripts/hold_history.tcl \
+	    > $(HOLD_DIR)/history_$$stage.log 2>&1 || { tail -5 $(HOLD_DIR)/history_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_history.py $(HOLD_DIR) $(HISTORY_STAGES) | tee $(HOLD_DIR)/history.txt
 
 clock-arrivals: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HOLD_DIR)

@@ -848,6 +848,81 @@ the master may by then have moved on to the next address. The repeat still uses
 the copies, so it cannot write the wrong register.
 
 
+ECO for the six-byte commands
+-----------------------------
+
+Release 1.4 decodes READ(6) and WRITE(6) for SATA targets. It is made as a
+functional ECO on the routed release 1.3 database, which stays as it is: the
+RTL, testbench, constraints and flow that build it are frozen, and make still
+rebuilds it bit for bit. The RTL change and its tests are the patches in eco/,
+which make applies to a copy in the build folder (``make eco-source``). The
+change touches the decoder alone and adds no register. A 6-byte command gets
+its transfer length from byte 4, with 0 read as 256, so the zero-length answer
+never applies to it, and its LBA from byte 1 bits 4:0 and bytes 2 and 3. Byte
+1 bit 3 is then an LBA bit, so the FIS takes FUA from it only for the longer
+commands.
+
+Finding the cone
+~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the release's own script. No tool
+computes a functional patch, so ``scripts/eco_cone.py`` finds it from the
+routed netlist and the new one. Both are cut at the register outputs, inputs
+and macro outputs, whose names match. The patch changes logic only behind the
+decoder's registers, so only endpoints whose logic reads a ``u_decoder``
+register are compared: register D pins, macro inputs and clock-gate enables.
+Each is first simulated for one cycle from the same random states in both
+netlists. Where the values agree, the SMT solver decides whether the two cones
+are equal. It must also find a difference wherever the simulation did, which
+guards its translation of the cells' functions.
+
+On the routed release 1.3 netlist (commit 6c43a0c) 2,521 endpoints read the
+decoder. 49 differ in simulation, the FIS bits of ``u_builder.pending_body``
+that carry the LBA, the sector count and FUA. The solver proves 2,469 equal and
+3 different: ``to_target``, ``outcome_check`` and ``outcome_asc[5]``, which
+differ only for a 6-byte operation code and so never in random simulation.
+
+Each changed endpoint is then driven from a copy of its cone in the new
+netlist. The copy stops at every net that has the same values as a routed net
+and that the solver proves equal to it (or to its complement, through a new
+inverter). Where an endpoint is fed through buffers that serve it alone, the
+new logic joins ahead of them, so its delay cells stay. Cells of the routed
+netlist left without a load are removed. The result is 192 cells added, 163
+removed and 52 pins rewired, with 128 nets of the new netlist matched. The
+nets whose pins change are the 192 new ones and 343 of the routed design.
+
+Placing and routing it
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage (flow/eco_function.tcl) reads the release 1.3 database, removes and
+adds the cells and rewires the pins as the patch lists them, and places each new
+cell at the middle of the pins it connects to. Only the new cells are legalized,
+with every other cell locked. Fillers give way only where a new cell lands, and
+the gaps are filled again. The nets whose pins changed are routed anew
+incrementally. Slew, setup and hold are then repaired with every cell and net
+outside the change held as it is, so a repair cell can only sit on a changed
+path. Hold repair mends only the ends that miss the 11 ps margin.
+
+Bounds of the ECO's goals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check counts cells and nets against the release 1.3
+layout. Fillers, which have no connections, are not counted. The goals of the
+ECO's configuration follow from the cone above.
+
+================ ====== ===========================================================================
+Figure           Bound  Derivation
+================ ====== ===========================================================================
+cells_added      300    192 copied cells, and up to two repair cells for each of the 52 endpoints
+cells_removed    170    The 163 swept cells, and a few more where a repair takes out a cell it replaces
+cells_moved      20     None by design, since existing cells are locked, and a tenth of the cone
+nets_rerouted    1,200  The 535 nets whose pins change, as many neighbours again for the router,
+                        and the repair's nets
+================ ====== ===========================================================================
+
+The release 1.3 goals stand as before: 65 mW of power on the bench's workload,
+61,000 placed cells and 6,000 hold cells.
+
 Protocol models
 ---------------
 

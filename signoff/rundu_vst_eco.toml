@@ -145,3 +145,22 @@ max = 65.0
 [[goal]]
 figure = "placed_cells"
 max = 61000.0
+
+# The ECO's own bounds, from its synthesized cone: 192 cells copied, 163 swept, 52 endpoints rewired and 535 nets
+# whose pins change (the plan, ECO for the six-byte commands)
+
+[[goal]]
+figure = "cells_added"
+max = 300.0
+
+[[goal]]
+figure = "cells_removed"
+max = 170.0
+
+[[goal]]
+figure = "cells_moved"
+max = 20.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200.0

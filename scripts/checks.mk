@@ -14,7 +14,7 @@ CHECK_MODELS ?= $(wildcard models/*.sv)
 CHECK_SDC_DIR ?= constraints
 CHECK_MODES ?= $(or $(shell python3 -c 'import tomllib; print(*[mode["name"] for mode in tomllib.load(open("signoff/rundu_vst.toml", "rb")).get("mode", [])])' 2>/dev/null),func shift)
 CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_* tests/cases/cells_* \
-  tests/cases/leakage_*)
+  tests/cases/leakage_* tests/cases/eco_*)
 
 # Feed points: the sign-off configuration's once they are pasted there, else the ones written here
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)

@@ -4,3 +4,4 @@ include tools/synth.mk
 include tools/pnr.mk
 -include tools/pnr_back.mk
 include tools/checks_sim.mk
+-include tools/eco_pnr.mk

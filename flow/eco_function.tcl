@@ -200,7 +200,6 @@ proc snapshot {} {
 }
 lassign [snapshot] start_cells start_pins
 set start_wires {}
-set start_dont_touch {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set start_wires [$net getName] [wire_signature $net]
@@ -245,20 +244,25 @@ proc destroy_wires {nets} {
   return $count
 }
 
-# The router fails on a pin without an access point, also on nets that the ECO never touched. The nets named
-# in the message lose their wires too and the route runs again.
+# The router can stop at a pin without an access point (DRT-1231), also on nets that the ECO never touched. The
+# nets that its message names lose their wires too, and the route runs again. The error itself carries only the
+# code, so the router's output is taken in and printed after each attempt.
 proc route_detailed {name} {
   global block reports signal_bottom_layer signal_top_layer
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer $signal_bottom_layer \
-        -top_routing_layer $signal_top_layer -verbose 1} message]} {
+    set failed [catch {with_output_to_variable output {detailed_route -output_drc $reports/${name}_drc.rpt \
+      -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1}} message]
+    puts -nonewline $output
+    set first [string first DRT-1231 $output]
+    if {!$failed} {
       break
     }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+    if {$attempt > 3 || $first < 0} {
       error $message
     }
     set nets {}
-    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
+    foreach word [regexp -all -inline {[^\s,;:'"()<>]+} [string range $output $first end]] {
+      set word [string map {\\ {}} [string trimright $word .]]
       set net [$block findNet $word]
       if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
         set inst [$block findInst $inst_name]
@@ -266,16 +270,17 @@ proc route_detailed {name} {
           set net [[$inst findITerm $pin] getNet]
         }
       }
-      if {$net ne "" && $net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         lappend nets $net
       }
     }
+    set nets [lsort -unique $nets]
     if {![llength $nets]} {
-      error $message
+      error "$message: the router names no net or pin that the design has"
     }
-    puts "ECO: routing again after DRT-1231, with the wires of [llength [lsort -unique $nets]] more nets removed"
+    puts "ECO: routing again after DRT-1231, with the wires of [llength $nets] more nets removed"
     global_route -start_incremental
-    destroy_wires [lsort -unique $nets]
+    destroy_wires $nets
     global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
   }
   set violations [detailed_route_num_drvs]
@@ -676,7 +681,7 @@ foreach net [$block getNets] {
 }
 set channel [open $reports/eco_counts.txt w]
 foreach {figure value} [list cells_added $cells_added cells_removed $cells_removed cells_moved $cells_moved \
-    cells_resized $cells_resized nets_rerouted $nets_rerouted patch_cells_added [llength $eco_new_cells] \
+    cells_resized $cells_resized nets_rerouted $nets_rerouted nets_removed $nets_removed patch_cells_added [llength $eco_new_cells] \
     patch_cells_removed [llength $eco_removed_cells] repair_cells_added [dict size $repair_cells] \
     fillers_removed $fillers_removed fillers_added $fillers_added nets_changed [llength $changed_nets] \
     neighbours_rerouted $neighbours] {

@@ -3,7 +3,7 @@ source flow/backend_settings.tcl
 source flow/corners.tcl
 
 file mkdir $reports
-file delete -force $reports/eco_change_slack.txt
+file delete -force $reports/eco_change_slack.txt $reports/eco_timing.txt
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -19,13 +19,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc report_corners {stage} {
+  global reports
+  set lines {}
   foreach corner {slow fast} {
-    puts [format "%s, %s corner: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $corner \
+    lappend lines [format "%s, %s corner: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
-  puts [format "%s: slew misses %d, capacitance misses %d" $stage [sta::max_slew_violation_count] \
+  lappend lines [format "%s: slew misses %d, capacitance misses %d" $stage [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
+  set channel [open $reports/eco_timing.txt a]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
 }
 
 # Timing pins by name; brackets in the names would otherwise read as patterns
@@ -36,6 +42,9 @@ proc timing_pin {inst_name pin} {
 # The worst path of each kind and corner through the given pins, one line each
 proc report_through {stage label pins} {
   global reports
+  if {![llength $pins]} {
+    return
+  }
   set channel [open $reports/eco_change_slack.txt a]
   foreach corner {slow fast} {
     foreach {kind delay} {setup max hold min} {
@@ -285,6 +294,7 @@ proc route_detailed {name} {
   }
   set violations [detailed_route_num_drvs]
   puts "Router violations ($name): $violations"
+  set ::router_violations $violations
   if {$violations > 0} {
     error "the router left $violations violations, see $reports/${name}_drc.rpt"
   }
@@ -579,7 +589,8 @@ foreach name [dict keys $new_cells] {
     dict set movable $name 1
   }
 }
-puts "ECO: repair added [dict size $repair_cells] cells and resized [expr {[dict size $movable] - [dict size $repair_cells]}] new ones"
+puts [format "ECO: repair added %d cells and resized %d new ones" [dict size $repair_cells] \
+  [expr {[dict size $movable] - [dict size $repair_cells]}]]
 if {[dict size $movable]} {
   legalize $movable
 }
@@ -630,7 +641,8 @@ puts "ECO: $fillers_removed fillers gave way to new cells, $fillers_added placed
 
 # Checks of the layout
 check_placement -verbose -report_file_name $reports/eco_placement.rpt
-if {![design_is_routed -verbose]} {
+set routed [design_is_routed -verbose]
+if {!$routed} {
   error "the design has unrouted nets"
 }
 drt::check_drc -output_file $reports/eco_drc.rpt
@@ -680,8 +692,9 @@ foreach net [$block getNets] {
   }
 }
 set channel [open $reports/eco_counts.txt w]
-foreach {figure value} [list cells_added $cells_added cells_removed $cells_removed cells_moved $cells_moved \
-    cells_resized $cells_resized nets_rerouted $nets_rerouted nets_removed $nets_removed patch_cells_added [llength $eco_new_cells] \
+foreach {figure value} [list router_violations $::router_violations design_is_routed $routed \
+    cells_added $cells_added cells_removed $cells_removed cells_moved $cells_moved cells_resized $cells_resized \
+    nets_rerouted $nets_rerouted nets_removed $nets_removed patch_cells_added [llength $eco_new_cells] \
     patch_cells_removed [llength $eco_removed_cells] repair_cells_added [dict size $repair_cells] \
     fillers_removed $fillers_removed fillers_added $fillers_added nets_changed [llength $changed_nets] \
     neighbours_rerouted $neighbours] {

@@ -13,7 +13,7 @@ ECO_INPUTS = $(ECO_START_DB) $(ECO_START_SPEF) $(ECO_PATCH_TCL) $(BACK_COMMON) f
   tools/hooks/hold_repair.tcl
 ECO_OUTPUTS = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
   final.stream.json)
-ECO_VIEW_OUTPUTS = $(foreach corner,slow fast,$(ECO_FLOW_DIR)/final_$(corner).lib $(ECO_FLOW_DIR)/final_$(corner).spef)
+ECO_VIEW_OUTPUTS = $(foreach corner,slow fast,$(addprefix $(ECO_FLOW_DIR)/final_$(corner),.lib .spef))
 
 .PHONY: eco-final eco-views eco-gds eco-picture eco-backend
 
@@ -34,11 +34,12 @@ endif
 $(ECO_FLOW_DIR)/final.sums: $(ECO_INPUTS) pnr-sums
 	$(call stage_sums,$(ECO_INPUTS))
 
+ECO_CHECKS = placement power_grid routed route_violations clocked $(TIMED_CHECK)
+
 # The router's DRT-1231 on a pin without access is caught in the script, which routes again
 $(ECO_OUTPUTS) &: $(ECO_FLOW_DIR)/final.sums
 	@mkdir -p $(ECO_FLOW_DIR)/reports
-	printf 'check_run -handled DRT-1231 {placement power_grid routed route_violations clocked $(TIMED_CHECK)}\nsource flow/eco_function.tcl\n' \
-	  > $(ECO_FLOW_DIR)/final.run.tcl
+	printf 'check_run -handled DRT-1231 {$(ECO_CHECKS)}\nsource flow/eco_function.tcl\n' > $(ECO_FLOW_DIR)/final.run.tcl
 	$(ECO_PNR) --run-record $(ECO_FLOW_DIR)/final.record.json -log $(ECO_FLOW_DIR)/final.log \
 	  $(ECO_FLOW_DIR)/final.run.tcl || { rm -f $(ECO_OUTPUTS); exit 1; }
 	@cat $(ECO_FLOW_DIR)/reports/eco_counts.txt

@@ -5,3 +5,4 @@ include tools/pnr.mk
 -include tools/pnr_back.mk
 include tools/checks_sim.mk
 include tools/eco.mk
+-include tools/eco_pnr.mk

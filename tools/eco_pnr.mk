@@ -3,7 +3,7 @@
 ECO_FLOW_DIR ?= $(BUILD)/eco/flow
 ECO_START_DB ?= $(FLOW_DIR)/final.odb
 ECO_START_SPEF ?= $(basename $(ECO_START_DB)).spef
-ECO_PATCH_TCL ?= $(BUILD)/eco/cone/patch.tcl
+ECO_PATCH_TCL ?= $(ECO_PATCH_DIR)/patch.tcl
 
 ECO_ENV = FLOW_SDC=$(FLOW_SDC) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(ECO_START_DB) \
   ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH_TCL=$(ECO_PATCH_TCL) HOLD_REPAIR_TCL=tools/hooks/hold_repair.tcl

@@ -9,9 +9,9 @@ ECO_ENV = FLOW_SDC=$(FLOW_SDC) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(ECO_START
   ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH_TCL=$(ECO_PATCH_TCL) HOLD_REPAIR_TCL=tools/hooks/hold_repair.tcl
 ECO_PNR = $(ECO_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess --allow $(BACK_ALLOW)
 
-ECO_INPUTS = $(ECO_START_DB) $(ECO_START_SPEF) $(ECO_PATCH_TCL) $(BACK_COMMON) flow/eco_function.tcl \
+ECO_STAGE_INPUTS = $(ECO_START_DB) $(ECO_START_SPEF) $(ECO_PATCH_TCL) $(BACK_COMMON) flow/eco_function.tcl \
   tools/hooks/hold_repair.tcl
-ECO_OUTPUTS = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
+ECO_STAGE_OUTPUTS = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
   final.stream.json)
 ECO_VIEW_OUTPUTS = $(foreach corner,slow fast,$(addprefix $(ECO_FLOW_DIR)/final_$(corner),.lib .spef))
 
@@ -31,17 +31,17 @@ define stage_sums
 endef
 endif
 
-$(ECO_FLOW_DIR)/final.sums: $(ECO_INPUTS) pnr-sums
-	$(call stage_sums,$(ECO_INPUTS))
+$(ECO_FLOW_DIR)/final.sums: $(ECO_STAGE_INPUTS) pnr-sums
+	$(call stage_sums,$(ECO_STAGE_INPUTS))
 
 ECO_CHECKS = placement power_grid routed route_violations clocked $(TIMED_CHECK)
 
 # The router's DRT-1231 on a pin without access is caught in the script, which routes again
-$(ECO_OUTPUTS) &: $(ECO_FLOW_DIR)/final.sums
+$(ECO_STAGE_OUTPUTS) &: $(ECO_FLOW_DIR)/final.sums
 	@mkdir -p $(ECO_FLOW_DIR)/reports
 	printf 'check_run -handled DRT-1231 {$(ECO_CHECKS)}\nsource flow/eco_function.tcl\n' > $(ECO_FLOW_DIR)/final.run.tcl
 	$(ECO_PNR) --run-record $(ECO_FLOW_DIR)/final.record.json -log $(ECO_FLOW_DIR)/final.log \
-	  $(ECO_FLOW_DIR)/final.run.tcl || { rm -f $(ECO_OUTPUTS); exit 1; }
+	  $(ECO_FLOW_DIR)/final.run.tcl || { rm -f $(ECO_STAGE_OUTPUTS); exit 1; }
 	@cat $(ECO_FLOW_DIR)/reports/eco_counts.txt
 
 # Timing views, one corner a session, as for the release layout (LPN-0006: the crossing bounds are left out)

@@ -69,7 +69,7 @@
        u_port_layer.auto_respond = 1'b0;
        u_port_layer.lookup_percent = 100;
        u_port_layer.lookup_latency_check = 1'b1;
-@@ -1056,6 +1079,134 @@
+@@ -1056,6 +1079,136 @@
        foreach (batch[i]) wait_completed(batch[i], where);
      endtask
  
@@ -114,7 +114,7 @@
 +      byte_queue frame;
 +
 +      // CDB bytes 1 to 4, then the FIS bytes that they must give
-+      byte unsigned cdb_fields[8][4] = '{
++      byte unsigned cdb_fields[9][4] = '{
 +        '{8'h00, 8'h00, 8'h00, 8'h01},
 +        '{8'h1F, 8'hFF, 8'hFF, 8'hFF},
 +        '{8'h08, 8'h00, 8'h00, 8'h00},
@@ -122,9 +122,10 @@
 +        '{8'hFF, 8'hFF, 8'hFF, 8'h00},
 +        '{8'hA9, 8'h5A, 8'hC3, 8'h80},
 +        '{8'h48, 8'h01, 8'h02, 8'hFF},
-+        '{8'h17, 8'hF7, 8'h00, 8'h00}
++        '{8'h17, 8'hF7, 8'h00, 8'h00},
++        '{8'hE8, 8'h00, 8'h00, 8'h00}
 +      };
-+      byte unsigned fis_fields[8][5] = '{
++      byte unsigned fis_fields[9][5] = '{
 +        '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00},
 +        '{8'hFF, 8'hFF, 8'h1F, 8'hFF, 8'h00},
 +        '{8'h00, 8'h00, 8'h08, 8'h00, 8'h01},
@@ -132,16 +133,17 @@
 +        '{8'hFF, 8'hFF, 8'h1F, 8'h00, 8'h01},
 +        '{8'hC3, 8'h5A, 8'h09, 8'h80, 8'h00},
 +        '{8'h02, 8'h01, 8'h08, 8'hFF, 8'h00},
-+        '{8'h00, 8'hF7, 8'h17, 8'h00, 8'h01}
++        '{8'h00, 8'hF7, 8'h17, 8'h00, 8'h01},
++        '{8'h00, 8'h00, 8'h08, 8'h00, 8'h01}
 +      };
 +
 +      // Every case as READ(6) and as WRITE(6), on two SATA targets
-+      for (int i = 0; i < 16; i++) begin
-+        request = make_request(i % 2 == 0 ? first_sata : second_sata, i < 8 ? KIND_READ_6 : KIND_WRITE_6, 0, 0);
++      for (int i = 0; i < 18; i++) begin
++        request = make_request(i % 2 == 0 ? first_sata : second_sata, i < 9 ? KIND_READ_6 : KIND_WRITE_6, 0, 0);
 +        request.lun = 0;
-+        for (int k = 0; k < 4; k++) request.cdb[1 + k] = cdb_fields[i % 8][k];
++        for (int k = 0; k < 4; k++) request.cdb[1 + k] = cdb_fields[i % 9][k];
 +        batch.push_back(request);
-+        expected.push_back(fis_fields[i % 8]);
++        expected.push_back(fis_fields[i % 9]);
 +      end
 +      foreach (batch[i]) queue_request(batch[i]);
 +      foreach (batch[i]) wait_frame(batch[i], where);
@@ -204,7 +206,7 @@
      // Set Device Bits FISes naming many NCQ tags
      task test_sdb();
        rvst_request full[$];
-@@ -1897,7 +2048,8 @@
+@@ -1897,7 +2050,8 @@
        int drops_before;
        int tag;
        int offer_delay;
@@ -214,7 +216,7 @@
  
        layout_clear();
        for (int t = 0; t < model.num_targets; t++) begin
-@@ -2135,6 +2287,9 @@
+@@ -2135,6 +2289,9 @@
        foreach (batch[i]) wait_completed(batch[i], "errors immediate");
        batch.delete();
  

@@ -129,6 +129,20 @@ start = "$build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "ports, pins and their order, and the outline, are what the chip has placed and wired to; the change adds no register, so the clock tree keeps its cells, places and sinks"
 
+# Planted faults in the 6-byte decode of the patched copy
+
+[[fault]]
+patch = "tests/faults/six_byte_fua_from_lba.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/six_byte_zero_length_good.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/six_byte_sas_decoded.patch"
+fails = "bench:run/test=errors"
+
 # Power
 
 [power]

@@ -162,7 +162,7 @@ only by a non-zero applied depth.
 A request for a SAS target always goes to the port layer. Its CDB is passed
 through unchanged, whatever the operation code.
 
-A request for a SATA target is decoded. Only the six READ and WRITE commands
+A request for a SATA target is decoded. Only the eight READ and WRITE commands
 below have a First-party DMA form. The checks are made in the order of the
 table, and the first that applies decides the outcome.
 
@@ -170,29 +170,44 @@ table, and the first that applies decides the outcome.
 Order Condition                                                   Outcome
 ===== =========================================================== ==================================================
 1     Logical unit not 0 (bits 5:0 of lun[2] or lun[3] non-zero)  CHECK CONDITION, ILLEGAL REQUEST, 25h/00h
-2     Operation code not 28h, 2Ah, A8h, AAh, 88h or 8Ah           CHECK CONDITION, ILLEGAL REQUEST, 20h/00h
-3     Transfer length 0                                           GOOD at once, nothing sent to the port layer
+2     Operation code not 08h, 0Ah, 28h, 2Ah, A8h, AAh, 88h or 8Ah CHECK CONDITION, ILLEGAL REQUEST, 20h/00h
+3     Transfer length 0, except for READ(6) and WRITE(6)          GOOD at once, nothing sent to the port layer
 4     Transfer length above 65,536                                CHECK CONDITION, ILLEGAL REQUEST, 24h/00h
 5     LBA of 2^48 or more                                         CHECK CONDITION, ILLEGAL REQUEST, 21h/00h
 6     Otherwise                                                   READ or WRITE FPDMA QUEUED to the port layer
 ===== =========================================================== ==================================================
 
-The fields of the six commands are those of SBC-3. Other CDB fields (DPO,
-protection, group number, control) are ignored.
+Rule 3 does not apply to READ(6) and WRITE(6), because their transfer length
+of 0 means 256 blocks. Their LBA is below 2^21 and their transfer length at most
+256, so rules 4 and 5 never fire for them either. Release 1.3 answers READ(6)
+and WRITE(6) to a SATA target with CHECK CONDITION, ILLEGAL REQUEST, 20h/00h.
 
-=========== ====== ====== ================ ================ ==========
-Command     Opcode Dir    LBA              Transfer length  FUA
-=========== ====== ====== ================ ================ ==========
-READ(10)    28h    read   bytes 2-5        bytes 7-8        byte 1 bit 3
-WRITE(10)   2Ah    write  bytes 2-5        bytes 7-8        byte 1 bit 3
-READ(12)    A8h    read   bytes 2-5        bytes 6-9        byte 1 bit 3
-WRITE(12)   AAh    write  bytes 2-5        bytes 6-9        byte 1 bit 3
-READ(16)    88h    read   bytes 2-9        bytes 10-13      byte 1 bit 3
-WRITE(16)   8Ah    write  bytes 2-9        bytes 10-13      byte 1 bit 3
-=========== ====== ====== ================ ================ ==========
+The fields of the eight commands are those of SBC-3 (READ (6), WRITE (6),
+READ (10), WRITE (10), READ (12), WRITE (12), READ (16) and WRITE (16)
+commands). Other CDB fields (DPO, protection, group number, control) are
+ignored.
+
+=========== ====== ====== ========================== ================ ============
+Command     Opcode Dir    LBA                        Transfer length  FUA
+=========== ====== ====== ========================== ================ ============
+READ(6)     08h    read   byte 1 bits 4:0, bytes 2-3 byte 4, 0 is 256 0
+WRITE(6)    0Ah    write  byte 1 bits 4:0, bytes 2-3 byte 4, 0 is 256 0
+READ(10)    28h    read   bytes 2-5                  bytes 7-8        byte 1 bit 3
+WRITE(10)   2Ah    write  bytes 2-5                  bytes 7-8        byte 1 bit 3
+READ(12)    A8h    read   bytes 2-5                  bytes 6-9        byte 1 bit 3
+WRITE(12)   AAh    write  bytes 2-5                  bytes 6-9        byte 1 bit 3
+READ(16)    88h    read   bytes 2-9                  bytes 10-13      byte 1 bit 3
+WRITE(16)   8Ah    write  bytes 2-9                  bytes 10-13      byte 1 bit 3
+=========== ====== ====== ========================== ================ ============
 
 CDB fields are big-endian. A transfer length of 65,536 blocks is sent as a
 sector count of 0, which the FPDMA commands read as 65,536.
+
+In the 6-byte commands, bits 7:5 of byte 1 are ignored, and bit 3 of byte 1 is
+LBA bit 19 rather than FUA, so their FIS always has FUA 0. For example, a READ(6)
+whose bytes 1 to 4 are E8h 00h 00h 00h reads 256 blocks at LBA 80000h. Its FIS
+carries LBA bytes 00h, 00h and 08h, Device 40h, and 00h and 01h in the two
+sector count bytes.
 
 Immediate answers carry fixed-format sense data of 18 bytes (SPC-4, fixed format
 sense data): byte 0 is 70h, byte 2 is the sense key 5h (ILLEGAL REQUEST), byte 7
@@ -258,7 +273,7 @@ Bytes Field             Value
 2     Command           60h READ FPDMA QUEUED, 61h WRITE FPDMA QUEUED
 3     Features 7:0      Sector count bits 7:0
 4-6   LBA 23:0          LBA bits 7:0, 15:8, 23:16
-7     Device            Bit 7 FUA from the CDB, bit 6 set, other bits zero
+7     Device            Bit 7 FUA as the command table gives it, bit 6 set, other bits zero
 8-10  LBA 47:24         LBA bits 31:24, 39:32, 47:40
 11    Features 15:8     Sector count bits 15:8
 12    Count 7:0         Bits 7:3 NCQ tag, bits 2:0 zero

@@ -33,7 +33,7 @@
          default: begin
            request.cdb[0] = 8'h7F;
            request.cdb[7] = 8'h18;
-@@ -662,10 +674,19 @@
+@@ -662,14 +674,28 @@
        longint unsigned blocks;
        longint unsigned lba;
        kind = model.applied_sata[target] ? $urandom_range(5, 0) : $urandom_range(7, 0);
@@ -53,7 +53,16 @@
        request = make_request(target, kind, blocks, lba);
        if (model.applied_sata[target]) begin
          request.lun = 0;
-@@ -844,6 +865,7 @@
+       end
++
++      // FUA set at random in the longer commands of the mix
++      if (six_byte_percent != 0 && kind <= KIND_WRITE_16) begin
++        request.cdb[1][3] = 1'($urandom_range(1, 0));
++      end
+       return request;
+     endfunction
+ 
+@@ -844,6 +870,7 @@
        u_port_layer.delay_maximum = 48;
        u_port_layer.lookup_percent = 50;
        u_port_layer.sdb_batch_maximum = 4;
@@ -61,7 +70,7 @@
        foreach (per_target[t]) per_target[t] = 0;
        for (int i = 0; i < total; i++) begin
          int target = i < model.num_targets ? i : random_enabled_target();
-@@ -928,6 +950,7 @@
+@@ -928,6 +955,7 @@
  
        layout_mixed(16, 16);
        apply_layout("latency");
@@ -69,7 +78,7 @@
        u_port_layer.auto_respond = 1'b0;
        u_port_layer.lookup_percent = 100;
        u_port_layer.lookup_latency_check = 1'b1;
-@@ -1056,6 +1079,136 @@
+@@ -1056,6 +1084,160 @@
        foreach (batch[i]) wait_completed(batch[i], where);
      endtask
  
@@ -176,6 +185,30 @@
 +      end
 +      batch.delete();
 +
++      // Byte 1 bit 3 stays FUA in the longer commands
++      for (int kind = KIND_READ_10; kind <= KIND_WRITE_16; kind++) begin
++        request = make_request(kind % 2 == 0 ? first_sata : second_sata, kind, 8, 64'h8_0000);
++        request.lun = 0;
++        request.cdb[1] = request.cdb[1] | 8'h08;
++        batch.push_back(request);
++        queue_request(request);
++      end
++      foreach (batch[i]) wait_frame(batch[i], where);
++      foreach (batch[i]) begin
++        frame = batch[i].command.frame_received;
++        if (!batch[i].command.frame_seen || frame.size() != 32) begin
++          fail($sformatf("%s: CDB %02h with FUA set did not leave as a FIS", where, batch[i].cdb[0]));
++          continue;
++        end
++        if (frame[7] != 8'hC0 || frame[6] != 8'h08) begin
++          fail($sformatf("%s: CDB %02h with FUA and LBA bit 19 set gave Device %02h and LBA 23:16 %02h, expected C0 \
++and 08", where, batch[i].cdb[0], frame[7], frame[6]));
++        end
++        answer_good(batch[i].command);
++      end
++      foreach (batch[i]) wait_completed(batch[i], where);
++      batch.delete();
++
 +      // SAS targets take the 6-byte CDB as received, with the bytes behind it
 +      for (int i = 0; i < 6; i++) begin
 +        request = make_request(sas_target, i % 2 == 0 ? KIND_READ_6 : KIND_WRITE_6, i == 0 ? 0 : i * 51, i * 99999);
@@ -206,7 +239,7 @@
      // Set Device Bits FISes naming many NCQ tags
      task test_sdb();
        rvst_request full[$];
-@@ -1897,7 +2050,8 @@
+@@ -1897,7 +2079,8 @@
        int drops_before;
        int tag;
        int offer_delay;
@@ -216,7 +249,7 @@
  
        layout_clear();
        for (int t = 0; t < model.num_targets; t++) begin
-@@ -2135,6 +2289,9 @@
+@@ -2135,6 +2318,9 @@
        foreach (batch[i]) wait_completed(batch[i], "errors immediate");
        batch.delete();
  

@@ -8,7 +8,9 @@ fixed plan afterwards, and their answers are now part of the design. Rows P1
 to P4 are the counterexamples of the protocol models, and row R1 is a change
 to the reset structure made after placement. Rows R2 to R7 are the review of
 release 1.3's pin spans, scan restitch, early macro clocks and hold repair,
-worked through the revised plan. Test names are testbench runs
+worked through the revised plan. Rows E1 to E3 are the hazards of release
+1.4's decode of the 6-byte commands, each kept as a planted fault that the
+patched testbench must catch. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -356,3 +358,27 @@ run table, and the other entries are flow and sign-off runs.
      - Minor
      - Corrected to up to about 30 ps at FF.
      - The plan, Hold
+   * - E1
+     - A READ(6) to a SATA target at LBA 80000h has byte 1 bit 3 set. Taken as
+       FUA, as in the longer commands, it gives the FIS Device C0h for 40h.
+     - Serious
+     - FUA is byte 1 bit 3 only for the 10, 12 and 16-byte commands, and 0
+       for the 6-byte ones.
+     - +test=errors, +test=errors +input_delay (LBA bit 19 set, and byte 1
+       E8h); fault six_byte_fua_from_lba
+   * - E2
+     - A WRITE(6) with byte 4 of 0 asks for 256 blocks. Under rule 3 it would
+       be answered GOOD at once and the data never written.
+     - Serious
+     - The 6-byte transfer length is byte 4 with 0 read as 256, so rule 3
+       never applies to them, and the FIS sector count is 0100h.
+     - +test=errors, +test=errors +input_delay (lengths 1, 255 and 0);
+       fault six_byte_zero_length_good
+   * - E3
+     - A READ(6) to a SAS target decoded like a SATA one would send the FIS
+       body in place of the CDB.
+     - Serious
+     - The decode applies to SATA targets alone, and a SAS target's CDB is
+       passed through as received.
+     - +test=errors, +test=errors +input_delay (the same 6-byte commands to
+       a SAS target); fault six_byte_sas_decoded

@@ -67,8 +67,9 @@ Command path
 
 A request arrives as 2 to 4 beats. The decoder splits the virtio-scsi LUN into
 target and logical unit, checks that the target is enabled, and for a SATA
-target decodes READ or WRITE (10, 12 or 16) into LBA, sector count, FUA and
-direction. A request that can be answered without the target (bad target,
+target decodes READ or WRITE (6, 10, 12 or 16) into LBA, sector count, FUA and
+direction. The 6-byte commands are decoded from release 1.4 on, by the ECO
+described below. A request that can be answered without the target (bad target,
 SATA CDB without an FPDMA form, zero blocks, too many blocks) becomes an
 immediate answer and never reaches the allocator.
 

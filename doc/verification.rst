@@ -203,6 +203,51 @@ allocation and a release of one target in the same cycle, so the case that the
 statement of work names as a risk is handled by serializing the two rather than
 by the count logic.
 
+The 6-byte commands
+-------------------
+
+Release 1.4's testbench is the frozen one with the patch eco/02, applied to
+the copy in the build folder together with the RTL patch. The reference model
+decodes READ(6) and WRITE(6) for SATA targets as the interface specification
+gives them, and the run list stays the same twelve runs.
+
+================ ============================================================
+Run              What the patch adds
+================ ============================================================
+errors (both)    18 READ(6) and WRITE(6) to SATA targets: LBA 0 and 2^21 - 1,
+                 LBA bit 19 set, byte 1 bits 7:5 set, the document's example
+                 (byte 1 E8h) and lengths 1, 255 and 0, each FIS checked byte
+                 for byte against values written out by hand. Four to logical
+                 units 1 and 2, which must get 25h/00h. Six longer commands with
+                 FUA set, which must give Device C0h. Six to a SAS target, whose
+                 CDB must pass through unchanged. The unsupported operation codes
+                 lose 08h and 0Ah and gain 09h, 0Bh, 02h, 0Ch, 0Eh, 18h, 48h and
+                 4Ah.
+workload,        30% of the requests are 6-byte commands, to SATA and SAS
+latency          targets, and FUA is set at random on the longer ones.
+================ ============================================================
+
+On the release 1.3 RTL the patched workload, latency and both errors runs
+fail, and the other eight pass. On the patched RTL all twelve pass, with a
+command interval of 5.68 cycles, a completion interval of 5.70 and a latency of
+8 cycles, against 5.64, 5.64 and 8 before.
+
+Each hazard of the change is a planted fault of the ECO's configuration, a
+patch of the copy's decoder in tests/faults, and each fails the errors run:
+FUA taken from byte 1 bit 3 (six_byte_fua_from_lba), a length byte of 0
+answered GOOD at once (six_byte_zero_length_good), and a 6-byte command to a
+SAS target decoded (six_byte_sas_decoded). The LUN-first order of the 6-byte
+commands has no fault of its own.
+
+On the patched copy, coverage is 99.14% of lines and 98.65% of branches, and
+the mutant draws catch 26 of 30 and 19 of 20, with the same five survivors as
+the base. Only one drawn mutant falls in the changed code (the transfer-length
+mux), and it is caught, so most of the assurance for the new logic comes from
+the faults and from six mutants planted by hand in the changed lines. One of
+these, FUA stuck at 0 for every command, passed every run at first, because the
+frozen testbench never sets byte 1 bit 3, so FUA set was never sent in release
+1.3 either. The patch now sends it, and that mutant fails four runs.
+
 The project's own checks
 ------------------------
 

@@ -39,3 +39,14 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/cone.json &: $(ECO_BASE_FLOW_DIR)/fi
 	  || { cat $(ECO_PATCH_DIR)/cone.log; rm -f $(ECO_PATCH_DIR)/patch.tcl.new; exit 1; }
 	cat $(ECO_PATCH_DIR)/cone.log
 	mv $(ECO_PATCH_DIR)/patch.tcl.new $(ECO_PATCH_DIR)/patch.tcl
+
+# The ECO'd layout's timing views against release 1.3's, table by table
+.PHONY: eco-model-diff
+
+eco-model-diff: $(foreach corner,slow fast,$(ECO_BASE_FLOW_DIR)/final_$(corner).lib $(ECO_FLOW_DIR)/final_$(corner).lib)
+	for corner in slow fast; do \
+	  python3 scripts/compare_models.py --before $(ECO_BASE_FLOW_DIR)/final_$$corner.lib \
+	    --after $(ECO_FLOW_DIR)/final_$$corner.lib > $(ECO_DIR)/model_diff_$$corner.txt \
+	    || { cat $(ECO_DIR)/model_diff_$$corner.txt; exit 1; }; \
+	  echo "== $$corner"; cat $(ECO_DIR)/model_diff_$$corner.txt; \
+	done

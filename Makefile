@@ -55,7 +55,7 @@ ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)
   CHECK_SYNTH=$(ECO_SYNTH_DIR)/rundu_vst.v CHECK_RTL="$(ECO_SYNTH_SOURCES)" LEAKAGE_FLOW_DIR=$(ECO_FLOW_DIR)
 
 eco-checks: eco-backend
-	$(MAKE) -k checks leakage eco-check-floorplan eco-equivalence eco-equivalence-synth $(ECO_CHECK_VARIABLES)
+	$(MAKE) -k checks leakage eco-check-floorplan eco-check-lef eco-equivalence eco-equivalence-synth $(ECO_CHECK_VARIABLES)
 
 # Continuous integration: every step runs, and the closing line counts them
 CI_STEPS = signoff-function signoff-eco-function place equivalence-place signoff-early check-floorplan \

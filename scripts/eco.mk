@@ -50,3 +50,10 @@ eco-model-diff: $(foreach corner,slow fast,$(ECO_BASE_FLOW_DIR)/final_$(corner).
 	    || { cat $(ECO_DIR)/model_diff_$$corner.txt; exit 1; }; \
 	  echo "== $$corner"; cat $(ECO_DIR)/model_diff_$$corner.txt; \
 	done
+
+# The ECO'd abstract must keep release 1.3's outline and pins
+ECO_CHECK_LEF ?= $(ECO_FLOW_DIR)/final.lef
+.PHONY: eco-check-lef
+
+eco-check-lef:
+	python3 scripts/compare_lef.py --reference $(ECO_BASE_FLOW_DIR)/final.lef --lef $(ECO_CHECK_LEF)

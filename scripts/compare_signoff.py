@@ -47,6 +47,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the sign-off's report.json")
     parser.add_argument("--def", dest="def_file", required=True, help="the hand-off DEF")
+    parser.add_argument("--layout", help="the layout's DEF as the sign-off named it, where it read more than one")
     parser.add_argument("--session", action="append", required=True, metavar="MODE:CORNER:LOG")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -58,7 +59,8 @@ def main():
         sys.exit(f"FAIL: not run: {fault}")
 
     faults = []
-    signed = [value for name, value in report.get("inputs", {}).items() if name.endswith("flow/final.def")]
+    signed = [value for name, value in report.get("inputs", {}).items()
+              if (name == arguments.layout if arguments.layout else name.endswith("flow/final.def"))]
     if signed != [digest]:
         faults.append(f"the sign-off report judged another layout than {arguments.def_file}")
 

@@ -98,6 +98,7 @@ $(HANDOFF_REPORTS)/timing_%.log: $(HANDOFF_DIR)/rundu_vst_%.sdc $(HANDOFF_NETLIS
 $(HANDOFF_REPORTS)/signoff_slack.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_REPORTS)/timing_$(session).log) \
   $(HANDOFF_DIR)/rundu_vst.def scripts/compare_signoff.py
 	python3 scripts/compare_signoff.py --report $(SIGNOFF_REPORT) --def $(HANDOFF_DIR)/rundu_vst.def \
+	  --layout $(HANDOFF_FLOW_DIR)/final.def \
 	  $(foreach session,$(HANDOFF_SESSIONS),--session $(subst _,:,$(session)):$(HANDOFF_REPORTS)/timing_$(session).log) \
 	  --output $@.new || { mv $@.new $@.failed; exit 1; }
 	mv $@.new $@
@@ -167,6 +168,7 @@ HANDOFF_CHECK_TIMING ?= $(HANDOFF_REPORTS)
 check-handoff-slack:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 scripts/compare_signoff.py --report $(HANDOFF_CHECK_REPORT) --def $(HANDOFF_CHECK_DEF) \
+	  --layout $(HANDOFF_FLOW_DIR)/final.def \
 	  $(foreach session,$(HANDOFF_SESSIONS),--session $(subst _,:,$(session)):$(HANDOFF_CHECK_TIMING)/timing_$(session).log) \
 	  --output $(HANDOFF_CHECK_DIR)/signoff_slack.txt
 

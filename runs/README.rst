@@ -41,11 +41,17 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 22 pin spans                   c337bc8             part sign-off +33.1      0.0      +8.4      24 gcells n/r 55,476 die
 23 release 1.3 rebuild         7297e2a             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
 23 release 1.3, --release      7297e2a             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
+24 ECO, simulation cone        e9c4c2f7 and ECO    part sign-off +44.4      0.0      +6.3      n/r       0   55,476 die
+24 ECO, proved cone            ec3eb0e             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
 outline is fixed at 288.576 by 192.240 um. Sign-off figures are kept in
 ``signoff.csv``, which the sign-off command compares with each new run.
+
+Run 24 started from the routed layout of release 1.3 and routed only the
+changed nets, so it has no global route of its own and no overflow figure. Its
+first patch, from simulation alone, failed the sign-off's equivalence check.
 
 Runs 21 and 22 ran the sign-off's slack check alone on their layouts (run 21
 also its clocks and electrical checks), so their DRC count is not reported.

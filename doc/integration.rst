@@ -12,6 +12,35 @@ Every figure below comes from run 23, the rebuild of release 1.3 (commit
 7297e2a, final DEF ``e9c4c2f7``) from a fresh clone, and its sign-off, unless
 the text names another run. The README says whether the block is signed off.
 
+Release 1.4 changes the function alone. A SATA target now takes READ(6) and
+WRITE(6) as READ or WRITE FPDMA QUEUED, which release 1.3 answers with CHECK
+CONDITION, ILLEGAL REQUEST, 20h/00h (interface document, Request decoding).
+The change is a functional ECO on the routed release 1.3 layout: 201 cells
+added, 163 removed, none moved, and 595 nets routed anew (run 24). The ports,
+pins and their order, the outline and the clock tree's cells, places and
+sinks are release 1.3's, as the sign-off's frozen check holds them, and the LEF
+abstract equals release 1.3's pin for pin. The hand-off views of release 1.4
+come from the ECO'd layout. A chip built for release 1.3 takes the new GDS,
+netlist, SPEF and timing models and keeps its floorplan and wiring.
+
+The hand-off timing models hold the same 6,624 tables as release 1.3's, and
+almost all of them move by under 1 ps. Three differences stand out
+(``scripts/compare_models.py`` on the hand-off models of runs 23 and 24):
+
+=================================== ================ ================
+Table                               Release 1.3      Release 1.4
+=================================== ================ ================
+``clk`` minimum period, SS          986.5 ps         1,043.0 ps
+``scan_out`` clock to output        as it was        up to 3.5 ps off at SS, 1.7 ps at FF
+Cell area of the model              31,511.3 um2     31,518.1 um2
+=================================== ================ ================
+
+The minimum period rises because the new decode path to
+``u_decoder.to_target`` is now the block's worst internal path, with 68.1 ps
+of setup slack in the sign-off at SS. It stays below the 1,111 ps period, and
+the port budgets are unchanged. ``make eco-model-diff`` gives the same
+comparison for the flow's own views.
+
 Release 1.3 keeps the function, the interface, the port budgets, the modes and
 the resets of release 1.2. It places every pin by script, one span per
 interface, stitches the scan chains again by clock leaf after the clock tree,
@@ -481,7 +510,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects what the chip receives in ``build/handoff`` (under
-the folder that ``BUILD`` names). Every view is copied from the final database
+the folder that ``BUILD`` names). From release 1.4 on, the views come from the
+ECO'd layout in ``build/eco/flow``. ``make handoff HANDOFF_FLOW_DIR=build/flow
+SIGNOFF_REPORT=build/signoff/rundu_vst/report.json`` gives release 1.3's. Every view is copied from the final database
 of the layout or written from it by the Makefile, and none needs a file outside
 that folder beyond the kit's own technology LEF and its cell and SRAM Liberty.
 ``SHA256SUMS`` lists the views, and ``reports/`` holds their checks.

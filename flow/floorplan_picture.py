@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--highlight", help="start of the names of cells to draw in red, such as an ECO's")
     arguments = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -136,6 +137,20 @@ def main():
         if master in sizes and not PHYSICAL_CELLS.match(master) and master.endswith(("_L", "_R", "_SL")):
             width, height = sizes[master]
             top.shapes(cell_layer).insert(db.Box(x, y, x + round(width * MICRONS), y + round(height * MICRONS)))
+
+    # Highlighted cells, drawn at least 2 um wide so that each shows at the picture's scale
+    highlighted = 0
+    if arguments.highlight:
+        highlight_layer = layer("#d02020", "#d02020")
+        for name, master, x, y, orientation in placed:
+            if name.startswith(arguments.highlight) and master in sizes:
+                width, height = (round(size * MICRONS) for size in sizes[master])
+                grow = max(0, (2000 - width) // 2), max(0, (2000 - height) // 2)
+                top.shapes(highlight_layer).insert(db.Box(x - grow[0], y - grow[1], x + width + grow[0],
+                                                          y + height + grow[1]))
+                highlighted += 1
+        if highlighted == 0:
+            sys.exit(f"no cell starts with {arguments.highlight}")
 
     # Macros by role, each with a heavier line on its pin edge
     macro_layers = {role: layer(fill, "#303030", 0, 1) for _, role, fill in ROLES}
@@ -210,7 +225,8 @@ def main():
                      (x1 + margin_x) / MICRONS, (y1 + margin_top) / MICRONS)
     height = round(arguments.width * target.height() / target.width())
     view.save_image_with_options(arguments.output, arguments.width, height, 0, 2, 0, target, False)
-    print(f"{arguments.output}: {arguments.width} x {height} px, {len(macros)} macros, {len(pins)} pins")
+    print(f"{arguments.output}: {arguments.width} x {height} px, {len(macros)} macros, {len(pins)} pins, "
+          f"{highlighted} cells highlighted")
 
 
 if __name__ == "__main__":

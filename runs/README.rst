@@ -43,6 +43,9 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 23 release 1.3, --release      7297e2a             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
 24 ECO, simulation cone        e9c4c2f7 and ECO    part sign-off +44.4      0.0      +6.3      n/r       0   55,476 die
 24 ECO, proved cone            ec3eb0e             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
+25 release 1.4 rebuild, base   a20c6af             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
+25 release 1.4 rebuild, ECO    a20c6af             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
+25 release 1.4, --release      a20c6af             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
@@ -50,7 +53,10 @@ outline is fixed at 288.576 by 192.240 um. Sign-off figures are kept in
 ``signoff.csv``, which the sign-off command compares with each new run.
 
 Run 24 started from the routed layout of release 1.3 and routed only the
-changed nets, so it has no global route of its own and no overflow figure. Its
+changed nets, so it has no global route of its own and no overflow figure. Run 25
+rebuilt release 1.3's layout (its base row) and then made the same ECO on
+it; its release row gives the ECO'd layout, and the base's release run gave
+the base row's figures again. Its
 first patch, from simulation alone, failed the sign-off's equivalence check.
 
 Runs 21 and 22 ran the sign-off's slack check alone on their layouts (run 21

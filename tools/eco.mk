@@ -1,5 +1,5 @@
 # The ECO with gatesyn, laypnr and eqcheck: the patched RTL resynthesized, the change's cone copied into the routed
-# release 1.3 database, and the ECO'd netlist proved against the patched RTL
+# database of the committed sources, and the ECO'd netlist proved against the patched RTL
 
 ECO_SYNTH_SOURCES = $(addprefix $(ECO_SOURCE)/,$(SYNTH_SOURCES))
 

@@ -1,7 +1,7 @@
 # The hand-off LEF read back by laypnr
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_FLOW_DIR ?= $(ECO_FLOW_DIR)
+HANDOFF_FLOW_DIR ?= $(if $(ECO_PATCHES),$(ECO_FLOW_DIR),$(FLOW_DIR))
 LAYPNR ?= laypnr
 
 $(HANDOFF_DIR)/reports/lef_read.txt: $(HANDOFF_DIR)/rundu_vst.lef scripts/handoff_lef_read.tcl flow/settings.tcl

@@ -1,180 +1,0 @@
-# Rundu-VST sign-off configuration of the ECO: READ(6) and WRITE(6) to SATA targets, on the routed release 1.3 layout
-
-include = "signoff/rundu_vst.limits.toml"
-name = "rundu_vst-eco"
-design = "$build/eco/src/design.json"
-patience = 3
-
-[vars]
-build = "build"
-
-# The patched RTL resynthesized, and the layout that the ECO stage wrote
-[files]
-synth = "$build/eco/synth/rundu_vst.v"
-def = "$build/eco/flow/final.def"
-gds = "$build/eco/flow/final.gds"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Ports the locked budgets leave out: the core clock and reset, every port in shift mode, and scan
-
-[[timing.port]]
-name = ["clk", "rst_n"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["pl_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.720]
-output_ns = [0.0, 0.720]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["vq_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.500]
-output_ns = [0.0, 2.500]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-# Macros with the project's own behavioural models
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-# Clock-domain crossings of the register port and the two resets
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request_active", "u_regs.core_acknowledge"]
-reason = "the four-phase request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data"]
-to = ["u_regs.access_address", "u_regs.access_write", "u_regs.access_write_data"]
-reason = "held in register-clock flops from the request's start until the request and the synchronized acknowledge are both low; the core loads its copies on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-to = ["u_regs.reg_rdata"]
-reason = "the core holds the read data from its acknowledge until the request falls; reg_rdata loads on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.first_stage"]
-reason = "the core reset enters through its own synchronizer and acts synchronously"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_register_reset.first_stage"]
-reason = "the register-domain reset enters through its own synchronizer and acts synchronously"
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
-
-# The start is the release 1.3 layout as make rebuilds it from the frozen sources
-[frozen]
-start = "$build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ports, pins and their order, and the outline, are what the chip has placed and wired to; the change adds no register, so the clock tree keeps its cells, places and sinks"
-
-# Planted faults in the 6-byte decode of the patched copy
-
-[[fault]]
-patch = "tests/faults/six_byte_fua_from_lba.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-patch = "tests/faults/six_byte_zero_length_good.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-patch = "tests/faults/six_byte_sas_decoded.patch"
-fails = "bench:run/test=errors"
-
-# Power
-
-[power]
-workload = "test=workload"
-sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 183.6], ["M9", 97.2, 97.2], ["M9", 183.6, 10.8], ["M9", 183.6, 183.6], ["M9", 270, 97.2]]
-sources.VSS = [["M9", 16.2, 91.8], ["M9", 102.6, 16.2], ["M9", 102.6, 178.2], ["M9", 189, 91.8], ["M9", 275.4, 16.2], ["M9", 275.4, 178.2]]
-
-# Release 1.3's goals
-
-[[goal]]
-figure = "power_mw"
-max = 65.0
-
-[[goal]]
-figure = "placed_cells"
-max = 61000.0
-
-# The ECO's own bounds, from its synthesized cone: 192 cells copied, 163 swept, 52 endpoints rewired and 535 nets
-# whose pins change (the plan, ECO for the six-byte commands)
-
-[[goal]]
-figure = "cells_added"
-max = 300.0
-
-[[goal]]
-figure = "cells_removed"
-max = 170.0
-
-[[goal]]
-figure = "cells_moved"
-max = 20.0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1200.0

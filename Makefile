@@ -15,15 +15,13 @@ include scripts/checks.mk
 -include scripts/handoff.mk
 include scripts/pictures.mk
 
-.PHONY: all ci model signoff signoff-function signoff-early signoff-eco-function handoff eco-backend eco-checks
+.PHONY: all ci model signoff signoff-function signoff-early handoff eco-checks check-eco-cases
 
 all: handoff
 
-# Hand-off views of the ECO'd layout: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-handoff: eco-backend $(HANDOFF_VIEWS)
-
-# The ECO on the routed release 1.3 layout, with its stream, timing views and picture
-eco-backend: $(addprefix $(ECO_FLOW_DIR)/,final.gds final_slow.lib final_fast.lib final.png)
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC, of the ECO'd layout while eco/ holds a
+# patch
+handoff: backend $(if $(ECO_PATCHES),eco-backend) $(HANDOFF_VIEWS)
 
 # Protocol models, outside CI
 model:
@@ -33,21 +31,18 @@ model:
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The same for the ECO's patched copy
-signoff-eco-function: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_function
-
 # Constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.3's layout and of the ECO'd one, then the project's own checks on each, and the
-# hand-off views of the ECO'd layout, whose timing is compared with its sign-off. SIGNOFF_FLAGS=--record writes
-# the runs' figures to runs/signoff.csv.
-signoff: backend eco-backend
+# The whole sign-off, the project's own checks and the hand-off views, whose timing is compared with the
+# sign-off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. While eco/ holds a patch, the
+# ECO on the routed layout follows, with its own sign-off configuration and checks.
+signoff: backend $(if $(ECO_PATCHES),eco-backend $(ECO_SIGNOFF_CONFIG))
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
-	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco
-	$(MAKE) -k checks check-floorplan check-cases leakage eco-checks handoff check-handoff
+	$(if $(ECO_PATCHES),$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco)
+	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage $(if $(ECO_PATCHES),eco-checks) handoff \
+	  check-handoff
 
 # The project's own checks on the ECO'd layout, in a folder of their own
 ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \
@@ -57,8 +52,12 @@ ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)
 eco-checks: eco-backend
 	$(MAKE) -k checks leakage eco-check-floorplan eco-check-lef eco-equivalence eco-equivalence-synth $(ECO_CHECK_VARIABLES)
 
+# Bad inputs of the ECO's checks and the abstract check, which need no layout
+check-eco-cases:
+	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(wildcard tests/cases/eco_* tests/cases/abstract_*)"
+
 # Continuous integration: every step runs, and the closing line counts them
-CI_STEPS = signoff-function signoff-eco-function place equivalence-place signoff-early check-floorplan \
+CI_STEPS = signoff-function check-eco-cases place equivalence-place signoff-early check-floorplan \
   check-floorplan-cases
 
 ci:

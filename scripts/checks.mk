@@ -14,7 +14,7 @@ CHECK_MODELS ?= $(wildcard models/*.sv)
 CHECK_SDC_DIR ?= constraints
 CHECK_MODES ?= $(or $(shell python3 -c 'import tomllib; print(*[mode["name"] for mode in tomllib.load(open("signoff/rundu_vst.toml", "rb")).get("mode", [])])' 2>/dev/null),func shift)
 CHECK_CASES ?= $(wildcard tests/cases/scan_* tests/cases/reset_* tests/cases/grade_* tests/cases/sources_* tests/cases/cells_* \
-  tests/cases/leakage_* tests/cases/eco_*)
+  tests/cases/leakage_* tests/cases/eco_* tests/cases/abstract_*)
 
 # Feed points: the sign-off configuration's once they are pasted there, else the ones written here
 POWER_SOURCES ?= $(if $(shell grep -s '^sources\.' signoff/rundu_vst.toml),signoff/rundu_vst.toml,$(CHECKS_DIR)/power_sources.toml)
@@ -88,6 +88,15 @@ check-cells:
 	python3 scripts/cell_count.py --def $(CHECK_CELLS_DEF) --platform $(CHECK_PLATFORM) \
 	  --max-hold $(CHECK_MAX_HOLD_CELLS) > $(CHECKS_DIR)/cells/count.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/cells/count.log; exit $$status
+
+# The abstract keeps release 1.4's outline, pins and pin shapes, which the chip has placed and wired to
+ABSTRACT_REFERENCE ?= signoff/abstract_release_1.4.txt
+ABSTRACT_LEF ?= $(FLOW_DIR)/final.lef
+
+.PHONY: check-abstract
+
+check-abstract:
+	python3 scripts/compare_lef.py --reference $(ABSTRACT_REFERENCE) --lef $(ABSTRACT_LEF)
 
 # Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
 # project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the

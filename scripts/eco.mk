@@ -9,8 +9,9 @@ ECO_PATCH_DIR = $(ECO_DIR)/patch
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_BASE_FLOW_DIR = $(BUILD)/flow
 
-# The patch changes only logic behind the decoder's registers, so only endpoints that read them are compared
-ECO_CHANGED_UNIT = u_decoder.
+# Only endpoints that read the changed unit's registers are compared, so a patch names its unit, such as
+# u_decoder. for one that changes the request decoder alone
+ECO_CHANGED_UNIT ?=
 
 .PHONY: eco-source eco-cone
 
@@ -29,9 +30,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json scripts/eco_design.py $(wildcard rtl/*
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@.new
 	mv $@.new $@
 
-# The change's cone, from the routed release 1.3 netlist and the resynthesized patched RTL
+# The change's cone, from the routed netlist of the committed sources and the resynthesized patched RTL
 $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/cone.json &: $(ECO_BASE_FLOW_DIR)/final.v $(ECO_SYNTH_DIR)/rundu_vst.v \
   scripts/eco_cone.py
+	test -n '$(ECO_CHANGED_UNIT)' || { echo 'FAIL: ECO_CHANGED_UNIT names no unit for the patch'; exit 1; }
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 scripts/eco_cone.py --routed $(ECO_BASE_FLOW_DIR)/final.v --synthesized $(ECO_SYNTH_DIR)/rundu_vst.v \
 	  --liberty $(SYNTH_LIBERTY) --changed $(ECO_CHANGED_UNIT) --tcl $(ECO_PATCH_DIR)/patch.tcl.new \
@@ -40,7 +42,7 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/cone.json &: $(ECO_BASE_FLOW_DIR)/fi
 	cat $(ECO_PATCH_DIR)/cone.log
 	mv $(ECO_PATCH_DIR)/patch.tcl.new $(ECO_PATCH_DIR)/patch.tcl
 
-# The ECO'd layout's timing views against release 1.3's, table by table
+# The ECO'd layout's timing views against those of the layout under it, table by table
 .PHONY: eco-model-diff
 
 eco-model-diff: $(foreach corner,slow fast,$(ECO_BASE_FLOW_DIR)/final_$(corner).lib $(ECO_FLOW_DIR)/final_$(corner).lib)
@@ -51,9 +53,10 @@ eco-model-diff: $(foreach corner,slow fast,$(ECO_BASE_FLOW_DIR)/final_$(corner).
 	  echo "== $$corner"; cat $(ECO_DIR)/model_diff_$$corner.txt; \
 	done
 
-# The ECO'd abstract must keep release 1.3's outline and pins
+# The ECO'd abstract must keep the outline and pins of the layout under it
 ECO_CHECK_LEF ?= $(ECO_FLOW_DIR)/final.lef
+ECO_REFERENCE_LEF ?= $(ECO_BASE_FLOW_DIR)/final.lef
 .PHONY: eco-check-lef
 
 eco-check-lef:
-	python3 scripts/compare_lef.py --reference $(ECO_BASE_FLOW_DIR)/final.lef --lef $(ECO_CHECK_LEF)
+	python3 scripts/compare_lef.py --reference $(ECO_REFERENCE_LEF) --lef $(ECO_CHECK_LEF)

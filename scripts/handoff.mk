@@ -1,8 +1,8 @@
 # Hand-off views for chip integration, taken from the final layout into one folder, and their checks
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-# The ECO'd layout is handed off. HANDOFF_FLOW_DIR=$(BUILD)/flow gives release 1.3's views.
-HANDOFF_FLOW_DIR ?= $(ECO_FLOW_DIR)
+# The final layout is handed off, or the ECO'd one while eco/ holds a patch
+HANDOFF_FLOW_DIR ?= $(if $(ECO_PATCHES),$(ECO_FLOW_DIR),$(FLOW_DIR))
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 HANDOFF_THREADS ?= 2
 HANDOFF_MODES = func shift
@@ -11,7 +11,7 @@ STA ?= sta
 STA_RUN = $(STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
-SIGNOFF_REPORT ?= $(BUILD)/signoff/rundu_vst_eco/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(if $(ECO_PATCHES),rundu_vst_eco,rundu_vst)/report.json
 
 HANDOFF_NETLIST = $(HANDOFF_DIR)/rundu_vst.v
 HANDOFF_SPEF = $(HANDOFF_DIR)/rundu_vst.spef

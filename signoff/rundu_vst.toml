@@ -145,6 +145,20 @@ fails = "bench:run/test=errors"
 patch = "tests/faults/free_count_bit7_lost.patch"
 fails = "bench:run/test=apply"
 
+# The six-byte commands, one fault for each hazard of their decode
+
+[[fault]]
+patch = "tests/faults/six_byte_fua_from_lba.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/six_byte_zero_length_good.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/six_byte_sas_decoded.patch"
+fails = "bench:run/test=errors"
+
 # Power
 
 [power]

@@ -11,6 +11,21 @@ foreach lib $slow_libs {
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Parasitics after routing come from OpenROAD's extraction of the routed DEF, in a process of its own. The
+# router's own extraction, with the same rules, read 9% more wire capacitance than the sign-off's in sum and 28%
+# more on nets mostly on M2, and its vias 3 to 6% less resistance. It put the sign-off's hold slack up to 5.5 ps
+# below the flow's and its setup slack up to 1.3 ps. OpenROAD's gave the sign-off's SPEF line for line (run 26).
+set extraction_threads 4
+proc extract_routed {spef} {
+  global extraction_threads
+  write_def $spef.def
+  if {[catch {exec env EXTRACT_DEF=$spef.def EXTRACT_SPEF=$spef openroad -threads $extraction_threads -no_init \
+      -no_splash -exit flow/extract.tcl > $spef.log 2>@1} message] || ![file exists $spef]} {
+    error "extraction of $spef.def failed, see $spef.log"
+  }
+  file delete $spef.def
+}
+
 # Clock tree: the trunk above the leaf buffers stays on M6 and M7
 set core_clock_port clk
 set register_clock_port reg_clk
@@ -30,21 +45,20 @@ set clock_region_taps 12
 # Ports that meet logic directly
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
+
 # Repair: SLVT is free from here on, fractional drives stay out but for the delay cells of hold repair
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
-# Setup repair aims 45 ps past the clock at SS. This flow's extraction reads about 9% more wire capacitance than
-# the sign-off's, and with 10 ps in hand the sign-off's setup slack on the new pin plan was +25.6 ps, below
-# release 1.2's +32.2 (run 21).
+# Setup repair aims 45 ps past the clock at SS. With the router's own extraction, 10 ps in hand gave the
+# sign-off's setup slack +25.6 ps on the new pin plan, below release 1.2's +32.2 (run 21).
 set setup_margin 45
 
-# Hold repair keeps 11 ps in hand, on the ends that miss it. On one routed layout the sign-off read the hold
-# slack at FF below this flow's own extraction by 0.65 ps at the median end and by at most 5.3 ps at the 2,561
-# ends under 15 ps, most of them on the segment banks' data pins (run 21). 6 ps gave +2.2 ps at sign-off, and
-# 11 ps keeps release 1.2's +5.4 ps.
-set hold_margin 11
-set eco_hold_margin 11
+# Hold repair keeps 5 ps in hand, on the ends that miss it. The flow's extraction now equals the sign-off's, so
+# the margin is what we aim to keep at sign-off. With the router's own extraction, the sign-off read hold up to
+# 5.5 ps below the flow, and the margin was 11 ps (run 26).
+set hold_margin 5
+set eco_hold_margin 5
 
 # Repair on routed wires keeps this share of the slew limit in hand, since the nets that the ECO routes anew
 # came out up to 0.5 ps over it

@@ -5,7 +5,7 @@ source flow/corners.tcl
 read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc $constraints
-source $wire_rc_script
+set_estimate_rc
 foreach {layer resistance} $mesh_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
@@ -15,13 +15,11 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 
 set block [ord::get_db_block]
 
-# Extraction drops the router's patches from the database, so an unchanged design is saved as routed. The
-# constraints pick the port budgets' reference register from the arrivals at the time they are read, so they are
-# read again on the extracted wires, as the sign-off reads them.
+# The constraints pick the port budgets' reference register from the arrivals at the time they are read, so
+# they are read again on the extracted wires, as the sign-off reads them
 proc extract_both_corners {spef} {
-  global extraction_rules constraints
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
+  global constraints
+  extract_routed $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   read_sdc $constraints
@@ -40,11 +38,6 @@ report_misses "Routed"
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-if {!$setup_miss && !$hold_miss && !$limit_miss} {
-  puts "ECO: nothing to repair"
-  return
-}
-
 # Cells and nets before the edits, to find what they touch
 set masters {}
 set places {}
@@ -66,8 +59,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Each kind of miss gets its own repair on the extracted wires, and nothing else is touched
+# Each kind of miss gets its own repair on the extracted wires, and nothing else is touched. Delay cells that
+# the global route's repair made surplus go first, so that hold repair sees the ends that their removal left
+# under the margin.
 global_route -start_incremental
+source flow/hold_prune.tcl
+set surplus [remove_surplus_hold_cells $eco_hold_margin]
+if {$surplus} {
+  set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
+  set limit_miss 1
+}
+if {!$setup_miss && !$hold_miss && !$limit_miss} {
+  puts "ECO: nothing to repair"
+  return
+}
 if {$limit_miss} {
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $routed_slew_margin
@@ -110,6 +115,20 @@ if {$hold_miss} {
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $routed_slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
+
+# Cells that this round's hold repair made surplus, with the ends that their removal left under the margin
+# repaired again
+if {[remove_surplus_hold_cells $eco_hold_margin] && [worst_slack -min] < $eco_hold_margin} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set hold_repair_margin $eco_hold_margin
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+  }
+  set_dont_use $repair_dont_use_cells
 }
 
 set changed 0

@@ -60,9 +60,8 @@ proc report_through {stage label pins} {
 # The constraints pick the port budgets' reference register from the arrivals, so they are read again on the
 # extracted wires
 proc extract_both_corners {spef} {
-  global extraction_rules constraints
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
+  global constraints
+  extract_routed $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   read_sdc $constraints

@@ -45,7 +45,7 @@ dict for {flavour count} $flavour_count {
   puts [format "Cells in %sVT: %d, %.1f %%" $flavour $count [expr {100.0 * $count / $cell_count}]]
 }
 
-# Database, layout and netlist without fill and taps; extraction comes after, since it drops the router's patches
+# Database, layout and netlist without fill and taps
 write_db $results/final.odb
 write_def $results/final.def
 set physical_cells {}
@@ -105,9 +105,8 @@ puts $channel "  \"without_layout\": \"$cells_without_layout\""
 puts $channel "}"
 close $channel
 
-# Timing at both corners on the extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/final.spef
+# Timing at both corners on the extracted wires of the final DEF
+extract_routed $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
 read_sdc $constraints

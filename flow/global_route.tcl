@@ -5,7 +5,7 @@ source flow/corners.tcl
 read_db $results/cts.odb
 set ::clock_tree_built 1
 read_sdc $constraints
-source $wire_rc_script
+set_estimate_rc
 foreach {layer resistance} $mesh_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
@@ -93,6 +93,17 @@ if {[info exists ::env(HOLD_REPAIR_TCL)]} {
   source $::env(HOLD_REPAIR_TCL)
 } else {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+}
+
+# Surplus cells go, and the ends that their removal left under the margin, through a lighter load on a shared
+# driver, are repaired again
+source flow/hold_prune.tcl
+if {[remove_surplus_hold_cells $hold_margin] && [worst_slack -min] < $hold_margin} {
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+  }
 }
 set_dont_use $repair_dont_use_cells
 

@@ -5,7 +5,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_db $results/floorplan.odb
 read_sdc $constraints
-source $wire_rc_script
+set_estimate_rc
 set_dont_use $dont_use_cells
 
 # Repair chooses from every buffer that is not barred. With the pruned choice, long data nets got a BUFx2 or BUFx3

@@ -34,6 +34,31 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set wire_rc_script $platform_dir/setRC.tcl
 
+# Wire estimates before routing, in ohm and fF per um as Liberty's units give them. The kit's values are fitted
+# to other designs. These come from the sign-off's extraction of release 1.4's routed layout, per layer by
+# routed length, over 45,467 nets (run 26): the kit's read M3's capacitance 26% high, M5's 14% high and M7's
+# 11% low, and M2's resistance 56% high. The vias keep the kit's values, which the fit gave within 3%.
+set estimate_layer_rc {
+  M2 {2.96909e-02 1.85749e-01}
+  M3 {3.12867e-02 1.21781e-01}
+  M4 {1.80217e-02 1.77411e-01}
+  M5 {1.89969e-02 1.51169e-01}
+  M6 {1.18756e-02 1.69034e-01}
+  M7 {1.25135e-02 1.65959e-01}
+}
+set estimate_signal_rc {2.44250e-02 1.61706e-01}
+set estimate_clock_rc {4.35524e-02 1.32654e-01}
+
+proc set_estimate_rc {} {
+  global wire_rc_script estimate_layer_rc estimate_signal_rc estimate_clock_rc
+  source $wire_rc_script
+  dict for {layer values} $estimate_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  set_wire_rc -signal -resistance [lindex $estimate_signal_rc 0] -capacitance [lindex $estimate_signal_rc 1]
+  set_wire_rc -clock -resistance [lindex $estimate_clock_rc 0] -capacitance [lindex $estimate_clock_rc 1]
+}
+
 # Fractional drive strengths crowd the pins, and SLVT stays for repair after the clock tree
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 

@@ -98,6 +98,29 @@ ABSTRACT_LEF ?= $(FLOW_DIR)/final.lef
 check-abstract:
 	python3 scripts/compare_lef.py --reference $(ABSTRACT_REFERENCE) --lef $(ABSTRACT_LEF)
 
+# The flow's parasitics of a routed layout against the sign-off's, net by net and on the worst setup and hold
+# ends, with the fit of the estimates before routing. PARASITICS_SIGNOFF names a sign-off run's parasitics
+# folder on the same layout. PARASITICS_SPEFS may add other extractions as LABEL FILE pairs.
+PARASITICS_LAYOUT ?= $(FLOW_DIR)
+PARASITICS_SIGNOFF ?= $(BUILD)/signoff/rundu_vst/parasitics
+PARASITICS_DIR ?= $(CHECKS_DIR)/parasitics
+PARASITICS_SPEFS ?= flow $(PARASITICS_LAYOUT)/final.spef
+PARASITICS_RUN = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
+.PHONY: parasitics-correlation
+
+parasitics-correlation:
+	mkdir -p $(PARASITICS_DIR)
+	python3 scripts/parasitics_compare.py --reference $(PARASITICS_SIGNOFF)/SS.spef --def $(PARASITICS_LAYOUT)/final.def \
+	  $(foreach pair,$(shell echo '$(PARASITICS_SPEFS)' | xargs -n 2 | tr ' ' '='),--spef $(pair)) \
+	  --platform-rc $(CHECK_PLATFORM)/setRC.tcl > $(PARASITICS_DIR)/nets.txt
+	PARASITICS_DEF=$(PARASITICS_LAYOUT)/final.def PARASITICS_SLACKS=$(PARASITICS_DIR)/slacks.txt \
+	  PARASITICS_SPEFS="$(PARASITICS_SPEFS) signoff $(PARASITICS_SIGNOFF)/SS.spef" $(PARASITICS_RUN) \
+	  scripts/parasitics_slacks.tcl > $(PARASITICS_DIR)/slacks.log 2>&1 || { tail $(PARASITICS_DIR)/slacks.log; exit 1; }
+	python3 scripts/parasitics_compare.py --reference $(PARASITICS_SIGNOFF)/SS.spef --slacks $(PARASITICS_DIR)/slacks.txt \
+	  > $(PARASITICS_DIR)/slacks.md
+	cat $(PARASITICS_DIR)/nets.txt $(PARASITICS_DIR)/slacks.md
+
 # Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
 # project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the
 # target after the table.

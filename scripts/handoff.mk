@@ -44,13 +44,12 @@ $(HANDOFF_DIR)/rundu_vst.lef: $(HANDOFF_FLOW_DIR)/final.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-# SPEF, extracted afresh from the hand-off DEF as the sign-off extracts it. The router's own extraction, which
-# the flow's timing uses, gave other wire capacitances, and the hand-off sessions then read hold up to 0.8 ps
-# better than the sign-off. The note goes after the title line, which every SPEF reader expects first.
-$(HANDOFF_DIR)/rundu_vst.spef: $(HANDOFF_DIR)/rundu_vst.def scripts/handoff_extract.tcl flow/settings.tcl \
+# SPEF, extracted afresh from the hand-off DEF as the flow and the sign-off extract it. The note goes after the
+# title line, which every SPEF reader expects first.
+$(HANDOFF_DIR)/rundu_vst.spef: $(HANDOFF_DIR)/rundu_vst.def flow/extract.tcl flow/settings.tcl \
   flow/backend_settings.tcl
 	mkdir -p $(HANDOFF_REPORTS)
-	HANDOFF_DEF=$< HANDOFF_WRITTEN_SPEF=$@.written $(OPENROAD_RUN) scripts/handoff_extract.tcl \
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.written $(OPENROAD_RUN) flow/extract.tcl \
 	  > $(HANDOFF_REPORTS)/extract.log 2>&1 || { grep -E '^(Error|\[ERROR)' $(HANDOFF_REPORTS)/extract.log; rm -f $@.written; exit 1; }
 	sed '1a // The kit has extraction rules for one corner only, so this one SPEF serves the slow and the fast corner.' \
 	  $@.written > $@.new

@@ -1,4 +1,4 @@
-# Parasitics of the hand-off layout, extracted from its DEF as the sign-off extracts them
+# Parasitics of a routed layout from its DEF, in OpenROAD, as the sign-off extracts them
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
@@ -10,9 +10,9 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $::env(HANDOFF_DEF)
+read_def $::env(EXTRACT_DEF)
 source $wire_rc_script
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(HANDOFF_WRITTEN_SPEF)
+write_spef $::env(EXTRACT_SPEF)

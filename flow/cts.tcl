@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 read_db $results/place.odb
 read_sdc $constraints
-source $wire_rc_script
+set_estimate_rc
 foreach {layer resistance} $mesh_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
@@ -286,6 +286,285 @@ foreach pin $macro_clock_pins {
   }
 }
 puts "Macro clock delay buffers removed: $removed"
+
+# Registers behind the input pins are clocked early. A port's budget counts from the mean arrival without the
+# derate on the outside register's clock path, while the register's own capture takes the late derate, so at FF
+# these registers missed hold by 20 to 45 ps before repair and took about 500 delay cells (run 28). The clock
+# check allows a port register 5% of the period (55.6 ps) from the mean. Only registers whose worst hold path
+# starts at a port and whose input keeps the setup slack for the move are taken, and the scan order below
+# follows their new clocks.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a clock net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp $early_port_exclusions [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set early_pins {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $hold] || $hold >= $hold_margin || ![string is double -strict $setup] ||
+      $setup < $early_port_setup_slack} {
+    continue
+  }
+  set start [get_full_name [get_property [find_timing_paths -to $pin -path_delay min] startpoint]]
+  if {![llength [get_ports -quiet $start]]} {
+    continue
+  }
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set early_pins $clock_pin 1
+  }
+}
+
+# Clock nets free of gates, by their driver's place and SS arrival: the places to hang an early branch from.
+# The trunk's own nets are left out, since a load other than a buffer would take them off M6 and M7, and a gate
+# hung on a region net broke that net's slew limit.
+proc ungated {net} {
+  global core_clock_port
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq $core_clock_port}]
+    }
+    set inst [driver_inst $net]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set clock_sources {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $clock_buffer_cells $clock_trunk_cell]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$inst isDoNotTouch] || ![ungated $output]} {
+    continue
+  }
+  lassign [pin_centre [$inst findITerm Y]] x y
+  lappend clock_sources [list $output $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+}
+set arrivals [lmap pin [all_registers -clock_pins -clock [get_clocks $core_clock_port]] {
+  get_property $pin arrival_max_rise
+}]
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Clock sources free of gates: %d, mean register arrival at SS %.1f ps" [llength $clock_sources] $clock_mean]
+
+# Mean SS arrival at a list of clock pins
+proc sink_mean {sinks} {
+  set arrivals [lmap sink $sinks {
+    get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The clock net within reach of a point whose SS arrival is nearest the one wanted, within a tolerance. A
+# nearer net is preferred by early_distance_cost ps for each um, since a long branch adds delay and slew.
+proc early_source {x y wanted} {
+  global clock_sources early_search_radius early_tolerance early_distance_cost
+  set best {}
+  foreach source $clock_sources {
+    lassign $source net source_x source_y arrival
+    set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+    if {$distance > $early_search_radius || abs($arrival - $wanted) > $early_tolerance} {
+      continue
+    }
+    set cost [expr {abs($wanted - $arrival) + $early_distance_cost * $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# A clock gate whose registers nearly all qualify moves as a whole, since a twin of its buffers would load the
+# gate's weak output. Its clock pin joins the ungated clock net within reach whose arrival brings the registers
+# early_port_offset before the mean at SS.
+set early_gates 0
+set early_registers 0
+set gates_seen {}
+foreach clock_pin [dict keys $early_pins] {
+  set inst [driver_inst [$clock_pin getNet]]
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq "NULL" || ![is_gate $inst] || [dict exists $gates_seen [$inst getName]]} {
+    continue
+  }
+  dict set gates_seen [$inst getName] 1
+  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  set qualified [llength [lmap sink $sinks {expr {[dict exists $early_pins $sink] ? 1 : [continue]}}]]
+  if {$qualified < $early_gate_share * [llength $sinks]} {
+    continue
+  }
+  set sink_arrival [sink_mean $sinks]
+  set gate_clock [$inst findITerm CLK]
+  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set wanted [expr {$gate_arrival - ($sink_arrival - ($clock_mean - $early_port_offset))}]
+  set source [eval early_source [pin_centre $gate_clock] $wanted]
+  if {$source eq "" || $source eq [$gate_clock getNet]} {
+    puts [format "Clock gate %s stays: no clock net within reach at %.1f ps at SS" [$inst getName] $wanted]
+    continue
+  }
+  $gate_clock disconnect
+  $gate_clock connect $source
+
+  # The branch to the new net adds its own delay, so the registers' arrival is read again and the choice made
+  # once more for what is still missing, as long as the registers stay early_port_limit from the mean
+  estimate_parasitics -placement
+  set missing [expr {[sink_mean $sinks] - ($clock_mean - $early_port_offset)}]
+  set second [eval early_source [pin_centre $gate_clock] [expr {$wanted - $missing}]]
+  if {$missing > $early_tolerance / 2.0 && $second ne "" && $second ne $source} {
+    $gate_clock disconnect
+    $gate_clock connect $second
+    estimate_parasitics -placement
+    if {$clock_mean - [sink_mean $sinks] > $early_port_limit} {
+      $gate_clock disconnect
+      $gate_clock connect $source
+      estimate_parasitics -placement
+    }
+  }
+  foreach sink $sinks {
+    dict unset early_pins $sink
+  }
+  incr early_gates
+  incr early_registers [llength $sinks]
+  puts [format "Clock gate %s to %s: %d of %d registers behind ports, %.1f ps ahead of the mean at SS, %.1f before" \
+    [$inst getName] [[$gate_clock getNet] getName] $qualified [llength $sinks] [expr {$clock_mean - [sink_mean $sinks]}] \
+    [expr {$clock_mean - $sink_arrival}]]
+}
+
+# Other such registers take a twin of their leaf buffer, driven from the net above the leaf's own driver, where
+# a buffer drives that net
+set early_leaves {}
+foreach clock_pin [dict keys $early_pins] {
+  set leaf [driver_inst [$clock_pin getNet]]
+  if {$leaf eq "NULL" || [[$leaf getMaster] getName] ni $clock_buffer_cells || [$leaf isDoNotTouch]} {
+    continue
+  }
+  set above [driver_inst [[$leaf findITerm A] getNet]]
+  if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+    continue
+  }
+  set feeder [driver_inst [[$above findITerm A] getNet]]
+  if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} {
+    continue
+  }
+  dict lappend early_leaves [$leaf getName] $clock_pin
+}
+set early_index 0
+dict for {leaf_name clock_pins} $early_leaves {
+  set leaf [$block findInst $leaf_name]
+  set above [driver_inst [[$leaf findITerm A] getNet]]
+  set xs [lmap iterm $clock_pins {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $clock_pins {lindex [pin_centre $iterm] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set early_net [add_buffer clk_early_${early_index}_buffer [[$leaf getMaster] getName] $x $y \
+    [[$above findITerm A] getNet] clk_early_$early_index]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $early_net
+  }
+  incr early_registers [llength $clock_pins]
+  incr early_index
+}
+puts "Port registers clocked early: $early_registers, behind $early_gates clock gates and $early_index leaf twins"
+
+# Macros are clocked early for their input hold time of 50 ps. Clocked with its registers, a macro needs a
+# delay cell on most of its inputs, which keep over 100 ps of setup slack at SS. Each macro's clock gate joins
+# the ungated clock net within reach whose arrival brings the macro's worst input to the hold margin, at twice
+# the FF shift at SS and at most macro_early_limit. The gate stays beside the macro, and a move that does not
+# bring the macro at least macro_early_gain earlier at FF is undone.
+proc macro_gate {pin} {
+  set buffer [driver_inst [$pin getNet]]
+  return [driver_inst [[$buffer findITerm A] getNet]]
+}
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set macro_moves {}
+foreach pin $macro_clock_pins {
+  set worst {}
+  foreach iterm [[$pin getInst] getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $pin} {
+      continue
+    }
+    set slack [get_property [sta_pin $iterm] slack_min]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "" || $worst >= $hold_margin} {
+    continue
+  }
+  set shift [expr {min(2.0 * ($hold_margin - $worst), $macro_early_limit)}]
+  set gate_clock [[macro_gate $pin] findITerm CLK]
+  set wanted [expr {[get_property [sta_pin $gate_clock] arrival_max_rise] - $shift}]
+  set source [eval early_source [pin_centre $gate_clock] $wanted]
+  if {$source eq "" || $source eq [$gate_clock getNet]} {
+    puts [format "Clock of %s stays: worst input hold %.1f ps, no clock net within reach at %.1f ps at SS" \
+      [[$pin getInst] getName] $worst $wanted]
+    continue
+  }
+  dict set macro_moves $pin [list [$gate_clock getNet] [get_property [sta_pin $pin] arrival_min_rise] $worst $wanted]
+  $gate_clock disconnect
+  $gate_clock connect $source
+}
+estimate_parasitics -placement
+set undone 0
+dict for {pin move} $macro_moves {
+  lassign $move old_net before worst wanted
+  set after [get_property [sta_pin $pin] arrival_min_rise]
+  set gate_clock [[macro_gate $pin] findITerm CLK]
+  puts [format "Clock of %s: worst input hold %.1f ps, gate on %s for %.1f ps at SS, at FF %.1f ps before, %.1f after" \
+    [[$pin getInst] getName] $worst [[$gate_clock getNet] getName] $wanted $before $after]
+  if {$after > $before - $macro_early_gain} {
+    $gate_clock disconnect
+    $gate_clock connect $old_net
+    incr undone
+  }
+}
+if {$undone} {
+  estimate_parasitics -placement
+}
+puts "Macro clock gates moved: [expr {[dict size $macro_moves] - $undone}] of [llength $macro_clock_pins]"
 
 source flow/scan_reorder.tcl
 

@@ -79,8 +79,8 @@ check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOUR
 	python3 scripts/check_power_sources.py --def $(CHECK_DEF) --sources $(POWER_SOURCES)
 
 # Hold cells of the final layout, counted by class
-# Release 1.3's own target, not a limit of the specification
-CHECK_MAX_HOLD_CELLS ?= 6000
+# Release 1.5's own target, not a limit of the specification (release 1.3 asked for at most 6,000)
+CHECK_MAX_HOLD_CELLS ?= 2500
 CHECK_CELLS_DEF ?= $(FLOW_DIR)/final.def
 
 check-cells:

@@ -169,13 +169,18 @@ workload = "test=workload"
 sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 183.6], ["M9", 97.2, 97.2], ["M9", 183.6, 10.8], ["M9", 183.6, 183.6], ["M9", 270, 97.2]]
 sources.VSS = [["M9", 16.2, 91.8], ["M9", 102.6, 16.2], ["M9", 102.6, 178.2], ["M9", 189, 91.8], ["M9", 275.4, 16.2], ["M9", 275.4, 178.2]]
 
-# Project targets beside the specification's: power on the bench's workload from release 1.1 (release 1.0
-# measured 94.4 mW), and placed cells from release 1.3 (release 1.2 placed 66,836, release 1.1's goal was 70,000)
-
-[[goal]]
-figure = "power_mw"
-max = 65.0
+# Release 1.5's goals beside the specification's, derived in the plan (Goals of release 1.5): placed cells and
+# power below release 1.4's 59,285 and 49.05 mW, without trading setup margin for them. Release 1.3 asked for at
+# most 61,000 placed cells and release 1.1 for at most 65 mW.
 
 [[goal]]
 figure = "placed_cells"
-max = 61000.0
+max = 57000.0
+
+[[goal]]
+figure = "power_mw"
+max = 49.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030

@@ -1,9 +1,10 @@
-# Six thousand and one delay cells join the layout under hold names, so it holds more hold cells than the limit
+# Two thousand five hundred and one delay cells join the layout under hold names, so it holds more hold cells than
+# the limit
 import os
 import re
 import sys
 
-ADDED = 6001
+ADDED = 2501
 
 text = open(os.environ["CHECK_DEF"]).read()
 declared = re.search(r"^COMPONENTS (\d+) ;$", text, re.MULTILINE)

@@ -46,9 +46,10 @@ set clock_region_taps 12
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # Registers behind the input pins are clocked 40 ps ahead of the mean at SS, and never more than 48, inside the
-# clock check's 55.6 ps. Each keeps 100 ps of setup slack at SS before the move, and a clock gate moves with its
-# registers where nine in ten of them qualify. The net they hang from lies within 70 um, with an arrival within
-# 10 ps of the one wanted, and each um counts as 0.1 ps against it. Clocks, resets and scan ports lead to none.
+# clock check's 55.6 ps. Each keeps 100 ps of setup slack at SS before the move. A clock gate moves with its
+# registers where nine in ten of them qualify and every register behind it, and its enable, keep that slack.
+# The net they hang from lies within 70 um, with an arrival within 10 ps of the one wanted, and each um counts
+# as 0.1 ps against it. Clocks, resets and scan ports lead to none.
 set early_port_offset 40
 set early_port_limit 48
 set early_port_setup_slack 100
@@ -59,7 +60,7 @@ set early_distance_cost 0.1
 set early_port_exclusions {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in\[[0-9]+\])$}
 
 # A macro is clocked early by twice its worst input's hold miss at FF, as SS delays run about twice FF's, and by
-# at most 40 ps at SS. A move that gains less than 2 ps at FF is undone.
+# at most 40 ps at SS. A move that raises its worst input hold slack by less than 2 ps is undone.
 set macro_early_limit 40
 set macro_early_gain 2.0
 

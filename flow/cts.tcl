@@ -289,7 +289,7 @@ puts "Macro clock delay buffers removed: $removed"
 
 # Registers behind the input pins are clocked early. A port's budget counts from the mean arrival without the
 # derate on the outside register's clock path, while the register's own capture takes the late derate, so at FF
-# these registers missed hold by 20 to 45 ps before repair and took about 500 delay cells (run 28). The clock
+# these registers missed hold by 20 to 45 ps before repair and took about 600 delay cells (run 28). The clock
 # check allows a port register 5% of the period (55.6 ps) from the mean. Only registers whose worst hold path
 # starts at a port and whose input keeps the setup slack for the move are taken, and the scan order below
 # follows their new clocks.
@@ -433,6 +433,23 @@ foreach clock_pin [dict keys $early_pins] {
   if {$qualified < $early_gate_share * [llength $sinks]} {
     continue
   }
+
+  # Every register behind the gate moves, qualified or not, and so does the gate's own enable check, so each
+  # must keep the setup slack for the move
+  set setup [get_property [get_pins [$inst getName]/ENA] slack_max]
+  foreach sink $sinks {
+    set data [get_pins -quiet [[$sink getInst] getName]/D]
+    if {[llength $data]} {
+      set slack [get_property $data slack_max]
+      if {[string is double -strict $slack] && (![string is double -strict $setup] || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+  }
+  if {[string is double -strict $setup] && $setup < $early_port_setup_slack} {
+    puts [format "Clock gate %s stays: %.1f ps of setup slack behind it" [$inst getName] $setup]
+    continue
+  }
   set sink_arrival [sink_mean $sinks]
   set gate_clock [$inst findITerm CLK]
   set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -511,7 +528,8 @@ puts "Port registers clocked early: $early_registers, behind $early_gates clock 
 # delay cell on most of its inputs, which keep over 100 ps of setup slack at SS. Each macro's clock gate joins
 # the ungated clock net within reach whose arrival brings the macro's worst input to the hold margin, at twice
 # the FF shift at SS and at most macro_early_limit. The gate stays beside the macro, and a move that does not
-# bring the macro at least macro_early_gain earlier at FF is undone.
+# raise the macro's worst input hold slack by macro_early_gain is undone, since a branch that parts from the
+# writing registers higher up the tree loses some of the gain to the derates.
 proc macro_gate {pin} {
   set buffer [driver_inst [$pin getNet]]
   return [driver_inst [[$buffer findITerm A] getNet]]
@@ -519,8 +537,7 @@ proc macro_gate {pin} {
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-set macro_moves {}
-foreach pin $macro_clock_pins {
+proc worst_input_hold {pin} {
   set worst {}
   foreach iterm [[$pin getInst] getITerms] {
     if {![$iterm isInputSignal] || $iterm eq $pin} {
@@ -531,6 +548,11 @@ foreach pin $macro_clock_pins {
       set worst $slack
     }
   }
+  return $worst
+}
+set macro_moves {}
+foreach pin $macro_clock_pins {
+  set worst [worst_input_hold $pin]
   if {$worst eq "" || $worst >= $hold_margin} {
     continue
   }
@@ -552,10 +574,11 @@ set undone 0
 dict for {pin move} $macro_moves {
   lassign $move old_net before worst wanted
   set after [get_property [sta_pin $pin] arrival_min_rise]
+  set worst_after [worst_input_hold $pin]
   set gate_clock [[macro_gate $pin] findITerm CLK]
-  puts [format "Clock of %s: worst input hold %.1f ps, gate on %s for %.1f ps at SS, at FF %.1f ps before, %.1f after" \
-    [[$pin getInst] getName] $worst [[$gate_clock getNet] getName] $wanted $before $after]
-  if {$after > $before - $macro_early_gain} {
+  puts [format "Clock of %s: gate on %s for %.1f ps at SS, at FF %.1f ps before and %.1f after, worst input hold %.1f ps before and %.1f after" \
+    [[$pin getInst] getName] [[$gate_clock getNet] getName] $wanted $before $after $worst $worst_after]
+  if {$worst_after < $worst + $macro_early_gain} {
     $gate_clock disconnect
     $gate_clock connect $old_net
     incr undone

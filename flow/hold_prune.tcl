@@ -1,8 +1,9 @@
-# Surplus delay cells. Hold repair never takes out a cell that a later cell on the same path has made surplus,
-# typically one on an input of an output register whose D pin was padded again later. A cell goes when, at each
-# corner, the worst hold path through it keeps the margin without the cell's own delay on that path. Cells on no
-# path that this session times stay, since the shift mode may need them. One cell at a time, so that each
-# decision sees the removals before it.
+# Surplus delay cells: repair's hold buffers and every delay cell, as the cell count names them. Hold repair
+# never takes out a cell that a later cell on the same path has made surplus, typically one on an input of an
+# output register whose D pin was padded again later. A cell goes when, at each corner, the worst hold path
+# through it keeps the margin without the cell's own delay on that path. Cells on no path that this session
+# times stay, since the shift mode may need them. One cell at a time, so that each decision sees the removals
+# before it.
 proc hold_slack_without {name corner} {
   set path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
   if {$path eq ""} {
@@ -40,7 +41,8 @@ proc remove_surplus_hold_cells {margin} {
   set timed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^hold[0-9]+$} $name] || [$inst isDoNotTouch] || [beside_fixed $inst]} {
+    if {(![regexp {^hold[0-9]+$} $name] && ![string match HB* [[$inst getMaster] getName]]) ||
+        [$inst isDoNotTouch] || [beside_fixed $inst]} {
       continue
     }
     set slack [get_property [get_pins $name/Y] slack_min]

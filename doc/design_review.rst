@@ -10,7 +10,8 @@ to the reset structure made after placement. Rows R2 to R7 are the review of
 release 1.3's pin spans, scan restitch, early macro clocks and hold repair,
 worked through the revised plan. Rows E1 to E3 are the hazards of release
 1.4's decode of the 6-byte commands, each kept as a planted fault that the
-patched testbench must catch. Test names are testbench runs
+patched testbench must catch. Rows C1 to C10 are the review of release 1.5's
+early clocks, worked through its plan's clocking and timing sections. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -382,3 +383,83 @@ run table, and the other entries are flow and sign-off runs.
        passed through as received.
      - +test=errors, +test=errors +input_delay (the same 6-byte commands to
        a SAS target); fault six_byte_sas_decoded
+   * - C1
+     - A gate moves with its registers when nine in ten of them qualify, so up
+       to 51 of the 512 input buffer registers, and the gate's enable, moved
+       without the 100 ps setup bar. One at the 30 ps goal would end at -10 ps.
+     - Serious
+     - Every register behind a moving gate and the gate's enable must keep the
+       bar, or the gate stays.
+     - Run 29; run 31, slack check, setup at SS
+   * - C2
+     - A gate hung on a leaf net with a spur of up to 70 um could break the
+       clock layer rule and the 60 ps clock slew limit, as an 84 um net did in
+       the first review.
+     - Serious
+     - No change. A net that reaches a clock gate is leaf level in the layer
+       rule, as the register gates on the spine have been since release 1.1,
+       and only nets whose every load is a buffer are held to M6 and M7. The
+       trunk's own nets are never used. The clock slew is checked as before.
+     - Run 31, clocks and electrical checks, ``make check-grade``
+   * - C3
+     - If the target's mean were the port registers' own, moving 72% of them
+       by 40 ps would shift it by 29 ps and push unmoved ones past 55.6 ps.
+     - Minor
+     - The plan names the mean: every clock pin of ``clk``, as the sign-off
+       takes it, which the 538 moved registers shift by about 1.4 ps.
+     - The plan, Early clocks; run 31, clocks check
+   * - C4
+     - The 48 ps limit is read on placement's estimates, so a routed error of
+       8 ps the other way would pass 55.6 ps.
+     - Minor
+     - No change. In every run of the release the routed offsets came out
+       smaller than the estimates (21 against 27 to 29 ps), and the sign-off
+       holds every port register at every corner.
+     - Runs 28 and 31, clocks check (at most 39 ps at SS)
+   * - C5
+     - Ordering the chains by leaf leaves steps between leaves. A step from an
+       early leaf to an ordinary one loses about 24 ps of shift hold at FF, so
+       "chain neighbours share their clock" was wrong.
+     - Minor
+     - The plan says so. The flow repairs those steps' hold like any other
+       shift step, and the early leaves are not placed last in the chains.
+     - Run 31, slack check, shift mode at FF; scan shift simulation
+   * - C6
+     - The moves also hurt paths that no rule checked: paths launched by moved
+       registers, the moved gates' enables, and the moved macros' read data.
+     - Minor
+     - The gate's enable joins the setup bar (C1). The launched paths and the
+       read data are repaired for hold like any other end, and the plan says
+       so.
+     - Run 31, slack check, hold at FF
+   * - C7
+     - A macro move was accepted on arrival alone, so a branch that parts from
+       the writing registers higher up could lose its gain to the derates.
+     - Minor
+     - A move is kept only if the macro's worst input hold slack rises by
+       2 ps. It undid the free-tag list's move, which came 4 ps later and lost
+       9 ps.
+     - Run 29
+   * - C8
+     - The port registers' share of the hold-cell goal had no derivation, and
+       the plan gave both 600 and 740 cells.
+     - Minor
+     - The goal's row derives it from the misses before repair, and the early
+       clocks section names the count on the folded sources (600 at the 11 ps
+       margin) apart from release 1.4's 740.
+     - The plan, Goals of release 1.5
+   * - C9
+     - The goals' arithmetic did not add up: 2,507 hold cells against 2,500,
+       and 57,175 placed cells against 57,000.
+     - Minor
+     - Each bound gives its sum and is rounded down on purpose.
+     - The plan, Goals of release 1.5
+   * - C10
+     - The port budget table kept 30 ps of skew for registers that now stand
+       up to 48 ps early, and the plan still said gated and ungated registers
+       share their median arrival.
+     - Minor
+     - The port budgets give the early registers' allowance and its setup
+       bar, the Hold section no longer claims equal medians, and the FF share
+       of the lead is 0.59, not one half.
+     - The plan, Port budgets and Hold

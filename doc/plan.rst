@@ -643,14 +643,65 @@ access it. The gate stands half a channel out from the clock pin, and a BUFx16f
 beside it drives the pin (25 fF), because the strongest ICG of the kit reaches
 86 ps on that load at SS. The gate hangs on the nearest tap, and the builder
 balances it with that tap's registers. Where it does so with a delay buffer of
-its own between the macro's buffer and the pin, that buffer is taken out again,
-so the macro is clocked ahead of its registers. In release 1.3 (run 23) these
-are the three sense banks, context banks 1 and 3 and segment banks 1, 3, 5 and
-7, which come 13 to 57 ps ahead of the registers' median arrival at SS, while
-the other eight macros stay balanced with their registers. A macro's inputs have a hold time
-of 50 ps, while on the routed layout of run 21 they keep 203 ps of setup slack
-or more at SS and the enables of the macros' clock gates 217 ps, so an early
-macro clock saves delay cells and costs nothing that binds.
+its own between the macro's buffer and the pin, that buffer is taken out again.
+The macros are then clocked early on purpose, as described below.
+
+Early clocks
+~~~~~~~~~~~~
+
+Two kinds of sink need their clock ahead of the registers around them, and
+the clock tree script moves them after the builder has balanced the tree.
+
+The first registers behind the input pins capture data whose hold budget
+counts from the mean clock arrival, through the reference register that the
+port budgets name. That reference's clock path is derated early while the
+capture path is derated late, and the two share only the root. At FF these
+registers missed hold by 20 to 45 ps before repair and took about 600 delay
+cells on the folded sources with release 1.4's 11 ps margin (run 26). The
+clock check lets a port register sit up to 5% of the period (55.6 ps) from the
+mean at every corner, so we aim them 40 ps ahead of the mean at SS, about
+24 ps at FF (0.59 of it, the ratio of the latencies), and never more than
+48 ps. The mean is that of every register clock pin of ``clk``, 11,460 of
+them, as the sign-off takes it, so moving the 538 registers below by 30 ps
+moves it by about 1.4 ps.
+
+The script finds these registers by query after the tree. A register qualifies
+when its D pin misses the hold margin, the worst hold path to it starts at an
+input port, and its D pin keeps at least 100 ps of setup slack at SS before the
+move. The virtqueue's input buffer, for example, holds 512 such registers
+behind two clock gates. Where nine in ten of a gate's registers qualify, and
+every register behind the gate and the gate's own enable keep the same setup
+slack, the gate moves as a whole. Its clock pin joins another clock net, one that no gate
+feeds and that is not part of the trunk, within 70 um, whose SS arrival brings
+the gate's registers 40 ps ahead of the mean, within 10 ps, with each um of
+distance counted as 0.1 ps against the choice. The arrival is read again with
+the new branch in place, and the choice is made once more for what is still
+missing. Registers outside such gates get a twin of their leaf buffer, driven
+from the net two levels up. Scan chains are ordered by leaf after these moves,
+so chain neighbours share their clock except at the steps between leaves. A
+step from an early leaf to an ordinary one loses the lead at FF, about 24 ps,
+and the flow repairs its hold like any other shift step's, which the
+sign-off's shift mode then checks.
+
+A macro's inputs have a hold time of 50 ps at every corner, against 203 ps or
+more of setup slack at SS. A macro whose worst input misses the hold margin
+has its gate's clock pin moved the same way, by twice its FF miss at SS and
+by at most 40 ps. A move that does not raise the macro's worst input hold
+slack by at least 2 ps is undone, since a branch that parts from the writing
+registers higher up the tree loses part of its lead to the derates. The
+registers that the moved macros write keep their clocks, and the macros' read
+data leave earlier, so the paths from a macro's outputs lose up to the same
+lead in hold and are repaired like any other end. The trunk's own nets are never used: with a gate on a
+region net, that net broke its slew limit in run 29, and any load other than a
+buffer would take a trunk net off M6 and M7.
+
+The gains are limited by the nets that lie near the gates. In run 28 the two
+gates of the virtqueue's input buffer found no net within reach beyond one
+that puts their registers 27 to 29 ps ahead of the mean at SS on placement's
+estimates, and 21 ps on the routed layout, where 40 were aimed at. On every
+layout of release 1.5 the routed offsets came out smaller than the estimates,
+and the sign-off's clock check read the port registers at most 39 ps from the
+mean at SS, which it holds to 55.6 ps at every corner.
 
 The kit's SRAM model charges 2.42 mW a macro for its clock pin at every edge,
 selected or not, where a production SRAM gates its own clock when it is
@@ -681,8 +732,8 @@ path between them is a synchronizer or a qualified crossing.
 The macros need 50 ps of hold on every input at every corner. The first plan
 expected one or two hold cells on about 2,600 macro inputs. With the early
 macro clocks and the hold repair described under Timing margins, 938 delay
-cells serve the macro inputs in release 1.3 (run 23), most of them on the
-segment banks that stay balanced.
+cells served the macro inputs in release 1.3 (run 23), and 65 do in release
+1.5 (run 29).
 
 
 Power grid
@@ -748,19 +799,67 @@ part, so two registers on one leaf need nothing, while two registers whose
 clocks part near the root differ by about 0.18 of their remaining latency, up
 to about 30 ps at FF, and every check keeps 10 ps of uncertainty on top. The
 first registers behind the input pins pay the same against the clock path of
-the port budgets' reference register. They are clocked at the mean arrival,
-and could come up to 5% of the period ahead of it within the clock check,
-which release 1.3 has not tried. The hold cells
-therefore follow the tree: shift paths take none within a leaf (see Test), the
-macros are clocked early (see Clocking), and the rest are repaired.
+the port budgets' reference register, and the macros have a hold time of
+50 ps, so both are clocked early (see Clocking), and their median arrivals
+are no longer those of the other registers. The hold cells therefore
+follow the tree: shift paths take none within a leaf (see Test), and the rest
+are repaired.
 
 Hold is repaired once on the global route's parasitics, and again on the routed
 layout where it misses there. Both repairs mend only the ends that miss their
 margin. The repair's default also pads ends that meet the margin narrowly,
-which in run 21 took 2,500 of 4,400 delay cells. The margin of 11 ps comes from
-the routed layout of run 21, on which the sign-off read hold at FF up to 5.3 ps
-below the flow's own extraction at the ends under 15 ps, and it keeps release
-1.2's hold slack of 5.4 ps at FF.
+which in run 21 took 2,500 of 4,400 delay cells. After each repair, a delay
+cell goes again where the worst hold path through it keeps the margin without
+the cell's own delay at both corners, and the ends that a lighter load on a
+shared driver then leaves under the margin are repaired once more. A repair
+never removes a cell that a later one has made surplus, and in release 1.4 42
+such cells padded inputs of output registers whose D pins were padded again
+later (run 27).
+
+The margin is 5 ps, the hold slack that we keep at sign-off, since the flow's
+parasitics after routing now equal the sign-off's (see Parasitics). With the
+router's own extraction the margin had to be 11 ps.
+
+Parasitics
+~~~~~~~~~~
+
+Before routing, the flow estimates wires from a resistance and capacitance
+per um of each layer. After routing it extracts the routed DEF with OpenROAD
+and the kit's rules, as the sign-off does, in a process of its own. The
+router's own extraction, from the same rules, read more capacitance than the
+sign-off's on release 1.4's layout (run 26). Medians over the 62,021 nets,
+with P10 to P90, of the flow's value over the sign-off's:
+
+================== ===================== ===================== ==========
+Nets               Capacitance           Resistance            OpenROAD
+================== ===================== ===================== ==========
+All                1.155 (1.049-1.457)   0.983 (0.975-0.991)   1.000
+Mostly on M2       1.284                 0.983                 1.000
+Mostly on M3       1.151                 0.984                 1.000
+Mostly on M4, M5   1.080                 0.988, 0.992          1.000
+Mostly on M6, M7   0.991, 0.962          0.988, 0.990          1.000
+================== ===================== ===================== ==========
+
+On the 200 worst ends of each check, the sign-off's slack was below the
+router's by at most 1.3 ps for setup at SS and 5.5 ps for hold at FF (median
+0.7 ps), and equal with OpenROAD's extraction. The estimates use layer values
+fitted to the sign-off's extraction by routed length on each layer, over
+45,467 nets. The kit's values are fitted to other designs.
+
+======= ========================= =========================
+Layer   Kit R, C (ohm, fF per um)  Fitted R, C
+======= ========================= =========================
+M2      46.2, 0.185               29.7, 0.186
+M3      36.3, 0.154               31.3, 0.122
+M4      20.3, 0.189               18.0, 0.177
+M5      19.3, 0.172               19.0, 0.151
+M6      11.9, 0.176               11.9, 0.169
+M7      12.5, 0.147               12.5, 0.166
+======= ========================= =========================
+
+Setup repair still aims 45 ps past the clock at SS before routing. Extraction
+explained only 1.3 ps of that target, and the rest covers the estimates
+before routing and the repairs that follow them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -775,7 +874,10 @@ Register port    5,000    2,500     2,500   150          30        2,320
 
 All figures are in ps. "Skew" is the allowance for clock skew between the port
 registers. The sign-off's clock check holds each port register within 5% of the
-period (55.6 ps) of the mean arrival, and the plan keeps them within 30 ps.
+period (55.6 ps) of the mean arrival. The plan keeps the output registers
+within 30 ps. The input registers that are clocked early (see Clocking) stand
+up to 48 ps ahead of the mean at SS, which comes off their 326 or 546 ps, and
+they are moved only where their setup slack before the move is 100 ps or more.
 The early and late derates on the port registers' clock paths come on top and
 are timed in the slack itself. The port layer's 326 ps are the tightest.
 
@@ -849,14 +951,49 @@ the master may by then have moved on to the next address. The repeat still uses
 the copies, so it cannot write the wrong register.
 
 
+Goals of release 1.5
+--------------------
+
+Release 1.5 rebuilds the layout with the six-byte change in the RTL and takes
+area and power out where release 1.4's layout shows their causes. The RTL,
+the function, the outline, the pins and their order stay as they are. The
+goals are set from release 1.4's figures (run 25) before the first run of the
+recovery.
+
+================== ========= ==========================================================================
+Figure             Bound     Derivation
+================== ========= ==========================================================================
+placed_cells       57,000    59,285, less the 882 hold cells of the row below and about 10% of the
+                             11,683 data-net repair cells from the extraction and the repair's own
+                             causes, 57,235, rounded down, so that about 235 more must come from either
+hold cells         2,500     3,449, less the 42 surplus cells, about half of the 740 at the port
+                             registers and about half of the 940 at the macro pins, 2,567, rounded
+                             down. At FF, an early clock of about 24 ps clears a miss of up to 19 ps
+                             with the 5 ps margin, and the misses before repair ran from 20 to 45 ps
+power_mw           49.0      49.05, less the switching and leakage of the cells taken out
+setup_slack_ns     0.030     Release 1.4's 0.0445 may fall, but not below 30 ps, so that the slack is
+                             not traded for area
+================== ========= ==========================================================================
+
+The hold cells are counted by the project's own check (``make check-cells``),
+the others by the sign-off. The locked limits, the outline and the pins hold
+as before, and the abstract must equal release 1.4's in pins and outline
+(``make check-abstract``). The scan chains stay within 800 flops, the static
+drop within 2.5% per rail, SLVT within 25% of cells and the clock nets above
+the leaf buffers on M6 and M7. A cause of area that only an RTL change could
+remove is written down for a later release.
+
 ECO for the six-byte commands
 -----------------------------
 
-Release 1.4 decodes READ(6) and WRITE(6) for SATA targets. It is made as a
-functional ECO on the routed release 1.3 database, which stays as it is: the
-RTL, testbench, constraints and flow that build it are frozen, and make still
-rebuilds it bit for bit. The RTL change and its tests are the patches in eco/,
-which make applies to a copy in the build folder (``make eco-source``). The
+Release 1.4 decodes READ(6) and WRITE(6) for SATA targets. It was made as a
+functional ECO on the routed release 1.3 database, which stayed as it was: the
+RTL, testbench, constraints and flow that built it were frozen, and make
+rebuilt it bit for bit. The RTL change and its tests were patches in eco/,
+which make applied to a copy in the build folder (``make eco-source``).
+Release 1.5 folds both patches into rtl/ and tb/ and rebuilds the layout. The
+stage and its checks stay as the method for the next late change, and make
+runs them only while eco/ holds a patch (eco/README.rst). The
 change touches the decoder alone and adds no register. A 6-byte command gets
 its transfer length from byte 4, with 0 read as 256, so the zero-length answer
 never applies to it, and its LBA from byte 1 bits 4:0 and bytes 2 and 3. Byte
@@ -921,7 +1058,7 @@ nets_rerouted    1,200  The 535 nets whose pins change, as many neighbours again
                         and the repair's nets
 ================ ====== ===========================================================================
 
-The release 1.3 goals stand as before: 65 mW of power on the bench's workload,
+The release 1.3 goals stood as before: 65 mW of power on the bench's workload,
 61,000 placed cells and 6,000 hold cells.
 
 Protocol models

@@ -121,6 +121,14 @@ parasitics-correlation:
 	  > $(PARASITICS_DIR)/slacks.md
 	cat $(PARASITICS_DIR)/nets.txt $(PARASITICS_DIR)/slacks.md
 
+# Data-net repair of the final layout by the driver of each repaired signal, its span and its fanout
+.PHONY: repair-by-driver
+
+repair-by-driver:
+	mkdir -p $(CHECKS_DIR)/cells
+	python3 scripts/repair_by_driver.py --def $(CHECK_CELLS_DEF) --verilog $(CHECK_NETLIST) --platform $(CHECK_PLATFORM) \
+	  | tee $(CHECKS_DIR)/cells/repair_by_driver.txt
+
 # Static drop at other bump pitches. Each pitch gets a configuration of its own in the build folder, a copy of the
 # project's with that pitch's feed points, and its own run folder. A pitch whose run gives no figure fails the
 # target after the table.

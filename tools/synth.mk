@@ -12,7 +12,7 @@ SYNTH_CONSTRAINTS = constraints/func.sdc constraints/clocks.tcl constraints/port
 SYNTH_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_[0-9]*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: synth equivalence-synth equivalence-place
+.PHONY: synth equivalence-synth equivalence-place equivalence-route equivalence-final
 
 synth: $(SYNTH_DIR)/rundu_vst.v
 
@@ -48,6 +48,17 @@ equivalence-synth: $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 # The last netlist of the placement flow, scan-stitched, against the RTL
 equivalence-place: $(FLOW_DIR)/place.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
 	$(call eqcheck_netlist,$(FLOW_DIR)/place.v,$(BUILD)/eqcheck/place)
+
+# The routed netlist, before the repair on the routed layout, and the final one, against the RTL
+$(FLOW_DIR)/route.v: $(FLOW_DIR)/route.odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUTPUT=$@ laypnr -threads 1 -no_init -exit scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; rm -f $@; exit 1; }
+
+equivalence-route: $(FLOW_DIR)/route.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+	$(call eqcheck_netlist,$(FLOW_DIR)/route.v,$(BUILD)/eqcheck/route)
+
+equivalence-final: $(FLOW_DIR)/final.v $(SYNTH_DIR)/rundu_vst.v tools/eqcheck.yaml.in
+	$(call eqcheck_netlist,$(FLOW_DIR)/final.v,$(BUILD)/eqcheck/final)
 
 # The tag allocator alone at each number of targets, for the cost of its target select and count loop
 ALLOCATOR_TRIAL_DIR = $(BUILD)/allocator_trial

@@ -41,8 +41,8 @@ signoff-early: $(FLOW_DIR)/place.def
 signoff: backend $(if $(ECO_PATCHES),eco-backend $(ECO_SIGNOFF_CONFIG))
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
 	$(if $(ECO_PATCHES),$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco)
-	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage $(if $(ECO_PATCHES),eco-checks) handoff \
-	  check-handoff
+	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage equivalence-synth equivalence-place \
+	  equivalence-route equivalence-final $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
 
 # The project's own checks on the ECO'd layout, in a folder of their own
 ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \

@@ -55,18 +55,20 @@ Figure                             Before       After
 ================================== ============ ============
 Placed cells                       54,731       54,518
 Hold cells                         1,548        1,333
-Cells removed at global route      none         see below
 Setup, SS                          +49.3        +48.7
 Hold, SS and FF                    +8.9, +5.0   +6.8, +5.1
-Side cells over the margin         1            0
+Side cells over the margin         8            0
 ================================== ============ ============
 
 The pass removed 101 to 121 cells at global route and 94 to 112 right after
 routing in the runs of this release, where the global route's estimates had
 been pessimistic, and 5 to 9 after the routed repair. By class, port inputs
 fell from 580 to 485 and macro pins from 312 to 180, while the rest rose from
-398 to 424. On the layout with all four steps, ``make hold-classes`` finds no
-side cell that keeps the margin without itself.
+398 to 424. On the layout of run 28 one delay cell still kept the margin
+without itself: setup repair had named it as its own, and the pass took only
+cells named by hold repair. It now weighs every delay cell, as the cell count
+does (commit b99a27c), and on the layout with all four steps ``make
+hold-classes`` finds no side cell that keeps the margin without itself.
 
 What was not checked
 --------------------

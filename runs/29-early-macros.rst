@@ -51,7 +51,7 @@ reach at the arrival wanted, and stay on their taps.
 Before and after
 ----------------
 
-The "before" is run 28's "after". The "after" is the layout of commit fb0d92c
+The "before" is run 28's "after". The "after" is the layout of commit b99a27c,
 with the review's changes (the gate's registers and enable held to the setup
 bar, and the hold test of try 4), in the main build. Figures as in run 26.
 

@@ -46,6 +46,14 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 25 release 1.4 rebuild, base   a20c6af             sign-off      +42.1      0.0      +6.3      55 gcells 0   55,476 die
 25 release 1.4 rebuild, ECO    a20c6af             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
 25 release 1.4, --release      a20c6af             sign-off      +44.5      0.0      +6.3      n/r       0   55,476 die
+26 extraction, before          8825a0a             final, flow   +43.2      0.0      +10.9     n/r       n/r 55,476 die
+26 extraction, after           fb0d92c, step 1     final, flow   +49.3      0.0      +5.0      n/r       n/r 55,476 die
+27 surplus hold cells          fb0d92c, steps 1-2  final, flow   +48.7      0.0      +5.1      n/r       n/r 55,476 die
+28 early port registers        fb0d92c, steps 1-3  final, flow   +52.6      0.0      +5.1      n/r       n/r 55,476 die
+28 all four steps, first       fb0d92c             part sign-off +41.9      0.0      +5.1      n/r       n/r 55,476 die
+29 early macros, integrated    fb0d92c             sign-off      +47.8      0.0      +5.1      n/r       0   55,476 die
+29 after the clocking review   b99a27c             final, flow   +43.6      0.0      +5.1      n/r       n/r 55,476 die
+30 data-net repair, try C      b99a27c and C       final, flow   +44.9      0.0      +5.0      n/r       n/r 55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
@@ -64,3 +72,10 @@ also its clocks and electrical checks), so their DRC count is not reported.
 Runs 18 and 19 kept the layout of run 16. Run 18 changed the testbench and ran
 the function checks alone, and run 19 remade the hand-off views and compared
 them with run 16's sign-off.
+
+From run 26 on, the flow extracts the routed layout as the sign-off does, so
+its own final slacks equal the sign-off's (run 26). Rows marked "final, flow"
+give them. Runs 26 to 28 switched the later steps off in a copy of the tree
+of the commit named. The integrated row of run 29 ran the whole sign-off on the
+layout of commit fb0d92c, which passed every check but ``record``, whose
+figures belonged to release 1.4.

@@ -10,7 +10,57 @@ document.
 
 Every figure below comes from run 23, the rebuild of release 1.3 (commit
 7297e2a, final DEF ``e9c4c2f7``) from a fresh clone, and its sign-off, unless
-the text names another run. The README says whether the block is signed off.
+the text names another run. The figures of release 1.5 come from run 31, its
+rebuild from a fresh clone (commit 39a6924, final DEF ``8073fb71``). The README
+says whether the block is signed off.
+
+Release 1.5 keeps release 1.4's function, interface, port budgets, modes,
+resets, outline and pins. Its LEF abstract equals release 1.4's in all 1,070
+pins, their layers and shapes, and the outline (``make check-abstract``), so a
+chip built for release 1.4 keeps its floorplan and wiring. The layout is
+rebuilt, so the GDS, netlist, SPEF, scan chains and timing models are new.
+The chains keep their count and ports, and the longest holds 598 flops, against
+616. The figures that change for the chip team:
+
+================================== ================ ================
+Figure                             Release 1.4      Release 1.5
+================================== ================ ================
+``clk`` latency, SS                269.7 ps         271.2 ps
+``clk`` port register skew, SS     12.7 ps          37.7 ps
+``clk`` port register skew, FF     16.7 ps          21.9 ps
+Slowest clock transition, TT       29.3 ps          50.2 ps
+Setup slack SS, hold slack FF      +44.5, +6.3 ps   +43.6, +5.1 ps
+Power at TT, workload              49.0 mW          48.6 mW
+Cell area of the timing model      31,518.1 um2     31,097.5 um2
+================================== ================ ================
+
+The port register skew rises because the registers behind the virtqueue's and
+the segment lookup's input pins are now clocked early on purpose, up to 38 ps
+ahead of the mean at SS, within the sign-off's 55.6 ps. The port budgets still
+count from the mean arrival, so the chip's side of every budget is unchanged.
+
+The timing models have the same 6,624 tables as release 1.4's, on other index
+points, which the layout tool chose again. ``scripts/compare_models.py
+--outputs`` reads the new tables at release 1.4's points and gives the change of
+each output's clock to output, new less old, at the smallest input transition
+and loads of 4 to 12 fF (the budgets' loads are 5 and 10 fF), in ps:
+
+==================== ============================ ============================
+Outputs              SS: min, median, max         FF: min, median, max
+==================== ============================ ============================
+``vq_cpl_data``      -142.2, -10.2, +90.1         -68.4, -8.2, +37.9
+``pl_cmd_data``      -39.7, +17.2, +84.8          -20.3, +6.1, +38.5
+``pl_seg_rsp_data``  -57.6, +4.4, +88.9           -31.3, -0.9, +38.5
+``reg_rdata``        -62.1, -18.2, +37.4          -33.1, -12.0, +7.0
+``scan_out``         -90.4, -3.7, +69.4           -61.5, -3.6, +28.9
+Control outputs      -45.9 to +38.9               -21.0 to +29.6
+==================== ============================ ============================
+
+Each bit's path was placed and repaired again, so single bits move both ways
+by up to about 140 ps at SS, while the medians move by under 20 ps. Every
+output keeps its budget in the sign-off, and fresh sessions on the hand-off
+views read the sign-off's worst slacks within 1.0 ps (run 31). A chip that
+timed its side against release 1.4's models must time it again against these.
 
 Release 1.4 changes the function alone. A SATA target now takes READ(6) and
 WRITE(6) as READ or WRITE FPDMA QUEUED, which release 1.3 answers with CHECK

@@ -957,8 +957,7 @@ Goals of release 1.5
 Release 1.5 rebuilds the layout with the six-byte change in the RTL and takes
 area and power out where release 1.4's layout shows their causes. The RTL,
 the function, the outline, the pins and their order stay as they are. The
-goals are set from release 1.4's figures (run 25) before the first run of the
-recovery.
+goals follow from release 1.4's figures (run 25).
 
 ================== ========= ==========================================================================
 Figure             Bound     Derivation

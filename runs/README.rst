@@ -54,6 +54,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 29 early macros, integrated    fb0d92c             sign-off      +47.8      0.0      +5.1      n/r       0   55,476 die
 29 after the clocking review   b99a27c             final, flow   +43.6      0.0      +5.1      n/r       n/r 55,476 die
 30 data-net repair, try C      b99a27c and C       final, flow   +44.9      0.0      +5.0      n/r       n/r 55,476 die
+31 release 1.5 rebuild         39a6924             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+31 release 1.5, --release      39a6924             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

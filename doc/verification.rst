@@ -206,8 +206,10 @@ by the count logic.
 The 6-byte commands
 -------------------
 
-Release 1.4's testbench is the frozen one with the patch eco/02, applied to
-the copy in the build folder together with the RTL patch. The reference model
+Release 1.4's testbench was the frozen one with a patch, applied to a copy in
+the build folder together with the RTL patch. Release 1.5 folds both patches
+into tb/ and rtl/, and the figures below hold for the folded sources (run 31).
+The reference model
 decodes READ(6) and WRITE(6) for SATA targets as the interface specification
 gives them, and the run list stays the same twelve runs.
 
@@ -232,14 +234,16 @@ fail, and the other eight pass. On the patched RTL all twelve pass, with a
 command interval of 5.68 cycles, a completion interval of 5.70 and a latency of
 8 cycles, against 5.64, 5.64 and 8 before.
 
-Each hazard of the change is a planted fault of the ECO's configuration, a
-patch of the copy's decoder in tests/faults, and each fails the errors run:
+Each hazard of the change is a planted fault, a patch of the decoder in
+tests/faults, in the ECO's configuration in release 1.4 and in the main one
+from release 1.5 on, and each fails the errors run:
 FUA taken from byte 1 bit 3 (six_byte_fua_from_lba), a length byte of 0
 answered GOOD at once (six_byte_zero_length_good), and a 6-byte command to a
 SAS target decoded (six_byte_sas_decoded). The LUN-first order of the 6-byte
 commands has no fault of its own.
 
-On the patched copy, coverage is 99.14% of lines and 98.65% of branches, and
+On the patched copy, and again on the folded sources of release 1.5, coverage
+is 99.14% of lines and 98.65% of branches, and
 the mutant draws catch 26 of 30 and 19 of 20, with the same five survivors as
 the base. Only one drawn mutant falls in the changed code (the transfer-length
 mux), and it is caught, so most of the assurance for the new logic comes from

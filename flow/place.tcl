@@ -46,7 +46,15 @@ source flow/scan_enable_tree.tcl
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
+source flow/spares.tcl
 detailed_placement
+
+# Spares stay where this legalization put them, through every later stage
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 improve_placement
 optimize_mirroring
 

@@ -40,7 +40,7 @@ set next_flop {}
 set first_flop {}
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
     continue
   }
   lappend scan_flops $inst

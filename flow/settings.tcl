@@ -117,6 +117,36 @@ set signal_top_layer M7
 # Placement
 set place_density 0.50
 
+# Spare cells for metal-only changes, in clusters of the cells below, each with its own tie cell. Every logic
+# cell has a spare of each function within the reach, measured between cell centres along x and y. A cluster
+# serves at most the load in logic cells, so that clusters stand closer together where the logic is denser. The
+# plan derives the reach, the load and the mix.
+set spare_cluster_cells {
+  inverter INVx2_ASAP7_75t_L
+  inverter INVx2_ASAP7_75t_L
+  buffer BUFx4_ASAP7_75t_L
+  nand NAND2x2_ASAP7_75t_L
+  nor NOR2x2_ASAP7_75t_L
+  and_or_invert AOI21x1_ASAP7_75t_L
+  or_and_invert OAI21x1_ASAP7_75t_L
+  xor XOR2x1_ASAP7_75t_L
+  and_or AO22x1_ASAP7_75t_L
+  flop SDFHx2_ASAP7_75t_L
+  clock_gate ICGx1_ASAP7_75t_R
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_clock_port clk
+set spare_reach 20.0
+set spare_cluster_load 1000
+
+# A cluster's cells spread up to this far from its centre once legalized
+set spare_spread 3.0
+
+# Spares are the only cells whose source is USER. The flow finds them by that property, which the DEF keeps.
+proc is_spare {inst} {
+  return [expr {[$inst getSourceType] eq "USER"}]
+}
+
 # Every scan flop is placed as this cell. The x1 scan flop in RVT passes the 100 ps limit beyond about 6 fF at SS,
 # and since SDF* is barred from sizing, placement could only buffer behind it. The LVT x2 flop drives 14 fF within
 # the limit and keeps the x1's clock pin and power, where x4 cost 5 mW more (run 15).

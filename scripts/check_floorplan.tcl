@@ -487,10 +487,13 @@ proc scan_loads {net ports_var} {
 }
 
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDF* $master_name]} {
+  if {[is_spare $inst]} {
+    incr spare_flops [string match SDF* $master_name]
+  } elseif {[string match SDF* $master_name]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     lappend plain_flops "[$inst getName] ($master_name)"
@@ -534,6 +537,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   }
 }
 expect {$chained == $scan_flops} {the chains hold $chained of $scan_flops scan flops}
+puts "Scan chains: $chained flops, and $spare_flops spare flops outside them"
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 expect {$scan_enable_loads <= 64} {scan_en drives $scan_enable_loads pins without a buffer tree}
 

@@ -20,7 +20,7 @@ HANDOFF_SDCS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/rundu_vst_$(
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rundu_vst_$(corner).lib)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rundu_vst.gds rundu_vst.def rundu_vst.lef rundu_vst.v scan_chains.txt \
-  rundu_vst.spef) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
+  spare_cells.txt rundu_vst.spef) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
   $(addprefix $(HANDOFF_REPORTS)/,lef_check.txt lef_read.txt $(foreach corner,$(HANDOFF_CORNERS),model_$(corner).txt) \
   $(foreach session,$(HANDOFF_SESSIONS),timing_$(session).log)) $(HANDOFF_DIR)/SHA256SUMS
 

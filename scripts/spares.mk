@@ -1,0 +1,25 @@
+# Spare cells for metal-only changes: their check on the layout, the hand-off table and the bad inputs
+
+.PHONY: check-spares check-spares-cases
+
+# The placed layout, whose spares the final one must keep as they are
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/place.def
+
+# Counts against the mix, reach from every logic cell, and tie-offs
+check-spares:
+	mkdir -p $(CHECKS_DIR)/spares
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --platform $(CHECK_PLATFORM) --settings flow/settings.tcl \
+	  --placed $(CHECK_PLACED_DEF) \
+	  > $(CHECKS_DIR)/spares/report.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares/report.txt; exit $$status
+
+# Spare cells of the final layout, for the chip team's metal-only changes
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_FLOW_DIR)/final.def flow/settings.tcl scripts/spare_table.py \
+  scripts/check_spares.py
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py --def $< --platform $(CHECK_PLATFORM) --settings flow/settings.tcl --output $@.new \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The bad inputs edit a layout with spares, the final one unless CHECK_DEF names another
+check-spares-cases:
+	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(wildcard tests/cases/spares_*)"

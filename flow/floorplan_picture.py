@@ -66,10 +66,13 @@ def read_def(path):
     die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                              text, re.M).groups()]
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    placed = []
-    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
-        name, master, x, y, orientation = match.groups()
+    placed, spares = [], set()
+    for match in re.finditer(r"^\s*- (\S+) (\S+) (.*?)\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components,
+                             re.M):
+        name, master, attributes, x, y, orientation = match.groups()
         placed.append((name.replace("\\", ""), master, int(x), int(y), orientation))
+        if "+ SOURCE USER" in attributes:
+            spares.add(name.replace("\\", ""))
     pins = []
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for statement in section.split(";"):
@@ -81,7 +84,7 @@ def read_def(path):
         if not shape or not place:
             sys.exit(f"pin {words[1]} has no shape or placement")
         pins.append((words[1], int(place.group(1)), int(place.group(2))))
-    return die, placed, pins
+    return die, placed, pins, spares
 
 
 def label(layout, cell, layer, text, x, y, height, rotate=False, anchor="centre"):
@@ -109,13 +112,14 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--highlight", help="start of the names of cells to draw in red, such as an ECO's")
+    parser.add_argument("--no-spares", action="store_true", help="leave the spare cells unmarked")
     arguments = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
         sys.exit("FLOW_HOME is not set, so the kit's LEF can't be found")
     sizes = lef_sizes(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef"))
     patterns = settings_patterns(arguments.settings)
-    die, placed, pins = read_def(arguments.layout)
+    die, placed, pins, spares = read_def(arguments.layout)
     x0, y0, x1, y1 = die
 
     layout = db.Layout()
@@ -204,6 +208,19 @@ def main():
                                                         y1 + tick + 9000))
             label(layout, top, pin_layers[group], group, middle, y1 + tick + 13000, 6000)
 
+    # Spare cells and their tie cells, the only cells of source USER, as crosses 2 um wide
+    marked = 0
+    if spares and not arguments.no_spares:
+        spare_layer = layer("#d6198c", "#d6198c")
+        for name, master, x, y, orientation in placed:
+            if name in spares and master in sizes:
+                width, height = (round(size * MICRONS) for size in sizes[master])
+                centre_x, centre_y = x + width // 2, y + height // 2
+                top.shapes(spare_layer).insert(db.Box(centre_x - 1000, centre_y - 250, centre_x + 1000, centre_y + 250))
+                top.shapes(spare_layer).insert(db.Box(centre_x - 250, centre_y - 1000, centre_x + 250, centre_y + 1000))
+                marked += 1
+        label(layout, top, spare_layer, "spare cells", x0, y1 + tick + 4500, 6000, anchor="left")
+
     # Render
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -226,7 +243,7 @@ def main():
     height = round(arguments.width * target.height() / target.width())
     view.save_image_with_options(arguments.output, arguments.width, height, 0, 2, 0, target, False)
     print(f"{arguments.output}: {arguments.width} x {height} px, {len(macros)} macros, {len(pins)} pins, "
-          f"{highlighted} cells highlighted")
+          f"{highlighted} cells highlighted, {marked} spare and tie cells marked")
 
 
 if __name__ == "__main__":

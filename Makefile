@@ -14,6 +14,8 @@ include scripts/checks.mk
 -include tools/handoff.mk
 -include scripts/handoff.mk
 include scripts/pictures.mk
+-include scripts/spares.mk
+-include scripts/base_layers.mk
 
 .PHONY: all ci model signoff signoff-function signoff-early handoff eco-checks check-eco-cases
 
@@ -42,7 +44,8 @@ signoff: backend $(if $(ECO_PATCHES),eco-backend $(ECO_SIGNOFF_CONFIG))
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
 	$(if $(ECO_PATCHES),$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco)
 	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage equivalence-synth equivalence-place \
-	  equivalence-route equivalence-final $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
+	  equivalence-route equivalence-final check-spares check-spares-cases rebuild check-base-layers \
+	  check-base-layers-cases $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
 
 # The project's own checks on the ECO'd layout, in a folder of their own
 ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \

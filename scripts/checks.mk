@@ -79,7 +79,7 @@ check-power-sources: $(if $(filter $(CHECKS_DIR)/power_sources.toml,$(POWER_SOUR
 	python3 scripts/check_power_sources.py --def $(CHECK_DEF) --sources $(POWER_SOURCES)
 
 # Hold cells of the final layout, counted by class
-# Release 1.5's own target, not a limit of the specification (release 1.3 asked for at most 6,000)
+# Release 1.5's and 1.6's own target, not a limit of the specification (release 1.3 asked for at most 6,000)
 CHECK_MAX_HOLD_CELLS ?= 2500
 CHECK_CELLS_DEF ?= $(FLOW_DIR)/final.def
 
@@ -89,8 +89,9 @@ check-cells:
 	  --max-hold $(CHECK_MAX_HOLD_CELLS) > $(CHECKS_DIR)/cells/count.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/cells/count.log; exit $$status
 
-# The abstract keeps release 1.4's outline, pins and pin shapes, which the chip has placed and wired to
-ABSTRACT_REFERENCE ?= signoff/abstract_release_1.4.txt
+# The abstract keeps release 1.5's outline, pins and pin shapes, which equal release 1.4's and which the chip has
+# placed and wired to
+ABSTRACT_REFERENCE ?= signoff/abstract_release_1.5.txt
 ABSTRACT_LEF ?= $(FLOW_DIR)/final.lef
 
 .PHONY: check-abstract

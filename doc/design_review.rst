@@ -11,7 +11,11 @@ release 1.3's pin spans, scan restitch, early macro clocks and hold repair,
 worked through the revised plan. Rows E1 to E3 are the hazards of release
 1.4's decode of the 6-byte commands, each kept as a planted fault that the
 patched testbench must catch. Rows C1 to C10 are the review of release 1.5's
-early clocks, worked through its plan's clocking and timing sections. Test names are testbench runs
+early clocks, worked through its plan's clocking and timing sections. Rows N1
+to N9 are the review of release 1.6's spare cells, worked through the plan's
+spare-cell section with a fix on a gated clock of the context store, a fix
+where the logic is densest, the scan checks, and the tie cells and spares
+through repair, the surplus pass, the proofs and LVS. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -463,3 +467,80 @@ run table, and the other entries are flow and sign-off runs.
        bar, the Hold section no longer claims equal medians, and the FF share
        of the lead is 0.59, not one half.
      - The plan, Port budgets and Hold
+   * - N1
+     - A fix that uses a spare flop as a register leaves it off every chain, so
+       the block is no longer full scan, and the plan's reason for keeping the
+       spares out of the chains read as if a stitched spare were the harder
+       case.
+     - Major
+     - The spares stay out of the chains, since stitched now each would be a
+       shift step between clusters with its own hold cells for as long as it
+       is unused. The plan gives the change's steps: cut the chain between two
+       flops of one leaf, join SI and QN, move SE to the nearest ``scan_en``
+       leaf, and time the new step in shift mode.
+     - The plan, Spare cells, Connection; run 32, floorplan check (chains hold
+       every scan flop but the spares)
+   * - N2
+     - A tied clock gate looked like an unclocked latch, and a used gate puts
+       its registers one level later, 25 to 40 ps at SS, with its own output
+       transition unchecked.
+     - Minor
+     - The timer reports no unclocked pin for a gate with a tied clock, and the
+       sign-off passes with the 86 in. The plan now says that a change that uses
+       a gate must time the extra level and its transition.
+     - Run 32, constrained and slack checks
+   * - N3
+     - The plan sent a flop that needs a gated clock of the context store to
+       "the leaf net of that gate", but a context bank's gate drives only the
+       macro's clock net, which is clocked early on purpose.
+     - Minor
+     - The plan names the staging gate's leaf nets and forbids the macros'
+       clock nets.
+     - The plan, Spare cells, Connection
+   * - N4
+     - The reach's figures disagreed: the slack thresholds used 23 um, a 10 um
+       reach needs about six times the clusters, not three, and a new select
+       path to many mux legs was priced as a single splice.
+     - Minor
+     - The thresholds are recomputed at 20 um (110 ps for a mux leg, 98.7% of
+       the endpoints), the cluster factor is six, and the plan says that a new
+       path, such as a select net, is timed by the change on its own.
+     - The plan, Spare cells, Reach
+   * - N5
+     - Only one spare of each function is assured within the reach, so a fix
+       that needs three mux legs or two flops on one gate may not find them.
+     - Minor
+     - None to the mix: the plan states the guarantee as one, and that such a
+       fix reaches the next clusters at the wire's cost. Listed as a weakness.
+     - Run 32, spare check
+   * - N6
+     - The spares' area was given as under 0.5% of the cell area, which holds
+       only with the macros counted. 150 um2 is about 1.7% of the standard
+       cells.
+     - Minor
+     - Corrected in the plan.
+     - The plan, Spare cells, Count and placement
+   * - N7
+     - The ECO stage, kept as the method for the next late change, adds and
+       moves cells, so it would fail the base-layer check.
+     - Minor
+     - None now: mapping a change onto the spares with bounds of no cell added
+       or moved is the next release's work, and the plan says so.
+     - The plan, Spare cells, Kept through the flow
+   * - N8
+     - The worked case left out the zero test of byte 4, so it counted 60 cells
+       where a fix needs about 65.
+     - Minor
+     - Recounted in the plan; the conclusion stands.
+     - The plan, The six-byte change as a worked case
+   * - N9
+     - The plan left unsaid how the tie net meets the electrical limits, how the
+       proofs treat spare registers, whether the cell count could class a
+       spare buffer as a hold cell, what the clocked spare flops cost in power,
+       and that the clock gate is RVT.
+     - Minor
+     - Each is now stated. The sign-off's electrical check passes (no fanout
+       or tie limit applies), the proofs take registers as free, the count
+       classes spares by function, and the power is measured in run 32.
+     - Run 32, electrical, equiv and power checks; equivalence proofs; cell
+       count

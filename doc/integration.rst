@@ -575,6 +575,8 @@ File                            Contents
 ``rundu_vst.lef``               Abstract for placing and routing the chip
 ``rundu_vst.v``                 Scan-inserted netlist, without fill and taps
 ``scan_chains.txt``             Chain table and shift set-up for test
+``spare_cells.txt``             Spare cells and their tie cells, with function,
+                                place, orientation and tie net
 ``rundu_vst.spef``              Parasitics of the routed wires, extracted as
                                 the sign-off extracts them
 ``rundu_vst_slow.lib``          Timing model at SS, 0.63 V, 100 C, aged
@@ -816,6 +818,34 @@ its via resistances, in the same way as the sign-off, and equals the sign-off's
 SPEF of run 16 line for line past its header. The kit's extraction rules have
 a single corner, so the one SPEF serves the slow and the fast corner, and says
 so in a comment under its title line.
+
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.6 the block carries clusters of spare cells for a late change
+on the metal and via layers alone (plan, Spare cells). Each cluster holds two
+inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2 and AO22 gates, a scan
+flop and a clock gate, with one TIELOx1 whose net ties every input of the
+cluster. Every logic cell has a spare of each function within 20 um, measured
+along x and y between cell centres. ``spare_cells.txt`` lists each spare and
+tie cell by cluster, with its function, master, origin in um, orientation and
+tie net. The spares also appear in the netlist, the DEF (``+ SOURCE USER``) and
+the GDS as ordinary placed cells.
+
+A change that uses a spare cuts the inputs that it needs off the tie net and
+wires them and the output into the logic, on M1 to M7 and their vias. A spare
+flop's clock pin is already on a leaf net of ``clk``. Its D, SE and SI pins are
+tied, so a new register outside the chains needs only its D and output wired,
+and one that needs a gated clock moves its clock pin to that gate's leaf net.
+A spare clock gate has its clock pin tied and must be joined to a leaf net of
+``clk``. The change then needs new timing models, SPEF and netlist, but no new
+base layer. ``make check-base-layers`` compares a changed layout with the base
+one: every instance must keep its master, place and orientation, and the layers
+below M1 of the two GDS must be equal. The layers are read from the kit at run
+time. The six-byte change of release 1.4 would have needed 49 mux legs in the
+frame builder, where 17 AO22 spares lie within reach, so a change of that size
+still needs every layer.
 
 
 Estimates and known weaknesses

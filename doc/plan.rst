@@ -1060,6 +1060,215 @@ nets_rerouted    1,200  The 535 nets whose pins change, as many neighbours again
 The release 1.3 goals stood as before: 65 mW of power on the bench's workload,
 61,000 placed cells and 6,000 hold cells.
 
+Spare cells
+-----------
+
+From release 1.6 the layout carries spare cells, so that a small change after
+the base masks are made needs only new metal and via layers. A spare is a
+placed, powered cell with its inputs tied low and its outputs open. A later
+change cuts a spare's inputs off the tie net and wires it into the logic on the
+metal and via layers alone. Every instance then keeps its master, place and
+orientation, and every layer below M1 stays as it is, which ``make
+check-base-layers`` holds a layout to.
+
+Mix
+~~~
+
+The spares sit in clusters, each with one of every function below and its own
+tie cell. The mix is what a hand-made fix of a few endpoints of this design
+takes. Most such fixes invert a term, add one to a sum of products, or choose
+between an old and a new value. The kit has no two-input multiplexer, so a mux
+is an AO22 with one of the inverters on its select. The logic spares are LVT,
+at the drives with the least delay behind a wire, since a metal-only fix cannot
+change a cell's threshold later and LVT has no cap. The flop and the clock gate
+are the design's own types, the LVT scan flop and the RVT gate.
+
+=============== ===================== ======= =============================================================
+Function        Cell                  Count   Use
+=============== ===================== ======= =============================================================
+inverter        INVx2_ASAP7_75t_L     2       Polarity, and the select of a mux
+buffer          BUFx4_ASAP7_75t_L     1       A longer wire, or delay on a fix's hold path
+nand            NAND2x2_ASAP7_75t_L   1       Product terms, with the inverters any two-input gate
+nor             NOR2x2_ASAP7_75t_L    1       Sum terms
+and_or_invert   AOI21x1_ASAP7_75t_L   1       Adding a term to a product or a sum
+or_and_invert   OAI21x1_ASAP7_75t_L   1       The same in the other polarity
+xor             XOR2x1_ASAP7_75t_L    1       Parity, comparisons and a conditional inversion
+and_or          AO22x1_ASAP7_75t_L    1       A two-input multiplexer with one inverter
+flop            SDFHx2_ASAP7_75t_L    1       One more register stage or a held state bit
+clock_gate      ICGx1_ASAP7_75t_R     1       A gated clock for new registers
+=============== ===================== ======= =============================================================
+
+A cluster is 11 spares and a TIELOx1, 6.4 um wide and 1.74 um2 in area.
+
+Reach
+~~~~~
+
+A spare at a distance *d* from the path it joins lengthens the route by up to
+*d* before it and *d* after it. The first part is driven by the design's own
+cell, most often an INVx1 in RVT, the second by the spare. At SS with the
+aging derate and OCV, with 40 ps at the input and one load of 1 fF, the Liberty
+tables and the wire estimate (0.162 fF and 24 ohm per um) give:
+
+===================== ============ ============ ===========================
+Driver                Delay, ps    Per um, ps   Delay at 20 um of wire, ps
+===================== ============ ============ ===========================
+INVx1 RVT (design)    25.8         1.23         51.7
+INVx2 (spare)         16.4         0.55         27.8
+NAND2x2               24.4         0.49         34.1
+NOR2x2                19.9         0.42         28.4
+AOI21x1               19.7         0.95         39.7
+OAI21x1               24.0         0.94         43.7
+XOR2x1                37.1         0.79         50.7
+AO22x1                39.2         0.83         56.1
+BUFx4                 46.2         0.18         48.6
+===================== ============ ============ ===========================
+
+A fix through the slowest spare, the AO22 of a mux leg, thus adds about
+39.2 + (1.23 + 0.83) *d* ps. The setup goal keeps 30 ps at SS, so the fix fits
+on an endpoint whose slack is at least 69.2 + 2.06 *d* ps before it, and an
+inverter at least 46.4 + 1.78 *d* ps. We set the reach *R* to 20 um. A mux leg
+then costs 41 ps of wire and needs 110 ps of slack, which 98.7% of the 26,088
+timed endpoints of release 1.5 had at SS, and an inverter needs 82 ps, which
+99.7% had. A reach of 10 um would open another 0.6% of the endpoints to a mux
+leg, for about six times the clusters, since a cluster's cover (the reach less
+its 3 um spread) would fall from 17 to 7 um. The reach is measured between
+cell centres along x and y, as the router measures a wire.
+
+This prices one spare spliced into a path that has slack. A fix that adds a new
+path, such as the select of several mux legs, carries that path's own delay
+and fanout, which the change must time on its own; a select net to legs 40 um
+apart needs one of the BUFx4s. The check holds one spare of each function
+within *R* of every logic cell, and only one is assured. Clusters stand about
+34 um apart where they tile, so two or three lie within *R* of most cells, but
+a fix that needs two flops on one gate or three mux legs may have to reach the
+next clusters, at the cost above for the longer wire.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed by query after the first global placement and the
+repair that follows it, before legalization (flow/spares.tcl). Each logic cell
+is taken where legalization will put it (a cell on a macro at the macro's
+nearest edge). Clusters are then chosen greedily on a 1 um grid off the macros
+and their halos, each where it serves the most logic cells that no cluster
+serves yet within *R* less 3 um, the spread of a legalized cluster. A cluster
+serves at most 1,000 logic cells, so where the logic is dense they stand closer
+together than the reach alone asks. A last pass removes a cluster whose cells
+the others can all take. The cluster's cells are set side by side in the two
+row segments nearest its centre, and the legalizer then settles them into the
+gaps.
+
+A grid fixed before placement would put clusters in the macro channels and the
+corners where there is no logic, and would need as many again to follow the
+logic's outline, which the data flow sets. Placed after the first global
+placement, the clusters follow the logic as it stands. At about 86 clusters
+the spares are some 950 cells, 2.5% of release 1.5's 38,206 logic cells and
+1.7% of its placed cells, and 150 um2, about 1.7% of the standard-cell area of
+some 8,600 um2. The spares take that share of the rows' free space, which the
+placement density of 0.50 leaves at about half of the rows. The clusters are placed once the
+design's own cells are, and the later stages place around them.
+
+Connection
+~~~~~~~~~~
+
+Each cluster's inputs are tied through its own TIELOx1, which drives 25 pins
+within a few microns. The tie net is dont_touch, so repair leaves it whole.
+Liberty gives TIELOx1 no capacitance or fanout limit and the constraints set
+none, and a constant net has no transition to check. No spare output is
+connected, so no spare is on a functional path and none is on a scan path.
+
+The spare flops are not in a chain. Stitched now, each of the 86 would be a
+shift step between two clusters on leaf nets of their own, and would take shift
+hold cells there for as long as it stays unused. A change that uses a spare
+flop as a register must keep the block full scan. It cuts the chain between two
+neighbouring flops of the same clock leaf, joins the spare's SI to the first
+and its QN to the second, and moves SE from the tie net to the nearest leaf of
+the ``scan_en`` tree, all on metal. The chain then grows by one, within the 800
+limit, and the new shift step is timed by the sign-off's shift mode and mended,
+where it misses hold, with the cluster's BUFx4. The scan shift simulation
+traces the chains from the netlist, so it follows the change.
+
+The flops' clock pins are on the core clock's tree. A tied clock pin makes an
+unclocked register, which the timer reports, whereas a flop on the tree is one
+more sink, 86 among 11,443, which the tree builder balances as any other. It
+costs the power of 86 clock pins. A change that needs a gated clock moves the
+flop's clock pin to a leaf net of that gate that drives registers, such as the
+context store's staging gate. A macro's clock net must never take one, since
+the macros are clocked early on purpose (Early clocks), and a flop there would
+launch that much early and lose it from its hold.
+
+The clock gates' clock pins are tied. A gate on the tree would be a branch with
+no register to balance, and would draw clock power for nothing. The timer takes
+a gate with a tied clock as untimed and reports no unclocked pin for it, and the
+sign-off's timing checks pass with the 86 in. A change that uses one joins its
+clock pin to a leaf net of the core clock, which puts its registers one gate
+later than their neighbours, 25 to 40 ps at SS. The change must time hold from
+those registers and their setup into them, and the gate's output transition,
+since an ICGx1 drives only a few registers within the 60 ps clock limit.
+
+Kept through the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare and its tie cell has the source type USER, which nothing else in
+the layout has and which the DEF keeps. The flow finds them by it
+(``is_spare`` in the settings). The spares and the tie nets are dont_touch,
+but the flops, since the tree builder stops at a dont_touch sink. The flops
+are scan flops, which repair may not choose, so it leaves them as they are.
+After the first legalization each spare is FIRM, so later legalizations place
+around it, and ``make check-spares`` compares every spare of the final layout
+with the placed one. The scan reorder after the clock tree and the floorplan
+check leave them out of the chains. The surplus pass after hold repair takes
+out hold buffers and delay cells only, and the cell count classes the spares
+by function, never as hold cells. The hand-off netlist is written from the
+final database with the spares in.
+
+The equivalence proofs of the placed, routed and final netlists take the
+registers as free, not paired one to one, so a spare flop whose output reaches
+no port or register, and a gate that drives nothing, cannot change a compared
+output. A change that uses a spare flop is proved the same way, with the new
+RTL as the reference.
+
+The ECO stage of release 1.4 adds, places and repairs cells, so it is no method
+for a metal-only change. Mapping a change's cone onto the spares, with bounds of
+no cell added or moved, is the work of the release that makes such a change.
+
+The hand-off table ``spare_cells.txt`` lists each spare with its function,
+place, orientation and tie net (integration notes, Spare cells).
+
+The six-byte change as a worked case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's change (run 24) altered 52 endpoints. A hand-made fix of it
+would give each of the 49 FIS bits of ``u_builder.pending_body`` a new mux leg
+for the 6-byte fields, one AO22 each with one shared inverter on the select. It
+would decode the two operation codes (08h and 0Ah, seven bits in common) with
+about four NAND or NOR gates and two inverters, test byte 4 for zero, which
+reads as 256 blocks, with about four AOI or OAI gates and a NAND, and mend the
+next states of ``to_target``, ``outcome_check`` and ``outcome_asc[5]`` with
+about three AOI or OAI gates. That is about 49 AO22s, 3 inverters, 5 NAND or
+NOR gates and 7 AOI or OAI gates, some 65 cells, and the select net reaches 49
+legs, which needs several BUFx4s. The ``pending_body`` flops lie between x = 83
+and 161 um in the middle band. Within 20 um of them the spares hold 17 AO22s,
+and within 40 um 30. The mux legs are therefore beyond what the spares hold,
+and such a change still needs every layer. What the spares serve is a fix of a
+few endpoints in one place, such as a wrong term in a decode or one more
+register stage.
+
+Goals of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+The function, the RTL, the testbench, the outline, the pins and their order stay
+as in release 1.5, and the abstract must equal release 1.5's in pins and
+outline. The goals of release 1.5 hold with the spares counted: at most 57,000
+placed cells, at most 2,500 hold cells by the project's count, at most 49.0 mW
+at TT on the workload, and at least 30 ps of setup slack at SS. The spares add
+about 1,030 placed cells against the 2,250 that release 1.5 left under the
+bound. Their leakage at TT is under 1 uW, and the 86 flop clock pins and their
+share of the leaf wires add some tens of microwatts at 900 MHz, against the
+0.35 mW that release 1.5 left under the power goal. The spare check (``make
+check-spares``) holds every function within the reach and the counts to the
+mix.
+
 Protocol models
 ---------------
 

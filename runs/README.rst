@@ -56,6 +56,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 30 data-net repair, try C      b99a27c and C       final, flow   +44.9      0.0      +5.0      n/r       n/r 55,476 die
 31 release 1.5 rebuild         39a6924             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 31 release 1.5, --release      39a6924             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+32 spare cells, first try      before 677c2ba      final, flow   +45.4      0.0      -3.7      n/r       n/r 55,476 die
+32 spare cells, second try     fa906fc             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
@@ -81,3 +83,8 @@ give them. Runs 26 to 28 switched the later steps off in a copy of the tree
 of the commit named. The integrated row of run 29 ran the whole sign-off on the
 layout of commit fb0d92c, which passed every check but ``record``, whose
 figures belonged to release 1.4.
+
+Run 32 built its two tries in a copy of the working tree from release 1.5's
+synthesis and floorplan. The first try's scripts were never committed, and the
+second's equal those of commit fa906fc. The second try ran the whole sign-off
+outside the repository, so its lock check was not applicable.

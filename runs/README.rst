@@ -58,6 +58,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 31 release 1.5, --release      39a6924             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 32 spare cells, first try      before 677c2ba      final, flow   +45.4      0.0      -3.7      n/r       n/r 55,476 die
 32 spare cells, second try     fa906fc             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+33 release 1.6 rebuild         d49867b             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+33 release 1.6, --release      d49867b             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

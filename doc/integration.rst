@@ -11,8 +11,52 @@ document.
 Every figure below comes from run 23, the rebuild of release 1.3 (commit
 7297e2a, final DEF ``e9c4c2f7``) from a fresh clone, and its sign-off, unless
 the text names another run. The figures of release 1.5 come from run 31, its
-rebuild from a fresh clone (commit 39a6924, final DEF ``8073fb71``). The README
+rebuild from a fresh clone (commit 39a6924, final DEF ``8073fb71``), and those
+of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). The README
 says whether the block is signed off.
+
+Release 1.6 keeps release 1.5's function, RTL, interface, port budgets, modes,
+resets, outline and pins, and adds 86 clusters of spare cells, 946 spares and
+86 tie cells, for a later change on the metal and via layers alone (Spare
+cells, below). Its LEF abstract equals release 1.5's in all 1,070 pins, their
+layers and shapes, and the outline (``make check-abstract``), so the chip keeps
+its floorplan and wiring. The layout is rebuilt around the spares, so the GDS,
+netlist, SPEF, scan chains and timing models are new, and the hand-off adds the
+spare table. The chains keep their count and ports, and the longest holds 610
+flops. The figures that change for the chip team:
+
+================================== ================ ================
+Figure                             Release 1.5      Release 1.6
+================================== ================ ================
+``clk`` port register skew, SS     37.7 ps          50.2 ps
+Slowest clock transition, TT       50.2 ps          31.0 ps
+Setup slack SS, hold slack FF      +43.6, +5.1 ps   +43.6, +5.1 ps
+Power at TT, workload              48.6 mW          48.4 mW
+Cell area of the timing model      31,097.5 um2     31,253.9 um2
+================================== ================ ================
+
+The port register skew stays within the sign-off's 55.6 ps, and the port
+budgets still count from the mean arrival, so the chip's side of every budget
+is unchanged. The timing models have the same 6,624 tables as release 1.5's.
+``scripts/compare_models.py --outputs`` gives the change of each output's
+clock to output, new less old, at the smallest input transition and loads of 4
+to 10 fF, in ps:
+
+==================== ============================ ============================
+Outputs              SS: min, median, max         FF: min, median, max
+==================== ============================ ============================
+``vq_cpl_data``      -103.2, -8.3, +57.5          -47.4, -3.8, +29.6
+``pl_cmd_data``      -75.4, -5.7, +30.5           -32.8, -3.7, +9.0
+``pl_seg_rsp_data``  -56.8, -10.7, +35.2          -31.0, -9.6, +11.3
+``reg_rdata``        +8.6, +20.3, +34.1           +6.7, +12.2, +18.3
+``scan_out``         -70.6, +3.2, +77.5           -39.8, -7.2, +33.1
+Other outputs        -55.2 to +32.2               -29.8 to +13.3
+==================== ============================ ============================
+
+Every output keeps its budget in the sign-off, and fresh sessions on the
+hand-off views read the sign-off's worst slacks within 0.8 ps (run 33). A chip
+that timed its side against release 1.5's models must time it again against
+these.
 
 Release 1.5 keeps release 1.4's function, interface, port budgets, modes,
 resets, outline and pins. Its LEF abstract equals release 1.4's in all 1,070

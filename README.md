@@ -8,64 +8,207 @@ frames and Set Device Bits FISes back into used-ring completions. It is one flat
 block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
 512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of release 1.5](doc/layout.png)
+![Floorplan of release 1.6](doc/layout.png)
 
-The block as built in run 31, the rebuild of release 1.5 (commit 39a6924),
+The block as built in run 33, the rebuild of release 1.6 (commit d49867b),
 288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
-grey in the band between them. Each macro's pin edge is drawn heavier, and the
+grey in the band between them, and the 86 clusters of spare cells are marked
+in magenta. Each macro's pin edge is drawn heavier, and the
 signal pins are coloured by interface, each interface in one span of its edge.
 The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
 
 ## Targets and results
 
-Release 1.5 figures are from run 31 (runs/31-release-1.5.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit 39a6924, from a fresh clone with an empty
-build folder. Release 1.4 figures are from run 25 on commit a20c6af. Slacks
+Release 1.6 figures are from run 33 (runs/33-release-1.6.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit d49867b, from a fresh clone with an empty
+build folder. Release 1.5 figures are from run 31 on commit 39a6924. Slacks
 through the macros, the power and the drop rest on typical-only macro views and
 are estimates.
 
-| Target | Requirement | Release 1.5, run 31 | Release 1.4, run 25 |
+| Target | Requirement | Release 1.6, run 33 | Release 1.5, run 31 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +43.6 ps | +44.5 ps |
-| Hold at SS and FF | met | +6.5 ps (SS), +5.1 ps (FF) | +9.6 ps (SS), +6.3 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +43.6 ps | +43.6 ps |
+| Hold at SS and FF | met | +8.0 ps (SS), +5.1 ps (FF) | +6.5 ps (SS), +5.1 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +740 ps | +746 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 50.2 ps | met; 29.3 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | all 89 nets | all 81 nets |
-| SLVT share | at most 25% | 3.2% (1,768 cells) | 4.3% (2,546 cells) |
+| Scan shift, both clocks | 10 ns | setup slack +750 ps | +740 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 31.0 ps | met; 50.2 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | all 56 nets | all 89 nets |
+| SLVT share | at most 25% | 2.6% (1,481 cells) | 3.2% (1,768 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 2.38% (16.7 mV) at 85 um bumps | 2.40% (16.8 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 598 | 20 chains, longest 616 |
+| Static IR drop per rail | at most 2.5% | 2.36% (16.6 mV) at 85 um bumps | 2.38% (16.7 mV) |
+| Scan chains | at most 800 flops | 20 chains, longest 610 | 20 chains, longest 598 |
 | Command and completion interval | 8 cycles each | 5.68 and 5.70 | 5.68 and 5.70 |
 | Completion latency | at most 8 cycles | 8 | 8 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
 | Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 26 of 30 |
 | Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
-| Placed cells (release 1.5 goal) | at most 57,000 | 54,748 | 59,285 |
-| Hold cells (release 1.5 goal) | at most 2,500 | 1,049 | 3,449 |
-| Power at TT, workload (release 1.5 goal) | at most 49.0 mW | 48.6 mW | 49.0 mW |
-| Setup slack at SS (release 1.5 goal) | at least 30 ps | +43.6 ps | +44.5 ps |
-| Data-net and wide-net repair cells | | 12,298 | 13,527 (run 26's rebuild) |
-| Clock latency at SS | | 271.2 ps | 269.7 ps |
-| Port register skew, `clk` | within 5% of the period | 37.7 ps (SS) | 16.7 ps (FF) |
+| Placed cells (goal) | at most 57,000 | 55,942 | 54,748 |
+| Hold cells (goal) | at most 2,500 | 1,600 | 1,049 |
+| Power at TT, workload (goal) | at most 49.0 mW | 48.4 mW | 48.6 mW |
+| Setup slack at SS (goal) | at least 30 ps | +43.6 ps | +43.6 ps |
+| Spare reach, every function (release 1.6 goal) | within 20 um | 19.0 um at most, 946 spares in 86 clusters | no spares |
+| Base layers against its own rebuild | equal | 146,572 instances and 16 layers equal | not checked |
+| Data-net and wide-net repair cells | | 12,135 | 12,298 |
+| Port register skew, `clk` | within 5% of the period | 50.2 ps (SS) | 37.7 ps (SS) |
 
-The release 1.5 goals are derived in the plan (Goals of release 1.5) from
-release 1.4's figures. Hold and setup slack now
-come out equal in the flow and the sign-off, since the flow extracts the routed
-layout as the sign-off does, and the hold margin fell from 11 to 5 ps with it.
-The port register skew rose because the registers behind the input pins are
-now clocked early on purpose, within the clock check's 55.6 ps.
+The goals are release 1.5's, derived in the plan (Goals of release 1.5) from
+release 1.4's figures, with the spares counted, and the spare reach is derived
+in the plan (Spare cells). The spares added 1,032 cells and changed the clock
+tree by 86 sinks, which moved the hold cells, the clock transition and the port
+register skew (runs/32-spare-cells.rst). The registers behind the input pins
+are clocked early on purpose, within the clock check's 55.6 ps.
 
 ## Status
 
-The block is signed off as release 1.5 (commit 39a6924). From one fresh clone
+The block is signed off as release 1.6 (commit d49867b). From one fresh clone
 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ran synthesis,
 the layout, the sign-off, every one of the project's checks and the hand-off
-views, and ended `SIGNOFF PASS`, as did the release run (runs/31-release-1.5.rst).
-Release 1.5's goals are met. Nothing stands in the open items.
+views, and ended `SIGNOFF PASS`, as did the release run (runs/33-release-1.6.rst).
+Release 1.6's goals are met. Nothing stands in the open items.
+
+Release 1.6 keeps release 1.5's function, RTL, testbench, outline and pins, and
+gives the layout spare cells, so that a small late change can be made on the
+metal and via layers alone:
+
+- 86 clusters, each with two inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+  XOR2 and AO22 gates, a scan flop and a clock gate, tied low through their own
+  tie cell with their outputs open. They are placed by query after the first
+  placement repair, so that every logic cell has a spare of each function
+  within 20 um, and closer together where the logic is denser (plan, Spare
+  cells; runs/32-spare-cells.rst). The flow finds them by their USER source
+  and keeps them as placed through every later stage.
+- `make check-spares` holds the reach, the mix, the tie-offs and the spares'
+  places against the placed layout. `make check-base-layers` holds a layout to
+  a reference as a metal-only change must be held: every instance keeps its
+  master, place and orientation, and the layers below M1, read from the kit,
+  are equal by XOR. It passes against a rebuild of the release, and fails on
+  release 1.5's layout and on one moved cell. Each check keeps its bad inputs.
+- The hand-off adds `spare_cells.txt`, and the integration notes say how a
+  later change uses the spares. The LEF abstract equals release 1.5's.
+- A review of the plan's spare-cell section found nine faults, which
+  doc/design_review.rst lists with their fixes (rows N1 to N9).
+
+Closed: the testbench and coverage, both mutant draws, the planted faults,
+equivalence of the synthesized, placed, routed and final netlists, crossings,
+setup and hold in both modes at every corner, slew and capacitance, placement,
+routing, DRC and LVS (against the macros' LEF pins, since the kit has no LVS
+deck), the grid and static drop, the release goals, the lock, and the project's
+scan shift, reset-unknown, grade with the clock-layer rule, power-source,
+floorplan with the pin spans, hold-cell, abstract, spare, base-layer and
+hand-off checks.
+
+Known weaknesses, each written up where named:
+
+- Only one spare of each function is assured within 20 um of a logic cell. A
+  fix that needs three mux legs or two flops on one gate may have to reach the
+  next clusters, at about 2 ps a micron more on its path at SS (plan, Spare
+  cells). The farthest cell is 19.0 um from its nearest NAND spare, so the
+  reach keeps 1 um in hand.
+- The spare flops are outside the scan chains. A change that uses one as a
+  register must stitch it into a chain on metal and time the new shift step
+  (plan, Spare cells, Connection).
+- A used spare clock gate puts its registers one gate later than their
+  neighbours, which the change must time.
+- The ECO stage adds and moves cells, so it is no method for a metal-only
+  change. Mapping a change onto the spares is the next release's work. Release
+  1.4's six-byte change would need 49 mux legs where 17 AO22 spares lie within
+  reach of the frame builder, so a change of that size still needs every layer.
+- The port register skew of `clk` rose from 37.7 to 50.2 ps at SS with the
+  spares' tree, against the clock check's 55.6 ps.
+- `make signoff` builds the layout a second time and release 1.5's layout for
+  the base-layer check and its bad input, about ten minutes more.
+
+- The virtqueue's input buffer registers come only 21 ps ahead of the mean at
+  SS on the routed layout, where 40 were aimed at, since no other clock net
+  lies within reach of their gates at the right arrival, and they still take
+  about 300 delay cells (runs/28-early-port-registers.rst). A branch buffer from
+  the trunk was not tried.
+- Sense banks 0 and 1, segment bank 7 and the NCQ table found no clock net
+  within reach at the arrival wanted and stay balanced with their registers
+  (runs/29-early-macros.rst).
+- The slowest clock transition at a register rose from 29.3 to 50.2 ps at TT
+  in release 1.5, against 60 ps. The flow's clock wire estimate is now fitted
+  lighter, and the early branches add spurs of up to 70 um. With the spares'
+  tree it is 31.0 ps in release 1.6, but the cause stays, and another small
+  tree change can bring it back (runs/32-spare-cells.rst).
+- The chains are ordered by leaf after the early moves, so a step from an early
+  leaf to an ordinary one loses about 24 ps of shift hold at FF and takes delay
+  cells, which placing the early leaves last in each chain would avoid.
+- The repair after the tree decides between sizing and a buffering pass on the
+  few ends that still miss, so a small change of the tree can add or save about
+  600 repair cells (runs/29-early-macros.rst). The spares' 86 sinks took the
+  hold cells from 1,049 to 1,600 (runs/32-spare-cells.rst).
+- Turning off the placer's own timing repair took 11% of the repair cells out,
+  but broke the 60 ps clock limit on a trunk net through a different tree, and
+  was not taken (runs/30-data-net-repair.rst). The segment staging register
+  feeds two banks across about 71 um and takes 1,046 repair cells; a copy per
+  bank is an RTL change, left for a later release.
+- The surplus-cell pass weighs cells in functional mode only, so a delay cell
+  that only the shift mode needs is never taken out, surplus or not.
+- The ECO stage has no patch to run in releases 1.5 and 1.6, so only its bad
+  inputs run, in CI. Its layout steps were last run in release 1.4 (run 25).
+- Only one mutant of the standard draws falls in the six-byte decode, which
+  rests mainly on the three planted faults and on six mutants planted by hand
+  (doc/verification.rst). The LUN-first order of the 6-byte commands has no
+  fault of its own.
+- Four survivors of the full draw and one of the control draw remain, the same
+  as in release 1.3. Each changes no output or needs a state that the design
+  never reaches, as argued from the RTL (doc/verification.rst).
+- With the planted fault of the tags 128 to 159, an RTL assertion fails six
+  other runs too, so the faults check alone does not show the new phase
+  catching it. The mutant draw, which runs without assertions, does.
+- The interface specification gives no bound on when a dropped message reaches
+  the DROPPED counter (runs/18-survivor-tests.rst).
+- A chip team that times shift mode from its own SDC with the kit's Liberty
+  must leave the clock gates' test enables unknown, as the hand-off files do
+  (doc/integration.rst, Hand-off views).
+- The project's equivalence check in CI proves the placed netlist, before the
+  scan restitch. The restitch is proved in `make signoff`, by the routed and
+  final netlists' proofs and the sign-off's equivalence check.
+- The scan wiring between flops is about 25,000 um, since the chains follow the
+  clock leaves.
+- The static drop at 85 um keeps 0.12 points of margin on VDD, at the NCQ
+  table.
+- The count as placed, 55,942 with the spares, is still above the estimate of
+  48,000, mainly data-net repair and inverters behind QN-only scan flops.
+- The kit gives the macros a typical view only, so their leakage at SS is not
+  known (doc/integration.rst, Power).
+- The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
+  allocator never meets an allocation and a release of one target in the same
+  cycle (doc/verification.rst).
+- The protocol models prove liveness on reduced configurations only
+  (doc/protocol_models.rst), and were not run for this release.
+
+## Release 1.6
+
+Release 1.6 is commit d49867b, built from a fresh clone with an empty build
+folder (runs/33-release-1.6.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the hand-off views, with the rebuild and release 1.5's layout
+for the base-layer check, in 60 min 19 s and ended `SIGNOFF PASS` with every
+project check passed (the first line below). The release run took 26 min 32 s
+(the second).
+
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF has the SHA-256 dc3fbd6f... Release 1.6 is signed off.
+
+## Release 1.5
+
+Release 1.5 is commit 39a6924, built from a fresh clone with an empty build
+folder (runs/31-release-1.5.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the hand-off views in 41 min 45 s and ended `SIGNOFF PASS` with
+every project check passed (the first line below). The release run took
+19 min 46 s (the second). `.ci/run` passed its seven steps in 6 min 40 s on the
+same commit.
+
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF has the SHA-256 8073fb71... Release 1.5 is signed off.
 
 Release 1.5 is a respin with the six-byte change of release 1.4 in the RTL, and
 an area and power job on an unchanged function:
@@ -89,89 +232,6 @@ an area and power job on an unchanged function:
 - The LEF abstract equals release 1.4's in its 1,070 pins, their shapes and
   the outline (`make check-abstract`), and the chip team sees no change but the
   timing models (doc/integration.rst).
-
-Closed: the testbench and coverage, both mutant draws, the planted faults,
-equivalence of the synthesized, placed, routed and final netlists, crossings,
-setup and hold in both modes at every corner, slew and capacitance, placement,
-routing, DRC and LVS (against the macros' LEF pins, since the kit has no LVS
-deck), the grid and static drop, the release goals, the lock, and the project's
-scan shift, reset-unknown, grade with the clock-layer rule, power-source,
-floorplan with the pin spans, hold-cell, abstract and hand-off checks.
-
-Known weaknesses, each written up where named:
-
-- The virtqueue's input buffer registers come only 21 ps ahead of the mean at
-  SS on the routed layout, where 40 were aimed at, since no other clock net
-  lies within reach of their gates at the right arrival, and they still take
-  about 300 delay cells (runs/28-early-port-registers.rst). A branch buffer from
-  the trunk was not tried.
-- Sense banks 0 and 1, segment bank 7 and the NCQ table found no clock net
-  within reach at the arrival wanted and stay balanced with their registers
-  (runs/29-early-macros.rst).
-- The slowest clock transition at a register rose from 29.3 to 50.2 ps at TT,
-  against 60 ps. The flow's clock wire estimate is now fitted lighter, and the
-  early branches add spurs of up to 70 um. The sign-off checks it, but the
-  margin is 9.8 ps.
-- The chains are ordered by leaf after the early moves, so a step from an early
-  leaf to an ordinary one loses about 24 ps of shift hold at FF and takes delay
-  cells, which placing the early leaves last in each chain would avoid.
-- The repair after the tree decides between sizing and a buffering pass on the
-  few ends that still miss, so a small change of the tree can add or save about
-  600 repair cells (runs/29-early-macros.rst).
-- Turning off the placer's own timing repair took 11% of the repair cells out,
-  but broke the 60 ps clock limit on a trunk net through a different tree, and
-  was not taken (runs/30-data-net-repair.rst). The segment staging register
-  feeds two banks across about 71 um and takes 1,046 repair cells; a copy per
-  bank is an RTL change, left for a later release.
-- The surplus-cell pass weighs cells in functional mode only, so a delay cell
-  that only the shift mode needs is never taken out, surplus or not.
-- The ECO stage has no patch to run in this release, so only its bad inputs
-  run, in CI. Its layout steps were last run in release 1.4 (run 25).
-- Only one mutant of the standard draws falls in the six-byte decode, which
-  rests mainly on the three planted faults and on six mutants planted by hand
-  (doc/verification.rst). The LUN-first order of the 6-byte commands has no
-  fault of its own.
-- Four survivors of the full draw and one of the control draw remain, the same
-  as in release 1.3. Each changes no output or needs a state that the design
-  never reaches, as argued from the RTL (doc/verification.rst).
-- With the planted fault of the tags 128 to 159, an RTL assertion fails six
-  other runs too, so the faults check alone does not show the new phase
-  catching it. The mutant draw, which runs without assertions, does.
-- The interface specification gives no bound on when a dropped message reaches
-  the DROPPED counter (runs/18-survivor-tests.rst).
-- A chip team that times shift mode from its own SDC with the kit's Liberty
-  must leave the clock gates' test enables unknown, as the hand-off files do
-  (doc/integration.rst, Hand-off views).
-- The project's equivalence check in CI proves the placed netlist, before the
-  scan restitch. The restitch is proved in `make signoff`, by the routed and
-  final netlists' proofs and the sign-off's equivalence check.
-- The scan wiring between flops is about 25,000 um, since the chains follow the
-  clock leaves.
-- The static drop at 85 um keeps 0.12 points of margin on VDD, at the NCQ
-  table.
-- The count as placed, 54,748, is still above the estimate of 48,000, mainly
-  data-net repair and inverters behind QN-only scan flops.
-- The kit gives the macros a typical view only, so their leakage at SS is not
-  known (doc/integration.rst, Power).
-- The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
-  allocator never meets an allocation and a release of one target in the same
-  cycle (doc/verification.rst).
-- The protocol models prove liveness on reduced configurations only
-  (doc/protocol_models.rst), and were not run for this release.
-
-## Release 1.5
-
-Release 1.5 is commit 39a6924, built from a fresh clone with an empty build
-folder (runs/31-release-1.5.rst). `make signoff SIGNOFF_FLAGS=--record` ran
-from synthesis to the hand-off views in 41 min 45 s and ended `SIGNOFF PASS` with
-every project check passed (the first line below). The release run took
-19 min 46 s (the second). `.ci/run` passed its seven steps in 6 min 40 s on the
-same commit.
-
-    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-The final DEF has the SHA-256 8073fb71... Release 1.5 is signed off.
 
 ## Release 1.4
 
@@ -258,7 +318,9 @@ change no output or need a state that the design never reaches
 | `make` | Synthesis, the layout and every hand-off view in build/handoff |
 | `make signoff` | Everything from a clean checkout to GDS, the sign-off, the project's own checks, the equivalence proofs of the synthesized, placed, routed and final netlists, and the hand-off views with their checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make backend` | The layout from synthesis to GDS in build/flow |
-| `make check-abstract` | The final LEF against release 1.4's pins and outline (signoff/abstract_release_1.4.txt) |
+| `make check-abstract` | The final LEF against release 1.5's pins and outline (signoff/abstract_release_1.5.txt), which equal release 1.4's |
+| `make check-spares` | The spares' reach, mix, tie-offs and places on the final layout (also run by `make signoff`) |
+| `make rebuild`, `make check-base-layers` | The layout again in build/rebuild, and a layout held to a reference as a metal-only change must be (`BASE_REFERENCE_DIR=FOLDER`, the rebuild by default) |
 | `make parasitics-correlation` | The flow's extraction of a routed layout against a sign-off run's, net by net and on the worst ends (`PARASITICS_SIGNOFF=FOLDER`) |
 | `make repair-by-driver` | The data-net repair of the final layout by driver, span and fanout |
 | `make eco-source`, `make eco-cone`, `make eco-backend`, `make eco-checks` | A late change as an ECO, while eco/ holds a patch (eco/README.rst) |
@@ -275,7 +337,8 @@ layout stage reruns when the content of its inputs changes, and the layout
 stages run at 4 threads, at which they repeat exactly.
 
 The hand-off views are collected in build/handoff: the GDS and DEF, the LEF
-abstract, the scan-inserted netlist with its chain table, the SPEF, Liberty
+abstract, the scan-inserted netlist with its chain table, the spare-cell
+table, the SPEF, Liberty
 models at the aged slow corner and the fast corner, and the constraints of
 each mode written out resolved. The grade script in constraints/ derives the
 derates and limits from the installed kit. doc/integration.rst describes each
@@ -302,7 +365,7 @@ OpenROAD-flow-scripts.
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, extraction, ECO and views |
 | scripts/, tests/cases/, tests/faults/ | The project's own checks, the bad inputs that each must fail on, and the faults planted for the sign-off |
 | eco/ | Patches for a late change, none in this release |
-| signoff/ | Sign-off configuration, locked limits, release goals and release 1.4's abstract pins |
+| signoff/ | Sign-off configuration, locked limits, release goals and the abstract pins of releases 1.4 and 1.5 |
 | doc/ | Specification (plan, interface), review, protocol models, verification, integration |
 | runs/ | Run table and records |
 | tools/ | Everything that names the team's tools |

@@ -189,7 +189,8 @@ folder (runs/33-release-1.6.rst). `make signoff SIGNOFF_FLAGS=--record` ran
 from synthesis to the hand-off views, with the rebuild and release 1.5's layout
 for the base-layer check, in 60 min 19 s and ended `SIGNOFF PASS` with every
 project check passed (the first line below). The release run took 26 min 32 s
-(the second).
+(the second). `.ci/run` passed its seven steps in 7 min 24 s on commit 5940dbe,
+which adds the records and documents.
 
     SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -277,10 +277,18 @@ Bytes Field             Value
 8-10  LBA 47:24         LBA bits 31:24, 39:32, 47:40
 11    Features 15:8     Sector count bits 15:8
 12    Count 7:0         Bits 7:3 NCQ tag, bits 2:0 zero
-13    Count 15:8        Zero (priority 0)
+13    Count 15:8        Bits 7:6 PRIO, 10b for a HEAD task attribute and 00b for the others, bits 5:0 zero
 14-15 ICC, Control      Zero
 16-19 Auxiliary         Zero
 ===== ================= ======================================================
+
+PRIO is the NCQ priority of ACS-3 (Count bits 15:14). A request whose virtio
+task attribute is HEAD (2) goes as high priority (Count 15:8 = 80h), so that
+the drive serves it ahead of its normal queue, and every other attribute goes
+as normal priority (00h). The virtio prio byte is not used for SATA targets.
+The tile's drives report NCQ priority support, so no per-target enable exists.
+Release 1.6 and earlier send 00h for every request. The SSP COMMAND frame does
+not change.
 
 
 Tags

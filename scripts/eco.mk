@@ -10,10 +10,14 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_BASE_FLOW_DIR = $(BUILD)/flow
 
 # Only endpoints that read the changed unit's registers are compared, so a patch names its unit, such as
-# u_decoder. for one that changes the request decoder alone
-ECO_CHANGED_UNIT ?=
+# u_decoder. for one that changes the request decoder alone. The NCQ priority changes the frame builder alone.
+ECO_CHANGED_UNIT ?= u_builder.
 
-.PHONY: eco-source eco-cone
+# metal: the change goes onto the layout's spare cells and only wires and vias change. Any other value copies the
+# cone into the layout as new cells, as release 1.4 did.
+ECO_METHOD ?= metal
+
+.PHONY: eco-source eco-cone eco-spares
 
 eco-source: $(ECO_DESIGN)
 eco-cone: $(ECO_PATCH_DIR)/patch.tcl
@@ -41,6 +45,19 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/cone.json &: $(ECO_BASE_FLOW_DIR)/fi
 	  || { cat $(ECO_PATCH_DIR)/cone.log; rm -f $(ECO_PATCH_DIR)/patch.tcl.new; exit 1; }
 	cat $(ECO_PATCH_DIR)/cone.log
 	mv $(ECO_PATCH_DIR)/patch.tcl.new $(ECO_PATCH_DIR)/patch.tcl
+
+# The cone mapped onto free spares of the routed layout, for a change on metal and vias alone
+eco-spares: $(ECO_PATCH_DIR)/spares.tcl
+
+$(ECO_PATCH_DIR)/spares.tcl $(ECO_PATCH_DIR)/spares.json &: $(ECO_PATCH_DIR)/cone.json $(ECO_BASE_FLOW_DIR)/final.def \
+  scripts/eco_spares.py scripts/eco_cone.py
+	python3 scripts/eco_spares.py --routed $(ECO_BASE_FLOW_DIR)/final.v --synthesized $(ECO_SYNTH_DIR)/rundu_vst.v \
+	  --liberty $(SYNTH_LIBERTY) --cone $(ECO_PATCH_DIR)/cone.json --def $(ECO_BASE_FLOW_DIR)/final.def \
+	  --platform $(CHECK_PLATFORM) --tcl $(ECO_PATCH_DIR)/spares.tcl.new --report $(ECO_PATCH_DIR)/spares.json \
+	  > $(ECO_PATCH_DIR)/spares.log 2>&1 \
+	  || { cat $(ECO_PATCH_DIR)/spares.log; rm -f $(ECO_PATCH_DIR)/spares.tcl.new; exit 1; }
+	cat $(ECO_PATCH_DIR)/spares.log
+	mv $(ECO_PATCH_DIR)/spares.tcl.new $(ECO_PATCH_DIR)/spares.tcl
 
 # The ECO'd layout's timing views against those of the layout under it, table by table
 .PHONY: eco-model-diff

@@ -589,6 +589,32 @@ def main():
                 item = buffered[item]
             gate["inputs"][pin] = item
 
+    # The final gates, buffers and copies included, proved against the new netlist behind every patch net
+    gate_terms = {}
+
+    def gate_term(output):
+        if output not in gate_terms:
+            gate = gates[by_output[output]]
+            pins, form = FUNCTIONS[gate["function"]]
+            operands = []
+            for pin in pins:
+                net = gate["inputs"][pin]
+                if net == "const0":
+                    operands.append("false")
+                elif net in by_output:
+                    operands.append(gate_term(net))
+                else:
+                    operands.append(terms.term("routed", net))
+            gate_terms[output] = form(operands)
+        return gate_terms[output]
+
+    for index, patch in enumerate(patches):
+        for end in patch["ends"]:
+            patched = terms.term("routed", endpoint_net(end), "", {patch["net"]: gate_term(patch["output"])},
+                                 f"#final{index}", patch["affected"])
+            if terms.check(f"(xor {patched} {terms.term('new', new_ends[end])})"):
+                fail(f"the mapped spares differ from the resynthesized netlist at {end}")
+
     # The patch for the layout stage, and the mapping
     mapping = []
     for index, gate in enumerate(gates):

@@ -1,4 +1,4 @@
-"""Hold a layout to a reference for a change on metal and via layers alone."""
+"""Compare two GDS files layer by layer for a change on metal and via layers alone."""
 
 import argparse
 import re
@@ -6,12 +6,10 @@ import sys
 import time
 import traceback
 import xml.etree.ElementTree as ElementTree
-from fractions import Fraction
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
-
-SHOWN = 5
 
 # Drawing layers of the layer properties that carry no mask: the cell outline, the die area and the text
 # that the DEF reader writes
@@ -20,99 +18,6 @@ NON_MASK = {"BOUNDARY", "DIEAREA", "TEXT"}
 
 class CheckError(Exception):
     pass
-
-
-def read_components(path):
-    try:
-        text = Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        raise CheckError(f"cannot read {path}: {error}")
-
-    if not re.search(r"^END DESIGN\b", text, re.M):
-        raise CheckError(f"{path} ends before END DESIGN")
-
-    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    if not units:
-        raise CheckError(f"{path} has no UNITS DISTANCE MICRONS line")
-    units = int(units.group(1))
-
-    die = re.search(r"^\s*DIEAREA\s+([^;]*);", text, re.M)
-    if not die:
-        raise CheckError(f"{path} has no DIEAREA")
-    die_points = tuple(Fraction(int(value), units) for value in re.findall(r"-?\d+", die.group(1)))
-
-    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS\b", text, re.M | re.S)
-    if not section:
-        raise CheckError(f"{path} has no complete COMPONENTS section")
-    declared = int(section.group(1))
-
-    # One statement per component, from its dash to its semicolon, on one line or several
-    components = {}
-    for statement in section.group(2).split(";"):
-        tokens = statement.split()
-        if not tokens:
-            continue
-        if tokens[0] != "-" or len(tokens) < 3:
-            raise CheckError(f"{path}: cannot read the component '{' '.join(tokens[:8])}'")
-        name, master = tokens[1], tokens[2]
-        if name in components:
-            raise CheckError(f"{path}: component {name} is given twice")
-        place = orientation = source = None
-        position = 3
-        while position < len(tokens):
-            if tokens[position] != "+":
-                position += 1
-                continue
-            keyword = tokens[position + 1] if position + 1 < len(tokens) else ""
-            # Placement status aside: PLACED, FIXED and COVER all give a place
-            if keyword in ("PLACED", "FIXED", "COVER"):
-                fields = tokens[position + 2:position + 7]
-                if len(fields) != 5 or fields[0] != "(" or fields[3] != ")":
-                    raise CheckError(f"{path}: cannot read the place of {name}")
-                try:
-                    place = (Fraction(int(fields[1]), units), Fraction(int(fields[2]), units))
-                except ValueError:
-                    raise CheckError(f"{path}: cannot read the place of {name}")
-                orientation = fields[4]
-                position += 7
-            elif keyword == "SOURCE" and position + 2 < len(tokens):
-                source = tokens[position + 2]
-                position += 3
-            else:
-                position += 2
-        components[name] = {"master": master, "place": place, "orientation": orientation, "source": source}
-
-    if len(components) != declared:
-        raise CheckError(f"{path}: COMPONENTS declares {declared} components, the section holds {len(components)}")
-    return components, die_points
-
-
-def micrometres(place):
-    if place is None:
-        return "unplaced"
-    return f"({float(place[0]):.3f}, {float(place[1]):.3f})"
-
-
-def compare_components(reference, checked):
-    differences = {"missing": [], "added": [], "master changed": [], "place changed": [],
-                   "orientation changed": []}
-    for name, cell in reference.items():
-        other = checked.get(name)
-        if other is None:
-            differences["missing"].append((name, cell["master"], cell["source"]))
-            continue
-        if other["master"] != cell["master"]:
-            differences["master changed"].append((name, f"{cell['master']} to {other['master']}", cell["source"]))
-        if other["place"] != cell["place"]:
-            differences["place changed"].append(
-                (name, f"{micrometres(cell['place'])} to {micrometres(other['place'])}", cell["source"]))
-        if other["orientation"] != cell["orientation"]:
-            differences["orientation changed"].append(
-                (name, f"{cell['orientation']} to {other['orientation']}", cell["source"]))
-    for name, cell in checked.items():
-        if name not in reference:
-            differences["added"].append((name, cell["master"], cell["source"]))
-    return differences
 
 
 def read_lef_layers(path):
@@ -133,10 +38,10 @@ def read_lef_layers(path):
     return layers
 
 
-# The base layers are read from the kit at run time. They are the drawing layers of the layer properties file
-# that the KLayout technology names, less every layer number that the DEF reader's map of that technology gives
-# to a routing or cut layer of the technology LEF from M1 up, and less the outline and text layers. Pin, label,
-# net and blockage purposes are left out. Any of these files missing, or an empty list, stops the check.
+# Every layer number is named from the kit at run time: the drawing layers of the layer properties file that the
+# KLayout technology names, and the DEF reader's map of that technology. A layer number that the map gives to a
+# routing or cut layer of the technology LEF from M1 up is metal or via. The rest below M1 are base layers, less
+# the outline and text layers. Any of these files missing, or an empty list, stops the check.
 def kit_layers(platform):
     technology_files = sorted((platform / "KLayout").glob("*.lyt"))
     if len(technology_files) != 1:
@@ -175,7 +80,8 @@ def kit_layers(platform):
     first_routing = next((index for index, (_, kind) in enumerate(lef_layers) if kind == "ROUTING"), None)
     if first_routing is None:
         raise CheckError(f"{lef_file} has no routing layer")
-    upper = [name for name, kind in lef_layers[first_routing:] if kind in ("ROUTING", "CUT")]
+    upper = {name: ("metal" if kind == "ROUTING" else "via") for name, kind in lef_layers[first_routing:]
+             if kind in ("ROUTING", "CUT")}
 
     try:
         properties = ElementTree.parse(properties_file).getroot()
@@ -183,13 +89,16 @@ def kit_layers(platform):
         raise CheckError(f"cannot read {properties_file}: {error}")
     entries = {}
     for entry in properties.iter("properties"):
-        source = re.fullmatch(r"\s*(\d+)/(\d+)(@\d+)?\s*", entry.findtext("source") or "")
-        if not source:
+        text = (entry.findtext("source") or "").strip()
+        if not text:
             continue
+        source = re.fullmatch(r"(\d+)/(\d+)(@\d+)?", text)
+        if not source:
+            raise CheckError(f"{properties_file}: cannot read the layer source '{text}'")
         number = (int(source.group(1)), int(source.group(2)))
         words = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").split()
         if words:
-            entries[number] = (words[0], " ".join(words[1:]))
+            entries[number] = (words[0], " ".join(words[1:]).lower() or "drawing")
 
     # Layers of the DEF reader's map that the layer properties leave out or leave unnamed
     for name, number in mapped.items():
@@ -202,25 +111,25 @@ def kit_layers(platform):
         numbers = {number[0] for key, number in mapped.items() if key == name or key.startswith(name + ".")}
         numbers |= {number[0] for number, (layer_name, _) in entries.items() if layer_name == name}
         upper_numbers[name] = sorted(numbers)
-    metal_numbers = {number for numbers in upper_numbers.values() for number in numbers}
-    if not metal_numbers:
+    kind_of_number = {number: upper[name] for name, numbers in upper_numbers.items() for number in numbers}
+    if not kind_of_number:
         raise CheckError(f"no routing or cut layer of {lef_file} has a layer number in the kit's maps")
 
+    # Class of each layer/datatype; only drawing layers are masks
     classes = {}
     for number, (layer_name, purpose) in entries.items():
-        if number[0] in metal_numbers:
-            classes[number] = (layer_name, "M1 and up")
+        if number[0] in kind_of_number:
+            kind = kind_of_number[number[0]]
         elif layer_name.upper() in NON_MASK:
-            classes[number] = (layer_name, "outline or text")
-        elif purpose.lower() != "drawing":
-            classes[number] = (layer_name, f"{purpose} purpose")
+            kind = "text" if layer_name.upper() == "TEXT" else "outline"
         else:
-            classes[number] = (layer_name, "base")
-    base = sorted((number, name) for number, (name, kind) in classes.items() if kind == "base")
-    if not base:
+            kind = "base"
+        mask = purpose == "drawing" and kind in ("base", "metal", "via")
+        classes[number] = {"name": layer_name, "kind": kind if purpose == "drawing" else f"{kind} {purpose}",
+                           "mask": mask, "base": mask and kind == "base"}
+    if not any(layer["base"] for layer in classes.values()):
         raise CheckError(f"no base layer is left in {properties_file}")
-    return {"base": base, "classes": classes, "properties": properties_file, "lef": lef_file,
-            "upper": upper_numbers}
+    return {"classes": classes, "properties": properties_file, "lef": lef_file, "upper": upper_numbers}
 
 
 def read_gds(path, top_name):
@@ -246,28 +155,49 @@ def used_layers(layout, top):
     return used
 
 
-def xor_layers(layouts, base, threads):
-    # Deep mode keeps the cells' hierarchy. With one cell moved among the block's 146,000 instances, the XOR of
-    # every base layer took 40 s in it against 89 s flat.
+def texts(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    found = Counter()
+    if index is None:
+        return found
+    shapes = top.begin_shapes_rec(index)
+    shapes.shape_flags = db.Shapes.STexts
+    while not shapes.at_end():
+        text = shapes.shape().text.transformed(shapes.trans())
+        found[(text.string, text.x, text.y)] += 1
+        shapes.next()
+    return found
+
+
+# Texts are left out of a region, so they are compared as string and place
+def xor_layers(layouts, numbers, classes, threads):
+    # Deep mode keeps the cells' hierarchy, which suits the base layers, drawn inside the cells. With one cell
+    # moved among the block's 146,000 instances, the XOR of every base layer took 40 s in it against 89 s flat.
+    # The routing is drawn in the top cell, where a flat XOR of M2 took 7 s against 30 s in deep mode and counts
+    # each difference as one merged polygon rather than one per cell.
     store = db.DeepShapeStore()
     store.threads = threads
+    dbu = layouts[0][0].dbu
     rows = []
-    for (layer, datatype), name in base:
+    for layer, datatype in numbers:
+        deep = classes[(layer, datatype)]["kind"].startswith("base")
         regions = []
         for layout, top in layouts:
             index = layout.find_layer(layer, datatype)
-            regions.append(db.Region() if index is None else db.Region(top.begin_shapes_rec(index), store))
+            if index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(top.begin_shapes_rec(index), store) if deep
+                               else db.Region(top.begin_shapes_rec(index)))
         xor = regions[0] ^ regions[1]
         count = xor.count()
-        box = xor.bbox().to_dtype(layouts[0][0].dbu) if count else None
-        rows.append({"name": name, "number": f"{layer}/{datatype}", "reference": regions[0].count(),
-                     "checked": regions[1].count(), "xor": count, "box": box})
+        labels = [texts(layout, top, layer, datatype) for layout, top in layouts]
+        rows.append({**classes[(layer, datatype)], "number": f"{layer}/{datatype}", "reference": regions[0].count(),
+                     "checked": regions[1].count(), "xor": count, "area": xor.area() * dbu * dbu if count else 0.0,
+                     "box": xor.bbox().to_dtype(dbu) if count else None,
+                     "texts": tuple(sum(found.values()) for found in labels),
+                     "texts differing": sum(((labels[0] - labels[1]) + (labels[1] - labels[0])).values())})
     return rows
-
-
-def shown(entries):
-    text = ", ".join(f"{name} ({detail})" for name, detail, _ in entries[:SHOWN])
-    return text + (", ..." if len(entries) > SHOWN else "")
 
 
 def run(arguments, lines):
@@ -275,91 +205,76 @@ def run(arguments, lines):
     start = time.monotonic()
 
     layers = kit_layers(Path(arguments.platform))
-    reference, reference_die = read_components(arguments.reference_def)
-    checked, checked_die = read_components(arguments.def_file)
+    classes = layers["classes"]
     reference_layout = read_gds(arguments.reference_gds, arguments.top)
     checked_layout = read_gds(arguments.gds, arguments.top)
     if reference_layout[0].dbu != checked_layout[0].dbu:
         raise CheckError(f"database units differ: {reference_layout[0].dbu} and {checked_layout[0].dbu}")
     read_time = time.monotonic() - start
 
-    lines.append(f"Reference:   {arguments.reference_def}, {arguments.reference_gds}")
-    lines.append(f"Under check: {arguments.def_file}, {arguments.gds}")
-    lines.append(f"Base layers: drawing layers of {layers['properties']} below M1, with the routing and cut layers "
-                 f"from M1 up read from {layers['lef']}")
+    lines.append(f"Reference:   {arguments.reference_gds}")
+    lines.append(f"Under check: {arguments.gds}")
+    lines.append(f"Layers: named by {layers['properties']}, with the routing and cut layers from M1 up read from "
+                 f"{layers['lef']}")
     unmapped = [name for name, numbers in layers["upper"].items() if not numbers]
     if unmapped:
         lines.append(f"Not in the kit's layer maps, so not drawn in a GDS: {', '.join(unmapped)}")
     lines.append("")
 
-    # Instances
-    spares = [sum(1 for cell in cells.values() if cell["source"] == "USER") for cells in (reference, checked)]
-    lines.append(f"Instances: {len(reference)} in the reference ({spares[0]} SOURCE USER), "
-                 f"{len(checked)} under check ({spares[1]} SOURCE USER), "
-                 f"{len(reference.keys() & checked.keys())} compared by name")
-    differences = compare_components(reference, checked)
-    lines.append(f"{'Difference':<20} {'Count':>7} {'USER':>5}  First instances")
-    for kind, entries in differences.items():
-        user = sum(1 for entry in entries if entry[2] == "USER")
-        lines.append(f"{kind:<20} {len(entries):>7} {user:>5}  {shown(entries)}")
-        if len(entries) == 1:
-            fails.append(f"FAIL: {kind}: {entries[0][0]} ({entries[0][1]}{', SOURCE USER' if user else ''})")
-        elif entries:
-            user_note = f", {user} of them SOURCE USER" if user else ""
-            fails.append(f"FAIL: {kind}: {len(entries)} instances{user_note}, first {entries[0][0]} ({entries[0][1]})")
-    lines.append(f"{'die area':<20} {'equal' if reference_die == checked_die else 'differs':>7}")
-    if reference_die != checked_die:
-        fails.append("FAIL: the die area differs")
-    lines.append("")
-
-    # Layers that neither list explains
+    # Layers that the kit does not name
+    used = {}
     for label, (layout, top) in (("reference", reference_layout), ("layout under check", checked_layout)):
-        unknown = sorted(used_layers(layout, top) - set(layers["classes"]))
+        used[label] = used_layers(layout, top)
+        unknown = sorted(used[label] - set(classes))
         if unknown:
             fails.append(f"FAIL: the {label} has shapes on layers that the kit does not name: "
                          + ", ".join(f"{layer}/{datatype}" for layer, datatype in unknown))
-    left_out = {}
-    for number in sorted((used_layers(*reference_layout) | used_layers(*checked_layout)) & set(layers["classes"])):
-        name, kind = layers["classes"][number]
-        if kind != "base":
-            left_out.setdefault(kind, []).append(f"{number[0]}/{number[1]} {name}")
-    for kind, entries in left_out.items():
-        lines.append(f"Left out, {kind}: {', '.join(entries)}")
 
-    # Base layers
+    # Every layer that either layout draws, and every base layer
+    numbers = sorted(((used["reference"] | used["layout under check"]) & set(classes))
+                     | {number for number, layer in classes.items() if layer["base"]})
     start = time.monotonic()
-    rows = xor_layers((reference_layout, checked_layout), layers["base"], arguments.threads)
+    rows = xor_layers((reference_layout, checked_layout), numbers, classes, arguments.threads)
     xor_time = time.monotonic() - start
-    lines.append(f"{'Layer':<10} {'GDS':>7} {'Reference':>10} {'Checked':>10} {'XOR':>8}  Where")
+
+    lines.append(f"{'Layer':<10} {'GDS':>7} {'Class':<16} {'Mask':<5} {'Reference':>10} {'Checked':>10} "
+                 f"{'XOR':>8} {'XOR um2':>12} {'Texts':>15} {'Differing':>9}  Where")
     for row in rows:
         where = ""
         if row["box"] is not None:
             box = row["box"]
             where = f"({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um"
+        if row["base"] and row["xor"]:
             plural = "s" if row["xor"] != 1 else ""
-            fails.append(f"FAIL: base layer {row['name']} ({row['number']}) differs in {row['xor']} shape{plural}, "
-                         f"within {where}")
-        lines.append(f"{row['name']:<10} {row['number']:>7} {row['reference']:>10} {row['checked']:>10} "
-                     f"{row['xor']:>8}  {where}")
-    lines.append(f"Reading took {read_time:.1f} s, the XOR in deep mode on {arguments.threads} threads "
-                 f"{xor_time:.1f} s")
+            fails.append(f"FAIL: base layer {row['name']} ({row['number']}) differs in {row['xor']} polygon{plural}, "
+                         f"{row['area']:.4f} um2, within {where}")
+        lines.append(f"{row['name']:<10} {row['number']:>7} {row['kind']:<16} {'yes' if row['mask'] else 'no':<5} "
+                     f"{row['reference']:>10} {row['checked']:>10} {row['xor']:>8} {row['area']:>12.4f} "
+                     f"{'/'.join(str(count) for count in row['texts']):>15} {row['texts differing']:>9}  {where}")
+    lines.append(f"Reading took {read_time:.1f} s, the XOR of {len(rows)} layers {xor_time:.1f} s (base layers in deep "
+                 f"mode on {arguments.threads} threads, the others flat)")
+    lines.append("")
+
+    masks = [f"{row['name']} ({row['number']})" for row in rows if row["mask"] and row["xor"]]
+    lines.append(f"Masks that differ: {', '.join(masks) if masks else 'none'}")
+    others = [f"{row['name']} {row['kind']} ({row['number']})" for row in rows if not row["mask"] and row["xor"]]
+    others += [f"{row['name']} {row['kind']} ({row['number']}) texts" for row in rows if row["texts differing"]]
+    lines.append(f"Other layers that differ: {', '.join(others) if others else 'none'}")
     lines.append("")
 
     if fails:
         lines.extend(fails)
         lines.append(f"Base layer check: FAIL ({len(fails)} findings)")
         return 1
-    lines.append(f"PASS: {len(reference)} instances keep their master, place and orientation")
-    lines.append(f"PASS: {len(rows)} base layers are equal")
+    base = sum(1 for row in rows if row["base"])
+    lines.append(f"PASS: {base} base layers are equal, and {len(rows) - base} other layers are compared above")
     lines.append("Base layer check: PASS")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference-def", required=True)
     parser.add_argument("--reference-gds", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder")
     parser.add_argument("--output", required=True)

@@ -16,6 +16,8 @@ SOURCES = ("NETLIST", "DIST", "USER", "TIMING")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 # Orientations that turn a cell on its side
 TURNED = ("E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90")
+# Cluster cells are named spare_INDEX_FUNCTION by the flow's spare placement
+CLUSTER_NAME = re.compile(r"(spare_\d+)_\w+")
 
 
 def fail(message):
@@ -240,6 +242,20 @@ class Layout:
                     fail(f"{def_path}: net {unescape(net)} names {unescape(instance)}, which is not a component")
                 self.net_of[(instance, pin)] = net
 
+        # Clusters by name, each with one tie cell
+        self.cluster_of, self.cluster_tie = {}, {}
+        for name in self.spares + self.ties:
+            match = CLUSTER_NAME.fullmatch(name)
+            if not match:
+                fail(f"{def_path}: spare cell {unescape(name)} is not named spare_INDEX_FUNCTION")
+            self.cluster_of[name] = match.group(1)
+        for tie in self.ties:
+            if self.cluster_tie.setdefault(self.cluster_of[tie], tie) != tie:
+                fail(f"{def_path}: cluster {self.cluster_of[tie]} has two tie cells")
+        lonely = sorted({self.cluster_of[name] for name in self.spares} - set(self.cluster_tie))
+        if lonely:
+            fail(f"{def_path}: spare clusters without a tie cell: {' '.join(lonely[:5])}")
+
     def function(self, name):
         return "tie" if name in self.ties else self.functions[self.components[name][0]]
 
@@ -278,6 +294,33 @@ class Layout:
         return next(pin for pin, (way, use) in self.pins[self.components[name][0]].items()
                     if use == "CLOCK" and way == "INPUT")
 
+    def own_tie_net(self, name):
+        tie = self.cluster_tie[self.cluster_of[name]]
+        return next((self.net_of[(tie, pin)] for pin in self.signal_pins(tie, "OUTPUT") if (tie, pin) in self.net_of),
+                    None)
+
+    def data_inputs(self, name):
+        clock = self.clock_pin(name)
+        return [pin for pin in self.signal_pins(name, "INPUT") if pin != clock]
+
+    def is_used(self, name):
+        """Output on a net, or an input on a net other than the cluster's tie net. An input on no net alone is
+        a floating input of a free spare, not a use."""
+        if any((name, pin) in self.net_of for pin in self.signal_pins(name, "OUTPUT")):
+            return True
+        tie_net = self.own_tie_net(name)
+        return any(self.net_of.get((name, pin)) not in (None, tie_net) for pin in self.data_inputs(name))
+
+    def driven(self, net):
+        """A port, a macro or a cell output on the net"""
+        for instance, pin in self.nets[net]:
+            if instance == "PIN":
+                return True
+            master = self.components[instance][0]
+            if master not in self.pins or self.pins[master].get(pin, ["INPUT"])[0] != "INPUT":
+                return True
+        return False
+
 
 def nearest(logic, spares):
     """Distance from each logic cell to its nearest spare, along x plus along y"""
@@ -295,6 +338,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--placed", help="the placed layout, whose spares must stand unchanged in this one")
+    parser.add_argument("--eco", action="store_true",
+                        help="the layout may use spares: used spares count as logic, and the free spares' reach "
+                             "is stated, not held to the reach")
     arguments = parser.parse_args()
 
     layout = Layout(arguments.layout, arguments.platform, arguments.settings)
@@ -304,33 +350,45 @@ def main():
         fail(f"{arguments.layout} holds no logic cells")
     failures = []
 
+    # On an ECO'd layout a used spare is logic, and only the free ones are spares
+    used = [name for name in layout.spares if layout.is_used(name)]
+    used_set = set(used)
+    if arguments.eco:
+        logic = layout.logic + used
+        free = [name for name in layout.spares if name not in used_set]
+    else:
+        logic, free = layout.logic, layout.spares
+    free_set = set(free)
+
     # Counts against the mix, clusters counted by their tie cells
     clusters = len(layout.ties)
     share = Counter(function for function, _ in layout.mix)
     found = Counter(layout.function(name) for name in layout.spares)
-    needed = -(-len(layout.logic) // layout.load)
+    found_used = Counter(layout.function(name) for name in used)
+    needed = -(-len(logic) // layout.load)
     if clusters < needed:
-        failures.append(f"{clusters} clusters serve {len(layout.logic):,} logic cells, which at {layout.load:,} a "
+        failures.append(f"{clusters} clusters serve {len(logic):,} logic cells, which at {layout.load:,} a "
                         f"cluster take {needed}")
 
-    # Reach of each function from the logic
-    logic_centres = layout.centres(layout.logic)
+    # Reach of each function from the logic, held in the base and stated on an ECO'd layout
+    logic_centres = layout.centres(logic)
     rows = []
     for function in share:
-        members = [name for name in layout.spares if layout.function(name) == function]
+        members = [name for name in free if layout.function(name) == function]
         asked = clusters * share[function]
         if found[function] != asked:
             failures.append(f"{found[function]} {function} spares, where {clusters} clusters ask for {asked}")
         if not members:
-            failures.append(f"no {function} spare at all")
-            rows.append((function, 0, asked, None, len(layout.logic), None, None))
+            if not arguments.eco:
+                failures.append(f"no {function} spare at all")
+            rows.append((function, found[function], asked, None, len(logic), None, None))
             continue
         distances = nearest(logic_centres, layout.centres(members))
         worst = int(np.argmax(distances))
         beyond = int(np.count_nonzero(distances > layout.reach))
-        cell, place = unescape(layout.logic[worst]), tuple(logic_centres[worst])
+        cell, place = unescape(logic[worst]), tuple(logic_centres[worst])
         rows.append((function, found[function], asked, distances[worst], beyond, cell, place))
-        if beyond:
+        if beyond and not arguments.eco:
             failures.append(f"{beyond:,} logic cells have no {function} spare within the reach of {layout.reach:g} um, "
                             f"the farthest {cell} at ({place[0]:.2f}, {place[1]:.2f}) is {distances[worst]:.2f} um "
                             f"from one")
@@ -347,28 +405,49 @@ def main():
             flop_clocks[layout.net_of[(name, pin)]] += 1
     for name in layout.spares:
         clock = layout.clock_pin(name)
+        if clock:
+            net = layout.net_of.get((name, clock))
+            clocks += 1
+            if net is not None and net not in tie_nets and flop_clocks[net] > 1:
+                clocked += 1
+            else:
+                problems["spare flop clocks off the clock"].append(f"{name}/{clock} on {unescape(net or 'no net')}")
+        if name not in free_set:
+            continue
         for pin in layout.signal_pins(name, "OUTPUT"):
             outputs += 1
             if (name, pin) in layout.net_of:
-                problems["outputs on a net"].append(f"{name}/{pin} on {unescape(layout.net_of[(name, pin)])}")
+                problems["spare outputs on a net"].append(f"{name}/{pin} on {unescape(layout.net_of[(name, pin)])}")
             else:
                 open_outputs += 1
-        for pin in layout.signal_pins(name, "INPUT"):
+        own = layout.own_tie_net(name)
+        for pin in layout.data_inputs(name):
             net = layout.net_of.get((name, pin))
-            if pin == clock:
-                clocks += 1
-                if net is not None and net not in tie_nets and flop_clocks[net] > 1:
-                    clocked += 1
-                else:
-                    problems["flop clocks off the clock"].append(f"{name}/{pin} on {unescape(net or 'no net')}")
-                continue
             inputs += 1
-            if net in tie_nets:
+            if net in tie_nets and (net == own or not arguments.eco):
                 tied_inputs += 1
+            elif arguments.eco:
+                problems["inputs of free spares off their cluster's tie net"].append(
+                    f"{name}/{pin} on {unescape(net or 'no net')}")
             else:
-                problems["inputs not tied by a spare tie cell"].append(f"{name}/{pin} on {unescape(net or 'no net')}")
+                problems["spare inputs not tied by a spare tie cell"].append(
+                    f"{name}/{pin} on {unescape(net or 'no net')}")
+
+    # A used spare drives a load and has no floating input
+    if arguments.eco:
+        for name in used:
+            for pin in layout.signal_pins(name, "OUTPUT"):
+                net = layout.net_of.get((name, pin))
+                if net is None or len(layout.nets[net]) < 2:
+                    problems["outputs of used spares that drive nothing"].append(
+                        f"{name}/{pin} on {unescape(net or 'no net')}")
+            for pin in layout.data_inputs(name):
+                net = layout.net_of.get((name, pin))
+                if net is None or not layout.driven(net):
+                    problems["inputs of used spares that nothing drives"].append(
+                        f"{name}/{pin} on {unescape(net or 'no net')}")
     for kind, pins in problems.items():
-        failures.append(f"{len(pins)} spare {kind}, such as {', '.join(pins[:3])}")
+        failures.append(f"{len(pins)} {kind}, such as {', '.join(pins[:3])}")
 
     # Every repair and legalization after placement leaves the spares as they were placed
     kept = None
@@ -387,30 +466,64 @@ def main():
                             f"{arguments.placed}, such as {', '.join(unescape(name) for name in changed[:3])}")
 
     # Table
-    print(f"Spares of {arguments.layout}: {len(layout.spares):,} in {clusters} clusters (tie cells), "
-          f"{len(layout.logic):,} logic cells, reach {layout.reach:g} um")
-    print()
-    print(f"{'Function':<16}{'Spares':>8}{'Mix asks':>10}{'Farthest um':>13}{'Beyond':>8}  "
-          f"Farthest logic cell (centre, um)")
+    if arguments.eco:
+        print(f"Spares of {arguments.layout}: {len(layout.spares):,} in {clusters} clusters (tie cells), "
+              f"{len(used)} used, {len(logic):,} logic cells with the used spares, reach among the free spares "
+              f"stated, not held to {layout.reach:g} um")
+        print()
+        print(f"{'Function':<16}{'Spares':>8}{'Used':>6}{'Mix asks':>10}{'Farthest um':>13}{'Beyond':>8}  "
+              f"Farthest logic cell from a free spare (centre, um)")
+    else:
+        print(f"Spares of {arguments.layout}: {len(layout.spares):,} in {clusters} clusters (tie cells), "
+              f"{len(logic):,} logic cells, reach {layout.reach:g} um")
+        print()
+        print(f"{'Function':<16}{'Spares':>8}{'Mix asks':>10}{'Farthest um':>13}{'Beyond':>8}  "
+              f"Farthest logic cell (centre, um)")
     for function, count, asked, distance, beyond, cell, place in rows:
         farthest = f"{distance:13.2f}" if distance is not None else f"{'-':>13}"
         where = f"{cell} ({place[0]:.2f}, {place[1]:.2f})" if cell else "-"
-        print(f"{function:<16}{count:>8,}{asked:>10,}{farthest}{beyond:>8,}  {where}")
+        spent = f"{found_used[function]:>6,}" if arguments.eco else ""
+        print(f"{function:<16}{count:>8,}{spent}{asked:>10,}{farthest}{beyond:>8,}  {where}")
     print()
-    print(f"Outputs on no net:              {open_outputs:>6,} of {outputs:,}")
-    print(f"Inputs tied by a spare tie:     {tied_inputs:>6,} of {inputs:,}")
+    if arguments.eco:
+        print(f"Free outputs on no net:         {open_outputs:>6,} of {outputs:,}")
+        print(f"Free inputs on their tie net:   {tied_inputs:>6,} of {inputs:,}")
+    else:
+        print(f"Outputs on no net:              {open_outputs:>6,} of {outputs:,}")
+        print(f"Inputs tied by a spare tie:     {tied_inputs:>6,} of {inputs:,}")
     print(f"Flop clocks on a clock net:     {clocked:>6,} of {clocks:,}")
     print(f"Clusters needed at {layout.load:,} cells: {needed:>6,}, found {clusters}")
     if kept is not None:
         print(f"Kept as placed:                 {kept:>6,} of {len(before):,} spare and tie cells")
     print()
+
+    # Used spares with the nets on their pins
+    if used:
+        print(f"Used spares: {len(used)}")
+        print(f"{'Instance':<28}{'Function':<16}{'Cluster':<12}Pins")
+        for name in used:
+            own = layout.own_tie_net(name)
+            pins = []
+            for pin in layout.signal_pins(name, "INPUT") + layout.signal_pins(name, "OUTPUT"):
+                net = layout.net_of.get((name, pin))
+                pins.append(f"{pin}={'tie' if net is not None and net == own else unescape(net or 'open')}")
+            print(f"{unescape(name):<28}{layout.function(name):<16}{layout.cluster_of[name]:<12}{' '.join(pins)}")
+        print()
+    elif arguments.eco:
+        print("Used spares: none")
+        print()
+
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         print(f"FAIL: {len(failures)} of the spare checks failed on {arguments.layout}")
         sys.exit(1)
-    print(f"PASS: {len(layout.spares):,} spares in {clusters} clusters match the mix, every logic cell has one "
-          f"of each function within {layout.reach:g} um, and none is in a functional path")
+    if arguments.eco:
+        print(f"PASS: {len(layout.spares):,} spares in {clusters} clusters match the mix, {len(used)} used spares "
+              f"drive a load from driven inputs, and the {len(free):,} free ones are tied with their outputs open")
+    else:
+        print(f"PASS: {len(layout.spares):,} spares in {clusters} clusters match the mix, every logic cell has one "
+              f"of each function within {layout.reach:g} um, and none is in a functional path")
 
 
 if __name__ == "__main__":

@@ -2,14 +2,19 @@
 
 .PHONY: check-spares check-spares-cases
 
-# The placed layout, whose spares the final one must keep as they are
+# The placed layout, whose spares the final one must keep as they are. An ECO never places again, so an ECO'd
+# layout is held to the base's.
 CHECK_PLACED_DEF ?= $(FLOW_DIR)/place.def
+
+# SPARES_ECO=yes for an ECO'd layout: a used spare counts as logic, and the reach among the free spares is
+# stated but not held
+SPARES_ECO ?=
 
 # Counts against the mix, reach from every logic cell, and tie-offs
 check-spares:
 	mkdir -p $(CHECKS_DIR)/spares
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --platform $(CHECK_PLATFORM) --settings flow/settings.tcl \
-	  --placed $(CHECK_PLACED_DEF) \
+	  --placed $(CHECK_PLACED_DEF) $(if $(SPARES_ECO),--eco) \
 	  > $(CHECKS_DIR)/spares/report.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares/report.txt; exit $$status
 
 # Spare cells of the final layout, for the chip team's metal-only changes

@@ -9,8 +9,7 @@ reference = os.path.join(sys.argv[1], "reference")
 layout = os.path.join(sys.argv[1], "layout")
 os.makedirs(reference)
 os.makedirs(layout)
-for name in ("final.def", "final.gds"):
-    os.symlink(os.path.join(flow, name), os.path.join(reference, name))
+os.symlink(os.path.join(flow, "final.gds"), os.path.join(reference, "final.gds"))
 
 text = open(os.path.join(flow, "final.def")).read()
 row = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+) ", text, re.M)

@@ -44,16 +44,19 @@ signoff: backend $(if $(ECO_PATCHES),eco-backend $(ECO_SIGNOFF_CONFIG))
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst
 	$(if $(ECO_PATCHES),$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco)
 	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage equivalence-synth equivalence-place \
-	  equivalence-route equivalence-final check-spares check-spares-cases rebuild check-base-layers \
-	  check-base-layers-cases $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
+	  equivalence-route equivalence-final check-spares check-spares-cases check-base-layers-cases \
+	  $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
 
 # The project's own checks on the ECO'd layout, in a folder of their own
 ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \
   CHECK_DEF=$(ECO_FLOW_DIR)/final.def CHECK_CELLS_DEF=$(ECO_FLOW_DIR)/final.def \
-  CHECK_SYNTH=$(ECO_SYNTH_DIR)/rundu_vst.v CHECK_RTL="$(ECO_SYNTH_SOURCES)" LEAKAGE_FLOW_DIR=$(ECO_FLOW_DIR)
+  CHECK_SYNTH=$(ECO_SYNTH_DIR)/rundu_vst.v CHECK_RTL="$(ECO_SYNTH_SOURCES)" LEAKAGE_FLOW_DIR=$(ECO_FLOW_DIR) \
+  SPARES_ECO=yes
 
+# The spare check counts the used spares as logic, and the GDS comparison holds the layers below M1 to the base
 eco-checks: eco-backend
-	$(MAKE) -k checks leakage eco-check-floorplan eco-check-lef eco-equivalence eco-equivalence-synth $(ECO_CHECK_VARIABLES)
+	$(MAKE) -k checks leakage eco-check-floorplan eco-check-lef eco-equivalence eco-equivalence-synth check-spares \
+	  check-base-layers $(ECO_CHECK_VARIABLES)
 
 # Bad inputs of the ECO's checks and the abstract check, which need no layout
 check-eco-cases:

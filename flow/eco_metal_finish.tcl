@@ -193,7 +193,13 @@ set channel [open $results/views.sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $channel
 
-# Slew and capacitance misses that the change brings are fixed in the patch, with further spares, not here
+# Misses that the change brings are fixed in the patch, with further spares or wire, not here. Rerouted nets
+# keep their loads but not their old branches, so hold is checked everywhere, not only through the spares.
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   error "the ECO'd layout misses slew or capacitance limits, see $reports/eco_electrical.rpt"
+}
+foreach corner {slow fast} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+    error "the ECO'd layout misses setup or hold at the $corner corner, see $reports/final_setup.rpt and final_hold.rpt"
+  }
 }

@@ -24,7 +24,7 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# The window: the changed nets' pins and a margin wider than any wire the router may take round an obstacle
+# The window: the box round every changed net's cells, and a margin wider than any detour the router takes
 set margin [expr {[$block getDbUnitsPerMicron] * 10}]
 set x_min 1e12
 set y_min 1e12
@@ -101,5 +101,24 @@ set violations [detailed_route_num_drvs]
 puts "Router violations (metal-only ECO): $violations"
 if {$violations > 0} {
   error "the router left $violations violations, see $reports/eco_metal_drc.rpt"
+}
+
+# Wires set aside are unseen by the router, so a changed net must stay inside the window
+set outside {}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape xMin] < $x_min || [$shape xMax] > $x_max || [$shape yMin] < $y_min || [$shape yMax] > $y_max} {
+      lappend outside $name
+      break
+    }
+  }
+}
+if {[llength $outside]} {
+  error "[llength $outside] changed nets leave the window of held wiring, such as [lrange $outside 0 4]"
 }
 write_def $results/changed_routed.def

@@ -15,7 +15,11 @@ early clocks, worked through its plan's clocking and timing sections. Rows N1
 to N9 are the review of release 1.6's spare cells, worked through the plan's
 spare-cell section with a fix on a gated clock of the context store, a fix
 where the logic is densest, the scan checks, and the tie cells and spares
-through repair, the surplus pass, the proofs and LVS. Test names are testbench runs
+through repair, the surplus pass, the proofs and LVS. Rows M1 to M5 are the
+review of release 1.7's metal-only ECO, worked through the plan with the change
+mapped onto the clusters nearest the output register, a tie cell shared with
+unused spares, a new path's hold at FF with no delay cell to add, and the
+frozen table against what the router may touch. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -544,3 +548,48 @@ run table, and the other entries are flow and sign-off runs.
        classes spares by function, and the power is measured in run 32.
      - Run 32, electrical, equiv and power checks; equivalence proofs; cell
        count
+   * - M1
+     - The plan gave the mapped fix of bit 111 as ``~a1 & S & a0`` and left
+       out the second AO22's ~a2 term, so as written it set PRIO for code
+       101b, which the flops can hold.
+     - Major
+     - The text was wrong, not the layout: the plan now gives all three
+       gates, and the compare takes all three bits although the decoder makes
+       only four codes.
+     - The mapping's own proof and the ECO sign-off's equiv check (run 34);
+       errors run, SATA attribute cases
+   * - M2
+     - The plan compared ``active_attribute`` with 001b without saying which
+       encoding the flops hold, and in virtio's own numbering 001b is ORDERED.
+     - Minor
+     - The plan now names the TASK ATTRIBUTE code that the decoder makes from
+       the virtio value (interface, task attribute table), in which HEAD OF
+       QUEUE is 001b.
+     - errors run, the ORDERED and HEAD cases; fault prio_ordered_too
+   * - M3
+     - The router session kept only wiring near the changed nets and set the
+       rest aside, so a changed net routed beyond that window could short to a
+       wire that the router never saw.
+     - Major
+     - The window is the box round every changed net's cells plus 10 um, a
+       changed net that leaves it stops the stage, and the last session runs
+       the router's rule check over the whole layout.
+     - Run 34, layout stage and the sign-off's drc and lvs checks
+   * - M4
+     - The plan claimed that hold could only grow. New paths from the
+       attribute flops start behind the builder's clock gate, and nets routed
+       anew lose their old branches, so hold of old loads can fall.
+     - Major
+     - The plan now times the new paths from the gated flops, and the last
+       session fails on a setup or hold miss anywhere at either corner; the
+       mend for a hold miss is a BUFx4 or two INVx2s on the new branch.
+     - Run 34, the ECO stage's timing and the sign-off's slack check at SS
+       and FF
+   * - M5
+     - The plan's M1 and net counts did not add up: 14 M1 changes were called
+       exactly the connections made, and the hand count was 13 to 15 nets, not
+       16.
+     - Minor
+     - Recounted: every V1 via of a net routed anew changes M1 too, and the
+       hand count is 13 to 15 nets, which the bound of 40 covers.
+     - Run 34, frozen check and the GDS comparison

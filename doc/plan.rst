@@ -1068,8 +1068,9 @@ the base masks are made needs only new metal and via layers. A spare is a
 placed, powered cell with its inputs tied low and its outputs open. A later
 change cuts a spare's inputs off the tie net and wires it into the logic on the
 metal and via layers alone. Every instance then keeps its master, place and
-orientation, and every layer below M1 stays as it is, which ``make
-check-base-layers`` holds a layout to.
+orientation, which the sign-off's frozen check holds an ECO'd layout to, and
+every layer below M1 stays as it is, which ``make check-base-layers`` finds by
+comparing the two GDS files layer by layer.
 
 Mix
 ~~~
@@ -1229,8 +1230,8 @@ output. A change that uses a spare flop is proved the same way, with the new
 RTL as the reference.
 
 The ECO stage of release 1.4 adds, places and repairs cells, so it is no method
-for a metal-only change. Mapping a change's cone onto the spares, with bounds of
-no cell added or moved, is the work of the release that makes such a change.
+for a metal-only change. Release 1.7 adds one that maps a change onto the
+spares (Metal-only ECO for the NCQ priority).
 
 The hand-off table ``spare_cells.txt`` lists each spare with its function,
 place, orientation and tie net (integration notes, Spare cells).
@@ -1268,6 +1269,170 @@ share of the leaf wires add some tens of microwatts at 900 MHz, against the
 0.35 mW that release 1.5 left under the power goal. The spare check (``make
 check-spares``) holds every function within the reach and the counts to the
 mix.
+
+Metal-only ECO for the NCQ priority
+-----------------------------------
+
+Release 1.7 sends a request to a SATA target whose virtio task attribute is
+HEAD with PRIO = 10b, high priority, in Count 15:8 of its FIS (interface,
+Register Host to Device FIS). It is made on the routed release 1.6 layout,
+which make rebuilds as it was, with the spare cells alone: no cell is added,
+removed, moved or resized, and only wires and vias change, so the tile's next
+tape-out keeps every base mask. As for release 1.4, rtl/, tb/, the constraints
+and the flow stay as they are, the RTL change and its tests are patches in eco/
+that make applies to a copy, and the ECO has its own sign-off configuration with
+the same limits, a frozen table and its own goals. ``ECO_METHOD = metal`` in
+scripts/eco.mk selects the metal-only stage, and any other value selects
+release 1.4's stage, which adds and places cells.
+
+The change by hand
+~~~~~~~~~~~~~~~~~~
+
+The builder's first SATA beat carries FIS bytes 0 to 15, and byte 13 is beat
+bits 111:104. Those bits come from ``active_body``, which the decoder fills
+with zero for a SATA command. ``active_attribute[2:0]`` holds the TASK
+ATTRIBUTE code that the decoder made from the virtio task attribute
+(interface, the task attribute table): 000b SIMPLE, 010b ORDERED, 001b HEAD
+OF QUEUE and 100b ACA. The patch replaces bits 111:110 of that beat with the
+priority, 10b when the code is 001b and 00b otherwise. The decoder never makes
+another code, but the flops can hold any, so the compare takes all three
+bits. Each bit reaches the
+output register as one net, ``in_data``, which feeds both of its flops
+(``out_data`` and ``spare_data``). In the routed release 1.6 netlist these are
+the outputs of two gates ahead of two buffers near x = 182 and 199 um, y =
+108 um, and the nets stay whole through the rest of the mux. With S for "SATA
+and beat 0" the fix is
+
+* ``in_data[110]`` becomes ``in_data[110] & ~S``,
+* ``in_data[111]`` becomes ``S ? HEAD : in_data[111]``, with HEAD =
+  ``a0 & ~a1 & ~a2``.
+
+The routed netlist already has ~S as a net, since the same select puts the
+NCQ tag into the beat, and the attribute flops give ~a0, ~a1 and ~a2 on their
+QN pins. By hand that takes one AND for bit 110, which an AO22 with one pair
+left on its tie net gives, and for bit 111 a NAND2 and a NOR2 for HEAD, an
+inverter for S and an AO22 for the mux: five spares, two of them AO22s.
+
+The output register's flops lie at x = 210 to 217 um, y = 107 um. Within the
+reach R (20 um) of them stand clusters 35, 37, 39 and 40, 13 to 19 um away,
+each with one of every function, so the hand fix fits there with the two
+AO22s from two clusters. Its inputs come from the west, though. The attribute
+flops are at x = 107, 145 and 157 um, and the ~S net and the two ``in_data``
+gates lie between them and the register. Spares beside the register would
+therefore take long wires from those inputs and back to the buffers. The
+mapping below puts them nearer the middle of their pins.
+
+The nets that change are the new outputs (one for each spare used), the two
+``in_data`` nets, which lose their buffer and gain a spare input, the nets that
+gain a spare input (~S and the three attribute outputs), and the tie net of
+each cluster whose spare is used. By hand that is 5 + 2 + 4 and two to four tie
+nets, 13 to 15. No other net may move.
+
+Slack expected
+~~~~~~~~~~~~~~
+
+In release 1.6 the ``in_data[111]`` buffer's input has 257.6 ps of setup slack
+at SS and 61.4 ps of hold slack at FF, and ``in_data[110]``'s 381.2 and
+63.7 ps. One AO22 and 30 um of wire on that path cost about 39 + 2.06 x 30 =
+101 ps (Reach), which leaves some 150 ps at SS. The new paths start at the
+attribute flops, whose outputs had over 550 ps of setup slack at SS. Through
+three gates and up to 70 um of wire they take about 250 ps, so their setup
+slack stays above 300 ps. Every new path adds gates and wire and no clock
+delay. That holds for the ``in_data`` paths, but not for every path the change
+makes. The attribute flops are clocked behind the builder's active gate while
+the output register is on the ungated clock, so a new path from them starts
+up to some 30 ps late at FF (Hold), and its three gates and 50 um of wire, some
+60 ps at FF, must cover that and the flop's hold. The nets that gain a spare
+input are routed anew, and an old branch that comes out shorter takes hold
+slack from its old loads, which the flow left only 5 ps above the margin.
+Hold is therefore timed on the whole ECO'd layout, not only through the
+spares. A slew or setup miss would be mended with the cluster's BUFx4, or
+with a second spare of the same function nearer the load, and a hold miss with
+a BUFx4 or the two INVx2s of a cluster in series on the new branch, since the
+router cannot be asked for a longer wire. No resizer, buffering or placement
+repair runs.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized and its cone found as for release 1.4
+(``make eco-cone``). The four changed endpoints are the D pins of
+``out_data[111:110]`` and ``spare_data[111:110]``. The resynthesized cone
+rebuilds the whole output mux of both bits, 10 cells of 7 kinds that the
+spares do not have, so ``scripts/eco_spares.py`` does not copy it. It looks
+for a patch net instead.
+
+* A net of the routed netlist within four cell levels of a changed endpoint is
+  a patch net if, for every input, each endpoint behind it takes its new value
+  with the net held at 0 or at 1, and endpoints that share it agree on which.
+  The solver decides both. The patch nets are the two ``in_data`` nets, each
+  serving its two flops.
+* The new value of a patch net is sought over a few routed nets: the old patch
+  net, the registers that only the new logic reads (the attribute flops), and
+  the nets within four levels of it. The solver drops each one whose removal
+  leaves the value a function of the rest, and tabulates that function on the
+  inputs that can occur.
+* Exact synthesis, again in the solver, finds the fewest gates of the spare
+  functions (inverter, NAND2, NOR2, AOI21, OAI21, XOR2 and AO22, with the tie
+  net as a constant 0) that give the table. Bit 110 takes one AO22 and bit 111
+  three gates, one fewer than by hand. An AO22 gives ``~a1 & (~S | ~a0)``, an
+  XOR2 of it with ~a1 gives ``~a1 & S & a0``, and a second AO22 gives
+  ``in_data[111] & ~S | ~a1 & S & a0 & ~a2``.
+* Each gate takes the free spare of its function nearest the middle of its
+  pins, repeated until the choice settles. A leaf is taken from the nearest
+  copy that the routed netlist's buffers make of it, and a leaf whose nearest
+  copy is still more than 25 um from its spare gets a spare BUFx4 beside its
+  driver, so that no register output drives a long new branch. The attribute
+  flop of bit 2 stands 54 um from the second AO22, which takes ~a2, and the
+  first layout without that buffer missed the 100 ps slew limit there by 24 ps.
+* The solver proves the mapped gates against the resynthesized netlist at every
+  endpoint behind the patch nets before the patch is written, and the sign-off's
+  equivalence check proves the whole layout.
+
+The layout stage runs in three sessions (flow/eco_metal_apply.tcl,
+eco_metal_route.tcl and eco_metal_finish.tcl). The first connects the spares on
+the release 1.6 database: each used input comes off its tie net, the output
+takes a new net, and the patch nets' loads move to the new outputs. The nets
+whose pins changed lose their wires. The router moves neighbours and clock
+trunks, and neither fixed wires nor dont_touch stop it, so the second session
+reads the patched layout as DEF and makes every other net special. The window
+is the box round the cells of every changed net, widened by 10 um. A net with a
+wire in the window keeps its wiring as special wiring, which the router can
+neither move nor reroute, and the rest are set aside. Only the changed nets are
+then routed. A changed net that leaves the window stops the stage, since the
+router could not see the wires set aside there. ``flow/eco_splice.py`` takes
+the changed nets' wiring back into the patched layout. The third session reads
+the result and runs the router's rule check over the whole layout, which
+finds a short or a spacing fault against any wire, and checks placement,
+routing and the grid. It fails on a slew or capacitance miss and on a setup or
+hold miss anywhere at either corner, and then writes the database, netlist,
+abstract and timing.
+
+The frozen table
+~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check compares the ECO'd layout with the release 1.6
+layout as make rebuilds it. It keeps the base layers (every cell, spare and
+fill cell with its master and place), pins, pin order, outline, ports and the
+clock tree, and the layers V7, M8, V8 and M9, which carry power alone. M1
+cannot be held. Every cell pin is an M1 shape that the router reaches through
+a V1 via, whose lower enclosure lies on M1, so every connection made to a spare
+and every one taken off a tie net changes M1, as does every V1 via of a net
+routed anew. The first sign-off run with M1 in the table failed on 14 such
+changes, all on the changed nets. Signal wires never run on M1, since routing
+starts at M2. The project's own GDS comparison then shows which masks
+the change touches and fails on any layer below M1.
+
+Goals of release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration asks for no cell added, removed, resized or moved, at
+most 40 nets rerouted, at least 30 ps of setup slack at SS and at most 49.0 mW
+at TT on the workload. The bound on nets is the 15 of the worked case with
+room for a second spare on each new branch, a buffer on each leaf and the tie
+net of every cluster used. The project's hold-cell count stays at most 2,500, and
+the ECO adds none. The release 1.6 configuration still signs off the base, whose
+final DEF keeps release 1.6's SHA-256.
 
 Protocol models
 ---------------

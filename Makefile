@@ -17,7 +17,7 @@ include scripts/pictures.mk
 -include scripts/spares.mk
 -include scripts/base_layers.mk
 
-.PHONY: all ci model signoff signoff-function signoff-early handoff eco-checks check-eco-cases
+.PHONY: all ci model signoff signoff-function signoff-eco-function signoff-early handoff eco-checks check-eco-cases
 
 all: handoff
 
@@ -32,6 +32,10 @@ model:
 # Lock, design, bench, coverage and mutants need only the sources
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Lock, design and bench of the ECO's patched copy, while eco/ holds a patch
+signoff-eco-function: $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 # Constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/place.def
@@ -63,8 +67,8 @@ check-eco-cases:
 	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(wildcard tests/cases/eco_* tests/cases/abstract_*)"
 
 # Continuous integration: every step runs, and the closing line counts them
-CI_STEPS = signoff-function check-eco-cases place equivalence-place signoff-early check-floorplan \
-  check-floorplan-cases
+CI_STEPS = signoff-function $(if $(ECO_PATCHES),signoff-eco-function) check-eco-cases place equivalence-place \
+  signoff-early check-floorplan check-floorplan-cases
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -252,6 +252,102 @@ these, FUA stuck at 0 for every command, passed every run at first, because the
 frozen testbench never sets byte 1 bit 3, so FUA set was never sent in release
 1.3 either. The patch now sends it, and that mutant fails four runs.
 
+NCQ priority
+------------
+
+The NCQ priority change is an ECO on release 1.6. Its testbench patch is
+applied to the copy together with the RTL patch, in the same way as release
+1.4's, and the run list stays the same twelve runs. The reference model puts
+PRIO into Count 15:8 of every FIS it expects, 80h when the virtio task
+attribute byte is exactly 2 (HEAD) and 00h for every other value, whatever the
+prio byte holds. The SSP COMMAND frame in the model does not change. Because
+the model compares every frame byte for byte, each run with SATA traffic checks
+the new field, and the random requests already carry HEAD about one time in
+five.
+
+================ ============================================================
+Run              What the patch adds
+================ ============================================================
+errors (both)    96 requests in twelve batches of eight. Six batches go to two
+                 SATA targets, each with one prio byte (00h, 01h, 0Ah, 0Fh,
+                 80h, F5h) and the task attributes 0 to 3, 4, 6, 82h and FEh in
+                 a rotated order, as READ and WRITE 6, 10, 12 and 16. Count 15:8
+                 is checked against 80h for HEAD and 00h otherwise, written out
+                 by hand. The other six batches send the same attributes and
+                 prio bytes to two SAS targets, with pass-through and 32-byte
+                 CDBs among them, and check byte 33 against TASK PRIORITY and
+                 the TASK ATTRIBUTE table, and bytes 8 to 15, 32 and 34 against
+                 zero. The 6-byte FIS check now expects Count 15:8 from the
+                 attribute too.
+workload         Every fifth SATA request is made HEAD on top of the random
+                 attributes, so 130 HEAD requests are forced among 648 SATA
+                 requests. The run fails when fewer FISes with PRIO 10b are
+                 seen than were forced (234 were seen).
+latency          Every third SATA request is made HEAD.
+================ ============================================================
+
+On the release 1.6 RTL the patched testbench fails 11 of the 12 runs. Only the
+sense run passes, since it sets every target to SAS. On the patched RTL all 12
+pass (``signoff run signoff/rundu_vst_eco.toml --only lock,design,bench -j 8``
+on the tree of commit 26a2ec1 with both patches). The command interval is 5.68
+cycles, the completion interval 5.70 and the latency 8 cycles, the same as the
+base testbench on the base RTL in ``signoff run signoff/rundu_vst.toml --only
+lock,design,bench -j 8`` on the same tree. The HEAD requests that the patch adds
+leave the random draw unchanged, so the two workloads send the same requests
+apart from their task attributes.
+
+Each hazard of the change is a planted fault of the frame builder in
+tests/faults, listed in the ECO's configuration. Each one fails the errors run
+on its own directed checks and also fails the model's frame comparison in
+every other run with SATA traffic.
+
+===================== ==================================================== ============================
+Fault                 Deliberate bug                                       Runs that fail
+===================== ==================================================== ============================
+prio_ordered_too      PRIO 10b for ORDERED as well as HEAD                 errors and 10 more, not sense
+prio_low_bit          PRIO 01b (40h) in place of 10b                       errors and 10 more, not sense
+prio_on_sas           The priority bits also in byte 13 of an SSP COMMAND  all 12
+                      frame
+prio_from_prio_byte   PRIO taken from bits 1:0 of the prio byte            errors and 10 more, not sense
+===================== ==================================================== ============================
+
+Like release 1.4's, the fault patches name the patched copy under the build
+folder (build/eco/src), because the sign-off command plants a fault in a copy
+of the checkout. The faults check can therefore plant them only when the build
+folder is the checkout's own, as ``make signoff`` has it. The figures above come
+from a build folder given to ``-D build`` as a path outside the checkout. There
+the faults check patches the copy's build/eco/src but runs the bench from the
+outside folder, so all four entries failed with no run going from pass to
+fail. Each fault was therefore applied with ``patch -p1`` to a copy of the
+patched sources of its own, laid out as build/eco/src, and the bench check was
+run on that copy (``signoff run signoff/rundu_vst_eco.toml --only bench -j 8``
+with ``-D build`` naming it). The faults check itself has not yet passed these
+four entries.
+
+The mutant draws on the patched copy catch 26 of 30 and 19 of 20 (``signoff run
+signoff/rundu_vst_eco.toml --only mutants -j 8``), with the same five survivors
+as the base. No drawn mutant falls in the two changed lines of the frame
+builder, so we planted nine by hand in the priority select and in the FIS's
+first beat, and ran all 12 runs on each in Verilator.
+
+==================================================== ==========================
+Mutant                                               Result
+==================================================== ==========================
+HEAD code 001b compared as 000b (SIMPLE)             11 runs fail
+HEAD code compared as 011b, so PRIO is never set     11 runs fail
+PRIO 00b for HEAD (the release 1.6 FIS)              11 runs fail
+PRIO 11b for HEAD                                    11 runs fail
+PRIO 10b for every attribute but HEAD                11 runs fail
+PRIO 01b for every attribute but HEAD                11 runs fail
+Compare inverted                                     11 runs fail
+PRIO in bits 5:4 of Count 15:8                       11 runs fail
+Only bits 1:0 of the attribute code compared         survives
+==================================================== ==========================
+
+The survivor is equivalent at the ports. The decoder sends only the codes
+000b, 010b, 001b and 100b to the frame builder, and of these only HEAD's has
+bits 1:0 equal to 01b.
+
 The project's own checks
 ------------------------
 

@@ -589,23 +589,28 @@ def main():
                 item = buffered[item]
             gate["inputs"][pin] = item
 
-    # The final gates, buffers and copies included, proved against the new netlist behind every patch net
+    # The final gates, buffers and copies included, proved against the new netlist behind every patch net, each
+    # with the Liberty function of the master that its spare really has
     gate_terms = {}
 
     def gate_term(output):
         if output not in gate_terms:
-            gate = gates[by_output[output]]
-            pins, form = FUNCTIONS[gate["function"]]
-            operands = []
-            for pin in pins:
-                net = gate["inputs"][pin]
+            index = by_output[output]
+            gate = gates[index]
+            master = cells[assigned[index]]["master"]
+            text = library.get(master, {}).get("outputs", {}).get(OUTPUT_PIN)
+            if not text:
+                fail(f"spare {assigned[index]} ({master}) has no function on {OUTPUT_PIN} in the Liberty")
+
+            def operand(pin):
+                net = gate["inputs"].get(pin)
+                if net is None:
+                    fail(f"spare {assigned[index]} ({master}) has a pin {pin} that the mapped {gate['function']} lacks")
                 if net == "const0":
-                    operands.append("false")
-                elif net in by_output:
-                    operands.append(gate_term(net))
-                else:
-                    operands.append(terms.term("routed", net))
-            gate_terms[output] = form(operands)
+                    return "false"
+                return gate_term(net) if net in by_output else terms.term("routed", net)
+
+            gate_terms[output] = eco_cone.smt_term(text, operand)
         return gate_terms[output]
 
     for index, patch in enumerate(patches):

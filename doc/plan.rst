@@ -1385,8 +1385,9 @@ for a patch net instead.
   driver, so that no register output drives a long new branch. The attribute
   flop of bit 2 stands 54 um from the second AO22, which takes ~a2, and the
   first layout without that buffer missed the 100 ps slew limit there by 24 ps.
-* The solver proves the mapped gates against the resynthesized netlist at every
-  endpoint behind the patch nets before the patch is written, and the sign-off's
+* The solver proves the mapped gates, each with the Liberty function of its
+  spare's own master, against the resynthesized netlist at every endpoint
+  behind the patch nets before the patch is written, and the sign-off's
   equivalence check proves the whole layout.
 
 The layout stage runs in three sessions (flow/eco_metal_apply.tcl,
@@ -1420,7 +1421,8 @@ a V1 via, whose lower enclosure lies on M1, so every connection made to a spare
 and every one taken off a tie net changes M1, as does every V1 via of a net
 routed anew. The first sign-off run with M1 in the table failed on 14 such
 changes, all on the changed nets. Signal wires never run on M1, since routing
-starts at M2. The project's own GDS comparison then shows which masks
+starts at M2, and the new vias' enclosures on M1 lie inside the pin shapes, so
+the M1 mask itself comes out unchanged in the GDS comparison (run 34). The project's own GDS comparison then shows which masks
 the change touches and fails on any layer below M1.
 
 Goals of release 1.7

@@ -12,8 +12,9 @@ Every figure below comes from run 23, the rebuild of release 1.3 (commit
 7297e2a, final DEF ``e9c4c2f7``) from a fresh clone, and its sign-off, unless
 the text names another run. The figures of release 1.5 come from run 31, its
 rebuild from a fresh clone (commit 39a6924, final DEF ``8073fb71``), and those
-of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). The README
-says whether the block is signed off.
+of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). Release
+1.7's come from run 34 on its metal-only ECO, until its release run is
+recorded. The README says whether the block is signed off.
 
 Release 1.6 keeps release 1.5's function, RTL, interface, port budgets, modes,
 resets, outline and pins, and adds 86 clusters of spare cells, 946 spares and
@@ -57,6 +58,33 @@ Every output keeps its budget in the sign-off, and fresh sessions on the
 hand-off views read the sign-off's worst slacks within 0.8 ps (run 33). A chip
 that timed its side against release 1.5's models must time it again against
 these.
+
+Release 1.7 changes the function alone. A SATA request whose virtio task
+attribute is HEAD now goes with PRIO 10b in Count 15:8 of its FIS (interface,
+Register Host to Device FIS), where release 1.6 sends 00h for every request.
+The change is a metal-only ECO on release 1.6's layout (plan, Metal-only ECO
+for the NCQ priority). Six spare cells are wired in, and no cell is added,
+removed, moved or resized, so every base mask of release 1.6 is reused. The
+GDS comparison against release 1.6 finds these masks changed, and no other:
+
+========== ===================================================================
+Layers     Change
+========== ===================================================================
+M2 to M7   The wires of the 16 nets that the change rewired
+V1 to V6   Their vias. The new V1 vias' M1 enclosures lie inside the cells'
+           pin shapes, so the M1 mask is unchanged
+========== ===================================================================
+
+Every layer below M1, M1 itself, and V7, M8, V8 and M9 are equal to release
+1.6's. The pins, their order, the outline and the LEF abstract equal release
+1.6's (``make eco-check-lef``), so the chip keeps its floorplan and wiring. The
+netlist, DEF, SPEF, GDS and timing models are new, and ``spare_cells.txt``
+marks the six used spares. The timing models have the same 6,624 tables as
+release 1.6's. At SS 16 clock-to-output tables change by at most 0.5 ps and
+174 setup and hold tables by at most 2.1 ps, and at FF by at most 0.3 and
+1.0 ps (``make eco-model-diff``, run 34). No output's clock-to-output moves by
+more than 0.5 ps, so a chip timed against release 1.6's models keeps its
+margins within that.
 
 Release 1.5 keeps release 1.4's function, interface, port budgets, modes,
 resets, outline and pins. Its LEF abstract equals release 1.4's in all 1,070
@@ -620,7 +648,7 @@ File                            Contents
 ``rundu_vst.v``                 Scan-inserted netlist, without fill and taps
 ``scan_chains.txt``             Chain table and shift set-up for test
 ``spare_cells.txt``             Spare cells and their tie cells, with function,
-                                place, orientation and tie net
+                                place, orientation, tie net and use
 ``rundu_vst.spef``              Parasitics of the routed wires, extracted as
                                 the sign-off extracts them
 ``rundu_vst_slow.lib``          Timing model at SS, 0.63 V, 100 C, aged
@@ -884,12 +912,15 @@ tied, so a new register outside the chains needs only its D and output wired,
 and one that needs a gated clock moves its clock pin to that gate's leaf net.
 A spare clock gate has its clock pin tied and must be joined to a leaf net of
 ``clk``. The change then needs new timing models, SPEF and netlist, but no new
-base layer. ``make check-base-layers`` compares a changed layout with the base
-one: every instance must keep its master, place and orientation, and the layers
-below M1 of the two GDS must be equal. The layers are read from the kit at run
-time. The six-byte change of release 1.4 would have needed 49 mux legs in the
-frame builder, where 17 AO22 spares lie within reach, so a change of that size
-still needs every layer.
+base layer. The ECO's sign-off holds every instance to the base layout, and
+``make check-base-layers`` compares the two GDS files layer by layer, with the
+layers read from the kit at run time. It lists every layer that differs, as
+the masks that the change touches, and fails when a layer below M1 differs.
+Release 1.7 is such a change: it uses six spares of clusters 15, 20, 23 and
+28, and ``spare_cells.txt`` marks each used spare with the net that its output
+drives. The six-byte change of release 1.4 would have needed 49 mux legs in
+the frame builder, where 17 AO22 spares lie within reach, so a change of that
+size still needs every layer.
 
 
 Estimates and known weaknesses

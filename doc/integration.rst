@@ -80,7 +80,7 @@ Every layer below M1, M1 itself, and V7, M8, V8 and M9 are equal to release
 1.6's (``make eco-check-lef``), so the chip keeps its floorplan and wiring. The
 netlist, DEF, SPEF, GDS and timing models are new, and ``spare_cells.txt``
 marks the six used spares. The timing models have the same 6,624 tables as
-release 1.6's. At SS 16 clock-to-output tables change by at most 0.5 ps and
+release 1.6's. At SS 32 clock-to-output tables change by at most 0.5 ps and
 174 setup and hold tables by at most 2.1 ps, and at FF by at most 0.3 and
 1.0 ps (``make eco-model-diff``, run 34). No output's clock-to-output moves by
 more than 0.5 ps, so a chip timed against release 1.6's models keeps its

@@ -18,109 +18,132 @@ grey in the band between them, and the 86 clusters of spare cells are marked
 in magenta. Each macro's pin edge is drawn heavier, and the
 signal pins are coloured by interface, each interface in one span of its edge.
 The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
+Release 1.7 keeps every cell of this layout and changes wires alone, near the
+frame builder's output register.
 
 ## Targets and results
 
-Release 1.6 figures are from run 33 (runs/33-release-1.6.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit d49867b, from a fresh clone with an empty
-build folder. Release 1.5 figures are from run 31 on commit 39a6924. Slacks
-through the macros, the power and the drop rest on typical-only macro views and
-are estimates.
+Release 1.7 figures are from run 34 (runs/34-metal-only-eco.rst), the ECO's
+sign-off on the main build folder's layout, whose base is release 1.6's layout
+as make rebuilds it. Release 1.6 figures are from run 33
+(runs/33-release-1.6.rst): `make signoff SIGNOFF_FLAGS=--record` on commit
+d49867b, from a fresh clone with an empty build folder. Slacks through the
+macros, the power and the drop rest on typical-only macro views and are
+estimates.
 
-| Target | Requirement | Release 1.6, run 33 | Release 1.5, run 31 |
+| Target | Requirement | Release 1.7, run 34 | Release 1.6, run 33 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +43.6 ps | +43.6 ps |
-| Hold at SS and FF | met | +8.0 ps (SS), +5.1 ps (FF) | +6.5 ps (SS), +5.1 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +44.2 ps | +43.6 ps |
+| Hold at SS and FF | met | +8.0 ps (SS), +5.0 ps (FF) | +8.0 ps (SS), +5.1 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +750 ps | +740 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 31.0 ps | met; 50.2 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | all 56 nets | all 89 nets |
-| SLVT share | at most 25% | 2.6% (1,481 cells) | 3.2% (1,768 cells) |
+| Scan shift, both clocks | 10 ns | setup slack +751 ps | +750 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 31.0 ps | met; 31.0 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | all 56 nets (tree unchanged) | all 56 nets |
+| SLVT share | at most 25% | 2.6% (1,481 cells) | 2.6% (1,481 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 2.36% (16.6 mV) at 85 um bumps | 2.38% (16.7 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 610 | 20 chains, longest 598 |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | met; V7 to M9 held by the frozen check | met |
+| Static IR drop per rail | at most 2.5% | 2.37% (16.6 mV) at 85 um bumps | 2.36% (16.6 mV) |
+| Scan chains | at most 800 flops | 20 chains, longest 610 | 20 chains, longest 610 |
 | Command and completion interval | 8 cycles each | 5.68 and 5.70 | 5.68 and 5.70 |
 | Completion latency | at most 8 cycles | 8 | 8 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
 | Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 26 of 30 |
 | Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
-| Placed cells (goal) | at most 57,000 | 55,942 | 54,748 |
-| Hold cells (goal) | at most 2,500 | 1,600 | 1,049 |
-| Power at TT, workload (goal) | at most 49.0 mW | 48.4 mW | 48.6 mW |
-| Setup slack at SS (goal) | at least 30 ps | +43.6 ps | +43.6 ps |
-| Spare reach, every function (release 1.6 goal) | within 20 um | 19.0 um at most, 946 spares in 86 clusters | no spares |
-| Base layers against its own rebuild | equal | 146,572 instances and 16 layers equal | not checked |
-| Data-net and wide-net repair cells | | 12,135 | 12,298 |
-| Port register skew, `clk` | within 5% of the period | 50.2 ps (SS) | 37.7 ps (SS) |
+| Placed cells | at most 57,000 (release 1.6 goal) | 55,942 | 55,942 |
+| Hold cells (goal) | at most 2,500 | 1,600 | 1,600 |
+| Power at TT, workload (goal) | at most 49.0 mW | 48.4 mW | 48.4 mW |
+| Setup slack at SS (goal) | at least 30 ps | +44.2 ps | +43.6 ps |
+| Cells added, removed, resized, moved (goal) | 0 each | 0, 0, 0, 0 | |
+| Nets rerouted (goal) | at most 40 | 16 | |
+| Spare reach | within 20 um (release 1.6 goal) | 6 used; free spares' reach stated, 26.9 um at most | 19.0 um at most, 946 spares in 86 clusters |
+| Base layers | equal to the base | frozen check: every instance; GDS: 16 base layers and M1 equal, M2 to M7 and V1 to V6 changed | 146,572 instances and 16 layers equal to its rebuild |
+| Data-net and wide-net repair cells | | 12,135 | 12,135 |
+| Port register skew, `clk` | within 5% of the period | 50.2 ps (SS) | 50.2 ps (SS) |
 
-The goals are release 1.5's, derived in the plan (Goals of release 1.5) from
-release 1.4's figures, with the spares counted, and the spare reach is derived
-in the plan (Spare cells). The spares added 1,032 cells and changed the clock
-tree by 86 sinks, which moved the hold cells, the clock transition and the port
-register skew (runs/32-spare-cells.rst). The registers behind the input pins
-are clocked early on purpose, within the clock check's 55.6 ps.
+Release 1.7's goals are the ECO's own and release 1.6's setup, power and
+hold-cell goals, derived in the plan (Metal-only ECO for the NCQ priority).
+Release 1.6's goals are release 1.5's with the spares counted, and the spare
+reach is derived in the plan (Spare cells). The registers behind the input
+pins are clocked early on purpose, within the clock check's 55.6 ps.
 
 ## Status
 
-The block is signed off as release 1.6 (commit d49867b). From one fresh clone
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ran synthesis,
-the layout, the sign-off, every one of the project's checks and the hand-off
-views, and ended `SIGNOFF PASS`, as did the release run (runs/33-release-1.6.rst).
-Release 1.6's goals are met. Nothing stands in the open items.
+Release 1.7 is in its release build. Run 34 ran the ECO's whole sign-off on
+the main build folder's layout and passed every check but `record`, whose
+rows for the ECO's configuration were still release 1.4's, and the project's
+checks on the ECO'd layout passed. Release 1.6 (commit d49867b) is signed off
+(runs/33-release-1.6.rst), and it stays the base of release 1.7.
 
-Release 1.6 keeps release 1.5's function, RTL, testbench, outline and pins, and
-gives the layout spare cells, so that a small late change can be made on the
-metal and via layers alone:
+Release 1.7 is the first late change on release 1.6's spare cells: a SATA
+request whose virtio task attribute is HEAD goes with PRIO 10b, high priority,
+in Count 15:8 of its FIS (doc/interface.rst). It is a metal-only ECO:
 
-- 86 clusters, each with two inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
-  XOR2 and AO22 gates, a scan flop and a clock gate, tied low through their own
-  tie cell with their outputs open. They are placed by query after the first
-  placement repair, so that every logic cell has a spare of each function
-  within 20 um, and closer together where the logic is denser (plan, Spare
-  cells; runs/32-spare-cells.rst). The flow finds them by their USER source
-  and keeps them as placed through every later stage.
-- `make check-spares` holds the reach, the mix, the tie-offs and the spares'
-  places against the placed layout. `make check-base-layers` holds a layout to
-  a reference as a metal-only change must be held: every instance keeps its
-  master, place and orientation, and the layers below M1, read from the kit,
-  are equal by XOR. It passes against a rebuild of the release, and fails on
-  release 1.5's layout and on one moved cell. Each check keeps its bad inputs.
-- The hand-off adds `spare_cells.txt`, and the integration notes say how a
-  later change uses the spares. The LEF abstract equals release 1.5's.
-- A review of the plan's spare-cell section found nine faults, which
-  doc/design_review.rst lists with their fixes (rows N1 to N9).
+- rtl/, tb/, the constraints and the flow stay as release 1.6's, and the
+  change and its tests are the two patches in eco/, which make applies to a
+  copy. The ECO has its own sign-off configuration, signoff/rundu_vst_eco.toml,
+  with the same limits, a frozen table that keeps release 1.6's base layers,
+  pins, pin order, outline, ports, clock tree and the power-only layers V7 to
+  M9, and goals of no cell added, removed, resized or moved and at most 40
+  nets rerouted.
+- `make eco-spares` finds two patch nets ahead of the frame builder's output
+  register and maps their new logic onto six spares by exact synthesis in the
+  SMT solver: three AO22s, an XOR2 and two BUFx4s (plan, Metal-only ECO for
+  the NCQ priority; runs/34-metal-only-eco.rst). The layout stage connects
+  them on the routed database and routes the 16 changed nets in a session
+  where every other net near them is held as special wiring, so nothing else
+  moves.
+- The sign-off's frozen check holds every instance, so the project's
+  base-layer check is now the GDS comparison alone. It lists the masks that the
+  change touches, M2 to M7 and V1 to V6, and fails on a layer below M1. M1 is
+  not held by the frozen check, because every new via at a spare's pin has an
+  enclosure on M1, but the M1 mask comes out unchanged.
+- The patched testbench checks the field for every task attribute and several
+  prio bytes on SATA and SAS targets, and four planted faults cover its
+  hazards (doc/verification.rst). A review of the plan's ECO section found
+  five faults, which doc/design_review.rst lists (rows M1 to M5).
 
-Closed: the testbench and coverage, both mutant draws, the planted faults,
-equivalence of the synthesized, placed, routed and final netlists, crossings,
-setup and hold in both modes at every corner, slew and capacitance, placement,
-routing, DRC and LVS (against the macros' LEF pins, since the kit has no LVS
-deck), the grid and static drop, the release goals, the lock, and the project's
-scan shift, reset-unknown, grade with the clock-layer rule, power-source,
-floorplan with the pin spans, hold-cell, abstract, spare, base-layer and
-hand-off checks.
+Closed in run 34 on the ECO: the testbench and coverage, both mutant draws,
+the four planted faults, equivalence of the ECO'd netlist with the
+resynthesized and the patched RTL (the sign-off's and the project's proofs),
+the frozen check and the ECO's goals, crossings, setup and hold in both modes
+at every corner, slew and capacitance, placement, routing, DRC and LVS
+(against the macros' LEF pins), the grid and static drop, and the project's
+scan shift, reset-unknown, grade, power-source, floorplan, hold-cell, leakage,
+abstract, spare and GDS checks. Open until the release build records them:
+`record`, the hand-off views of the ECO'd layout and their comparison.
 
 Known weaknesses, each written up where named:
 
+- The patch nets lie between the output register and its fan-in, so the
+  spares were taken from clusters 15, 20, 23 and 28, 30 to 60 um west of the
+  register, and not from the four clusters within 20 um of it. The free spares'
+  reach grew to 26.9 um for the buffer, 26.8 um for the AO22 and 24.0 um for
+  the XOR2 (runs/34-metal-only-eco.rst).
+- The nets that gain a spare input are routed anew whole, not only their new
+  branches, so their old loads' timing moves a little; the layout stage fails
+  on any setup or hold miss, and none arose.
+- The mapping searches patch nets within four cell levels of a changed
+  endpoint and finds the new function over at most six nets. A change whose
+  logic needs more, or lies deeper, stops the stage and needs every layer.
+- The router session sets aside every wire outside the changed nets' box and
+  10 um round it; a changed net that leaves the box stops the stage.
+- The bad input of the mapping's proof needs the cone report, so it runs only
+  while eco/ holds a patch.
 - Only one spare of each function is assured within 20 um of a logic cell. A
   fix that needs three mux legs or two flops on one gate may have to reach the
   next clusters, at about 2 ps a micron more on its path at SS (plan, Spare
-  cells). The farthest cell is 19.0 um from its nearest NAND spare, so the
-  reach keeps 1 um in hand.
+  cells).
 - The spare flops are outside the scan chains. A change that uses one as a
   register must stitch it into a chain on metal and time the new shift step
   (plan, Spare cells, Connection).
 - A used spare clock gate puts its registers one gate later than their
   neighbours, which the change must time.
-- The ECO stage adds and moves cells, so it is no method for a metal-only
-  change. Mapping a change onto the spares is the next release's work. Release
-  1.4's six-byte change would need 49 mux legs where 17 AO22 spares lie within
-  reach of the frame builder, so a change of that size still needs every layer.
-- The port register skew of `clk` rose from 37.7 to 50.2 ps at SS with the
-  spares' tree, against the clock check's 55.6 ps.
-- `make signoff` builds the layout a second time and release 1.5's layout for
-  the base-layer check and its bad input, about ten minutes more.
-
+- No drawn mutant falls in the two changed lines of the frame builder, which
+  rest on the four planted faults and nine mutants planted by hand. One of
+  those, a compare of bits 1:0 of the attribute code alone, survives and is
+  argued invisible at the ports (doc/verification.rst).
+- The port register skew of `clk` is 50.2 ps at SS, against the clock check's
+  55.6 ps.
 - The virtqueue's input buffer registers come only 21 ps ahead of the mean at
   SS on the routed layout, where 40 were aimed at, since no other clock net
   lies within reach of their gates at the right arrival, and they still take
@@ -148,8 +171,9 @@ Known weaknesses, each written up where named:
   bank is an RTL change, left for a later release.
 - The surplus-cell pass weighs cells in functional mode only, so a delay cell
   that only the shift mode needs is never taken out, surplus or not.
-- The ECO stage has no patch to run in releases 1.5 and 1.6, so only its bad
-  inputs run, in CI. Its layout steps were last run in release 1.4 (run 25).
+- Release 1.4's all-layer ECO stage stays as the method for a change that the
+  spares cannot serve. Its layout steps last ran as a release in release 1.4
+  (run 25).
 - Only one mutant of the standard draws falls in the six-byte decode, which
   rests mainly on the three planted faults and on six mutants planted by hand
   (doc/verification.rst). The LUN-first order of the 6-byte commands has no
@@ -315,16 +339,17 @@ change no output or need a state that the design never reaches
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off with coverage and mutants, the bad inputs of the ECO's checks and of the abstract check, synthesis and placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | The test command: function sign-off with coverage and mutants, the ECO's lock, design and bench, the bad inputs of the ECO's checks and of the abstract check, synthesis and placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make` | Synthesis, the layout and every hand-off view in build/handoff |
-| `make signoff` | Everything from a clean checkout to GDS, the sign-off, the project's own checks, the equivalence proofs of the synthesized, placed, routed and final netlists, and the hand-off views with their checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to GDS, the base's sign-off, the ECO while eco/ holds a patch with its own sign-off, the project's own checks on both layouts, the equivalence proofs, and the hand-off views of the ECO'd layout with their checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make backend` | The layout from synthesis to GDS in build/flow |
 | `make check-abstract` | The final LEF against release 1.5's pins and outline (signoff/abstract_release_1.5.txt), which equal release 1.4's |
 | `make check-spares` | The spares' reach, mix, tie-offs and places on the final layout (also run by `make signoff`) |
-| `make rebuild`, `make check-base-layers` | The layout again in build/rebuild, and a layout held to a reference as a metal-only change must be (`BASE_REFERENCE_DIR=FOLDER`, the rebuild by default) |
+| `make rebuild`, `make check-base-layers` | The layout again in build/rebuild, and the GDS of the ECO'd layout against the base's, layer by layer (`BASE_REFERENCE_DIR` and `BASE_CHECK_DIR` name other layouts) |
 | `make parasitics-correlation` | The flow's extraction of a routed layout against a sign-off run's, net by net and on the worst ends (`PARASITICS_SIGNOFF=FOLDER`) |
 | `make repair-by-driver` | The data-net repair of the final layout by driver, span and fanout |
-| `make eco-source`, `make eco-cone`, `make eco-backend`, `make eco-checks` | A late change as an ECO, while eco/ holds a patch (eco/README.rst) |
+| `make eco-source`, `make eco-cone`, `make eco-spares`, `make eco-backend`, `make eco-checks` | A late change as an ECO, while eco/ holds a patch: the patched copy, its cone, its mapping onto the spares, the ECO'd layout and the project's checks on it (eco/README.rst) |
+| `make signoff-eco-function` | Lock, design and bench of the ECO's configuration (in CI) |
 | `make model` | The protocol models (outside CI) |
 | `make check-bench-run` | One bench run on the RTL in the simulator (`CHECK_BENCH_RUN=+test=NAME`, the workload by default), with its failures and their scopes printed |
 | `make hold-classes` | Hold cells of the final layout by the endpoint that each serves, with the mode and corner that needed them and the clock arrivals at FF |
@@ -351,7 +376,7 @@ The project needs the `signoff` command (1.6d), which is its sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst). It also uses OpenROAD and
 OpenSTA (OpenROAD also extracts every routed layout), KLayout, Verilator,
-rumur (Debian package), Z3 for the ECO's cone,
+rumur (Debian package), Z3 for the ECO's cone and spare mapping,
 patch, Python 3.11 with NumPy, GNU make, and the ASAP7 platform of
 OpenROAD-flow-scripts.
 
@@ -365,7 +390,7 @@ OpenROAD-flow-scripts.
 | constraints/ | SDC by mode and the grade script |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, extraction, ECO and views |
 | scripts/, tests/cases/, tests/faults/ | The project's own checks, the bad inputs that each must fail on, and the faults planted for the sign-off |
-| eco/ | Patches for a late change, none in this release |
+| eco/ | Patches for a late change: release 1.7's NCQ priority |
 | signoff/ | Sign-off configuration, locked limits, release goals and the abstract pins of releases 1.4 and 1.5 |
 | doc/ | Specification (plan, interface), review, protocol models, verification, integration |
 | runs/ | Run table and records |

@@ -314,15 +314,14 @@ prio_from_prio_byte   PRIO taken from bits 1:0 of the prio byte            error
 Like release 1.4's, the fault patches name the patched copy under the build
 folder (build/eco/src), because the sign-off command plants a fault in a copy
 of the checkout. The faults check can therefore plant them only when the build
-folder is the checkout's own, as ``make signoff`` has it. The figures above come
-from a build folder given to ``-D build`` as a path outside the checkout. There
-the faults check patches the copy's build/eco/src but runs the bench from the
-outside folder, so all four entries failed with no run going from pass to
-fail. Each fault was therefore applied with ``patch -p1`` to a copy of the
-patched sources of its own, laid out as build/eco/src, and the bench check was
-run on that copy (``signoff run signoff/rundu_vst_eco.toml --only bench -j 8``
-with ``-D build`` naming it). The faults check itself has not yet passed these
-four entries.
+folder is the checkout's own, as ``make signoff`` has it. With a build folder
+outside the checkout the faults check patches the copy's build/eco/src but
+runs the bench from the outside folder, so all four entries failed with no run
+going from pass to fail. Each fault was then applied with ``patch -p1`` to a
+copy of the patched sources of its own, and the bench check was run on that
+copy, which gave the table above. In the checkout's own build folder the
+faults check passes all four (``signoff run signoff/rundu_vst_eco.toml --only
+lock,design,bench,faults -j 8`` on commit 37f04a1's tree, run 34).
 
 The mutant draws on the patched copy catch 26 of 30 and 19 of 20 (``signoff run
 signoff/rundu_vst_eco.toml --only mutants -j 8``), with the same five survivors

@@ -158,8 +158,10 @@ Not checked here
 ----------------
 
 - The four faults passed the faults check in the whole sign-off above on the
-  copy without the testbench patch. With the patch, the bench and the faults
-  are run in the release.
+  copy without the testbench patch. With the patch, ``signoff run
+  signoff/rundu_vst_eco.toml --only lock,design,bench,faults`` on commit
+  37f04a1's tree passed the bench (16 of 16) and the faults (4 of 4) in
+  3 min 47 s. The whole sign-off with the patch runs in the release.
 - The mapping's proof takes each spare's function from its master's Liberty.
   Its bad input ``spares_mapping_master_swapped`` makes every AO22 spare an
   OA22 in the layout, and the proof fails on it at ``out_data[110]``. The

@@ -60,6 +60,8 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 32 spare cells, second try     fa906fc             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 33 release 1.6 rebuild         d49867b             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 33 release 1.6, --release      d49867b             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+34 metal-only ECO, first try   dc3fbd6f and ECO    final, flow   +44.0      0.0      +4.9      n/r       n/r 55,476 die
+34 metal-only ECO              dc3fbd6f and ECO    sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
@@ -90,3 +92,8 @@ Run 32 built its two tries in a copy of the working tree from release 1.5's
 synthesis and floorplan. The first try's scripts were never committed, and the
 second's equal those of commit fa906fc. The second try ran the whole sign-off
 outside the repository, so its lock check was not applicable.
+
+Run 34 ran the metal-only ECO on the layout of release 1.6 (final DEF
+``dc3fbd6f``) in the main build folder, on the working tree between commits
+15b4ae9 and c6e7cfa. The first try failed its own slew check, and the sign-off
+row is the second try's.

@@ -2,6 +2,7 @@
 """Picture of the floorplan as built: macros by role, standard cells and signal pins, without routing."""
 
 import argparse
+import json
 import glob
 import os
 import re
@@ -113,6 +114,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--highlight", help="start of the names of cells to draw in red, such as an ECO's")
     parser.add_argument("--no-spares", action="store_true", help="leave the spare cells unmarked")
+    parser.add_argument("--used-spares", help="the spare mapping's report, whose used spares are drawn in red")
     arguments = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -144,6 +146,11 @@ def main():
 
     # Highlighted cells, drawn at least 2 um wide so that each shows at the picture's scale
     highlighted = 0
+    used = set()
+    if arguments.used_spares:
+        used = {entry["spare"] for entry in json.load(open(arguments.used_spares))["spares_used"]}
+        if not used:
+            sys.exit(f"{arguments.used_spares} lists no used spare")
     if arguments.highlight:
         highlight_layer = layer("#d02020", "#d02020")
         for name, master, x, y, orientation in placed:
@@ -213,13 +220,27 @@ def main():
     if spares and not arguments.no_spares:
         spare_layer = layer("#d6198c", "#d6198c")
         for name, master, x, y, orientation in placed:
-            if name in spares and master in sizes:
+            if name in spares and name not in used and master in sizes:
                 width, height = (round(size * MICRONS) for size in sizes[master])
                 centre_x, centre_y = x + width // 2, y + height // 2
                 top.shapes(spare_layer).insert(db.Box(centre_x - 1000, centre_y - 250, centre_x + 1000, centre_y + 250))
                 top.shapes(spare_layer).insert(db.Box(centre_x - 250, centre_y - 1000, centre_x + 250, centre_y + 1000))
                 marked += 1
         label(layout, top, spare_layer, "spare cells", x0, y1 + tick + 4500, 6000, anchor="left")
+
+    # Used spares in red above the clusters' crosses, 3 um wide
+    if used:
+        used_layer = layer("#d02020", "#d02020")
+        for name, master, x, y, orientation in placed:
+            if name in used and master in sizes:
+                width, height = (round(size * MICRONS) for size in sizes[master])
+                centre_x, centre_y = x + width // 2, y + height // 2
+                top.shapes(used_layer).insert(db.Box(centre_x - 1500, centre_y - 1500, centre_x + 1500,
+                                                     centre_y + 1500))
+                highlighted += 1
+        if highlighted != len(used):
+            sys.exit(f"{len(used) - highlighted} used spares are not in {arguments.layout}")
+        label(layout, top, used_layer, "used", x0 - 3000, y1 + tick + 4500, 6000, anchor="right")
 
     # Render
     view = lay.LayoutView()

@@ -10,8 +10,10 @@ SPARSE_PITCH ?= 100
 # The README's floorplan picture, and the clock tree alone at 0.5 um a pixel. The routed picture that the
 # clock script also writes is left in the notes folder.
 LAYOUT_PICTURE ?= doc/layout.png
-# The ECO's cells are drawn in red on the ECO'd layout
-PICTURE_HIGHLIGHT ?= $(if $(findstring eco/flow,$(NOTES_DEF)),eco_)
+# The ECO's cells are drawn in red on the ECO'd layout, and so are the used spares of a metal-only ECO
+PICTURE_ECO = $(findstring eco/flow,$(NOTES_DEF))
+PICTURE_HIGHLIGHT ?= $(if $(PICTURE_ECO),$(if $(filter metal,$(ECO_METHOD)),,eco_))
+PICTURE_USED_SPARES ?= $(if $(PICTURE_ECO),$(if $(filter metal,$(ECO_METHOD)),$(ECO_PATCH_DIR)/spares.json))
 CLOCK_PICTURE ?= doc/layout_clock.png
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -19,7 +21,8 @@ layout-picture: flow/floorplan_picture.py flow/routed_picture.tcl flow/settings.
 	test -f $(NOTES_DEF) || { echo "no layout at $(NOTES_DEF)"; exit 1; }
 	mkdir -p $(NOTES_DIR)
 	FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(PICTURE_PYTHON) flow/floorplan_picture.py --def $(NOTES_DEF) \
-	  --output $(LAYOUT_PICTURE) $(if $(PICTURE_HIGHLIGHT),--highlight $(PICTURE_HIGHLIGHT))
+	  --output $(LAYOUT_PICTURE) $(if $(PICTURE_HIGHLIGHT),--highlight $(PICTURE_HIGHLIGHT)) \
+	  $(if $(PICTURE_USED_SPARES),--used-spares $(PICTURE_USED_SPARES))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NOTES_DEF) PICTURE_PNG=$(NOTES_DIR)/layout_routed.png \
 	  PICTURE_CLOCK_PNG=$(CLOCK_PICTURE) PICTURE_RESOLUTION=0.5 \
 	  openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(NOTES_DIR)/layout_picture.log 2>&1 \

@@ -62,6 +62,9 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 33 release 1.6, --release      d49867b             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 34 metal-only ECO, first try   dc3fbd6f and ECO    final, flow   +44.0      0.0      +4.9      n/r       n/r 55,476 die
 34 metal-only ECO              dc3fbd6f and ECO    sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
+35 release 1.7 rebuild, base   0ffa457             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
+35 release 1.7 rebuild, ECO    0ffa457             sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
+35 release 1.7, --release      0ffa457             sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

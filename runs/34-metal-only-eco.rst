@@ -157,6 +157,10 @@ where the cells went in.
 Not checked here
 ----------------
 
+- The plan's worked case of the change (plan, Metal-only ECO for the NCQ
+  priority) was written after the first try of the mapping and layout, not
+  before it, so its hand count could draw on that try's positions.
+
 - The four faults passed the faults check in the whole sign-off above on the
   copy without the testbench patch. With the patch, ``signoff run
   signoff/rundu_vst_eco.toml --only lock,design,bench,faults`` on commit

@@ -8,30 +8,32 @@ frames and Set Device Bits FISes back into used-ring completions. It is one flat
 block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
 512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of release 1.6](doc/layout.png)
+![Floorplan of release 1.7](doc/layout.png)
 
-The block as built in run 33, the rebuild of release 1.6 (commit d49867b),
-288.576 by 192.240 um, drawn without its routing. The eight segment and four
+The block as built in run 35, the rebuild of release 1.7 (commit 0ffa457), on
+its ECO'd layout, 288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
 grey in the band between them, and the 86 clusters of spare cells are marked
-in magenta. Each macro's pin edge is drawn heavier, and the
-signal pins are coloured by interface, each interface in one span of its edge.
+in magenta, with the six spares that release 1.7 uses in red. Each macro's pin
+edge is drawn heavier, and the signal pins are coloured by interface, each
+interface in one span of its edge.
 The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
-Release 1.7 keeps every cell of this layout and changes wires alone, near the
-frame builder's output register.
+Release 1.7 keeps every cell of release 1.6's layout and changes wires alone,
+between the attribute flops and the frame builder's output register.
 
 ## Targets and results
 
-Release 1.7 figures are from run 34 (runs/34-metal-only-eco.rst), the ECO's
-sign-off on the main build folder's layout, whose base is release 1.6's layout
-as make rebuilds it. Release 1.6 figures are from run 33
+Release 1.7 figures are from run 35 (runs/35-release-1.7.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit 0ffa457, from a fresh clone with an empty
+build folder, on the ECO'd layout, whose base is release 1.6's layout as make
+rebuilds it. Release 1.6 figures are from run 33
 (runs/33-release-1.6.rst): `make signoff SIGNOFF_FLAGS=--record` on commit
 d49867b, from a fresh clone with an empty build folder. Slacks through the
 macros, the power and the drop rest on typical-only macro views and are
 estimates.
 
-| Target | Requirement | Release 1.7, run 34 | Release 1.6, run 33 |
+| Target | Requirement | Release 1.7, run 35 | Release 1.6, run 33 |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +44.2 ps | +43.6 ps |
 | Hold at SS and FF | met | +8.0 ps (SS), +5.0 ps (FF) | +8.0 ps (SS), +5.1 ps (FF) |
@@ -68,11 +70,13 @@ pins are clocked early on purpose, within the clock check's 55.6 ps.
 
 ## Status
 
-Release 1.7 is in its release build. Run 34 ran the ECO's whole sign-off on
-the main build folder's layout and passed every check but `record`, whose
-rows for the ECO's configuration were still release 1.4's, and the project's
-checks on the ECO'd layout passed. Release 1.6 (commit d49867b) is signed off
-(runs/33-release-1.6.rst), and it stays the base of release 1.7.
+The block is signed off as release 1.7 (commit 0ffa457). From one fresh clone
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` built release
+1.6's layout, whose final DEF keeps release 1.6's SHA-256, signed it off, made
+the ECO on it and signed that off, and ran every project check on both layouts
+and the hand-off views of the ECO'd layout. Both configurations ended `SIGNOFF
+PASS`, as did both release runs (runs/35-release-1.7.rst). Release 1.7's goals
+are met. Nothing stands in the open items.
 
 Release 1.7 is the first late change on release 1.6's spare cells: a SATA
 request whose virtio task attribute is HEAD goes with PRIO 10b, high priority,
@@ -102,15 +106,15 @@ in Count 15:8 of its FIS (doc/interface.rst). It is a metal-only ECO:
   hazards (doc/verification.rst). A review of the plan's ECO section found
   five faults, which doc/design_review.rst lists (rows M1 to M5).
 
-Closed in run 34 on the ECO: the testbench and coverage, both mutant draws,
-the four planted faults, equivalence of the ECO'd netlist with the
-resynthesized and the patched RTL (the sign-off's and the project's proofs),
-the frozen check and the ECO's goals, crossings, setup and hold in both modes
-at every corner, slew and capacitance, placement, routing, DRC and LVS
-(against the macros' LEF pins), the grid and static drop, and the project's
-scan shift, reset-unknown, grade, power-source, floorplan, hold-cell, leakage,
-abstract, spare and GDS checks. Open until the release build records them:
-`record`, the hand-off views of the ECO'd layout and their comparison.
+Closed in run 35, on both layouts: the testbench and coverage, both mutant
+draws, the planted faults, equivalence of the base's synthesized, placed,
+routed and final netlists and of the ECO'd netlist with the resynthesized and
+the patched RTL, the frozen check and the ECO's goals, crossings, setup and
+hold in both modes at every corner, slew and capacitance, placement, routing,
+DRC and LVS (against the macros' LEF pins, since the kit has no LVS deck), the
+grid and static drop, the release goals, the lock, and the project's scan
+shift, reset-unknown, grade with the clock-layer rule, power-source,
+floorplan, hold-cell, leakage, abstract, spare, GDS and hand-off checks.
 
 Known weaknesses, each written up where named:
 
@@ -205,6 +209,26 @@ Known weaknesses, each written up where named:
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
   (doc/protocol_models.rst), and were not run for this release.
+
+## Release 1.7
+
+Release 1.7 is commit 0ffa457, built from a fresh clone with an empty build
+folder (runs/35-release-1.7.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis through release 1.6's layout, the metal-only ECO and both
+sign-offs to the hand-off views of the ECO'd layout in 77 min 20 s, and ended
+with both configurations `SIGNOFF PASS` and every project check passed (the
+first two lines below). The release runs took 24 min 52 s and 22 min 57 s:
+
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rundu_vst-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The base layout's final DEF has release 1.6's SHA-256 dc3fbd6f..., and the
+ECO'd layout's is 4efe5bce... The hand-off views come from the ECO'd layout,
+and the change touches the masks M2 to M7 and V1 to V6 alone; M1 and every
+layer below it are equal to release 1.6's (doc/integration.rst). Release 1.7
+is signed off.
 
 ## Release 1.6
 

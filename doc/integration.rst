@@ -13,8 +13,8 @@ Every figure below comes from run 23, the rebuild of release 1.3 (commit
 the text names another run. The figures of release 1.5 come from run 31, its
 rebuild from a fresh clone (commit 39a6924, final DEF ``8073fb71``), and those
 of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). Release
-1.7's come from run 34 on its metal-only ECO, until its release run is
-recorded. The README says whether the block is signed off.
+1.7's come from run 35 (commit 0ffa457, ECO'd final DEF ``4efe5bce``), whose
+ECO'd layout equals run 34's. The README says whether the block is signed off.
 
 Release 1.6 keeps release 1.5's function, RTL, interface, port budgets, modes,
 resets, outline and pins, and adds 86 clusters of spare cells, 946 spares and

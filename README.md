@@ -217,7 +217,9 @@ folder (runs/35-release-1.7.rst). `make signoff SIGNOFF_FLAGS=--record` ran
 from synthesis through release 1.6's layout, the metal-only ECO and both
 sign-offs to the hand-off views of the ECO'd layout in 77 min 20 s, and ended
 with both configurations `SIGNOFF PASS` and every project check passed (the
-first two lines below). The release runs took 24 min 52 s and 22 min 57 s:
+first two lines below). The release runs took 24 min 52 s and 22 min 57 s.
+`.ci/run` passed its eight steps, the ECO's lock, design and bench among them,
+in 8 min 25 s on commit 383676b, which adds the records and documents:
 
     SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS rundu_vst-eco: 30 passed; not applicable: antenna, rebuilt, levels, record

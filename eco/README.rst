@@ -22,5 +22,8 @@ other      The cone is copied into the layout as new cells, which are placed
            six-byte commands; release 1.4).
 ========== ====================================================================
 
-The patches here make release 1.7: NCQ priority for HEAD OF QUEUE requests to
-SATA targets, in the frame builder (01) and its tests (02).
+No patch stands here now. Release 1.7's two patches, the NCQ priority for HEAD
+OF QUEUE requests to SATA targets in the frame builder and its tests, are part
+of rtl/ and tb/ since release 1.8. The all-layer stage was last run for
+release 1.4 and the metal-only stage for release 1.7 (runs/35-release-1.7.rst),
+each from its release commit.

@@ -159,6 +159,24 @@ fails = "bench:run/test=errors"
 patch = "tests/faults/six_byte_sas_decoded.patch"
 fails = "bench:run/test=errors"
 
+# One fault for each hazard of the NCQ priority field
+
+[[fault]]
+patch = "tests/faults/prio_ordered_too.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/prio_low_bit.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/prio_on_sas.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/prio_from_prio_byte.patch"
+fails = "bench:run/test=errors"
+
 # Power
 
 [power]

@@ -1,5 +1,6 @@
-# Rundu-VST sign-off configuration of the metal-only ECO: NCQ priority for HEAD OF QUEUE requests, on release 1.6's
-# spare cells
+# Rundu-VST sign-off configuration of a metal-only ECO on the spare cells. Release 1.7 used it for the NCQ priority,
+# which release 1.8 carries in its sources. It stays for a later change, which patches eco/, sets [frozen].start to
+# the routed layout that it changes and gives its own faults and goals here.
 
 include = "signoff/rundu_vst.limits.toml"
 name = "rundu_vst-eco"
@@ -134,24 +135,6 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "base_layers: the change reuses every base mask, so each cell, spare and fill cell keeps its master and place; pins, pin_order, outline and ports: the chip has placed and wired to them; clock_tree: the change needs no register, so the tree keeps its cells, places and sinks; layers: V7, M8, V8 and M9 carry power alone"
 
-# One fault for each hazard of the priority field
-
-[[fault]]
-patch = "tests/faults/prio_ordered_too.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-patch = "tests/faults/prio_low_bit.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-patch = "tests/faults/prio_on_sas.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-patch = "tests/faults/prio_from_prio_byte.patch"
-fails = "bench:run/test=errors"
-
 # Power
 
 [power]
@@ -181,9 +164,10 @@ max = 0.0
 figure = "cells_moved"
 max = 0.0
 
+# The plan's bound for release 1.7's change (plan, Metal-only ECO for the NCQ priority)
 [[goal]]
 figure = "nets_rerouted"
-max = 300.0
+max = 40.0
 
 [[goal]]
 figure = "setup_slack_ns"

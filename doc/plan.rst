@@ -1436,6 +1436,165 @@ net of every cluster used. The project's hold-cell count stays at most 2,500, an
 the ECO adds none. The release 1.6 configuration still signs off the base, whose
 final DEF keeps release 1.6's SHA-256.
 
+Speed grade of release 1.8
+--------------------------
+
+Release 1.8 is a respin of the block with the core clock at 1.000 ns (1.0 GHz)
+at the same aged SS corner, with release 1.7's NCQ priority in the sources. The
+derates, uncertainties, transition limits, layers, SLVT cap, drop limit, scan
+rules, throughput and latency stay as the specification states, and so do the
+outline and every pin. The port budgets stay in picoseconds, so the port
+layer's 720 ps now leave 280 ps inside the block, 28% of the period. Every
+figure below that is not marked otherwise comes from release 1.7's routed
+layout (run 35) timed again at 1.000 ns with the sign-off's SS parasitics and
+derates.
+
+What release 1.7 shows at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns release 1.7's layout misses setup by 67.4 ps, with 6.79 ns of TNS
+over 346 endpoints. Every one of them is a port-layer path. Inside the block
+each path keeps its slack at 1.111 ns less 111 ps, so no register-to-register
+or macro path misses.
+
+=============================================== ========= =========== ===========
+Endpoints                                       Missing   Worst (ps)  Start
+=============================================== ========= =========== ===========
+Lookup answer register (``u_lookup_output``)    130       -67.4       ``pl_seg_rsp_ready``
+Command register (``u_builder.u_output``)       146       -48.3       ``pl_cmd_ready``
+Response input buffer (``u_matcher.u_input``)   63        -42.2       ``pl_rsp_*``
+Lookup input buffer (``u_lookup_input``)        7         -13.7       ``pl_seg_req_*``
+=============================================== ========= =========== ===========
+
+Two causes account for nearly all of it. The registers behind both readys
+(lookup answer and command) carry a hold cell on the ready's path (37 to 39 ps)
+and are clocked ahead of the mean. The lookup answer's valid register is
+50.2 ps ahead at SS, because the early-clock move took it: its D pin has a
+hold path from a port. The response
+input buffer's data pins each carry a 127 ps hold cell (HB4xp67) behind the
+pin, where the hold miss at FF asks for about a third of that. Neither is a
+logic depth problem: without the hold cells and the early clock, the ready
+paths have two gate levels and a buffer tree, and the data paths an inverter
+pair.
+
+Port paths in 280 ps
+~~~~~~~~~~~~~~~~~~~~
+
+An input's budget counts from the mean clock arrival without the derates on
+the outside register's clock, while the capturing register takes the early
+derate. At SS, with about 260 ps of latency, the unshared part of the two
+clock paths costs about 45 ps of setup, and the same part costs about 28 ps
+of hold at FF, with 10 ps of hold uncertainty on top.
+
+=============================== ======= ===============================================================
+Port-layer path at 1.000 ns     ps      Use
+=============================== ======= ===============================================================
+Left after the 720 ps budget    280
+Setup uncertainty               35
+Derates on the clock paths      45      Late reference against early capture, about 0.18 of 260 ps
+Setup time                      25
+Inside, for the data path       175
+Input pin to register           175     20 input buffer, about 100 of delay that FF hold asks for
+                                        (40 ps at FF, about 2.4 times that at SS late), 55 wire
+Ready to output register        175     20 input buffer, 70 buffer tree to about 146 pins, 35 for the
+                                        select gate, 50 spare; no hold cell, since the tree and the
+                                        gate give 40 ps at FF
+Output register to pin          245     90 clock to output, 40 output buffer, 95 wire, 20 spare
+                                        (no derate on the launch side beyond the slack's own)
+=============================== ======= ===============================================================
+
+So no port register may be clocked early at the cost of its setup, and a
+path's hold delay must be sized to its FF miss. The early-clock move keeps its
+rule that a register qualifies only with 100 ps of setup slack at SS before
+the move. At 1.000 ns the registers behind the readys no longer qualify, and
+the input buffers qualify only where their data paths leave the room. Hold
+repair keeps 40 ps of setup slack on every path that it delays, so at
+1.000 ns it chooses smaller delay cells than at 1.111 ns, where the 127 ps cell
+still fitted.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+The clock check holds each port register within 5% of the period of the mean,
+50.0 ps at 1.000 ns. Release 1.7's widest was the lookup answer's valid
+register, 50.2 ps ahead of the mean at SS (34.2 at TT, 25.0 at FF), which the
+early-clock move had taken. The move now aims 25 ps ahead of the mean at SS
+and never more than 35 ps, which leaves 15 ps for the routed clock and the
+mean's own shift. The clock check's report after the first layout shows
+whether the unmoved port registers' own spread leaves that room.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+Inside the block every stage keeps its cycle count. Release 1.7's slack at
+1.111 ns, less 111 ps, gives each stage's standing before any repair aimed at
+the new clock.
+
+================================================== ============ ==========================================
+Stage                                              At 1.000 ns  Note
+================================================== ============ ==========================================
+Allocator count loop through the target select     +50 ps       One cycle, as the specification asks
+Completion matcher                                 +3 ps        31 endpoints under the 30 ps goal
+Context bank read into the matcher                 +110 ps
+Request decoder                                    +24 ps       One endpoint under the goal
+Register port, core side                           +7 ps        Eight endpoints under the goal
+Frame builder                                      +129 ps
+Context store                                      +69 ps       Segment staging to the banks, see below
+================================================== ============ ==========================================
+
+The completion latency is exactly 8 cycles in release 1.7's bench, the
+specification's bound, so no stage of the completion path may be retimed into
+another cycle. Its 31 endpoints need 27 ps at most, which repair reaches with
+faster cells. The allocator's loop (one allocate and one release to one target
+in one cycle) keeps its one-cycle form. Its 50 ps are above the goal, so it
+is left as it is.
+
+The segment staging register feeds each 128-bit segment to the two banks of
+its segment, the even-tag and the odd-tag bank, about 70 um apart, and in
+release 1.7 its nets took 1,046 repair cells. It is split into one copy for
+the even banks and one for the odd banks, each behind its own clock gate, both
+loaded with the command. That adds 512 flops, about 26 to each of the 20
+chains, which stay near 600 flops against the bound of 800.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 1.7 draws 48.4 mW at TT on the workload, of which 38.1 mW in the macros
+(32 mW stated, the rest their clock pins in the models) and 10.3 mW in the
+cells. At 1.0 GHz every switching figure scales by 1.111 and the workload runs
+the same cycles, so the estimate is 1.111 x (48.4 - 32.0 - 2.3) + 32.0 + 2.3 x
+1.3 (leakage with faster cells) + 0.5 (the second segment copy, clocked only
+with a command) = 51.2 mW, against the goal of 54.0 mW.
+
+The drop grows with the current. Release 1.7's VDD drop was 2.37% at the NCQ
+table in the north-east, 0.13 point under the limit, and VSS 2.08%. Scaled by
+51.2 / 48.4, VDD reaches 2.50% and VSS 2.20%, with no margin. The bumps stay
+at release 1.6's 85 um checkerboard, so the drop is closed inside the block.
+Most of it is the current spreading out from each bump through the M8 and M9
+mesh. The mesh straps are already at the kit's widest (2 um), so each strap
+on M8 and M9 gets a second strap of its net 2.7 um beside it, with 0.7 um
+between neighbours. That doubles each rail's mesh metal and keeps every strap
+of the old mesh in place, so each bump still lands on a strap of its own net.
+The aim is below 2.3% on both rails.
+
+Goals of release 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+================== ========= ==========================================================================
+Figure             Bound     Derivation
+================== ========= ==========================================================================
+period_ns          1.000     The new grade
+setup_slack_ns     0.030     The margin of releases 1.5 to 1.7
+power_mw           54.0      Release 1.7's 48.4 mW with the cells' switching scaled by the clock and
+                             about 3 mW for faster cells; the estimate above is 51.2 mW
+placed_cells       60,000    Release 1.7's 55,942 with the 512 staging flops and room for repair
+hold cells         2,500     As before, by the project's count (``make checks``)
+================== ========= ==========================================================================
+
+The spares keep release 1.6's 946 cells in 86 clusters and mix, with every
+function within 20 um of each logic cell (``make check-spares``). The records
+also give the same layout's power at 900 MHz beside release 1.7's 48.4 mW.
+
 Protocol models
 ---------------
 

@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 
 # Crossings between clk and reg_clk, bounded in both modes by one functional core cycle
-set crossing_bound 1111
+set crossing_bound 1000
 
 # The clocks are asynchronous. Each path from reg_clk to clk enters a two-flop synchronizer or is a register
 # word that stays still until the synchronized request is seen, so it keeps a bound and no hold check.

@@ -1,6 +1,6 @@
 # Functional mode
 
-set core_period 1111
+set core_period 1000
 set register_period 5000
 source [file join [file dirname [info script]] clocks.tcl]
 

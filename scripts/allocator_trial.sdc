@@ -1,6 +1,6 @@
 # Allocator unit alone, at the core clock of functional mode
 
-set core_period 1111
+set core_period 1000
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -187,20 +187,24 @@ workload = "test=workload"
 sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 183.6], ["M9", 97.2, 97.2], ["M9", 183.6, 10.8], ["M9", 183.6, 183.6], ["M9", 270, 97.2]]
 sources.VSS = [["M9", 16.2, 91.8], ["M9", 102.6, 16.2], ["M9", 102.6, 178.2], ["M9", 189, 91.8], ["M9", 275.4, 16.2], ["M9", 275.4, 178.2]]
 
-# Release 1.6's goals beside the specification's, release 1.5's with the spare cells counted (plan, Goals of
-# release 1.5 and Goals of release 1.6): placed cells and power below release 1.4's 59,285 and 49.05 mW, without
-# trading setup margin for them. The spares' reach is held by the project's own check (make check-spares),
-# since a goal here takes only the sign-off's figures. Release 1.3 asked for at most 61,000 placed cells and
-# release 1.1 for at most 65 mW.
+# Release 1.8's goals beside the specification's (plan, Speed grade of release 1.8): the core clock at 1.000 ns with
+# the setup margin of releases 1.5 to 1.7, power at 1.0 GHz, and placed cells with room for the faster grade's
+# repair. The spares' reach and the hold cells are held by the project's own checks (make check-spares,
+# make checks), since a goal here takes only the sign-off's figures. Release 1.7 asked for 900 MHz, at most
+# 57,000 placed cells and at most 49.0 mW.
 
 [[goal]]
-figure = "placed_cells"
-max = 57000.0
-
-[[goal]]
-figure = "power_mw"
-max = 49.0
+figure = "period_ns"
+max = 1.000
 
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
+
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+[[goal]]
+figure = "placed_cells"
+max = 60000.0

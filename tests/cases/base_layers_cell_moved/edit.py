@@ -16,11 +16,11 @@ row = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+) ", text,
 if not row:
     sys.exit("no row with a site step in the layout")
 step = int(row.group(1))
-cell = re.compile(r"^(\s*- u_store\.u_segment_gate\.u_cell \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+ \) \S+ ;)$",
+cell = re.compile(r"^(\s*- u_store\.u_segment_even_gate\.u_cell \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+ \) \S+ ;)$",
                   re.M)
 moved, count = cell.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + step} {match.group(3)}", text)
 if count != 1:
-    sys.exit(f"u_store.u_segment_gate.u_cell is placed {count} times in the layout, not once")
+    sys.exit(f"u_store.u_segment_even_gate.u_cell is placed {count} times in the layout, not once")
 open(os.path.join(layout, "final.def"), "w").write(moved)
 
 subprocess.run([os.environ["PYTHON_EXE"], "flow/gds.py", os.path.join(flow, "final.stream.json"),

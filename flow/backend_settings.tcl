@@ -42,16 +42,19 @@ set clock_buffer_distance 120
 set clock_regions 2
 set clock_region_taps 12
 
-# Ports that meet logic directly
+# Ports that meet logic directly. The port layer's 280 ps inside the block take the SLVT buffer, which is
+# 10 to 15 ps faster on the port's load.
 set port_buffer_cell BUFx4_ASAP7_75t_L
+set fast_port_pattern {pl_*}
+set fast_port_buffer_cell BUFx4_ASAP7_75t_SL
 
-# Registers behind the input pins are clocked 40 ps ahead of the mean at SS, and never more than 48, inside the
-# clock check's 55.6 ps. Each keeps 100 ps of setup slack at SS before the move. A clock gate moves with its
+# Registers behind the input pins are clocked 25 ps ahead of the mean at SS, and never more than 35, inside the
+# clock check's 50.0 ps at 1.000 ns. Each keeps 100 ps of setup slack at SS before the move. A clock gate moves with its
 # registers where nine in ten of them qualify and every register behind it, and its enable, keep that slack.
 # The net they hang from lies within 70 um, with an arrival within 10 ps of the one wanted, and each um counts
 # as 0.1 ps against it. Clocks, resets and scan ports lead to none.
-set early_port_offset 40
-set early_port_limit 48
+set early_port_offset 25
+set early_port_limit 35
 set early_port_setup_slack 100
 set early_gate_share 0.9
 set early_search_radius 70

@@ -35,6 +35,8 @@ proc buffers_only {cells} {
   return 1
 }
 
+# SLVT stays barred from repair until after the tree, but for the port layer's own buffers
+unset_dont_use [get_lib_cells $fast_port_buffer_cell]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -47,12 +49,13 @@ foreach bterm [$block getBTerms] {
     lappend cells [$iterm getInst]
   }
   if {[llength $cells] && ![buffers_only $cells]} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
-      -net_name port_net]
+    set cell [expr {[string match $fast_port_pattern [$bterm getName]] ? $fast_port_buffer_cell : $port_buffer_cell}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
     incr port_buffers
   }
 }
+set_dont_use [get_lib_cells $fast_port_buffer_cell]
 puts "Port buffers: $port_buffers"
 
 set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
@@ -290,7 +293,7 @@ puts "Macro clock delay buffers removed: $removed"
 # Registers behind the input pins are clocked early. A port's budget counts from the mean arrival without the
 # derate on the outside register's clock path, while the register's own capture takes the late derate, so at FF
 # these registers missed hold by 20 to 45 ps before repair and took about 600 delay cells (run 28). The clock
-# check allows a port register 5% of the period (55.6 ps) from the mean. Only registers whose worst hold path
+# check allows a port register 5% of the period (50.0 ps) from the mean. Only registers whose worst hold path
 # starts at a port and whose input keeps the setup slack for the move are taken, and the scan order below
 # follows their new clocks.
 set ::clock_tree_built 1

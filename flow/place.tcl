@@ -31,6 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Scan flops made $scan_flop_cell: $resized_flops"
 global_connect
 
+source flow/port_region.tcl
+
 # First placement for the scan order, with the pins left free
 global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl

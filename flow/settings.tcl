@@ -117,6 +117,14 @@ set signal_top_layer M7
 # Placement
 set place_density 0.50
 
+# The port layer's registers stay within this distance of the east edge, over the span of its pins and a margin,
+# and take the SLVT scan flop. At 1.000 ns its paths leave 280 ps inside the block, and the placer had put its
+# input buffer 144 um from the pins.
+set port_region_ports {pl_*}
+set port_region_width 16.0
+set port_region_margin 20.0
+set port_flop_cell SDFHx2_ASAP7_75t_SL
+
 # Spare cells for metal-only changes, in clusters of the cells below, each with its own tie cell. Every logic
 # cell has a spare of each function within the reach, measured between cell centres along x and y. A cluster
 # serves at most the load in logic cells, so that clusters stand closer together where the logic is denser. The

@@ -12,7 +12,7 @@ PNR = $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) flow/settings.tcl \
-  flow/place.tcl flow/spares.tcl flow/spare_sites.py flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+  flow/place.tcl flow/port_region.tcl flow/spares.tcl flow/spare_sites.py flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*)
 
 .PHONY: floorplan place place-picture floorplan-picture check-floorplan check-floorplan-cases pnr-sums

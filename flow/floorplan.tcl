@@ -128,6 +128,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 source flow/pdn.tcl
 pdngen
+source flow/mesh_straps.tcl
 
 # The grid generator also pins rail and strap ends at the die edge; only the mesh stays a pin
 foreach net [list $power_net $ground_net] {

@@ -107,6 +107,10 @@ set pin_span_gap 1.0
 set power_net VDD
 set ground_net VSS
 set supply_pin_layers {M8 M9}
+
+# Second mesh straps beside the pin straps, as wide as 1 um of spacing to both neighbours allows
+set mesh_second_width 1.4
+set mesh_second_offset 2.7
 set power_layers {M8 M9}
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 

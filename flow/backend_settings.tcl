@@ -33,10 +33,13 @@ set macro_clock_pin clk
 set clock_trunk_layers M6-M7
 set clock_leaf_layers M2-M5
 set clock_rule clock_spaced
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_tap_cell BUFx16f_ASAP7_75t_L
-set macro_clock_buffer_cell BUFx16f_ASAP7_75t_L
-set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree is SLVT. Port budgets count from the mean arrival, and the 5% OCV and 8% aging derates on the part of
+# two clock paths that they do not share cost each port path about 0.18 of the latency; LVT buffers and gates
+# gave 320 ps of latency at SS.
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_tap_cell BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer_cell BUFx16f_ASAP7_75t_SL
+set clock_buffer_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_tree_slew 40
 set clock_buffer_distance 120
 set clock_regions 2
@@ -60,6 +63,8 @@ set early_gate_share 0.9
 set early_search_radius 70
 set early_tolerance 10
 set early_distance_cost 0.1
+# The port layer's ungated registers are brought to this offset before the mean at SS
+set port_layer_offset 0.0
 set early_port_exclusions {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in\[[0-9]+\])$}
 
 # A macro is clocked early by twice its worst input's hold miss at FF, as SS delays run about twice FF's, and by
@@ -67,9 +72,12 @@ set early_port_exclusions {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in\[[0-9]+
 set macro_early_limit 40
 set macro_early_gain 2.0
 
-# Repair: SLVT is free from here on, fractional drives stay out but for the delay cells of hold repair
+# Repair: SLVT is free from here on, fractional drives stay out but for the delay cells of hold repair. Those
+# are LVT and SLVT: a delay that FF hold asks for costs about 2.8 times as much at SS in an RVT cell, and about
+# 2.4 times in LVT and SLVT cells, and at 1.000 ns the port layer's inputs have no setup slack for the rest.
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
+set hold_barred_cells {*_ASAP7_75t_R}
 
 # Setup repair aims 45 ps past the clock at SS. With the router's own extraction, 10 ps in hand gave the
 # sign-off's setup slack +25.6 ps on the new pin plan, below release 1.2's +32.2 (run 21).
@@ -89,6 +97,13 @@ set routed_slew_margin 5
 # of 720 ps, so the delay cells that their hold needs would otherwise take their setup slack down to nothing.
 # With 25 ps the routed layout's hold repair took setup from +36.6 to +31.9 ps (run 21).
 set hold_setup_margin 40
+
+# The ECO's last hold pass, for ends that still miss hold, keeps only this much setup slack
+set hold_last_setup_margin 5
+
+# Delay cells on the port layer's input nets, while the pin's own setup slack keeps this margin
+set port_hold_cell HB1xp67_ASAP7_75t_L
+set port_hold_setup_margin 55
 
 # Global route
 set routing_layer_adjustment 0.25

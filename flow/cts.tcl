@@ -259,6 +259,7 @@ foreach net [$block getNets] {
 # Its nets aim 20 ps under the clock slew limit, which routed wires take up. A wire of the tree may run 120 um:
 # at 60 um the builder put two to four repeaters on the trunk's own nets (76 um from root to spine, up to
 # 96 um to the regions), which set the depth of the whole tree.
+unset_dont_use [get_lib_cells $clock_buffer_cells]
 configure_cts_characterization -max_slew $clock_tree_slew
 clock_tree_synthesis -buf_list $clock_buffer_cells -distance_between_buffers $clock_buffer_distance
 
@@ -526,6 +527,59 @@ dict for {leaf_name clock_pins} $early_leaves {
   incr early_index
 }
 puts "Port registers clocked early: $early_registers, behind $early_gates clock gates and $early_index leaf twins"
+
+# The port layer's registers stand in their region by the east edge, on a branch of the tree whose arrival
+# there differs from the mean's by up to 20 ps at SS, while their budgets count from the mean. The ungated
+# ones, the counts, valid flops and read selects, see a pin's ready or valid and launch outputs, and an early
+# clock costs the inputs what it gives the outputs. Each leaf of them that is more than half the tolerance
+# off gets a twin on the clock net within reach whose arrival brings it to port_layer_offset before the mean.
+# Gated registers keep their gate's clock.
+set port_group [$block findGroup port_layer]
+set port_leaves {}
+if {$port_group ne "NULL"} {
+  foreach inst [$port_group getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![ungated [$clock_pin getNet]]} {
+      continue
+    }
+    set leaf [driver_inst [$clock_pin getNet]]
+    if {$leaf eq "NULL" || [[$leaf getMaster] getName] ni $clock_buffer_cells || [$leaf isDoNotTouch]} {
+      continue
+    }
+    dict lappend port_leaves [$leaf getName] $clock_pin
+  }
+}
+set port_twins 0
+dict for {leaf_name clock_pins} $port_leaves {
+  set leaf [$block findInst $leaf_name]
+  set arrival [sink_mean $clock_pins]
+  set target [expr {$clock_mean - $port_layer_offset}]
+  if {abs($arrival - $target) <= $early_tolerance / 2.0} {
+    continue
+  }
+  set xs [lmap iterm $clock_pins {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $clock_pins {lindex [pin_centre $iterm] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set leaf_input [get_property [get_pins $leaf_name/A] arrival_max_rise]
+  set source [early_source $x $y [expr {$leaf_input - ($arrival - $target)}]]
+  if {$source eq "" || $source eq [[$leaf findITerm A] getNet]} {
+    puts [format "Port leaf %s stays: %d registers %.1f ps from the mean at SS, no clock net within reach" \
+      $leaf_name [llength $clock_pins] [expr {$arrival - $clock_mean}]]
+    continue
+  }
+  set port_net [add_buffer clk_port_${port_twins}_buffer [[$leaf getMaster] getName] $x $y $source \
+    clk_port_$port_twins]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  estimate_parasitics -placement
+  puts [format "Port leaf %s: %d registers to %s, %.1f ps from the mean at SS, %.1f before" $leaf_name \
+    [llength $clock_pins] [$source getName] [expr {[sink_mean $clock_pins] - $clock_mean}] [expr {$arrival - $clock_mean}]]
+  incr port_twins
+}
+puts "Port-layer leaf twins: $port_twins"
 
 # Macros are clocked early for their input hold time of 50 ps. Clocked with its registers, a macro needs a
 # delay cell on most of its inputs, which keep over 100 ps of setup slack at SS. Each macro's clock gate joins

@@ -105,12 +105,14 @@ if {$setup_miss} {
 }
 if {$hold_miss} {
   unset_dont_use [get_lib_cells $hold_cells]
+  set_dont_use [get_lib_cells $hold_barred_cells]
   set hold_repair_margin $eco_hold_margin
   if {[info exists ::env(HOLD_REPAIR_TCL)]} {
     source $::env(HOLD_REPAIR_TCL)
   } else {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   }
+  unset_dont_use [get_lib_cells $hold_barred_cells]
   set_dont_use $repair_dont_use_cells
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $routed_slew_margin
@@ -122,12 +124,37 @@ if {$hold_miss} {
 # repaired again
 if {[remove_surplus_hold_cells $eco_hold_margin] && [worst_slack -min] < $eco_hold_margin} {
   unset_dont_use [get_lib_cells $hold_cells]
+  set_dont_use [get_lib_cells $hold_barred_cells]
   set hold_repair_margin $eco_hold_margin
   if {[info exists ::env(HOLD_REPAIR_TCL)]} {
     source $::env(HOLD_REPAIR_TCL)
   } else {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   }
+  unset_dont_use [get_lib_cells $hold_barred_cells]
+  set_dont_use $repair_dont_use_cells
+}
+
+source flow/port_hold.tcl
+if {[worst_slack -min] < $eco_hold_margin} {
+  set port_hold_cells [repair_port_hold $fast_port_pattern $port_hold_cell $eco_hold_margin $port_hold_setup_margin]
+  puts "Port hold cells: $port_hold_cells"
+}
+
+# Hold is a limit and the setup margin only a goal, so ends that still miss hold take delay down to a smaller
+# setup margin. At 1.000 ns the port layer's input control paths leave 25 to 45 ps between setup at SS and
+# hold at FF.
+if {[worst_slack -min] < $eco_hold_margin} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set_dont_use [get_lib_cells $hold_barred_cells]
+  set hold_repair_margin $eco_hold_margin
+  set hold_setup_margin $hold_last_setup_margin
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+  }
+  unset_dont_use [get_lib_cells $hold_barred_cells]
   set_dont_use $repair_dont_use_cells
 }
 

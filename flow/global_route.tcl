@@ -88,6 +88,7 @@ repair_design -slew_margin $routed_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
+set_dont_use [get_lib_cells $hold_barred_cells]
 set hold_repair_margin $hold_margin
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {
   source $::env(HOLD_REPAIR_TCL)
@@ -105,6 +106,7 @@ if {[remove_surplus_hold_cells $hold_margin] && [worst_slack -min] < $hold_margi
     repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   }
 }
+unset_dont_use [get_lib_cells $hold_barred_cells]
 set_dont_use $repair_dont_use_cells
 
 # Repaired cells are placed and their nets routed again

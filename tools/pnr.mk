@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DIR=$(FLOW_DIR)
 PNR = $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/mesh_straps.tcl
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) flow/settings.tcl \
   flow/place.tcl flow/port_region.tcl flow/spares.tcl flow/spare_sites.py flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*)

@@ -98,12 +98,18 @@ set routed_slew_margin 5
 # With 25 ps the routed layout's hold repair took setup from +36.6 to +31.9 ps (run 21).
 set hold_setup_margin 40
 
-# The ECO's last hold pass, for ends that still miss hold, keeps only this much setup slack
+# The ECO's last hold pass, for ends that still miss its margin of 1 ps, keeps only 5 ps of setup slack. The
+# flow's hold slack is within 0.2 ps of the sign-off's (run 36).
+set hold_last_margin 1
 set hold_last_setup_margin 5
 
-# Delay cells on the port layer's input nets, while the pin's own setup slack keeps this margin
-set port_hold_cell HB1xp67_ASAP7_75t_L
-set port_hold_setup_margin 55
+# The ECO repairs setup where it is under the goal of 30 ps, not only where it misses
+set eco_setup_goal 30
+
+# Delay on the port layer's input nets, one small SLVT buffer at a time (about 15 ps at SS and 6 ps at FF), while
+# the pin's own setup slack keeps this margin
+set port_hold_cell BUFx2_ASAP7_75t_SL
+set port_hold_setup_margin 45
 
 # Global route
 set routing_layer_adjustment 0.25

@@ -568,13 +568,30 @@ dict for {leaf_name clock_pins} $port_leaves {
       $leaf_name [llength $clock_pins] [expr {$arrival - $clock_mean}]]
     continue
   }
-  set port_net [add_buffer clk_port_${port_twins}_buffer [[$leaf getMaster] getName] $x $y $source \
-    clk_port_$port_twins]
+  set twin_name clk_port_${port_twins}_buffer
+  set port_net [add_buffer $twin_name [[$leaf getMaster] getName] $x $y $source clk_port_$port_twins]
   foreach iterm $clock_pins {
     $iterm disconnect
     $iterm connect $port_net
   }
   estimate_parasitics -placement
+
+  # A twin that leaves its registers no nearer the mean is taken out again
+  if {abs([sink_mean $clock_pins] - $target) >= abs($arrival - $target)} {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    set twin [$block findInst $twin_name]
+    [$twin findITerm A] disconnect
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $port_net
+    estimate_parasitics -placement
+    puts [format "Port leaf %s stays: %d registers %.1f ps from the mean at SS, no nearer on %s" $leaf_name \
+      [llength $clock_pins] [expr {$arrival - $clock_mean}] [$source getName]]
+    continue
+  }
   puts [format "Port leaf %s: %d registers to %s, %.1f ps from the mean at SS, %.1f before" $leaf_name \
     [llength $clock_pins] [$source getName] [expr {[sink_mean $clock_pins] - $clock_mean}] [expr {$arrival - $clock_mean}]]
   incr port_twins

@@ -35,7 +35,7 @@ proc report_misses {stage} {
 file copy -force $results/route.odb $results/eco.odb
 extract_both_corners $results/eco_before.spef
 report_misses "Routed"
-set setup_miss [expr {[worst_slack -max] < 0}]
+set setup_miss [expr {[worst_slack -max] < $eco_setup_goal}]
 set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 # Cells and nets before the edits, to find what they touch
@@ -137,22 +137,24 @@ if {[remove_surplus_hold_cells $eco_hold_margin] && [worst_slack -min] < $eco_ho
 
 source flow/port_hold.tcl
 if {[worst_slack -min] < $eco_hold_margin} {
+  unset_dont_use [get_lib_cells $port_hold_cell]
   set port_hold_cells [repair_port_hold $fast_port_pattern $port_hold_cell $eco_hold_margin $port_hold_setup_margin]
+  set_dont_use $repair_dont_use_cells
   puts "Port hold cells: $port_hold_cells"
 }
 
 # Hold is a limit and the setup margin only a goal, so ends that still miss hold take delay down to a smaller
 # setup margin. At 1.000 ns the port layer's input control paths leave 25 to 45 ps between setup at SS and
 # hold at FF.
-if {[worst_slack -min] < $eco_hold_margin} {
+if {[worst_slack -min] < $hold_last_margin} {
   unset_dont_use [get_lib_cells $hold_cells]
   set_dont_use [get_lib_cells $hold_barred_cells]
-  set hold_repair_margin $eco_hold_margin
+  set hold_repair_margin $hold_last_margin
   set hold_setup_margin $hold_last_setup_margin
   if {[info exists ::env(HOLD_REPAIR_TCL)]} {
     source $::env(HOLD_REPAIR_TCL)
   } else {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+    repair_timing -hold -hold_margin $hold_last_margin -setup_margin $hold_setup_margin
   }
   unset_dont_use [get_lib_cells $hold_barred_cells]
   set_dont_use $repair_dont_use_cells

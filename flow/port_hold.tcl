@@ -8,7 +8,7 @@ proc port_slack {port delay corner} {
   if {$path eq ""} {
     return INF
   }
-  return [expr {[get_property $path slack] * 1e12}]
+  return [get_property $path slack]
 }
 
 proc repair_port_hold {pattern cell hold_margin setup_margin} {
@@ -36,9 +36,7 @@ proc repair_port_hold {pattern cell hold_margin setup_margin} {
           lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
       }
-      unset_dont_use [get_lib_cells $cell]
       insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name port_hold -net_name port_hold_net
-      set_dont_use [get_lib_cells $cell]
       incr added
       set after [expr {min([port_slack $port min slow], [port_slack $port min fast])}]
       puts [format "Port hold %s: %.1f ps, setup %.1f ps; %.1f ps with a %s" $name $hold $setup $after $cell]

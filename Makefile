@@ -49,7 +49,7 @@ signoff: backend $(if $(ECO_PATCHES),eco-backend $(ECO_SIGNOFF_CONFIG))
 	$(if $(ECO_PATCHES),$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rundu_vst_eco)
 	$(MAKE) -k checks check-floorplan check-cases check-abstract leakage equivalence-synth equivalence-place \
 	  equivalence-route equivalence-final check-spares check-spares-cases check-base-layers-cases \
-	  $(if $(ECO_PATCHES),eco-checks) handoff check-handoff
+	  $(if $(ECO_PATCHES),eco-checks) handoff check-handoff power-900
 
 # The project's own checks on the ECO'd layout, in a folder of their own
 ECO_CHECK_VARIABLES = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FLOW_DIR)/final.v \

@@ -1,6 +1,7 @@
 # Functional mode
 
-set core_period 1000
+# The 1.0 GHz grade, or the period that the 900 MHz power run sets first
+set core_period [expr {[info exists slower_grade_period] ? $slower_grade_period : 1000}]
 set register_period 5000
 source [file join [file dirname [info script]] clocks.tcl]
 

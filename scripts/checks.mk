@@ -196,3 +196,17 @@ leakage:
 	mkdir -p $(CHECKS_DIR)/leakage
 	FLOW_HOME=$(LEAKAGE_FLOW_HOME) python3 scripts/leakage.py --flow-dir $(LEAKAGE_FLOW_DIR) --platform $(CHECK_PLATFORM) \
 	  --output $(CHECKS_DIR)/leakage
+
+# The 1.0 GHz layout's power on the workload at 900 MHz, for the product that keeps the slower clock: the
+# sign-off's power check alone, with the core clock of the design file and the functional SDC at 1.111 ns
+POWER_900_DIR = $(BUILD)/power_900
+
+.PHONY: power-900
+
+power-900:
+	mkdir -p $(POWER_900_DIR)
+	python3 scripts/grade_design.py design.json 1.111 > $(POWER_900_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D design=$(POWER_900_DIR)/design.json \
+	  -D func_sdc=constraints/func_900.sdc -j $(SIGNOFF_THREADS) --only power --out $(BUILD)/signoff/power_900
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print("Power at 900 MHz: %.2f mW" % figures["power_mw"])' $(BUILD)/signoff/power_900/report.json

@@ -1,12 +1,15 @@
 # Rundu-VST sign-off configuration (implementation side)
 
 include = "signoff/rundu_vst.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
-# The build folder, so that a second layout can be judged beside the main one (-D build=FOLDER)
+# The build folder, so that a second layout can be judged beside the main one (-D build=FOLDER), and the design
+# file and functional SDC, which the power run at 900 MHz replaces (make power-900)
 [vars]
 build = "build"
+design = "design.json"
+func_sdc = "constraints/func.sdc"
 
 [files]
 synth = "$build/synth/rundu_vst.v"
@@ -17,7 +20,7 @@ gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -103,8 +103,19 @@ set hold_setup_margin 40
 set hold_last_margin 1
 set hold_last_setup_margin 5
 
-# The ECO repairs setup where it is under the goal of 30 ps, not only where it misses
+# The ECO repairs setup where it is under the goal of 30 ps, not only where it misses, and sizes the cells left
+# on such paths, port registers and port buffers to these
 set eco_setup_goal 30
+set goal_flop_cell SDFHx4_ASAP7_75t_SL
+set goal_port_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+
+# A swap toward the setup goal keeps this much hold slack at both corners. The sign-off read hold 0.1 ps above
+# the flow on run 36's layout h, and a port input's window between setup at SS and hold at FF is only about
+# 35 ps, so 0.5 ps is kept rather than the hold pass's 1 ps.
+set goal_hold_margin 0.5
+
+# Sizing aims this far past the goal, since the wires routed anew after it moved paths by up to 0.5 ps
+set goal_route_margin 3
 
 # Delay on the port layer's input nets, one small SLVT buffer at a time (about 15 ps at SS and 6 ps at FF), while
 # the pin's own setup slack keeps this margin

@@ -160,6 +160,17 @@ if {[worst_slack -min] < $hold_last_margin} {
   set_dont_use $repair_dont_use_cells
 }
 
+source flow/goal_sizing.tcl
+set sizing_target [expr {$eco_setup_goal + $goal_route_margin}]
+if {[worst_slack -max] < $sizing_target} {
+  unset_dont_use [get_lib_cells [concat SDFH*_ASAP7_75t_SL $hold_cells $goal_port_buffer_cells]]
+  foreach round {1 2} {
+    puts "Goal sizing, round $round: [goal_sizing $sizing_target $goal_hold_margin $goal_flop_cell port_layer \
+      $fast_port_buffer_cell $goal_port_buffer_cells] cells"
+  }
+  set_dont_use $repair_dont_use_cells
+}
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

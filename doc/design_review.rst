@@ -19,7 +19,11 @@ through repair, the surplus pass, the proofs and LVS. Rows M1 to M5 are the
 review of release 1.7's metal-only ECO, worked through the plan with the change
 mapped onto the clusters nearest the output register, a tie cell shared with
 unused spares, a new path's hold at FF with no delay cell to add, and the
-frozen table against what the router may touch. Test names are testbench runs
+frozen table against what the router may touch. Rows G1 to G10 are the review
+of release 1.8's speed grade, worked through the plan's speed-grade section
+with a port input path from the mean arrival at 1.000 ns, the count loop with
+an allocate and a release to one target in one cycle, the completion latency,
+and the drop at 1.0 GHz. Test names are testbench runs
 (``+test=NAME``), protocol model runs are named as in the protocol models'
 run table, and the other entries are flow and sign-off runs.
 
@@ -593,3 +597,97 @@ run table, and the other entries are flow and sign-off runs.
      - Recounted: every V1 via of a net routed anew changes M1 too, and the
        hand count is 13 to 15 nets, which the bound of 40 covers.
      - Run 34, frozen check and the GDS comparison
+   * - G1
+     - The ready-to-output-register row did not hold: taking the hold cell
+       and the early clock off release 1.7's worst path leaves at most
+       +21.8 ps, under the 30 ps goal, and the flops that see the ready
+       through two gates alone have about 23 ps at FF against the 43 ps that
+       hold asks for.
+     - Major
+     - The output register is now a two-entry buffer whose ready reaches only
+       the count, the valid flop and one pair of read selects for every 16 bits, and
+       the data leave through an AND-OR of the two entries. The ready no
+       longer reaches any data flop.
+     - Run 36, global route and the sign-off's slack check
+   * - G2
+     - The output-register-to-pin row left out the clock derates on the
+       launch side (about 47 ps), the reset gate of the valid outputs and any
+       skew allowance, so the data bits came out 27 ps short on paper.
+     - Minor
+     - The row now carries the derates and the reset gate, and the wire
+       allowance is taken from the routed layout, where the port registers
+       stand in a region along the east edge.
+     - Run 36, output setup at SS
+   * - G3
+     - The input-pin row sized the hold delay at 100 ps, left nothing under
+       hold repair's 40 ps setup margin and used other figures for the input
+       buffer and the setup time than the earlier port budget.
+     - Minor
+     - The hold delay is sized as the FF need less the path's own FF delay,
+       with one figure for the input buffer and one for the setup time. The
+       ECO stage's hold repair on the port layer's input nets puts the delay
+       behind the port buffer, where no internal path shares it.
+     - Run 36, hold at SS and FF
+   * - G4
+     - The section used two models of the clock-path derates: the budget
+       counted from the mean "without the derates on the outside register's
+       clock" in one sentence and with them in the table.
+     - Minor
+     - One model, the sign-off's: the budget counts from a reference pin at
+       the mean arrival, whose clock path is derated late for setup and early
+       for hold, against the capturing register's early and late derates.
+     - Sign-off slack check, which reports the reference pin's arrival
+   * - G5
+     - At 48 targets the loop would lose 65 ps against 24 by the allocator
+       trial at 1.111 ns, which leaves -15 ps at 1.000 ns, while the plan keeps
+       the throughput for any count from 24 to 48.
+     - Major
+     - The allocator trial was run again at 1.000 ns: the loop keeps +88.1 ps
+       at 24 targets and +58.5 ps at 48, since synthesis sizes it for the
+       faster clock. The loop keeps its one-cycle form, and the stage is
+       named as in the allocator section.
+     - make allocator-trial at 1.000 ns (run 36)
+   * - G6
+     - The power estimate held the macros at their 900 MHz figure while
+       scaling every other switching term, and 2.37 x 51.2 / 48.4 is 2.507%,
+       over the drop limit rather than at it.
+     - Major
+     - The plan gives both estimates, 51.2 and 54.7 mW, and leaves the
+       figure to the sign-off's power check on the 1.0 GHz layout (50.4 mW
+       on run 36's layout e). The drop is closed by the second mesh straps
+       (G8), not by the scaling.
+     - Sign-off power and ir checks of run 36 and release 1.8
+   * - G7
+     - The 512 new staging flops are core-clock flops and go to the 19
+       core-clock chains, not to all 20.
+     - Minor
+     - Corrected: about 27 flops more on each of the 19 core chains, which
+       stay under 650 against the bound of 800.
+     - make checks, scan chain table
+   * - G8
+     - The M8 and M9 straps are the block's supply pins, so a second strap
+       beside each would change the abstract, and the planned 0.7 um gap
+       to the neighbour breaks the kit's 1 um spacing for straps that wide.
+     - Major
+     - The second straps are 1.4 um wide with 1 um to each neighbour, joined
+       by via arrays like the grid generator's and left out of the pins. The
+       abstract compares equal to release 1.5's in all 1,070 pins and the
+       outline, and the drop fell from 2.58% to 1.81% on VDD.
+     - Run 36 (layouts e and h), make check-abstract and the sign-off's ir
+       and drc checks
+   * - G9
+     - The early clock's SS-to-FF ratio was taken as 0.59, where release 1.7's
+       valid register reads 0.50, so a 25 ps lead at SS clears only about
+       7.5 ps of FF miss.
+     - Minor
+     - The ratio is taken as measured, and the early move is not relied on
+       for the port layer's control flops, whose hold is mended by delay on
+       their input nets.
+     - Run 36, the tree stage's early-clock report
+   * - G10
+     - The hold-cell count was named as make checks in one place and make
+       check-cells in another.
+     - Minor
+     - One name, make check-cells, which make checks runs.
+     - make checks
+

@@ -19,7 +19,7 @@ clock. The edge column gives the side of the block where the pin sits.
 ================== ===== ===== ======== ====== =====================================================
 Name               Width Dir.  Clock    Edge   Meaning
 ================== ===== ===== ======== ====== =====================================================
-clk                1     in             north  Core clock, 1.111 ns
+clk                1     in             north  Core clock, 1.000 ns
 rst_n              1     in    (async)  north  Core reset, active low
 reg_clk            1     in             north  Register clock, 5 ns, asynchronous to clk
 reg_rst_n          1     in    (async)  north  Register-domain reset, active low
@@ -665,8 +665,9 @@ configuration as follows:
    still in force.
 
 APPLY_BUSY is set before the APPLY write is acknowledged, so the first read
-after the write sees it unless the apply has already ended. A write of APPLY
-while APPLY_BUSY is 1 is ignored.
+after the write sees it unless the apply has already ended. APPLY_REFUSED and
+REFUSE_REASON give the apply's outcome in every read that sees APPLY_BUSY at 0.
+A write of APPLY while APPLY_BUSY is 1 is ignored.
 
 Once the apply has started, ``vq_req`` takes the remaining beats of the request
 in progress, if there is one, and then no beat until the apply ends. A request

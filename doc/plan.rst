@@ -1480,37 +1480,77 @@ pair.
 Port paths in 280 ps
 ~~~~~~~~~~~~~~~~~~~~
 
-An input's budget counts from the mean clock arrival without the derates on
-the outside register's clock, while the capturing register takes the early
-derate. At SS, with about 260 ps of latency, the unshared part of the two
-clock paths costs about 45 ps of setup, and the same part costs about 28 ps
-of hold at FF, with 10 ps of hold uncertainty on top.
+The sign-off counts a port's budget from a reference pin at the mean clock
+arrival of the registers. That pin's clock path is derated late for setup and
+early for hold, against the capturing register's early and late derates, and
+the two paths share only the root. With a latency of L at SS, an input path
+therefore loses about 0.18 L of setup to the derates, and an output path the
+same. With the LVT tree of release 1.7 at 1.000 ns L was 320 ps (run 36), or
+59 ps a side. At FF the same derates cost hold about 0.18 of the FF latency,
+about 28 ps, with 10 ps of hold uncertainty on top.
 
 =============================== ======= ===============================================================
-Port-layer path at 1.000 ns     ps      Use
+Port-layer input at 1.000 ns    ps      Use
 =============================== ======= ===============================================================
 Left after the 720 ps budget    280
 Setup uncertainty               35
-Derates on the clock paths      45      Late reference against early capture, about 0.18 of 260 ps
-Setup time                      25
-Inside, for the data path       175
-Input pin to register           175     20 input buffer, about 100 of delay that FF hold asks for
-                                        (40 ps at FF, about 2.4 times that at SS late), 55 wire
-Ready to output register        175     20 input buffer, 70 buffer tree to about 146 pins, 35 for the
-                                        select gate, 50 spare; no hold cell, since the tree and the
-                                        gate give 40 ps at FF
-Output register to pin          245     90 clock to output, 40 output buffer, 95 wire, 20 spare
-                                        (no derate on the launch side beyond the slack's own)
+Derates on the clock paths      45      0.18 of the SLVT tree's 250 ps of nominal latency
+Setup time                      15      SLVT scan flop
+Inside, at SS                   185     At most 155 for the goal of 30 ps
+Hold at FF                      43      28 of derates, 10 of uncertainty, 5 of margin
+Same, at SS                     about   The path's own delay counts, at about 2.4 times its FF delay
+                                103
 =============================== ======= ===============================================================
 
-So no port register may be clocked early at the cost of its setup, and a
-path's hold delay must be sized to its FF miss. The early-clock move keeps its
-rule that a register qualifies only with 100 ps of setup slack at SS before
-the move. At 1.000 ns the registers behind the readys no longer qualify, and
-the input buffers qualify only where their data paths leave the room. Hold
-repair keeps 40 ps of setup slack on every path that it delays, so at
-1.000 ns it chooses smaller delay cells than at 1.111 ns, where the 127 ps cell
-still fitted.
+So an input path from a pin has a window of about 100 to 155 ps of delay at SS,
+which its port buffer (30 to 37 ps) and logic must fill without the setup time
+or hold delay that a misplaced clock costs. A port register clocked 20 ps
+from the mean at SS takes that much from one side of the window. The output
+side is the same with the derates on the launch: 280 - 35 - 45 leaves 200 ps
+for the clock to output (about 70 ps for the SLVT scan flop with its load),
+the select, the port's drive and the wire.
+
+Release 1.7's output register took the ready into every data flop, so its
+data could not both be offered by 200 ps and take the ready within 185. The
+output register is therefore a two-entry buffer: the ready reaches only the
+count, the valid flop and one pair of read selects for each 16 bits, and the
+pins are driven from the entries through an AND-OR gate. The pins see the same
+stream as before, a beat pushed in one cycle is offered from the next, and
+in_ready still falls only with both entries full.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+======================================== ========================================================================
+Change                                   Cause (run 36)
+======================================== ========================================================================
+Output register as a two-entry buffer    The ready into 146 data flops missed by 15 ps at global route
+Port region along the east edge          The response input buffer stood 144 um from its pins
+SLVT scan flops and port buffers there   Each saves 10 to 15 ps on a path of 185
+SLVT clock tree and clock gates          The mean arrival at SS fell from 320 to 277 ps, with 8 ps a side of
+                                         derates; the RVT gates had made the tree slower at SS than at FF
+LVT and SLVT delay cells only            An RVT delay cell costs about 2.8 times its FF delay at SS, an LVT or
+                                         SLVT one about 2.4 times
+Delay behind the port buffer             Repair padded D pins shared with internal paths, and stopped at
+                                         their setup margin while the pin's own path had room
+Last hold pass at 5 ps of setup slack    Hold is a limit and the 30 ps setup margin a goal
+Leaf twins at the mean for the port      The port region's branch reached the ungated port registers about
+layer's ungated registers                20 ps from the mean at SS
+Sizing toward the goal in the ECO stage  After hold repair the last paths under 30 ps ran through RVT and LVT
+                                         gates and hold buffers, read selects driving 16 selects and port
+                                         buffers that repair may not touch; each swap keeps 0.5 ps of hold
+Segment staging copy per bank            1,046 repair cells between two banks 71 um apart
+Second M8 and M9 straps                  The VDD drop was 2.58% at 1.0 GHz with release 1.7's mesh
+Early port offset 25 ps, cap 35 ps       The port skew limit is 50.0 ps at 1.000 ns
+APPLY_BUSY through the refusal pulse     The bench's apply run polled STATUS in the cycle an apply ended
+                                         refused and read neither busy nor refused
+======================================== ========================================================================
+
+A register that also drives another interface, such as the core reset's
+second synchronizer stage, stays out of the port region. The reset's path to
+the virtqueue gates, 290 um away, met with 114 ps to spare at global route, so
+it keeps release 1.7's single second stage, as the sign-off's crossing check
+asks.
 
 Port register skew
 ~~~~~~~~~~~~~~~~~~
@@ -1518,10 +1558,14 @@ Port register skew
 The clock check holds each port register within 5% of the period of the mean,
 50.0 ps at 1.000 ns. Release 1.7's widest was the lookup answer's valid
 register, 50.2 ps ahead of the mean at SS (34.2 at TT, 25.0 at FF), which the
-early-clock move had taken. The move now aims 25 ps ahead of the mean at SS
-and never more than 35 ps, which leaves 15 ps for the routed clock and the
-mean's own shift. The clock check's report after the first layout shows
-whether the unmoved port registers' own spread leaves that room.
+early-clock move had taken because its D pin has a hold path from a port. At
+1.000 ns no register behind a ready keeps the 100 ps of setup slack that the
+move asks for, so the move takes only the input buffers' entries, behind their
+gates. It now aims 25 ps ahead of the mean at SS and never more than 35 ps,
+which leaves 15 ps for the routed clock and the mean's own shift. Measured
+from release 1.7's valid register, a lead at SS is about half as much at FF
+(25.0 against 50.2 ps), so the move clears only small FF misses, and the port
+layer's control flops rely on delay behind the port buffer instead.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -1533,7 +1577,7 @@ the new clock.
 ================================================== ============ ==========================================
 Stage                                              At 1.000 ns  Note
 ================================================== ============ ==========================================
-Allocator count loop through the target select     +50 ps       One cycle, as the specification asks
+Allocator count loop                               +50 ps       One cycle, as the specification asks
 Completion matcher                                 +3 ps        31 endpoints under the 30 ps goal
 Context bank read into the matcher                 +110 ps
 Request decoder                                    +24 ps       One endpoint under the goal
@@ -1545,37 +1589,43 @@ Context store                                      +69 ps       Segment staging 
 The completion latency is exactly 8 cycles in release 1.7's bench, the
 specification's bound, so no stage of the completion path may be retimed into
 another cycle. Its 31 endpoints need 27 ps at most, which repair reaches with
-faster cells. The allocator's loop (one allocate and one release to one target
-in one cycle) keeps its one-cycle form. Its 50 ps are above the goal, so it
-is left as it is.
+faster cells. The allocator's loop (an allocate and a release to one target in
+one cycle leave the count as it is) keeps its one-cycle form. The allocator
+trial at 1.000 ns (``make allocator-trial``, run 36) gives the loop +88.1 ps at
+24 targets and +58.5 ps at 48, since synthesis sizes it for the faster clock,
+so the grade holds over the specification's range of targets.
 
 The segment staging register feeds each 128-bit segment to the two banks of
 its segment, the even-tag and the odd-tag bank, about 70 um apart, and in
 release 1.7 its nets took 1,046 repair cells. It is split into one copy for
 the even banks and one for the odd banks, each behind its own clock gate, both
-loaded with the command. That adds 512 flops, about 26 to each of the 20
-chains, which stay near 600 flops against the bound of 800.
+loaded with the command. That adds 512 core-clock flops, about 27 to each of
+the 19 core-clock chains, which stay under 650 flops against the bound of 800.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Release 1.7 draws 48.4 mW at TT on the workload, of which 38.1 mW in the macros
-(32 mW stated, the rest their clock pins in the models) and 10.3 mW in the
-cells. At 1.0 GHz every switching figure scales by 1.111 and the workload runs
-the same cycles, so the estimate is 1.111 x (48.4 - 32.0 - 2.3) + 32.0 + 2.3 x
-1.3 (leakage with faster cells) + 0.5 (the second segment copy, clocked only
-with a command) = 51.2 mW, against the goal of 54.0 mW.
+(32 mW stated, the rest from their Liberty views) and 10.3 mW in the cells. At
+1.0 GHz the workload runs the same cycles in less time. With the cells'
+switching and the macros' Liberty share scaled by 1.111 and the stated 32 mW
+held, the estimate is 32.0 + 1.111 x (48.4 - 32.0 - 2.3) + 2.3 x 1.3 (leakage
+with faster cells) + 0.5 (the second segment copy) = 51.2 mW. If the stated
+macro power scaled too, it would be 54.7 mW, over the goal of 54.0 mW, so the
+sign-off's power check on the 1.0 GHz layout decides.
 
 The drop grows with the current. Release 1.7's VDD drop was 2.37% at the NCQ
-table in the north-east, 0.13 point under the limit, and VSS 2.08%. Scaled by
-51.2 / 48.4, VDD reaches 2.50% and VSS 2.20%, with no margin. The bumps stay
-at release 1.6's 85 um checkerboard, so the drop is closed inside the block.
-Most of it is the current spreading out from each bump through the M8 and M9
-mesh. The mesh straps are already at the kit's widest (2 um), so each strap
-on M8 and M9 gets a second strap of its net 2.7 um beside it, with 0.7 um
-between neighbours. That doubles each rail's mesh metal and keeps every strap
-of the old mesh in place, so each bump still lands on a strap of its own net.
-The aim is below 2.3% on both rails.
+table in the north-east, and VSS 2.08%. Scaled by 51.2 / 48.4, VDD reaches
+2.51%, over the limit. The bumps stay at release 1.6's 85 um checkerboard, so
+the drop is closed inside the block. Most of it is the current spreading out
+from each bump through the M8 and M9 mesh: release 1.7's drop map runs from 12
+to 18 mV across the whole band, not at one macro. The mesh straps are already
+at the kit's widest (2 um), and the kit asks 1 um between straps that wide, so
+each strap gets a second one of its net 2.7 um beside it, 1.4 um wide. That
+adds 70% to each rail's mesh metal. The second straps are not pins: the
+block's supply pins, and so its abstract, stay as in release 1.7, and each
+bump still lands on a pin strap of its own net. The aim is below 2.3% on both
+rails.
 
 Goals of release 1.8
 ~~~~~~~~~~~~~~~~~~~~
@@ -1588,7 +1638,7 @@ setup_slack_ns     0.030     The margin of releases 1.5 to 1.7
 power_mw           54.0      Release 1.7's 48.4 mW with the cells' switching scaled by the clock and
                              about 3 mW for faster cells; the estimate above is 51.2 mW
 placed_cells       60,000    Release 1.7's 55,942 with the 512 staging flops and room for repair
-hold cells         2,500     As before, by the project's count (``make checks``)
+hold cells         2,500     As before, by the project's count (``make check-cells``)
 ================== ========= ==========================================================================
 
 The spares keep release 1.6's 946 cells in 86 clusters and mix, with every

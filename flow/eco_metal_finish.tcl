@@ -152,6 +152,7 @@ foreach line $lines {
     lappend abstract "  ORIGIN 0 0 ;"
   }
 }
+source flow/abstract_straps.tcl
 set channel [open $results/final.lef w]
 puts $channel [join $abstract "\n"]
 close $channel

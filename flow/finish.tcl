@@ -59,7 +59,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $results/final.v
 
 # Abstract for the chip. The writer closes every layer in use, M8, M9 and the threshold implants too, and its
-# obstructions on M8 and M9 would cover the supply straps. We keep them on the signal layers only.
+# obstructions on M8 and M9 would cover the supply straps. We keep them on the signal layers only, and add the
+# mesh's second straps below.
 write_abstract_lef -bloat_occupied_layers $results/final.lef
 set tech [[ord::get_db] getTech]
 set signal_layers {}
@@ -89,6 +90,9 @@ foreach line $lines {
     lappend abstract "  ORIGIN 0 0 ;"
   }
 }
+
+source flow/abstract_straps.tcl
+
 set channel [open $results/final.lef w]
 puts $channel [join $abstract "\n"]
 close $channel

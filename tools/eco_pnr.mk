@@ -11,7 +11,7 @@ ECO_PNR = $(ECO_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-guess
 
 ECO_STAGE_INPUTS = $(ECO_START_DB) $(ECO_START_SPEF) $(ECO_PATCH_TCL) $(BACK_COMMON) \
   $(if $(filter metal,$(ECO_METHOD)),flow/eco_metal_apply.tcl flow/eco_metal_route.tcl flow/eco_splice.py \
-  flow/eco_metal_finish.tcl,flow/eco_function.tcl tools/hooks/hold_repair.tcl)
+  flow/eco_metal_finish.tcl,flow/eco_function.tcl tools/hooks/hold_repair.tcl) flow/abstract_straps.tcl
 ECO_STAGE_OUTPUTS = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
   final.stream.json)
 ECO_VIEW_OUTPUTS = $(foreach corner,slow fast,$(addprefix $(ECO_FLOW_DIR)/final_$(corner),.lib .spef))

@@ -30,7 +30,7 @@ GRT_INPUTS = $(FLOW_DIR)/cts.odb $(BACK_COMMON) flow/global_route.tcl flow/hold_
   tools/hooks/pre_global_route.tcl tools/hooks/hold_repair.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/grt.odb $(BACK_COMMON) flow/route.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.odb $(BACK_COMMON) flow/eco.tcl flow/hold_prune.tcl flow/port_hold.tcl flow/goal_sizing.tcl tools/hooks/hold_repair.tcl
-FINAL_INPUTS = $(FLOW_DIR)/eco.odb $(BACK_COMMON) flow/finish.tcl
+FINAL_INPUTS = $(FLOW_DIR)/eco.odb $(BACK_COMMON) flow/finish.tcl flow/abstract_straps.tcl
 FINAL_OUTPUTS = $(addprefix $(FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
   final.stream.json)
 VIEW_OUTPUTS = $(foreach corner,slow fast,$(FLOW_DIR)/final_$(corner).lib $(FLOW_DIR)/final_$(corner).spef)

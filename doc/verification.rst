@@ -347,6 +347,38 @@ The survivor is equivalent at the ports. The decoder sends only the codes
 000b, 010b, 001b and 100b to the frame builder, and of these only HEAD's has
 bits 1:0 equal to 01b.
 
+The 1.0 GHz grade
+-----------------
+
+Release 1.8 carries the NCQ priority in rtl/ and tb/: the testbench is release
+1.7's with its patch applied, equal to the locked copy, and the four priority
+faults patch the sources and stand in the main configuration. The bench runs
+at the design file's period, now 1.000 ns, so every run takes the same cycles
+against a register clock that keeps its 5 ns.
+
+At 1.000 ns the apply run failed on release 1.7's RTL::
+
+  ERROR apply: apply after a half-received request for a live target: status 0x0000000c (cycle 16279)
+
+The apply had been refused, as the interface specification asks, but the
+refusal reached STATUS one core cycle after APPLY_BUSY fell, and the bench's
+poll landed in that cycle and read busy clear, refused clear and the reason of
+an earlier apply. Only periods at which a poll meets that cycle fail: 1.00 and
+0.98 ns did, and 0.90, 0.95, 1.05, 1.111 and 1.2 ns did not. APPLY_BUSY now
+stays set through the refusal pulse, and the interface specification states
+that STATUS holds the outcome in every read that sees APPLY_BUSY at 0. Every
+run passes at 1.000 ns, and the apply run at twenty periods from 0.90 to
+1.2 ns. The command interval stays 5.68 cycles, the completion interval 5.68
+and the completion latency 8 cycles.
+
+The output register of the frame builder, the lookup answers and the
+completions is now a two-entry buffer with read selects. Its ports behave as
+before, cycle for cycle: a beat pushed in one cycle is offered from the next,
+and in_ready falls only with both entries full. The mutant draws on the new
+RTL catch 26 of 30 and 19 of 20, with the same four and one survivors as
+before, all in other units (``signoff run --only
+lock,design,bench,coverage,mutants`` on the RTL of commit 165aa18).
+
 The project's own checks
 ------------------------
 

@@ -365,9 +365,9 @@ change no output or need a state that the design never reaches
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off with coverage and mutants, the ECO's lock, design and bench, the bad inputs of the ECO's checks and of the abstract check, synthesis and placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | The test command: function sign-off with coverage and mutants, the ECO's lock, design and bench while eco/ holds a patch, the bad inputs of the ECO's checks and of the abstract check, synthesis and placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make` | Synthesis, the layout and every hand-off view in build/handoff |
-| `make signoff` | Everything from a clean checkout to GDS, the base's sign-off, the ECO while eco/ holds a patch with its own sign-off, the project's own checks on both layouts, the equivalence proofs, and the hand-off views of the ECO'd layout with their checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to GDS, the sign-off, the ECO while eco/ holds a patch with its own sign-off, the project's own checks, the equivalence proofs, the hand-off views with their checks and the power at 900 MHz; `SIGNOFF_FLAGS=--record` records the figures |
 | `make backend` | The layout from synthesis to GDS in build/flow |
 | `make check-abstract` | The final LEF against release 1.5's pins and outline (signoff/abstract_release_1.5.txt), which equal release 1.4's |
 | `make check-spares` | The spares' reach, mix, tie-offs and places on the final layout (also run by `make signoff`) |
@@ -380,6 +380,8 @@ change no output or need a state that the design never reaches
 | `make check-bench-run` | One bench run on the RTL in the simulator (`CHECK_BENCH_RUN=+test=NAME`, the workload by default), with its failures and their scopes printed |
 | `make hold-classes` | Hold cells of the final layout by the endpoint that each serves, with the mode and corner that needed them and the clock arrivals at FF |
 | `make clock-arrivals` | The spread of clock arrivals at the registers and macros, gated and ungated, at FF and SS |
+| `make power-900` | The final layout's power on the workload at 900 MHz, by the sign-off's power check with the design file and functional SDC at 1.111 ns (also run by `make signoff`) |
+| `make allocator-trial` | The tag allocator alone at 24 and 48 targets, for its select and count loop at the core clock |
 | `make leakage` | Leakage of the final layout at SS and TT by cell class and threshold flavour (also run by `make signoff`) |
 | `make ir-sweep` | The static drop at bump checkerboards from 50 to 100 um, after a sign-off run |
 | `make layout-picture` | The pictures above, of the final layout (`NOTES_DEF=...` for another) |
@@ -416,7 +418,7 @@ OpenROAD-flow-scripts.
 | constraints/ | SDC by mode and the grade script |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, extraction, ECO and views |
 | scripts/, tests/cases/, tests/faults/ | The project's own checks, the bad inputs that each must fail on, and the faults planted for the sign-off |
-| eco/ | Patches for a late change: release 1.7's NCQ priority |
+| eco/ | Patches for a late change, none since release 1.8, and how the two ECO methods were last run |
 | signoff/ | Sign-off configuration, locked limits, release goals and the abstract pins of releases 1.4 and 1.5 |
 | doc/ | Specification (plan, interface), review, protocol models, verification, integration |
 | runs/ | Run table and records |

@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # What drives a scan input, back through repair's buffers: a flop or a scan_in port

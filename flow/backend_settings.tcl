@@ -98,9 +98,9 @@ set routed_slew_margin 5
 # With 25 ps the routed layout's hold repair took setup from +36.6 to +31.9 ps (run 21).
 set hold_setup_margin 40
 
-# The ECO's last hold pass, for ends that still miss its margin of 1 ps, keeps only 5 ps of setup slack. The
-# flow's hold slack is within 0.2 ps of the sign-off's (run 36).
-set hold_last_margin 1
+# The ECO's last hold pass, for ends that still miss its margin of 2 ps, keeps only 5 ps of setup slack. The
+# sign-off read hold at FF 0.7 ps below the flow on a layout of the release 1.8 tries (run 37).
+set hold_last_margin 2
 set hold_last_setup_margin 5
 
 # The ECO repairs setup where it is under the goal of 30 ps, not only where it misses, and sizes the cells left
@@ -109,10 +109,9 @@ set eco_setup_goal 30
 set goal_flop_cell SDFHx4_ASAP7_75t_SL
 set goal_port_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
-# A swap toward the setup goal keeps this much hold slack at both corners. The sign-off read hold 0.1 ps above
-# the flow on run 36's layout h, and a port input's window between setup at SS and hold at FF is only about
-# 35 ps, so 0.5 ps is kept rather than the hold pass's 1 ps.
-set goal_hold_margin 0.5
+# A swap toward the setup goal keeps the hold pass's margin at both corners, since the wires routed anew after
+# it took a path's hold from 0.5 to 0.2 ps
+set goal_hold_margin 2.0
 
 # Sizing aims this far past the goal, since the wires routed anew after it moved paths by up to 0.5 ps
 set goal_route_margin 3

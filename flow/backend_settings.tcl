@@ -113,6 +113,10 @@ set goal_port_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_
 # it took a path's hold from 0.5 to 0.2 ps
 set goal_hold_margin 2.0
 
+# The ECO's final hold pass, after the sizing, aims this far past hold while keeping setup at the goal; the
+# wires routed after the sizing took a release 1.8 try's hold from 2 to 0.4 ps
+set hold_final_margin 4
+
 # Sizing aims this far past the goal, since the wires routed anew after it moved paths by up to 0.5 ps
 set goal_route_margin 3
 

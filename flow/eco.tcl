@@ -171,6 +171,22 @@ if {[worst_slack -max] < $sizing_target} {
   set_dont_use $repair_dont_use_cells
 }
 
+# The wires routed anew after these edits move hold by up to 2 ps, so the ends under the final margin take delay
+# once more, but only where setup keeps the goal
+if {[worst_slack -min] < $hold_final_margin} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set_dont_use [get_lib_cells $hold_barred_cells]
+  set hold_repair_margin $hold_final_margin
+  set hold_setup_margin $eco_setup_goal
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $hold_final_margin -setup_margin $hold_setup_margin
+  }
+  unset_dont_use [get_lib_cells $hold_barred_cells]
+  set_dont_use $repair_dont_use_cells
+}
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -25,6 +25,9 @@ $(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_FLOW_DIR)/final.def flow/settings.tcl 
 	  || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The bad inputs edit a layout with spares, the final one unless CHECK_DEF names another
+# The bad inputs edit a layout with spares, the final one unless CHECK_DEF names another. The mapping's bad input
+# needs an ECO's cone, so it runs only while eco/ holds a patch.
+SPARE_CASES = $(filter-out $(if $(ECO_PATCHES),,tests/cases/spares_mapping_%),$(wildcard tests/cases/spares_*))
+
 check-spares-cases:
-	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(wildcard tests/cases/spares_*)"
+	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(SPARE_CASES)"

@@ -16,6 +16,50 @@ of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). Release
 1.7's come from run 35 (commit 0ffa457, ECO'd final DEF ``4efe5bce``), whose
 ECO'd layout equals run 34's. The README says whether the block is signed off.
 
+Release 1.8 is the 1.0 GHz grade (run 37, commit 12f12e4): ``clk`` runs at
+1.000 ns, and the register clock, the scan shift, the port budgets in
+picoseconds, the modes, the resets, the outline and every pin stay as in
+release 1.7. Its LEF abstract equals release 1.5's in all 1,070 pins, their
+layers and shapes, and the outline. The supply mesh has a second M8 and M9
+strap beside each pin strap, 1.4 um wide and 1 um from its neighbours. These
+are no pins, and the abstract gives them as obstructions on M8 and M9, so the
+chip's own M8 and M9 over the block must keep to the pin straps. The bumps stay
+at the 85 um checkerboard. The layout is new, so the GDS, netlist, SPEF, scan
+chains, spare table and timing models are new. Release 1.8 is not signed off
+(README), and the figures that change for the chip team are:
+
+================================== ================ ================
+Figure                             Release 1.7      Release 1.8
+================================== ================ ================
+``clk`` period                     1.111 ns         1.000 ns
+Setup slack SS, hold slack FF      +44.2, +5.0 ps   +34.3, +0.2 ps
+``clk`` port register skew, SS     50.2 ps          28.4 ps
+Mean clock latency, SS             266.1 ps         234.8 ps
+Power at TT, workload, 1.0 GHz     n/a              50.3 mW
+Power at TT, workload, 900 MHz     48.4 mW          48.9 mW
+Static drop, VDD and VSS           2.37%, 2.08%     1.83%, 1.58%
+================================== ================ ================
+
+The port budgets still count from the mean arrival, so the chip's side of
+every budget is unchanged in picoseconds, but the port layer now has 280 ps
+inside the block where it had 391. ``scripts/compare_models.py --outputs`` gives
+the change of each output's clock to output, release 1.8 less release 1.7, in
+ps (run 37 against run 35):
+
+==================== ============================ ============================
+Outputs              SS: min, median, max         FF: min, median, max
+==================== ============================ ============================
+``pl_cmd_data``      -112.1, -72.1, -21.5         -46.9, -22.2, +2.8
+``pl_seg_rsp_data``  -106.0, -63.5, -19.6         -41.7, -17.8, +10.6
+``vq_cpl_data``      -101.2, -2.4, +119.7         -37.0, +10.9, +82.2
+``reg_rdata``        -49.9, -10.3, +15.6          -18.0, -3.8, +7.4
+``scan_out``         -144.0, -44.4, +22.0         -57.4, -6.5, +35.0
+==================== ============================ ============================
+
+The port layer's outputs leave earlier, from the SLVT tree and flops, and from
+the output register's entries by the east edge. A chip that timed its side
+against release 1.7's models must time it again against these.
+
 Release 1.6 keeps release 1.5's function, RTL, interface, port budgets, modes,
 resets, outline and pins, and adds 86 clusters of spare cells, 946 spares and
 86 tie cells, for a later change on the metal and via layers alone (Spare
@@ -305,7 +349,7 @@ Clocks
 =========== ============ ============ ================================= ==================================
 Clock       Functional   Scan shift   Entry                             Drives
 =========== ============ ============ ================================= ==================================
-``clk``     1.111 ns     10 ns        M7 pin, north edge, x = 144.144   Every stream and the register file
+``clk``     1.000 ns     10 ns        M7 pin, north edge, x = 144.144   Every stream and the register file
 ``reg_clk`` 5 ns         10 ns        M7 pin, north edge, x = 147.152   Register port only
 =========== ============ ============ ================================= ==================================
 
@@ -346,7 +390,7 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are raw,
 active low and asynchronous to the clocks. Each enters a synchronizer in its
-own domain, and the only timing at the pin is a bound of 1.111 ns to the
+own domain, and the only timing at the pin is a bound of 1.000 ns to the
 synchronizer's first flop, with no hold check. Hold each low for at least 16
 cycles of its clock, with the clock running. At power-up we recommend
 releasing ``reg_rst_n`` first and ``rst_n`` after it, although either order
@@ -395,7 +439,7 @@ constraints, which hold ``scan_en`` by case analysis.
 =========== ====================== ========= ========== =========== ==========================================
 Mode        Constraints            scan_en   ``clk``    ``reg_clk`` Effect of the case analysis
 =========== ====================== ========= ========== =========== ==========================================
-Functional  constraints/func.sdc   0         1.111 ns   5 ns        Clock gates follow their enables, macro
+Functional  constraints/func.sdc   0         1.000 ns   5 ns        Clock gates follow their enables, macro
                                                                     chip enables follow the logic
 Scan shift  constraints/shift.sdc  1         10 ns      10 ns       Every clock gate open, chains shift, macro
                                                                     chip enables held low
@@ -404,7 +448,7 @@ Scan shift  constraints/shift.sdc  1         10 ns      10 ns       Every clock 
 In functional mode ``scan_en`` must be held at 0. In shift mode the other ports
 keep their functional budgets against the 10 ns clocks. Besides the case
 analysis, the only exceptions bound the crossings between ``clk`` and
-``reg_clk`` and the paths from the two resets by 1.111 ns, with no hold check.
+``reg_clk`` and the paths from the two resets by 1.000 ns, with no hold check.
 
 
 Port timing

@@ -5,78 +5,268 @@ storage-emulation tile. It takes virtio-scsi requests from the virtqueue on its
 west edge, allocates a tag per target, sends SSP COMMAND frames or SATA FPDMA
 Register H2D FISes to the port layer on its east edge, and turns SSP RESPONSE
 frames and Set Device Bits FISes back into used-ring completions. It is one flat
-block on ASAP7 with a 900 MHz core clock, a 200 MHz register clock, 24 targets,
-512 global tags and 17 SRAM macros, signed off at a ten-year aging grade.
+block on ASAP7 with a 1.0 GHz core clock (release 1.8; releases 1.0 to 1.7 ran
+at 900 MHz), a 200 MHz register clock, 24 targets, 512 global tags and 17 SRAM
+macros, signed off at a ten-year aging grade.
 
-![Floorplan of release 1.7](doc/layout.png)
+![Floorplan of release 1.8](doc/layout.png)
 
-The block as built in run 35, the rebuild of release 1.7 (commit 0ffa457), on
-its ECO'd layout, 288.576 by 192.240 um, drawn without its routing. The eight segment and four
+The block as built in run 37, the rebuild of release 1.8 (commit 12f12e4),
+288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
 grey in the band between them, and the 86 clusters of spare cells are marked
-in magenta, with the six spares that release 1.7 uses in red. Each macro's pin
-edge is drawn heavier, and the signal pins are coloured by interface, each
-interface in one span of its edge.
+in magenta. The port layer's registers stand in a 16 um region along the east
+edge, by their pins. Each macro's pin edge is drawn heavier, and the signal
+pins are coloured by interface, each interface in one span of its edge.
 The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
-Release 1.7 keeps every cell of release 1.6's layout and changes wires alone,
-between the attribute flops and the frame builder's output register.
+The outline, the pins and the abstract's pins are those of releases 1.5 to 1.7.
 
 ## Targets and results
 
-Release 1.7 figures are from run 35 (runs/35-release-1.7.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit 0ffa457, from a fresh clone with an empty
-build folder, on the ECO'd layout, whose base is release 1.6's layout as make
-rebuilds it. Release 1.6 figures are from run 33
-(runs/33-release-1.6.rst): `make signoff SIGNOFF_FLAGS=--record` on commit
-d49867b, from a fresh clone with an empty build folder. Slacks through the
-macros, the power and the drop rest on typical-only macro views and are
-estimates.
+Release 1.8 figures are from run 37 (runs/37-release-1.8.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit 12f12e4, from a fresh clone with an empty
+build folder, and the project's checks on that build. Release 1.7 figures are
+from run 35 (runs/35-release-1.7.rst), on its ECO'd layout at 900 MHz. Slacks
+through the macros, the power and the drop rest on typical-only macro views
+and are estimates.
 
-| Target | Requirement | Release 1.7, run 35 | Release 1.6, run 33 |
+| Target | Requirement | Release 1.8, run 37 | Release 1.7, run 35 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.111 ns | setup slack +44.2 ps | +43.6 ps |
-| Hold at SS and FF | met | +8.0 ps (SS), +5.0 ps (FF) | +8.0 ps (SS), +5.1 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.000 ns (1.8), 1.111 ns (1.7) | setup slack +34.3 ps | +44.2 ps |
+| Hold at SS and FF | met | +11.8 ps (SS), +0.2 ps (FF) | +8.0 ps (SS), +5.0 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +751 ps | +750 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 31.0 ps | met; 31.0 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | all 56 nets (tree unchanged) | all 56 nets |
-| SLVT share | at most 25% | 2.6% (1,481 cells) | 2.6% (1,481 cells) |
+| Scan shift, both clocks | 10 ns | setup slack +673 ps | +751 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 32.7 ps | met; 31.0 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | met (grade check) | all 56 nets |
+| SLVT share | at most 25% | 7.7% (4,302 cells) | 2.6% (1,481 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | met; V7 to M9 held by the frozen check | met |
-| Static IR drop per rail | at most 2.5% | 2.37% (16.6 mV) at 85 um bumps | 2.36% (16.6 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 610 | 20 chains, longest 610 |
-| Command and completion interval | 8 cycles each | 5.68 and 5.70 | 5.68 and 5.70 |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
+| Static IR drop per rail | at most 2.5% | 1.83% VDD, 1.58% VSS at 85 um bumps | 2.37% (16.6 mV) |
+| Scan chains | at most 800 flops | 20 chains, longest 660 | 20 chains, longest 610 |
+| Command and completion interval | 8 cycles each | 5.68 and 5.68 | 5.68 and 5.70 |
 | Completion latency | at most 8 cycles | 8 | 8 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) | 26 of 30 |
+| Mutants, full draw | 85% of 30 | **25 of 30 (83.3%), missed** | 26 of 30 (86.7%) |
 | Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
-| Placed cells | at most 57,000 (release 1.6 goal) | 55,942 | 55,942 |
-| Hold cells (goal) | at most 2,500 | 1,600 | 1,600 |
-| Power at TT, workload (goal) | at most 49.0 mW | 48.4 mW | 48.4 mW |
-| Setup slack at SS (goal) | at least 30 ps | +44.2 ps | +43.6 ps |
-| Cells added, removed, resized, moved (goal) | 0 each | 0, 0, 0, 0 | |
-| Nets rerouted (goal) | at most 40 | 16 | |
-| Spare reach | within 20 um (release 1.6 goal) | 6 used; free spares' reach stated, 26.9 um at most | 19.0 um at most, 946 spares in 86 clusters |
-| Base layers | equal to the base | frozen check: every instance; GDS: 16 base layers and M1 equal, M2 to M7 and V1 to V6 changed | 146,572 instances and 16 layers equal to its rebuild |
-| Data-net and wide-net repair cells | | 12,135 | 12,135 |
-| Port register skew, `clk` | within 5% of the period | 50.2 ps (SS) | 50.2 ps (SS) |
+| Coverage, lines and branches | | 99.1% and 98.6% | |
+| Port register skew, `clk` | within 5% of the period | 28.4 ps (SS), of 50.0 | 50.2 ps (SS), of 55.6 |
+| Clock latency, mean at SS | | 234.8 ps | 266.1 ps |
+| Setup slack at SS (goal) | at least 30 ps | +34.3 ps | +44.2 ps |
+| Power at TT, workload, 1.0 GHz (goal) | at most 54.0 mW | 50.3 mW | |
+| Power at TT, workload, 900 MHz | | 48.9 mW | 48.4 mW |
+| Leakage at TT | | 2.35 mW | 2.26 mW |
+| Placed cells (goal) | at most 60,000 | 55,902 | 55,942 |
+| Hold cells (goal) | at most 2,500 | 1,584 | 1,600 |
+| Spare cells and reach (goal) | 946 in 86 clusters, within 20 um | **902 in 82 clusters, 27.6 um at most, missed** | 6 used; free spares' reach 26.9 um at most |
+| Abstract | pins and outline of release 1.7 | equal in all 1,070 pins and the outline | equal |
 
-Release 1.7's goals are the ECO's own and release 1.6's setup, power and
-hold-cell goals, derived in the plan (Metal-only ECO for the NCQ priority).
-Release 1.6's goals are release 1.5's with the spares counted, and the spare
-reach is derived in the plan (Spare cells). The registers behind the input
-pins are clocked early on purpose, within the clock check's 55.6 ps.
+Release 1.8's goals are derived in the plan (Speed grade of release 1.8). The
+registers behind the input pins are clocked early on purpose, within the clock
+check's 50.0 ps.
 
 ## Status
 
-The block is signed off as release 1.7 (commit 0ffa457). From one fresh clone
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` built release
-1.6's layout, whose final DEF keeps release 1.6's SHA-256, signed it off, made
-the ECO on it and signed that off, and ran every project check on both layouts
-and the hand-off views of the ECO'd layout. Both configurations ended `SIGNOFF
-PASS`, as did both release runs (runs/35-release-1.7.rst). Release 1.7's goals
-are met. Nothing stands in the open items.
+Release 1.8 (commit 12f12e4) is **not signed off**. From one fresh clone with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record` built the 1.0 GHz
+layout and signed it off with every check passed but the full mutant draw,
+25 of 30 caught against a bar of 26 (`SIGNOFF FAIL rundu_vst: 28 passed;
+failed: mutants`), and the release run ended the same way with 29 passed.
+Since the sign-off failed, make stopped before the project's checks, which
+were then run by hand on the same build (runs/37-release-1.8.rst). All passed
+but two: the spare check, whose goal is missed, and the spare mapping's bad
+input, which needs an ECO's cone and now runs only while eco/ holds a patch
+(commit 13ab5b3). Both open items stand in signoff/pending:
+
+- The new survivor of the full draw is the reset of the completion stream's
+  last bit, which the two-state bench cannot see while valid is low
+  (doc/verification.rst). The locked bench cannot take a new test, so closing
+  it needs a bench of the project's own beside it, which was not built.
+- The placement made 82 spare clusters with 902 spares, not release 1.6's 86
+  and 946, and the port layer's registers in the east region lie up to
+  27.6 um from a spare of each function, against 20 um; two spare flops' clocks
+  are off the tree. The spare sites were not planned around the port region.
+
+Every goal of the release but the spares' is met: 1.000 ns with +34.3 ps of
+setup, 50.3 mW, 55,902 placed cells and 1,584 hold cells.
+
+Release 1.7 (commit 0ffa457) stays signed off at 900 MHz and builds from its
+own commit.
+
+Closed in run 37: the testbench and coverage, the control mutant draw, the
+planted faults, equivalence of the synthesized, placed, routed and final
+netlists with the RTL, crossings, setup and hold in both modes at every corner,
+slew and capacitance, placement, routing, DRC and LVS (against the macros' LEF
+pins, since the kit has no LVS deck), the grid and static drop, the goals, the
+lock, and the project's scan shift, reset-unknown, grade with the clock-layer
+rule, power-source, floorplan, hold-cell, leakage, abstract, spare and hand-off
+checks but the spare check. Open: the full mutant draw and the spare goal.
+
+Known weaknesses, each written up where named:
+
+- Hold at FF is +0.2 ps, from `pl_seg_rsp_ready` into the lookup answer
+  register's read select. A port-layer input has a window of about 35 ps
+  between setup at SS and hold at FF (plan, Port paths in 280 ps), and the
+  ECO's final hold pass could not add delay there without taking setup under
+  the 30 ps goal (runs/37-release-1.8.rst).
+- The setup goal is met by the ECO stage's sizing of the last 16 cells under
+  it, by 4.3 ps. Between tries a small change of the layout moved the slack
+  before the sizing by 10 ps or more (runs/36-speed-grade.rst).
+- The new survivor of the full mutant draw, the reset of the completion
+  stream's last bit, is seen by no bench run, so the draw misses its bar.
+- The second M8 and M9 straps are no pins; the abstract shows them as
+  obstructions, and the chip's own M8 and M9 must keep off them.
+- The port layer's ungated registers are brought to the mean arrival by leaf
+  twins only where a clock net lies within reach at the placement estimates,
+  which read them about 8 ps early where the routed layout reads 20.
+- In release 1.7's ECO the patch nets lay between the output register and its
+  fan-in, so the spares were taken from clusters 15, 20, 23 and 28, 30 to 60 um west of the
+  register, and not from the four clusters within 20 um of it. The free spares'
+  reach grew to 26.9 um for the buffer, 26.8 um for the AO22 and 24.0 um for
+  the XOR2 (runs/34-metal-only-eco.rst).
+- The nets that gain a spare input are routed anew whole, not only their new
+  branches, so their old loads' timing moves a little; the layout stage fails
+  on any setup or hold miss, and none arose.
+- The mapping searches patch nets within four cell levels of a changed
+  endpoint and finds the new function over at most six nets. A change whose
+  logic needs more, or lies deeper, stops the stage and needs every layer.
+- The router session sets aside every wire outside the changed nets' box and
+  10 um round it; a changed net that leaves the box stops the stage.
+- The bad input of the mapping's proof needs the cone report, so it runs only
+  while eco/ holds a patch.
+- Only one spare of each function is assured within 20 um of a logic cell. A
+  fix that needs three mux legs or two flops on one gate may have to reach the
+  next clusters, at about 2 ps a micron more on its path at SS (plan, Spare
+  cells).
+- The spare flops are outside the scan chains. A change that uses one as a
+  register must stitch it into a chain on metal and time the new shift step
+  (plan, Spare cells, Connection).
+- A used spare clock gate puts its registers one gate later than their
+  neighbours, which the change must time.
+- No drawn mutant falls in the two changed lines of the frame builder, which
+  rest on the four planted faults and nine mutants planted by hand. One of
+  those, a compare of bits 1:0 of the attribute code alone, survives and is
+  argued invisible at the ports (doc/verification.rst).
+- The virtqueue's input buffer registers come 21 ps ahead of the mean at SS
+  by the tree stage's estimate, where 25 were aimed at, since no other clock
+  net lies within reach of their gates at the right arrival
+  (runs/28-early-port-registers.rst). A branch buffer from the trunk was not
+  tried.
+- Sense banks 0 and 1, segment bank 7 and the NCQ table found no clock net
+  within reach at the arrival wanted and stay balanced with their registers
+  (runs/29-early-macros.rst).
+- The slowest clock transition at a register rose from 29.3 to 50.2 ps at TT
+  in release 1.5, against 60 ps. The flow's clock wire estimate is now fitted
+  lighter, and the early branches add spurs of up to 70 um. With the spares'
+  tree it is 31.0 ps in release 1.6, but the cause stays, and another small
+  tree change can bring it back (runs/32-spare-cells.rst).
+- The chains are ordered by leaf after the early moves, so a step from an early
+  leaf to an ordinary one loses about 24 ps of shift hold at FF and takes delay
+  cells, which placing the early leaves last in each chain would avoid.
+- The repair after the tree decides between sizing and a buffering pass on the
+  few ends that still miss, so a small change of the tree can add or save about
+  600 repair cells (runs/29-early-macros.rst). The spares' 86 sinks took the
+  hold cells from 1,049 to 1,600 (runs/32-spare-cells.rst).
+- Turning off the placer's own timing repair took 11% of the repair cells out,
+  but broke the 60 ps clock limit on a trunk net through a different tree, and
+  was not taken (runs/30-data-net-repair.rst).
+- The surplus-cell pass weighs cells in functional mode only, so a delay cell
+  that only the shift mode needs is never taken out, surplus or not.
+- Release 1.4's all-layer ECO stage stays as the method for a change that the
+  spares cannot serve. Its layout steps last ran as a release in release 1.4
+  (run 25).
+- Only one mutant of the standard draws falls in the six-byte decode, which
+  rests mainly on the three planted faults and on six mutants planted by hand
+  (doc/verification.rst). The LUN-first order of the 6-byte commands has no
+  fault of its own.
+- Four survivors of the full draw and one of the control draw remain, the same
+  as in release 1.3. Each changes no output or needs a state that the design
+  never reaches, as argued from the RTL (doc/verification.rst).
+- With the planted fault of the tags 128 to 159, an RTL assertion fails six
+  other runs too, so the faults check alone does not show the new phase
+  catching it. The mutant draw, which runs without assertions, does.
+- The interface specification gives no bound on when a dropped message reaches
+  the DROPPED counter (runs/18-survivor-tests.rst).
+- A chip team that times shift mode from its own SDC with the kit's Liberty
+  must leave the clock gates' test enables unknown, as the hand-off files do
+  (doc/integration.rst, Hand-off views).
+- The project's equivalence check in CI proves the placed netlist, before the
+  scan restitch. The restitch is proved in `make signoff`, by the routed and
+  final netlists' proofs and the sign-off's equivalence check.
+- The scan wiring between flops is about 25,000 um, since the chains follow the
+  clock leaves.
+- The static drop at 85 um keeps 0.67 points of margin on VDD, at the NCQ
+  table, with the second mesh straps.
+- The count as placed, 55,902 with the spares, is still above the estimate of
+  48,000, mainly data-net repair and inverters behind QN-only scan flops.
+- The kit gives the macros a typical view only, so their leakage at SS is not
+  known (doc/integration.rst, Power).
+- The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
+  allocator never meets an allocation and a release of one target in the same
+  cycle (doc/verification.rst).
+- The protocol models prove liveness on reduced configurations only
+  (doc/protocol_models.rst), and were not run for this release.
+
+## Release 1.8
+
+Release 1.8 is the 1.0 GHz grade of the block: a respin from the RTL at 1.000 ns
+at the same aged SS corner, with release 1.7's NCQ priority in the sources.
+
+- rtl/ and tb/ carry release 1.7's two patches, and tb/ equals the locked copy;
+  eco/ holds no patch, and the priority faults are in the main configuration.
+- The port layer leaves 280 ps inside the block at 1.000 ns. Its output
+  register is now a two-entry buffer whose ready reaches only a few flops, its
+  registers stand in a region along the east edge with SLVT flops and port
+  buffers, the clock tree is SLVT (234.8 ps of mean latency at SS, against
+  266.1), and the ECO stage puts hold delay behind the port buffers and sizes
+  the last cells under the 30 ps goal (plan, Speed grade of release 1.8;
+  runs/36-speed-grade.rst).
+- The segment staging register has one copy per bank side, the mesh has a
+  second M8 and M9 strap beside each pin strap (drop 1.83% against 2.58% without
+  them), and STATUS now holds an apply's outcome once APPLY_BUSY reads 0, a
+  race that the bench found at 1.000 ns.
+- A review of the plan's speed-grade section found ten faults, which
+  doc/design_review.rst lists with their fixes (rows G1 to G10).
+- What the chip team sees change: the clock, new timing models, the power at
+  both clocks and the M8 and M9 obstructions of the second straps. The pins,
+  the LEF's pins and the outline are unchanged (doc/integration.rst).
+
+Release 1.8 is commit 12f12e4, built from a fresh clone with an empty build
+folder (runs/37-release-1.8.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis to the sign-off in 31 min 48 s and ended `SIGNOFF FAIL` on the
+full mutant draw alone, after which make stopped; its project checks, hand-off
+views and 900 MHz power ran on the same build with `make -k` and passed but
+for the spare check and the spare mapping's bad input. The release run took
+23 min 30 s. `.ci/run` passed its seven steps in 6 min 38 s on commit 4302502,
+which adds the open items and records:
+
+    SIGNOFF FAIL rundu_vst (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL rundu_vst (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF has the SHA-256 0d5e19be9dd3e728... Release 1.8 is not signed
+off; its open items stand in signoff/pending.
+
+## Release 1.7
+
+Release 1.7 is commit 0ffa457, built from a fresh clone with an empty build
+folder (runs/35-release-1.7.rst). `make signoff SIGNOFF_FLAGS=--record` ran
+from synthesis through release 1.6's layout, the metal-only ECO and both
+sign-offs to the hand-off views of the ECO'd layout in 77 min 20 s, and ended
+with both configurations `SIGNOFF PASS` and every project check passed (the
+first two lines below). The release runs took 24 min 52 s and 22 min 57 s.
+`.ci/run` passed its eight steps, the ECO's lock, design and bench among them,
+in 8 min 25 s on commit 383676b, which adds the records and documents:
+
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rundu_vst-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The base layout's final DEF has release 1.6's SHA-256 dc3fbd6f..., and the
+ECO'd layout's is 4efe5bce... The hand-off views come from the ECO'd layout,
+and the change touches the masks M2 to M7 and V1 to V6 alone; M1 and every
+layer below it are equal to release 1.6's (doc/integration.rst). Release 1.7
+is signed off.
 
 Release 1.7 is the first late change on release 1.6's spare cells: a SATA
 request whose virtio task attribute is HEAD goes with PRIO 10b, high priority,
@@ -106,7 +296,7 @@ in Count 15:8 of its FIS (doc/interface.rst). It is a metal-only ECO:
   hazards (doc/verification.rst). A review of the plan's ECO section found
   five faults, which doc/design_review.rst lists (rows M1 to M5).
 
-Closed in run 35, on both layouts: the testbench and coverage, both mutant
+Closed in run 35 for release 1.7, on both layouts: the testbench and coverage, both mutant
 draws, the planted faults, equivalence of the base's synthesized, placed,
 routed and final netlists and of the ECO'd netlist with the resynthesized and
 the patched RTL, the frozen check and the ECO's goals, crossings, setup and
@@ -115,122 +305,6 @@ DRC and LVS (against the macros' LEF pins, since the kit has no LVS deck), the
 grid and static drop, the release goals, the lock, and the project's scan
 shift, reset-unknown, grade with the clock-layer rule, power-source,
 floorplan, hold-cell, leakage, abstract, spare, GDS and hand-off checks.
-
-Known weaknesses, each written up where named:
-
-- The patch nets lie between the output register and its fan-in, so the
-  spares were taken from clusters 15, 20, 23 and 28, 30 to 60 um west of the
-  register, and not from the four clusters within 20 um of it. The free spares'
-  reach grew to 26.9 um for the buffer, 26.8 um for the AO22 and 24.0 um for
-  the XOR2 (runs/34-metal-only-eco.rst).
-- The nets that gain a spare input are routed anew whole, not only their new
-  branches, so their old loads' timing moves a little; the layout stage fails
-  on any setup or hold miss, and none arose.
-- The mapping searches patch nets within four cell levels of a changed
-  endpoint and finds the new function over at most six nets. A change whose
-  logic needs more, or lies deeper, stops the stage and needs every layer.
-- The router session sets aside every wire outside the changed nets' box and
-  10 um round it; a changed net that leaves the box stops the stage.
-- The bad input of the mapping's proof needs the cone report, so it runs only
-  while eco/ holds a patch.
-- Only one spare of each function is assured within 20 um of a logic cell. A
-  fix that needs three mux legs or two flops on one gate may have to reach the
-  next clusters, at about 2 ps a micron more on its path at SS (plan, Spare
-  cells).
-- The spare flops are outside the scan chains. A change that uses one as a
-  register must stitch it into a chain on metal and time the new shift step
-  (plan, Spare cells, Connection).
-- A used spare clock gate puts its registers one gate later than their
-  neighbours, which the change must time.
-- No drawn mutant falls in the two changed lines of the frame builder, which
-  rest on the four planted faults and nine mutants planted by hand. One of
-  those, a compare of bits 1:0 of the attribute code alone, survives and is
-  argued invisible at the ports (doc/verification.rst).
-- The port register skew of `clk` is 50.2 ps at SS, against the clock check's
-  55.6 ps.
-- The virtqueue's input buffer registers come only 21 ps ahead of the mean at
-  SS on the routed layout, where 40 were aimed at, since no other clock net
-  lies within reach of their gates at the right arrival, and they still take
-  about 300 delay cells (runs/28-early-port-registers.rst). A branch buffer from
-  the trunk was not tried.
-- Sense banks 0 and 1, segment bank 7 and the NCQ table found no clock net
-  within reach at the arrival wanted and stay balanced with their registers
-  (runs/29-early-macros.rst).
-- The slowest clock transition at a register rose from 29.3 to 50.2 ps at TT
-  in release 1.5, against 60 ps. The flow's clock wire estimate is now fitted
-  lighter, and the early branches add spurs of up to 70 um. With the spares'
-  tree it is 31.0 ps in release 1.6, but the cause stays, and another small
-  tree change can bring it back (runs/32-spare-cells.rst).
-- The chains are ordered by leaf after the early moves, so a step from an early
-  leaf to an ordinary one loses about 24 ps of shift hold at FF and takes delay
-  cells, which placing the early leaves last in each chain would avoid.
-- The repair after the tree decides between sizing and a buffering pass on the
-  few ends that still miss, so a small change of the tree can add or save about
-  600 repair cells (runs/29-early-macros.rst). The spares' 86 sinks took the
-  hold cells from 1,049 to 1,600 (runs/32-spare-cells.rst).
-- Turning off the placer's own timing repair took 11% of the repair cells out,
-  but broke the 60 ps clock limit on a trunk net through a different tree, and
-  was not taken (runs/30-data-net-repair.rst). The segment staging register
-  feeds two banks across about 71 um and takes 1,046 repair cells; a copy per
-  bank is an RTL change, left for a later release.
-- The surplus-cell pass weighs cells in functional mode only, so a delay cell
-  that only the shift mode needs is never taken out, surplus or not.
-- Release 1.4's all-layer ECO stage stays as the method for a change that the
-  spares cannot serve. Its layout steps last ran as a release in release 1.4
-  (run 25).
-- Only one mutant of the standard draws falls in the six-byte decode, which
-  rests mainly on the three planted faults and on six mutants planted by hand
-  (doc/verification.rst). The LUN-first order of the 6-byte commands has no
-  fault of its own.
-- Four survivors of the full draw and one of the control draw remain, the same
-  as in release 1.3. Each changes no output or needs a state that the design
-  never reaches, as argued from the RTL (doc/verification.rst).
-- With the planted fault of the tags 128 to 159, an RTL assertion fails six
-  other runs too, so the faults check alone does not show the new phase
-  catching it. The mutant draw, which runs without assertions, does.
-- The interface specification gives no bound on when a dropped message reaches
-  the DROPPED counter (runs/18-survivor-tests.rst).
-- A chip team that times shift mode from its own SDC with the kit's Liberty
-  must leave the clock gates' test enables unknown, as the hand-off files do
-  (doc/integration.rst, Hand-off views).
-- The project's equivalence check in CI proves the placed netlist, before the
-  scan restitch. The restitch is proved in `make signoff`, by the routed and
-  final netlists' proofs and the sign-off's equivalence check.
-- The scan wiring between flops is about 25,000 um, since the chains follow the
-  clock leaves.
-- The static drop at 85 um keeps 0.12 points of margin on VDD, at the NCQ
-  table.
-- The count as placed, 55,942 with the spares, is still above the estimate of
-  48,000, mainly data-net repair and inverters behind QN-only scan flops.
-- The kit gives the macros a typical view only, so their leakage at SS is not
-  known (doc/integration.rst, Power).
-- The sense banks hold 64 slots, of which the pipeline uses at most 5, and the
-  allocator never meets an allocation and a release of one target in the same
-  cycle (doc/verification.rst).
-- The protocol models prove liveness on reduced configurations only
-  (doc/protocol_models.rst), and were not run for this release.
-
-## Release 1.7
-
-Release 1.7 is commit 0ffa457, built from a fresh clone with an empty build
-folder (runs/35-release-1.7.rst). `make signoff SIGNOFF_FLAGS=--record` ran
-from synthesis through release 1.6's layout, the metal-only ECO and both
-sign-offs to the hand-off views of the ECO'd layout in 77 min 20 s, and ended
-with both configurations `SIGNOFF PASS` and every project check passed (the
-first two lines below). The release runs took 24 min 52 s and 22 min 57 s.
-`.ci/run` passed its eight steps, the ECO's lock, design and bench among them,
-in 8 min 25 s on commit 383676b, which adds the records and documents:
-
-    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS rundu_vst-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF PASS rundu_vst: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS rundu_vst-eco: 31 passed; not applicable: antenna, rebuilt, levels
-
-The base layout's final DEF has release 1.6's SHA-256 dc3fbd6f..., and the
-ECO'd layout's is 4efe5bce... The hand-off views come from the ECO'd layout,
-and the change touches the masks M2 to M7 and V1 to V6 alone; M1 and every
-layer below it are equal to release 1.6's (doc/integration.rst). Release 1.7
-is signed off.
 
 ## Release 1.6
 

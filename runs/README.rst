@@ -65,11 +65,11 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 35 release 1.7 rebuild, base   0ffa457             sign-off      +43.6      0.0      +5.1      n/r       0   55,476 die
 35 release 1.7 rebuild, ECO    0ffa457             sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
 35 release 1.7, --release      0ffa457             sign-off      +44.2      0.0      +5.0      n/r       0   55,476 die
-36 speed grade, layout e      before 48a386b      sign-off      +6.1       0.0      -15.9     n/r       0   55,476 die
-36 speed grade, layout h      before 008a035      sign-off      +16.1      0.0      +0.0      n/r       0   55,476 die
-36 speed grade, layout n      before e1523b1      final, flow   +30.7      0.0      +1.5      n/r       n/r 55,476 die
-37 release 1.8 rebuild        12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
-37 release 1.8, --release     12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
+36 speed grade, layout e       before 48a386b      sign-off      +6.1       0.0      -15.9     n/r       0   55,476 die
+36 speed grade, layout h       before 008a035      sign-off      +16.1      0.0      +0.0      n/r       0   55,476 die
+36 speed grade, layout n       before e1523b1      final, flow   +30.7      0.0      +1.5      n/r       n/r 55,476 die
+37 release 1.8 rebuild         12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
+37 release 1.8, --release      12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

@@ -663,6 +663,62 @@ if {$undone} {
 }
 puts "Macro clock gates moved: [expr {[dict size $macro_moves] - $undone}] of [llength $macro_clock_pins]"
 
+# A spare flop whose leaf lost every other register to the early branches above joins the nearest ungated leaf
+# that still clocks registers, and its own leaf buffer goes. Alone on a leaf it counts as off the clock, as two
+# did in run 37.
+proc clock_pin_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_gate [$iterm getInst]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set register_leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffer_cells} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [clock_pin_count $net] > 1 && [ungated $net]} {
+    lappend register_leaves [list $net {*}[pin_centre [$inst findITerm Y]]]
+  }
+}
+set lonely_spares 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![is_spare $inst] || [is_gate $inst] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  if {[clock_pin_count $old_net] > 1} {
+    continue
+  }
+  set old_name [$old_net getName]
+  lassign [pin_centre $clock_pin] x y
+  set best {}
+  foreach leaf $register_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$net ne $old_net && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $net $distance]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  set leaf [driver_inst $old_net]
+  if {$leaf ne "NULL" && [[$leaf getMaster] getName] in $clock_buffer_cells && [llength [$old_net getITerms]] == 1} {
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "Spare %s alone on %s: to %s, %.1f um away" [$inst getName] $old_name \
+    [[lindex $best 0] getName] [lindex $best 1]]
+  incr lonely_spares
+}
+puts "Spare flops moved off a leaf of their own: $lonely_spares"
+
 source flow/scan_reorder.tcl
 
 # The tree builder moves clock gates towards their registers, up to 90 um from the scan enable leaf that each
@@ -730,6 +786,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold waits for global route. Repaired here on placement's wire estimates as well, it took 360 more delay
 # cells for the same hold slack at sign-off (run 21).
+source flow/spare_reach.tcl
+pull_into_spare_reach
 detailed_placement
 global_connect
 check_placement -verbose

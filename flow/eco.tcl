@@ -198,6 +198,8 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
+source flow/spare_reach.tcl
+pull_into_spare_reach
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

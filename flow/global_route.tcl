@@ -110,6 +110,8 @@ unset_dont_use [get_lib_cells $hold_barred_cells]
 set_dont_use $repair_dont_use_cells
 
 # Repaired cells are placed and their nets routed again
+source flow/spare_reach.tcl
+pull_into_spare_reach
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -131,8 +131,9 @@ set port_flop_cell SDFHx2_ASAP7_75t_SL
 
 # Spare cells for metal-only changes, in clusters of the cells below, each with its own tie cell. Every logic
 # cell has a spare of each function within the reach, measured between cell centres along x and y. A cluster
-# serves at most the load in logic cells, so that clusters stand closer together where the logic is denser. The
-# plan derives the reach, the load and the mix.
+# serves at most the load in logic cells, so that clusters stand closer together where the logic is denser, and
+# clusters beyond those that the reach needs shorten the longest reach. The plan derives the reach, the load, the
+# count and the mix.
 set spare_cluster_cells {
   inverter INVx2_ASAP7_75t_L
   inverter INVx2_ASAP7_75t_L
@@ -150,6 +151,7 @@ set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_clock_port clk
 set spare_reach 20.0
 set spare_cluster_load 1000
+set spare_cluster_count 86
 
 # A cluster's cells spread up to this far from its centre once legalized
 set spare_spread 3.0

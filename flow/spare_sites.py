@@ -26,6 +26,7 @@ def main():
     parser.add_argument("layout", help="JSON: core box, blocked boxes and logic cell centres, in um")
     parser.add_argument("--cover", type=float, required=True, help="cover distance of a cluster centre, um")
     parser.add_argument("--load", type=int, required=True, help="logic cells that one cluster serves at most")
+    parser.add_argument("--count", type=int, required=True, help="clusters to place")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -113,12 +114,27 @@ def main():
                 owner[cell] = target
             kept.remove(site)
 
+    # The plan fixes the number of clusters. Those beyond the cover go one at a time to the logic cell that lies
+    # farthest from every cluster, which shortens the longest reach first.
+    if len(kept) > arguments.count:
+        raise SystemExit(f"the cover takes {len(kept)} clusters, more than the {arguments.count} planned")
+    centres = [sites[site] for site in kept]
+    while len(centres) < arguments.count:
+        distance = np.min([np.abs(cell_column - column) + np.abs(cell_row - row) for column, row in centres], axis=0)
+        farthest = np.argsort(distance, kind="stable")[::-1]
+        cell = next((cell for cell in farthest if allowed[cell_column[cell], cell_row[cell]]), None)
+        if cell is None:
+            raise SystemExit("no allowed place is left for another cluster")
+        centres.append((cell_column[cell], cell_row[cell]))
+    served = np.argmin([np.abs(cell_column - column) + np.abs(cell_row - row) for column, row in centres], axis=0)
+    longest = np.max(np.min([np.abs(cell_column - column) + np.abs(cell_row - row) for column, row in centres],
+                            axis=0)) * step
+
     with open(arguments.output, "w") as handle:
-        for site in kept:
-            column, row = sites[site]
-            handle.write(f"{centres_x[column]:.3f} {centres_y[row]:.3f} {np.count_nonzero(owner == site)}\n")
-    print(f"Spare clusters: {len(kept)}, each serving at most {capacity} of {len(cells)} logic cells within "
-          f"{arguments.cover} um")
+        for index, (column, row) in enumerate(centres):
+            handle.write(f"{centres_x[column]:.3f} {centres_y[row]:.3f} {np.count_nonzero(served == index)}\n")
+    print(f"Spare clusters: {len(centres)}, {len(kept)} of them to cover {len(cells)} logic cells within "
+          f"{arguments.cover} um at {capacity} cells each, the longest reach {longest:.1f} um from a centre")
 
 
 if __name__ == "__main__":

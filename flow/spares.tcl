@@ -22,6 +22,16 @@ foreach inst [$block getInsts] {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Timing repair after this placement buffers port nets at their pins, where no logic stood before, so the pins
+# count as logic too. Two such buffers were 21.4 um from a spare in the first try of run 38.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    lappend logic_centres [format {[%.3f, %.3f]} [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+
 # Cluster centres, written and read back as plain text
 set layout_file $results/spare_layout.json
 set sites_file $results/spare_sites.txt
@@ -32,7 +42,7 @@ puts $handle [format {{"core": [%.3f, %.3f, %.3f, %.3f], "blocked": [%s], "cells
   [join [lmap box $blocked {format {[%.3f, %.3f, %.3f, %.3f]} {*}$box}] ", "] [join $logic_centres ", "]]
 close $handle
 puts [exec python3 flow/spare_sites.py $layout_file --cover [expr {$spare_reach - $spare_spread}] \
-  --load $spare_cluster_load --output $sites_file]
+  --load $spare_cluster_load --count $spare_cluster_count --output $sites_file]
 set handle [open $sites_file]
 set sites [split [string trim [read $handle]] "\n"]
 close $handle
@@ -60,6 +70,20 @@ proc nearest_row {x y width {skip_y ""}} {
     }
   }
   return [lindex $best 1]
+}
+
+# A cluster whose centre lies in a placement region joins the region's group, since legalization keeps other
+# cells out of a region. The port layer's region took 16 um of the east edge, and its clusters ended outside it,
+# up to 27.6 um from the registers at the edge (run 37).
+proc region_group {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
 }
 
 # Each cluster's cells side by side in the two rows nearest its centre, half the width in each, left for
@@ -90,6 +114,7 @@ foreach site $sites {
   set first_row [nearest_row $x $y [lindex $widths 0]]
   set second_row [nearest_row $x $y [lindex $widths 1] [lindex $first_row 0]]
 
+  set group [region_group $x $y]
   set tie_net [odb::dbNet_create $block spare_${index}_tie_low]
   set counts {}
   foreach half {0 1} row [list $first_row $second_row] {
@@ -108,6 +133,9 @@ foreach site $sites {
       $inst setOrient $orient
       $inst setLocation $place_x $row_y
       $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
       set place_x [expr {$place_x + [$master getWidth]}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -136,4 +164,4 @@ foreach site $sites {
   incr index
 }
 global_connect
-puts "Spare cells: $spare_count in $index clusters, for [llength $logic_centres] logic cells"
+puts "Spare cells: $spare_count in $index clusters, for [llength $logic_centres] logic cells and pins"

@@ -11,7 +11,7 @@ import numpy as np
 
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef"]
-SPARE_SETTINGS = ("spare_tie_cell", "spare_reach", "spare_cluster_load")
+SPARE_SETTINGS = ("spare_tie_cell", "spare_reach", "spare_cluster_load", "spare_cluster_count")
 SOURCES = ("NETLIST", "DIST", "USER", "TIMING")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 # Orientations that turn a cell on its side
@@ -55,8 +55,9 @@ def read_settings(path):
         fail(f"{path} sets no {', '.join(missing)}")
     try:
         reach, load = float(values["spare_reach"]), int(values["spare_cluster_load"])
+        count = int(values["spare_cluster_count"])
     except ValueError:
-        fail(f"{path}: spare_reach or spare_cluster_load is not a number")
+        fail(f"{path}: spare_reach, spare_cluster_load or spare_cluster_count is not a number")
 
     # One function for each spare master
     functions = {}
@@ -65,7 +66,7 @@ def read_settings(path):
             fail(f"{path}: {master} serves both {functions[master]} and {function}")
     if values["spare_tie_cell"] in functions:
         fail(f"{path}: the tie cell {values['spare_tie_cell']} is also a spare")
-    return mix, functions, values["spare_tie_cell"], reach, load
+    return mix, functions, values["spare_tie_cell"], reach, load, count
 
 
 def read_lef(platform):
@@ -210,7 +211,7 @@ class Layout:
     """Spares, their tie cells and the logic of one layout, with centres in um."""
 
     def __init__(self, def_path, platform, settings):
-        self.mix, self.functions, self.tie_cell, self.reach, self.load = read_settings(settings)
+        self.mix, self.functions, self.tie_cell, self.reach, self.load, self.count = read_settings(settings)
         self.sizes, self.pins = read_lef(platform)
         self.units, self.components, self.nets = read_def(def_path)
 
@@ -369,6 +370,8 @@ def main():
     if clusters < needed:
         failures.append(f"{clusters} clusters serve {len(logic):,} logic cells, which at {layout.load:,} a "
                         f"cluster take {needed}")
+    if clusters != layout.count:
+        failures.append(f"{clusters} clusters, where the plan places {layout.count}")
 
     # Reach of each function from the logic, held in the base and stated on an ECO'd layout
     logic_centres = layout.centres(logic)
@@ -492,7 +495,7 @@ def main():
         print(f"Outputs on no net:              {open_outputs:>6,} of {outputs:,}")
         print(f"Inputs tied by a spare tie:     {tied_inputs:>6,} of {inputs:,}")
     print(f"Flop clocks on a clock net:     {clocked:>6,} of {clocks:,}")
-    print(f"Clusters needed at {layout.load:,} cells: {needed:>6,}, found {clusters}")
+    print(f"Clusters needed at {layout.load:,} cells: {needed:>6,}, planned {layout.count}, found {clusters}")
     if kept is not None:
         print(f"Kept as placed:                 {kept:>6,} of {len(before):,} spare and tie cells")
     print()

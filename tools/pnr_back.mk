@@ -25,11 +25,11 @@ BACK_PNR = $(BACK_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit --no-gue
 
 BACK_COMMON = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) flow/settings.tcl flow/backend_settings.tcl flow/extract.tcl \
   flow/corners.tcl
-CTS_INPUTS = $(FLOW_DIR)/place.odb $(BACK_COMMON) flow/cts.tcl flow/scan_reorder.tcl
-GRT_INPUTS = $(FLOW_DIR)/cts.odb $(BACK_COMMON) flow/global_route.tcl flow/hold_prune.tcl \
+CTS_INPUTS = $(FLOW_DIR)/place.odb $(BACK_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/spare_reach.tcl
+GRT_INPUTS = $(FLOW_DIR)/cts.odb $(BACK_COMMON) flow/global_route.tcl flow/hold_prune.tcl flow/spare_reach.tcl \
   tools/hooks/pre_global_route.tcl tools/hooks/hold_repair.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/grt.odb $(BACK_COMMON) flow/route.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.odb $(BACK_COMMON) flow/eco.tcl flow/hold_prune.tcl flow/port_hold.tcl flow/goal_sizing.tcl tools/hooks/hold_repair.tcl
+ECO_INPUTS = $(FLOW_DIR)/route.odb $(BACK_COMMON) flow/eco.tcl flow/hold_prune.tcl flow/spare_reach.tcl flow/port_hold.tcl flow/goal_sizing.tcl tools/hooks/hold_repair.tcl
 FINAL_INPUTS = $(FLOW_DIR)/eco.odb $(BACK_COMMON) flow/finish.tcl flow/abstract_straps.tcl
 FINAL_OUTPUTS = $(addprefix $(FLOW_DIR)/,final.odb final.def final.v final.sdc views.sdc final.lef final.spef \
   final.stream.json)

@@ -714,7 +714,10 @@ Core reset
 The ports close one edge before the core reset takes hold. From the second
 rising edge of ``clk`` at which ``rst_n`` is sampled low until the core reset
 ends, every ready and valid output on ``clk`` is low, so no port takes or offers
-a beat. The reset loses every command in flight.
+a beat. ``vq_cpl_last`` and ``pl_cmd_last`` are low from the fourth rising edge
+at which ``rst_n`` is sampled low, one edge after the core reset takes hold.
+After the reset they stay low until the first beat is offered on their stream.
+The reset loses every command in flight.
 No completion is sent for them, and a frame cut short on ``pl_cmd`` ends
 without its last beat. Every register returns to its reset value, the applied
 depths and free counts become 0, and every target is disabled until the next

@@ -379,6 +379,31 @@ RTL catch 26 of 30 and 19 of 20, with the same four and one survivors as
 before, all in other units (``signoff run --only
 lock,design,bench,coverage,mutants`` on the RTL of commit 165aa18).
 
+Release 1.8's full draw then found a fifth survivor in the completion
+stream's output register, where the core reset no longer clears the last bit
+of entry zero (run 37, 25 of 30). The matcher drives last high while idle, so
+``vq_cpl_last`` then reads 1 from the reset until the first completion, with
+``vq_cpl_valid`` low. The testbench reads last only on transfers and cannot
+see this. The interface specification now gives the last outputs across a
+core reset (Resets, Core reset), and an extra bench of the sign-off
+configuration, reset_outputs_tb in tests/, checks that rule. It starts with
+both resets and an idle block, holds a frame and an immediate answer with
+their last beats offered across a register-domain reset and then a core
+reset, and offers a request as the core reset ends. In every cycle it checks
+that the ready and valid outputs are low while the ports are closed, that
+``vq_cpl_last`` and ``pl_cmd_last`` are low from the fourth edge until their
+stream's first beat, and that no valid rises without a request. It runs with
+raw resets of 16 and 40 cycles. With it the full draw catches 26 of 30 and
+the control draw 19 of 20, and coverage stays at 99.1% of lines and 98.6% of
+branches (``signoff run --only lock,design,bench,coverage,mutants`` on the
+tree of commit 199c1d7 with the bench added). The sign-off command does not
+count an extra bench at a release, and the testbench alone still catches 25
+of 30 there. The mutant draw plants the survivor itself in every run, and the
+16-cycle run of the extra bench is the one that catches it. The same change
+kept as a planted fault cannot be listed, because the mutant check then stops
+with an error on the run with no mutant on, which the faults check does not
+count as a catch.
+
 The project's own checks
 ------------------------
 

@@ -125,6 +125,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
 
+# Last flags across a core reset
+
+[[extra_bench]]
+top = "reset_outputs_tb"
+files = ["tests/reset_outputs_tb.sv"]
+inc = ["tb"]
+plusargs = ["+reset_cycles=16", "+reset_cycles=40"]
+
 # Planted faults
 
 [[fault]]

@@ -1159,6 +1159,28 @@ the others can all take. The cluster's cells are set side by side in the two
 row segments nearest its centre, and the legalizer then settles them into the
 gaps.
 
+From release 1.8 the count is fixed at 86 clusters (``spare_cluster_count``),
+which the spare check holds. The cover takes some 83 of them, and each of the
+rest goes to the logic cell that lies farthest from every cluster. Pins count
+as logic cells, since repair buffers port nets beside them. A cluster whose
+centre lies in the port layer's region joins the region's group, because the
+legalizer keeps other cells out of a region. In run 37 the clusters at the
+east edge ended outside the region, and port registers were 27.6 um from a
+spare.
+
+Repair after the clusters are placed adds cells that the cover could not
+foresee. The scan chains' feeds from their pins in the middle of the north
+edge run up to 180 um to the outer chains, and repair buffers them across
+empty rows. Before each legalization of the clock tree, global route and ECO
+stages, a cell that is free to move and lies more than *R* less 3 um from
+every cluster centre is moved towards the nearest one until it is within that
+distance (flow/spare_reach.tcl). In run 38 this moved 171 cells by at most
+5.6 um at the clock tree stage and 148 by at most 1.1 um at the ECO, most of
+them a fraction of a micron. After the clock tree is built, a spare flop whose
+leaf has lost every other register to the early branches joins the nearest
+ungated leaf, since a flop alone on a leaf is not on the clock as the check
+reads it (two in run 37).
+
 A grid fixed before placement would put clusters in the macro channels and the
 corners where there is no logic, and would need as many again to follow the
 logic's outline, which the data flow sets. Placed after the first global

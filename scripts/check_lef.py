@@ -54,7 +54,21 @@ def read_def(path):
                                          (origin_x, max(x1, x2)), (origin_y, max(y1, y2))))))
     if len(pins) == 0:
         raise ValueError(f"{path} lists no pins")
-    return die, pins
+
+    # Straps of the supply nets on the supply layers, with their ends as drawn
+    stripes = set()
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for layer, width, *ends in re.findall(
+            r"(?:ROUTED|NEW)\s+(M8|M9)\s+(\d+)\s*\+\s*SHAPE\s+STRIPE\s*"
+            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", special.group(1) if special else ""):
+        x1, y1 = int(ends[0]), int(ends[1])
+        x2 = x1 if ends[2] == "*" else int(ends[2])
+        y2 = y1 if ends[3] == "*" else int(ends[3])
+        half = int(width) / 2
+        box = (min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
+               max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))
+        stripes.add((layer, *(round(value / units, 3) for value in box)))
+    return die, pins, stripes
 
 
 def read_lef(path, macro):
@@ -134,7 +148,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        die, def_pins = read_def(arguments.def_file)
+        die, def_pins, stripes = read_def(arguments.def_file)
         size, origin, lef_pins, obstructions = read_lef(arguments.lef, arguments.macro)
     except (OSError, ValueError, AttributeError, IndexError) as fault:
         sys.exit(f"FAIL: not run: {fault}")
@@ -187,14 +201,24 @@ def main():
             faults.append(f"pin {name}: on {','.join(lef_edges) or 'no edge'} {','.join(lef_layers)} in the LEF, "
                           f"the floorplan puts it on the {edge} edge on {' or '.join(sorted(layers))}")
 
-    # Obstructions close M1 to M7 over the whole outline and leave the supply layers open
+    # Obstructions close M1 to M7 over the whole outline
     for layer in SIGNAL_OBSTRUCTIONS:
         covered = any(x1 <= die[0] + 0.001 and y1 <= die[1] + 0.001 and x2 >= die[2] - 0.001 and y2 >= die[3] - 0.001
                       for x1, y1, x2, y2 in obstructions.get(layer, []))
         if not covered:
             faults.append(f"obstruction: {layer} is not closed over the outline")
-    for layer in sorted(set(obstructions) - set(SIGNAL_OBSTRUCTIONS)):
-        faults.append(f"obstruction: on {layer}, which only M1 to M7 should carry")
+    # On M8 and M9 an obstruction is exactly a supply strap that is no pin, and every such strap has one, so that
+    # the chip's own straps keep off the block's second straps
+    pin_straps = {shape for name in SUPPLY_USES if name in lef_pins for shape in lef_pins[name]["shapes"]}
+    second_straps = {stripe for stripe in stripes if stripe not in pin_straps}
+    drawn = {(layer, *(round(value, 3) for value in shape)) for layer in SUPPLY_LAYERS
+             for shape in obstructions.get(layer, [])}
+    for layer, *shape in sorted(drawn - second_straps):
+        faults.append(f"obstruction: on {layer} at {tuple(shape)}, which is no second supply strap of the DEF")
+    for layer, *shape in sorted(second_straps - drawn):
+        faults.append(f"second supply strap on {layer} at {tuple(shape)}: no pin and no obstruction in the LEF")
+    for layer in sorted(set(obstructions) - set(SIGNAL_OBSTRUCTIONS) - SUPPLY_LAYERS):
+        faults.append(f"obstruction: on {layer}, which only M1 to M9 should carry")
 
     if arguments.table:
         with open(arguments.table, "w") as table:
@@ -205,7 +229,8 @@ def main():
     for fault in faults:
         print(f"FAIL: {fault}")
     print(f"LEF against DEF: {len(rows)} pins compared ({signal_count} signal), "
-          f"obstructions on {','.join(sorted(obstructions)) or 'no layer'}, {len(faults)} faults")
+          f"obstructions on {','.join(sorted(obstructions)) or 'no layer'}, {len(second_straps)} second supply "
+          f"straps, {len(faults)} faults")
     sys.exit(1 if faults else 0)
 
 

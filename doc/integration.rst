@@ -16,7 +16,7 @@ of release 1.6 from run 33 (commit d49867b, final DEF ``dc3fbd6f``). Release
 1.7's come from run 35 (commit 0ffa457, ECO'd final DEF ``4efe5bce``), whose
 ECO'd layout equals run 34's. The README says whether the block is signed off.
 
-Release 1.8 is the 1.0 GHz grade (run 37, commit 12f12e4): ``clk`` runs at
+Release 1.8 is the 1.0 GHz grade (run 38, commit eca82ab): ``clk`` runs at
 1.000 ns, and the register clock, the scan shift, the port budgets in
 picoseconds, the modes, the resets, the outline and every pin stay as in
 release 1.7. Its LEF abstract equals release 1.5's in all 1,070 pins, their
@@ -25,35 +25,39 @@ strap beside each pin strap, 1.4 um wide and 1 um from its neighbours. These
 are no pins, and the abstract gives them as obstructions on M8 and M9, so the
 chip's own M8 and M9 over the block must keep to the pin straps. The bumps stay
 at the 85 um checkerboard. The layout is new, so the GDS, netlist, SPEF, scan
-chains, spare table and timing models are new. Release 1.8 is not signed off
-(README), and the figures that change for the chip team are:
+chains, spare table and timing models are new. The 86 spare clusters now
+reach every logic cell within 20 um, the port layer's registers at the east
+edge included. The interface specification now also gives ``vq_cpl_last`` and
+``pl_cmd_last`` across a core reset: both are low from the fourth reset edge
+until their stream's first beat (interface, Core reset). The RTL behaves as in
+run 37. The figures that change for the chip team are:
 
 ================================== ================ ================
 Figure                             Release 1.7      Release 1.8
 ================================== ================ ================
 ``clk`` period                     1.111 ns         1.000 ns
-Setup slack SS, hold slack FF      +44.2, +5.0 ps   +34.3, +0.2 ps
-``clk`` port register skew, SS     50.2 ps          28.4 ps
-Mean clock latency, SS             266.1 ps         234.8 ps
-Power at TT, workload, 1.0 GHz     n/a              50.3 mW
-Power at TT, workload, 900 MHz     48.4 mW          48.9 mW
-Static drop, VDD and VSS           2.37%, 2.08%     1.83%, 1.58%
+Setup slack SS, hold slack FF      +44.2, +5.0 ps   +32.8, +2.1 ps
+``clk`` port register skew, SS     50.2 ps          28.6 ps
+Mean clock latency, SS             266.1 ps         225.7 ps
+Power at TT, workload, 1.0 GHz     n/a              50.0 mW
+Power at TT, workload, 900 MHz     48.4 mW          48.6 mW
+Static drop, VDD and VSS           2.37%, 2.08%     1.82%, 1.57%
 ================================== ================ ================
 
 The port budgets still count from the mean arrival, so the chip's side of
 every budget is unchanged in picoseconds, but the port layer now has 280 ps
 inside the block where it had 391. ``scripts/compare_models.py --outputs`` gives
 the change of each output's clock to output, release 1.8 less release 1.7, in
-ps (run 37 against run 35):
+ps (run 38 against run 35):
 
 ==================== ============================ ============================
 Outputs              SS: min, median, max         FF: min, median, max
 ==================== ============================ ============================
-``pl_cmd_data``      -112.1, -72.1, -21.5         -46.9, -22.2, +2.8
-``pl_seg_rsp_data``  -106.0, -63.5, -19.6         -41.7, -17.8, +10.6
-``vq_cpl_data``      -101.2, -2.4, +119.7         -37.0, +10.9, +82.2
-``reg_rdata``        -49.9, -10.3, +15.6          -18.0, -3.8, +7.4
-``scan_out``         -144.0, -44.4, +22.0         -57.4, -6.5, +35.0
+``pl_cmd_data``      -123.3, -76.8, -25.9         -50.1, -22.1, +4.9
+``pl_seg_rsp_data``  -111.3, -66.7, -16.0         -42.2, -17.6, +13.7
+``vq_cpl_data``      -118.9, -13.2, +109.1        -46.5, +7.6, +73.4
+``reg_rdata``        -50.7, -8.8, +13.9           -17.3, -1.9, +9.2
+``scan_out``         -153.6, -51.3, +45.7         -56.3, -15.0, +39.0
 ==================== ============================ ============================
 
 The port layer's outputs leave earlier, from the SLVT tree and flops, and from

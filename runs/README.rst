@@ -70,6 +70,12 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 36 speed grade, layout n       before e1523b1      final, flow   +30.7      0.0      +1.5      n/r       n/r 55,476 die
 37 release 1.8 rebuild         12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
 37 release 1.8, --release      12f12e4             sign-off      +34.3      0.0      +0.2      n/r       0   55,476 die
+38 spares, try a               before 7ee6b35      final, flow   +23.7      0.0      +1.6      n/r       n/r 55,476 die
+38 spares, try b               before 7ee6b35      final, flow   +24.9      0.0      +2.8      n/r       n/r 55,476 die
+38 spares, try c               before 7ee6b35      part sign-off +32.8      0.0      +2.1      n/r       n/r 55,476 die
+38 release 1.8, first build    cfb9694             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
+38 release 1.8 rebuild         eca82ab             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
+38 release 1.8, --release      eca82ab             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the

@@ -11,7 +11,7 @@ macros, signed off at a ten-year aging grade.
 
 ![Floorplan of release 1.8](doc/layout.png)
 
-The block as built in run 37, the rebuild of release 1.8 (commit 12f12e4),
+The block as built in run 38, the rebuild of release 1.8 (commit eca82ab),
 288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
@@ -24,41 +24,41 @@ The outline, the pins and the abstract's pins are those of releases 1.5 to 1.7.
 
 ## Targets and results
 
-Release 1.8 figures are from run 37 (runs/37-release-1.8.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit 12f12e4, from a fresh clone with an empty
+Release 1.8 figures are from run 38 (runs/38-release-1.8-spares.rst): `make signoff
+SIGNOFF_FLAGS=--record` on commit eca82ab, from a fresh clone with an empty
 build folder, and the project's checks on that build. Release 1.7 figures are
 from run 35 (runs/35-release-1.7.rst), on its ECO'd layout at 900 MHz. Slacks
 through the macros, the power and the drop rest on typical-only macro views
 and are estimates.
 
-| Target | Requirement | Release 1.8, run 37 | Release 1.7, run 35 |
+| Target | Requirement | Release 1.8, run 38 | Release 1.7, run 35 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.000 ns (1.8), 1.111 ns (1.7) | setup slack +34.3 ps | +44.2 ps |
-| Hold at SS and FF | met | +11.8 ps (SS), +0.2 ps (FF) | +8.0 ps (SS), +5.0 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.000 ns (1.8), 1.111 ns (1.7) | setup slack +32.8 ps | +44.2 ps |
+| Hold at SS and FF | met | +9.9 ps (SS), +2.1 ps (FF) | +8.0 ps (SS), +5.0 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +673 ps | +751 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 32.7 ps | met; 31.0 ps |
+| Scan shift, both clocks | 10 ns | setup slack +688 ps | +751 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 35.6 ps | met; 31.0 ps |
 | Clock nets above the leaf buffers | M6 and M7 only | met (grade check) | all 56 nets |
-| SLVT share | at most 25% | 7.7% (4,302 cells) | 2.6% (1,481 cells) |
+| SLVT share | at most 25% | 7.9% (4,424 cells) | 2.6% (1,481 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 1.83% VDD, 1.58% VSS at 85 um bumps | 2.37% (16.6 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 660 | 20 chains, longest 610 |
+| Static IR drop per rail | at most 2.5% | 1.82% VDD, 1.57% VSS at 85 um bumps | 2.37% (16.6 mV) |
+| Scan chains | at most 800 flops | 20 chains, longest 643 | 20 chains, longest 610 |
 | Command and completion interval | 8 cycles each | 5.68 and 5.68 | 5.68 and 5.70 |
 | Completion latency | at most 8 cycles | 8 | 8 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Mutants, full draw | 85% of 30 | **25 of 30 (83.3%), missed** | 26 of 30 (86.7%) |
+| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) with the extra bench; 25 of 30 in the release run, **missed** | 26 of 30 (86.7%) |
 | Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
 | Coverage, lines and branches | | 99.1% and 98.6% | |
-| Port register skew, `clk` | within 5% of the period | 28.4 ps (SS), of 50.0 | 50.2 ps (SS), of 55.6 |
-| Clock latency, mean at SS | | 234.8 ps | 266.1 ps |
-| Setup slack at SS (goal) | at least 30 ps | +34.3 ps | +44.2 ps |
-| Power at TT, workload, 1.0 GHz (goal) | at most 54.0 mW | 50.3 mW | |
-| Power at TT, workload, 900 MHz | | 48.9 mW | 48.4 mW |
-| Leakage at TT | | 2.35 mW | 2.26 mW |
-| Placed cells (goal) | at most 60,000 | 55,902 | 55,942 |
-| Hold cells (goal) | at most 2,500 | 1,584 | 1,600 |
-| Spare cells and reach (goal) | 946 in 86 clusters, within 20 um | **902 in 82 clusters, 27.6 um at most, missed** | 6 used; free spares' reach 26.9 um at most |
+| Port register skew, `clk` | within 5% of the period | 28.6 ps (SS), of 50.0 | 50.2 ps (SS), of 55.6 |
+| Clock latency, mean at SS | | 225.7 ps | 266.1 ps |
+| Setup slack at SS (goal) | at least 30 ps | +32.8 ps | +44.2 ps |
+| Power at TT, workload, 1.0 GHz (goal) | at most 54.0 mW | 50.0 mW | |
+| Power at TT, workload, 900 MHz | | 48.6 mW | 48.4 mW |
+| Leakage at TT | | 2.34 mW | 2.26 mW |
+| Placed cells (goal) | at most 60,000 | 56,047 | 55,942 |
+| Hold cells (goal) | at most 2,500 | 1,726 | 1,600 |
+| Spare cells and reach (goal) | 946 in 86 clusters, within 20 um | 946 in 86 clusters, 19.1 um at most | 6 used; free spares' reach 26.9 um at most |
 | Abstract | pins and outline of release 1.7 | equal in all 1,070 pins and the outline | equal |
 
 Release 1.8's goals are derived in the plan (Speed grade of release 1.8). The
@@ -67,53 +67,51 @@ check's 50.0 ps.
 
 ## Status
 
-Release 1.8 (commit 12f12e4) is **not signed off**. From one fresh clone with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--record` built the 1.0 GHz
-layout and signed it off with every check passed but the full mutant draw,
-25 of 30 caught against a bar of 26 (`SIGNOFF FAIL rundu_vst: 28 passed;
-failed: mutants`), and the release run ended the same way with 29 passed.
-Since the sign-off failed, make stopped before the project's checks, which
-were then run by hand on the same build (runs/37-release-1.8.rst). All passed
-but two: the spare check, whose goal is missed, and the spare mapping's bad
-input, which needs an ECO's cone and now runs only while eco/ holds a patch
-(commit 13ab5b3). Both open items stand in signoff/pending:
+Release 1.8 (commit eca82ab) is signed off by `make signoff`: from one fresh
+clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended
+`SIGNOFF PASS rundu_vst: 29 passed` with every project check passed, in
+56 min 56 s (runs/38-release-1.8-spares.rst). The release run, `signoff run
+--release`, **fails** on the full mutant draw alone, 25 of 30 against 26,
+because it counts the testbench alone. The survivor that the testbench cannot
+see is the core reset's clear of the completion stream's last bit, which shows
+only while valid is low. The interface specification now states the rule, and
+the project's extra bench reset_outputs_tb catches it in the sign-off, but the
+locked testbench takes no new test (doc/verification.rst). This item stays
+open, and nothing else is.
 
-- The new survivor of the full draw is the reset of the completion stream's
-  last bit, which the two-state bench cannot see while valid is low
-  (doc/verification.rst). The locked bench cannot take a new test, so closing
-  it needs a bench of the project's own beside it, which was not built.
-- The placement made 82 spare clusters with 902 spares, not release 1.6's 86
-  and 946, and the port layer's registers in the east region lie up to
-  27.6 um from a spare of each function, against 20 um; two spare flops' clocks
-  are off the tree. The spare sites were not planned around the port region.
-
-Every goal of the release but the spares' is met: 1.000 ns with +34.3 ps of
-setup, 50.3 mW, 55,902 placed cells and 1,584 hold cells.
+Every goal of release 1.8 is met: 1.000 ns with +32.8 ps of setup, 50.0 mW,
+56,047 placed cells, 1,726 hold cells and 946 spares in 86 clusters within
+20 um of every logic cell. Run 37's build (commit 12f12e4) missed the spare
+goal, and its record missed that the hand-off's LEF check failed on the second
+straps' obstructions; commit eca82ab corrects the check.
 
 Release 1.7 (commit 0ffa457) stays signed off at 900 MHz and builds from its
 own commit.
 
-Closed in run 37: the testbench and coverage, the control mutant draw, the
+Closed in run 38: the testbench, the extra bench and coverage, both mutant draws in the sign-off, the
 planted faults, equivalence of the synthesized, placed, routed and final
 netlists with the RTL, crossings, setup and hold in both modes at every corner,
 slew and capacitance, placement, routing, DRC and LVS (against the macros' LEF
 pins, since the kit has no LVS deck), the grid and static drop, the goals, the
 lock, and the project's scan shift, reset-unknown, grade with the clock-layer
 rule, power-source, floorplan, hold-cell, leakage, abstract, spare and hand-off
-checks but the spare check. Open: the full mutant draw and the spare goal.
+checks. Open: the full mutant draw of the release run.
 
 Known weaknesses, each written up where named:
 
-- Hold at FF is +0.2 ps, from `pl_seg_rsp_ready` into the lookup answer
-  register's read select. A port-layer input has a window of about 35 ps
+- Hold at FF is +2.1 ps, on the port layer's inputs into the output
+  registers' read selects. A port-layer input has a window of about 35 ps
   between setup at SS and hold at FF (plan, Port paths in 280 ps), and the
   ECO's final hold pass could not add delay there without taking setup under
   the 30 ps goal (runs/37-release-1.8.rst).
-- The setup goal is met by the ECO stage's sizing of the last 16 cells under
-  it, by 4.3 ps. Between tries a small change of the layout moved the slack
-  before the sizing by 10 ps or more (runs/36-speed-grade.rst).
-- The new survivor of the full mutant draw, the reset of the completion
-  stream's last bit, is seen by no bench run, so the draw misses its bar.
+- The setup goal is met by the ECO stage's sizing of the last cells under
+  it, by 2.8 ps. Between tries a small change of the layout moved the slack
+  after the ECO by 9 ps or more (runs/36-speed-grade.rst,
+  runs/38-release-1.8-spares.rst).
+- The survivor of the full mutant draw in the completion stream's last bit is
+  caught only by the extra bench, which the release run does not count.
+- Cells that repair adds beyond the spares' reach are moved up to 5.6 um
+  towards a cluster before legalization (plan, Spare cells).
 - The second M8 and M9 straps are no pins; the abstract shows them as
   obstructions, and the chip's own M8 and M9 must keep off them.
 - The port layer's ungated registers are brought to the mean arrival by leaf
@@ -231,20 +229,22 @@ at the same aged SS corner, with release 1.7's NCQ priority in the sources.
   both clocks and the M8 and M9 obstructions of the second straps. The pins,
   the LEF's pins and the outline are unchanged (doc/integration.rst).
 
-Release 1.8 is commit 12f12e4, built from a fresh clone with an empty build
-folder (runs/37-release-1.8.rst). `make signoff SIGNOFF_FLAGS=--record` ran
-from synthesis to the sign-off in 31 min 48 s and ended `SIGNOFF FAIL` on the
-full mutant draw alone, after which make stopped; its project checks, hand-off
-views and 900 MHz power ran on the same build with `make -k` and passed but
-for the spare check and the spare mapping's bad input. The release run took
-23 min 30 s. `.ci/run` passed its seven steps in 6 min 38 s on commit 4302502,
-which adds the open items and records:
+Release 1.8 is commit eca82ab, built from a fresh clone with an empty build
+folder (runs/38-release-1.8-spares.rst). `make signoff SIGNOFF_FLAGS=--record`
+ran from synthesis through the sign-off, the project's checks, the hand-off
+views and the 900 MHz power in 56 min 56 s, and the release run took
+27 min 45 s. It adds to run 37's build (commit 12f12e4,
+runs/37-release-1.8.rst) the extra bench for the last outputs across a core
+reset, the 86 spare clusters within reach of every logic cell, and the
+hand-off LEF check that takes the second straps' obstructions. `.ci/run` passed
+its seven steps in 6 min 44 s on commit cfb9694, whose sources equal the
+release's but for that LEF check:
 
-    SIGNOFF FAIL rundu_vst (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF FAIL rundu_vst (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
 
-The final DEF has the SHA-256 0d5e19be9dd3e728... Release 1.8 is not signed
-off; its open items stand in signoff/pending.
+The final DEF has the SHA-256 4c73342e01687b09... The release run's only
+failure is the full mutant draw, 25 of 30 from the testbench alone.
 
 ## Release 1.7
 

@@ -41,10 +41,13 @@ run table, and the other entries are flow and sign-off runs.
        is 512 and wraps to 0, so targets 0 and 16 both hand out tag 0 and one
        command's data go to the other's buffer.
      - Serious
-     - A depth register per target (SAS up to 256, SATA up to 32), running sums
-       in 10 bits, and an apply over 512 refused and flagged.
+     - A depth register per target (SAS up to 256, SATA up to 32), and an apply
+       whose depths add up to more than 512 refused and flagged. The check sums
+       in 11 bits, exact for every depth field, and the pool bounds are stored
+       in 10 bits.
      - +test=apply (an apply over 512 refused, 32 SATA targets of 16 tags with
-       traffic on every target)
+       traffic on every target), extra bench register_faults_tb +test=apply
+       (depth sums of 1,024 and more)
    * - S2
      - A WRITE(16) to SATA target 7 gets global tag 229 and NCQ tag 5. The DMA
        Setup FIS names only NCQ tag 5, and the port layer cannot look up the
@@ -174,9 +177,13 @@ run table, and the other entries are flow and sign-off runs.
      - A core reset during a register handshake can pass a one-cycle
        acknowledge.
      - Minor
-     - The core-side read-data register has no reset and writes are
-       idempotent, so the access is carried out before or after the reset.
-     - +test=core_reset (a register access that meets the reset)
+     - The core reset keeps the core's acknowledge while the synchronized
+       request is high, so ``reg_ack`` is never cut short and the access is
+       carried out once, before or after the reset. The core-side read-data
+       register has no reset.
+     - +test=core_reset (a register access that meets the reset), extra bench
+       register_faults_tb +test=core_reset (the master's next access after an
+       acknowledge that meets the reset)
    * - m11
      - A register access can start while the register domain is in reset.
      - Minor

@@ -404,21 +404,24 @@ under Resets.
 A core reset alone takes hold at the third rising edge of ``clk`` at which
 ``rst_n`` is sampled low. Every ready and valid output on ``clk`` falls one
 edge earlier and stays low until the reset ends, so no port takes or offers a
-beat. Every command in flight is lost and gets no completion, and a frame or a
-completion that the reset cuts short ends without its last beat. The registers
-return to their reset values and the applied depths and free counts to 0, so
-every target is disabled until software writes TARGET_CONFIG and an apply is
-accepted. Until then requests are answered as for a bad target and every
-response is dropped. A register access that meets the reset completes its
-handshake, and the core carries it out before the reset, after it, or both.
+beat. Every command and segment lookup in flight is lost and gets no
+completion or answer, and a frame or a completion that the reset cuts short
+ends without its last beat. The registers return to their reset values and the
+applied depths and free counts to 0, so every target is disabled until software
+writes TARGET_CONFIG and an apply is accepted. Until then requests are
+answered as for a bad target and every response is dropped. A register access
+that meets the reset completes its handshake and is carried out once, before
+the reset or after it. ``reg_ack`` stays high until ``reg_req`` falls, and a
+write carried out before the reset is undone by it.
 
 A register-domain reset alone takes hold at the second rising edge of
-``reg_clk`` at which ``reg_rst_n`` is sampled low. ``reg_ack`` is held low, and
-the core keeps all its state, including the registers, the pools and the
-commands in flight, so the streams go on as before. An access that the reset
-cuts is lost for the master. A write may or may not have taken effect, and
-never takes effect twice. After the reset, a request waits until the core's
-acknowledge is seen low and then completes normally.
+``reg_clk`` at which ``reg_rst_n`` is sampled low. ``reg_ack`` is low from that
+edge until the reset ends, and the core keeps all its state, including the
+registers, the pools and the commands in flight, so the streams go on as
+before. An access that the reset cuts is lost for the master. A write may or
+may not have taken effect, and never takes effect twice. After the reset, a
+request waits until the core's acknowledge is seen low and then completes
+normally.
 
 Around a core reset the neighbours must do the following:
 
@@ -427,6 +430,9 @@ Around a core reset the neighbours must do the following:
   target still holds a tag or NCQ tag that the block will hand out again.
 * The port layer drops a frame on ``pl_cmd`` that ends without its last beat,
   and the front end drops such a completion on ``vq_cpl``.
+* A port layer that is not reset with the block does not send the rest of a
+  message on ``pl_rsp`` that the reset cut, because the block takes the first
+  beat after the reset as the first beat of a new message.
 * The front end does not send the rest of a request that the reset cut,
   because the block takes the first beat after the reset as the first beat of a
   new request.

@@ -470,6 +470,13 @@ one to the dropped-completions counter and sets the COMPLETION_DROPPED flag. In
 particular a response from the wrong target leaves the command outstanding, so
 its own response still completes it.
 
+A drop is counted when the matcher checks the message or bit. Messages are
+checked in arrival order, and the bits of an SDB FIS about one every two cycles.
+A drop therefore waits behind the completions ahead of it, which a low
+``vq_cpl_ready`` holds, and an SDB FIS also waits while an accepted apply clears
+the NCQ table. The time from the message's last beat to the count is not
+bounded.
+
 A message never completes a command whose frame's last beat was first offered
 after the message's last beat moved on ``pl_rsp``, however long the message
 waits inside the block. A stray for a tag or NCQ tag that has been handed to a
@@ -538,14 +545,17 @@ The port layer's DMA reads a command's segment entries with a lookup of one
 beat on ``pl_seg_req`` that names the global tag and the segment number. The
 answer is the 16-byte entry as stored, laid out as in the request, on
 ``pl_seg_rsp``. Entries beyond the command's segment count read as zero. Answers
-come in the order of the lookups. The lookup of a tag that is not outstanding
-is answered in its turn with undefined data.
+come in the order of the lookups. A lookup that moves no earlier than the first
+offer of its frame's first beat, and whose answer moves before the block accepts
+the message that ends the command, returns the entry as stored. Every other
+lookup is answered in its turn with undefined data.
 
-The block takes one lookup a cycle. Every lookup that meets no stall is answered
-after the same number of cycles, at most 8 from the edge at which the lookup
-moves to the first edge at which its answer can move. A low
-``pl_seg_rsp_ready`` or a segment write that takes a bank stalls every lookup
-in the pipeline by the same number of cycles.
+The block takes one lookup a cycle. A lookup that finds no earlier answer
+waiting is answered after the same number of cycles, at most 8 from the edge at
+which the lookup moves to the first edge at which its answer can move. A low
+``pl_seg_rsp_ready``, or a segment write that takes a lookup's bank, delays that
+lookup and the later ones behind it, in order, until cycles without a lookup
+drain the backlog.
 
 
 Registers
@@ -572,9 +582,7 @@ of ``reg_req`` and falls within 8 cycles of ``reg_req`` falling.
 The block copies ``reg_addr``, ``reg_write`` and ``reg_wdata`` into flops
 without reset on the ``reg_clk`` edge at which a request starts, and holds the
 copies until its request flop and the synchronized acknowledge from the core are
-both low. The core uses only these copies. A register write that is carried out
-twice, because a core reset met it, therefore writes the same register with the
-same data both times.
+both low. The core uses only these copies, and it carries out each access once.
 
 Register map
 ~~~~~~~~~~~~
@@ -597,7 +605,7 @@ Address         Name               Bits    Access Reset   Meaning
 004h            STATUS             5       W1C    0       COMPLETION_DROPPED, set when a message or SActive bit is dropped
 004h            STATUS             6       W1C    0       WRITE_ERROR, set by a misaligned write or a write to a reserved bit
 008h            NUM_TARGETS        7:0     RO     param   Value of the NUM_TARGETS parameter
-010h            COMMANDS           31:0    RO     0       Snapshot of requests accepted
+010h            COMMANDS           31:0    RO     0       Snapshot of requests taken by the decoder
 014h            COMPLETIONS        31:0    RO     0       Snapshot of completions sent from responses
 018h            IMMEDIATE          31:0    RO     0       Snapshot of immediate answers sent
 01Ch            DROPPED            31:0    RO     0       Snapshot of dropped messages and SActive bits
@@ -619,13 +627,15 @@ STATUS bit Reason bit Cause
 ========== ========== ==============================================================================================
 
 The counters are 32 bits wide and wrap. Each counts one-cycle events in the
-core. COMMANDS counts requests whose last beat has been accepted. COMPLETIONS
-counts completions from responses and IMMEDIATE counts immediate answers, both
-when their last beat leaves ``vq_cpl``. With no traffic in flight COMMANDS equals
-COMPLETIONS plus IMMEDIATE, unless a core reset has lost commands. The counters
-themselves cannot be read. A write of SNAPSHOT copies all five into the readable
-words in one core cycle, and a read after that write's acknowledge sees the
-copy. An event in the cycle of the copy is counted in this copy or the next.
+core. COMMANDS counts requests as the decoder takes their last beat from its
+two-beat input buffer, so a request held there while the decoder stalls is not
+yet counted. COMPLETIONS counts completions from responses and IMMEDIATE counts
+immediate answers, both when their last beat leaves ``vq_cpl``. With no traffic
+in flight COMMANDS equals COMPLETIONS plus IMMEDIATE, unless a core reset has
+lost commands. The counters themselves cannot be read. A write of SNAPSHOT
+copies all five into the readable words in one core cycle, and a read after
+that write's acknowledge sees the copy. An event in the cycle of the copy is
+counted in this copy or the next.
 
 A W1C flag that is set by an event in the same cycle as software clears it
 stays set.
@@ -674,12 +684,15 @@ in progress, if there is one, and then no beat until the apply ends. A request
 whose first beat moves in the cycle the apply starts may fall on either side.
 The decoder finishes every request it holds under the old configuration.
 Allocation stops once the decoder is empty, and the apply then checks the
-configuration. The apply is refused, with a reason bit set, when any of the
-following holds:
+configuration. The decoder is empty once it has handed its last request on, as
+a command to the store or as an immediate answer to ``vq_cpl``, so a full
+command path or a stalled ``vq_cpl`` holds the apply. The apply is refused,
+with a reason bit set, when any of the following holds:
 
 * A target's free count differs from its applied depth.
 * The release FIFO, a read-modify-write queue or the frame builder is not empty.
-* The depths of targets 0 to ``NUM_TARGETS - 1`` add up to more than 512.
+* The depths of targets 0 to ``NUM_TARGETS - 1``, each as written (0 to 511),
+  add up to more than 512.
 * A SATA target's depth is above 32, or a SAS target's depth above 256.
 
 The outstanding bits are not part of this check, because a command that holds
@@ -717,30 +730,32 @@ ends, every ready and valid output on ``clk`` is low, so no port takes or offers
 a beat. ``vq_cpl_last`` and ``pl_cmd_last`` are low from the fourth rising edge
 at which ``rst_n`` is sampled low, one edge after the core reset takes hold.
 After the reset they stay low until the first beat is offered on their stream.
-The reset loses every command in flight.
-No completion is sent for them, and a frame cut short on ``pl_cmd`` ends
+The reset loses every command and every segment lookup in flight, and no
+completion or answer is sent for them. A frame cut short on ``pl_cmd`` ends
 without its last beat. Every register returns to its reset value, the applied
 depths and free counts become 0, and every target is disabled until the next
 accepted apply. After the reset, requests are taken and answered as for a bad
 target, and every response is dropped because no tag is outstanding. The port
 layer is reset with the block, or software aborts the outstanding commands
-before the next apply.
+before the next apply. The block takes the first ``pl_rsp`` beat after the reset
+as the first beat of a new message, so a port layer that is not reset with the
+block must not send the rest of a message that the reset cut.
 
 On the virtqueue side, a completion cut short on ``vq_cpl`` also ends without
 its last beat, and the front end must drop it. The block takes the first
 ``vq_req`` beat after the reset as the first beat of a new request, so the
 front end must not send the rest of a request that the reset cut.
 
-A register access that meets a core reset completes its handshake, with
-``reg_ack`` rising no later than 8 ``reg_clk`` cycles after the reset ends. The
-core carries the access out before the reset, after it, or both. When the reset
-takes hold while the core's acknowledge is crossing back, ``reg_ack`` can be
-high for a single ``reg_clk`` cycle and fall while ``reg_req`` is still high.
-The master takes that rise as the acknowledge. If ``reg_req`` is still high when
-the core leaves reset, the access is carried out again and ``reg_ack`` rises
-once more. A read returns the value from before or after the reset, and after a
-write the register holds either the written value or its reset value. A core
-reset never writes any register other than the one addressed.
+A register access that meets a core reset completes its handshake and is
+carried out once. An access that the core has carried out keeps its acknowledge
+through the reset, so ``reg_ack`` stays high until ``reg_req`` falls. An access
+not yet carried out when the reset takes hold, including one whose single
+execution cycle is the first cycle of the reset, is carried out after the reset
+ends, with ``reg_ack`` rising no later than 8 ``reg_clk`` cycles after that. A
+write carried out before the reset is undone by it, so the register holds its
+reset value. A read carried out before the reset returns the value from before
+it. Every rise of ``reg_ack`` answers the request that is high at that time,
+and after a read ``reg_rdata`` carries that read's data.
 
 Register-domain reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -798,7 +813,7 @@ Case                                                                       Outco
 Allocate and release on one target in one cycle                            Both take effect. The free count is unchanged and both NCQ bits change.
 Release of a tag and an allocation in the same cycle                       The tag can be handed out from the next cycle on, at the tail of the FIFO.
 Context bank read and write in one cycle                                   The read goes first. A write that has waited 4 cycles goes first in its next cycle.
-Segment bank lookup and write in one cycle                                 As for a context bank. A winning write stalls every lookup by one cycle, and answers stay in order.
+Segment bank lookup and write in one cycle                                 As for a context bank. A winning write delays that lookup and those behind it, and answers stay in order.
 Free-list or NCQ-table updates to one word                                 Carried out in arrival order. A read of a word with a write queued returns the queued data.
 Response for a tag whose release is still pending                          Dropped and counted, because the tag is no longer outstanding.
 SDB FIS naming several NCQ tags                                            One completion each, in ascending NCQ tag order.
@@ -809,7 +824,7 @@ Response in the cycle the new frame's last beat is first offered           Count
 Response from target 3 naming a tag of target 4's pool                     Dropped and counted. The command stays outstanding.
 SDB bit and status message for one command                                 The first to arrive completes it. The other is dropped and counted.
 Completion from a response and immediate answer at vq_cpl                  The completion from a response goes first at a message boundary.
-Register access across a core reset                                        The handshake completes. The register holds the written or the reset value.
+Register access across a core reset                                        Carried out once, before or after the reset. A write carried out before it is undone.
 Register access across a register-domain reset                             Lost for the master, at most one write, as under Resets.
 Apply with requests arriving                                               The request in progress is taken whole, then vq_req stalls until the apply ends.
 Apply with commands outstanding                                            Refused, reason not idle. Traffic goes on.
@@ -817,6 +832,6 @@ TARGET_CONFIG write during an apply                                        Order
 APPLY write during an apply                                                Ignored.
 Counter event in the cycle of a snapshot                                   Counted in this snapshot or the next.
 W1C clear and a new event in one cycle                                     The flag stays set.
-Segment lookup of a tag that is not outstanding                            Answered in turn with undefined data.
+Segment lookup before its frame or answered after its command ends         Answered in turn with undefined data.
 Response or lookup during an apply                                         Handled as at any other time.
 ========================================================================== ===================================================================================================

@@ -303,11 +303,15 @@ Software writes the depths and types into TARGET_CONFIG and then sets APPLY.
 The allocator lowers ``vq_req_ready`` at the next request boundary, lets the
 decoder finish the requests it holds, and stops allocating once the decoder is
 empty. It then checks that the block is idle and that the configuration is
-legal. An accepted apply computes the pool bases as running sums in 10 bits,
-rebuilds the free lists and clears the NCQ table in 256 cycles, one word of each
-bank a cycle, and sets every free count to its depth. A refused apply sets
-APPLY_REFUSED with its reasons and changes nothing else. The rules are given in
-the interface document.
+legal. The check adds the depths two targets a cycle in 11 bits. Until a sum
+exceeds 512, each step starts from at most 512 and adds at most 2 x 511 = 1,022,
+so the first sum above 512 is exact (at most 1,534) and sets a sticky flag. The
+check is thus exact for every depth field (0 to 511) at 24 and at 48 targets.
+An accepted apply then lays the pools out as running sums, which stay at or
+below 512, stores the pool ends in 10 bits, rebuilds the free lists and clears
+the NCQ table in 256 cycles, one word of each bank a cycle, and sets every free
+count to its depth. A refused apply sets APPLY_REFUSED with its reasons and
+changes nothing else. The rules are given in the interface document.
 
 
 Register crossing
@@ -324,8 +328,9 @@ edge, so the master never samples stale data.
 
 The copies and the core's read data cross as qualified data. Each is stable for
 at least one cycle of the receiving clock before the synchronized request or
-acknowledge that qualifies it rises. The constraints bound these paths with a
-maximum delay of one core period.
+acknowledge that qualifies it rises. The core holds its read data from its
+acknowledge until the synchronized request falls, through a core reset too. The
+constraints bound these paths with a maximum delay of one core period.
 
 The worst case of a read, counted from the ``reg_clk`` edge that first samples
 ``reg_req`` high, is as follows.
@@ -364,16 +369,25 @@ in their SRAM while pointers and counts reset, so without that rule a pool could
 hand out one tag twice. The apply rebuilds the free lists and clears the NCQ
 table. The tile resets the port layer with the block, or software aborts the
 outstanding commands before the apply. While the core is in reset no port
-takes or offers a beat, and a register access waits for its acknowledge until
-the core is out of reset. The core-side read-data register has no reset, and a
-register write repeated after a reset writes the same register with the same
-data, so an access that meets a core reset is carried out before it, after it,
-or both.
+takes or offers a beat. The core reset keeps the core's acknowledge while the
+synchronized request is high and clears only the pending access. An
+acknowledge that has risen is therefore never cut short, and a finished access
+is not carried out again. An access that the core has not carried out when the
+reset takes hold, including one whose execution cycle is the first reset cycle,
+is carried out once after the reset ends. From the end of the reset the core
+needs at most 4 cycles (2 to synchronize the request, 1 for the access and 1 for
+the acknowledge flop), less than one ``reg_clk`` cycle, and the way back takes
+3 or 4 ``reg_clk`` cycles as above. ``reg_ack`` thus rises at most 5
+``reg_clk`` cycles after the reset ends, within the 8 that the interface gives.
+A write carried out before the reset is undone by it, and a read carried out
+before it returns the value from before, because the core-side read-data
+register has no reset.
 
 While the register domain is in reset, ``reg_ack`` is low, gated by that
-domain's synchronized reset, and the core keeps all its state. After a register-domain reset, no new request starts until the
-synchronized acknowledge is seen low, so an access the core is still finishing
-is never taken for a new one.
+domain's synchronized reset from the edge at which the reset takes hold, and
+the core keeps all its state. After a register-domain reset, no new request
+starts until the synchronized acknowledge is seen low, so an access the core is
+still finishing is never taken for a new one.
 
 
 Verification
@@ -946,9 +960,10 @@ two never wait on each other.
 The register port captures address, write flag and data in unreset ``reg_clk``
 flops when a request starts, and holds them until the request flop and the
 synchronized acknowledge are both low. The core uses only these copies. A core
-reset near the end of an access makes the core repeat it after the reset, and
-the master may by then have moved on to the next address. The repeat still uses
-the copies, so it cannot write the wrong register.
+reset keeps the core's acknowledge while the synchronized request is high, so an
+access that the core finished before the reset is not repeated after it, and
+one that the reset met before it was carried out runs once afterwards from the
+copies.
 
 
 Goals of release 1.5

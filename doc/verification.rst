@@ -404,6 +404,47 @@ kept as a planted fault cannot be listed, because the mutant check then stops
 with an error on the run with no mutant on, which the faults check does not
 count as a catch.
 
+A second extra bench, register_faults_tb in tests/, holds the register
+handshake across each reset and the apply's depth check to the interface
+specification (Register access, Applying a configuration, Resets). Its four
+runs are:
+
+=========================== =================================================================
+Run                         What it checks
+=========================== =================================================================
+test=core_reset             A write and then a read of NUM_TARGETS, with a core reset placed
+                            2 to 17 ``clk`` cycles after the write's request and a master
+                            that holds ``reg_req`` 0 to 7 cycles after the acknowledge and
+                            starts its next access as soon as it sees ``reg_ack`` low (256
+                            cases). ``reg_ack`` rises once for each request and only while
+                            it is high, stays high until ``reg_req`` falls and keeps the
+                            8-cycle bounds, and a read returns its own data. Five accesses
+                            follow a core reset alone in the first register cycle.
+test=core_reset,            The same with ``clk`` half a period behind ``reg_clk``.
+clock_phase_ns=0.5
+test=apply                  Depth sums of 512 (accepted) and of 513, 768, 1,024, 1,025,
+                            1,536, 2,048 and 6,144, and depth fields up to 511 (refused with
+                            REFUSE_REASON bit 1). Every TARGET_STATE word is read after each
+                            apply, so a refused apply must leave the configuration as it was.
+test=register_reset         ``reg_ack`` low from the second edge that samples ``reg_rst_n``
+                            low, with ``reg_req`` held high after a read's acknowledge, in
+                            12 cases, and a read in the first register cycle after the reset.
+=========================== =================================================================
+
+On the RTL of release 1.8 each run fails on its own fault and on no other, for
+example::
+
+  ERROR ... reg_ack rose a second time for one request to 41c
+  ERROR ... apply of depths summing to 1024: STATUS reads 00000000 (APPLY_REFUSED 0, REFUSE_REASON 000), expected 0000000a
+  ERROR ... reg_ack is 1 as launched at edge 2 that samples reg_rst_n low, in the reset
+
+and on the repaired RTL all four pass. They take about 1.4 s together. The
+full draw catches 26 of 30 and the control draw 19 of 20 with both extra
+benches, the testbench alone 25 of 30 and 19 of 20. The survivors are the
+four of the full draw and the one of the control draw in the table above, and
+coverage stays at 99.1% of lines and 98.6% of branches (``signoff run --only
+lock,design,bench,coverage,mutants`` on the working tree of the repair).
+
 The project's own checks
 ------------------------
 

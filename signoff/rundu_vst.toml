@@ -103,7 +103,7 @@ reason = "held in register-clock flops from the request's start until the reques
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "the core holds the read data from its acknowledge until the request falls; reg_rdata loads on the synchronized acknowledge"
+reason = "the core loads the read data on the edge at which it raises its acknowledge and holds it until the synchronized request falls, across a core reset too, since that reset keeps a raised acknowledge; reg_rdata loads on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -132,6 +132,13 @@ top = "reset_outputs_tb"
 files = ["tests/reset_outputs_tb.sv"]
 inc = ["tb"]
 plusargs = ["+reset_cycles=16", "+reset_cycles=40"]
+
+# Register handshake across each reset, and the apply's depth sum
+[[extra_bench]]
+top = "register_faults_tb"
+files = ["tests/register_faults_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=core_reset", "+test=core_reset +clock_phase_ns=0.5", "+test=apply", "+test=register_reset"]
 
 # Planted faults
 

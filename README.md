@@ -183,8 +183,6 @@ Known weaknesses, each written up where named:
 - With the planted fault of the tags 128 to 159, an RTL assertion fails six
   other runs too, so the faults check alone does not show the new phase
   catching it. The mutant draw, which runs without assertions, does.
-- The interface specification gives no bound on when a dropped message reaches
-  the DROPPED counter (runs/18-survivor-tests.rst).
 - A chip team that times shift mode from its own SDC with the kit's Liberty
   must leave the clock gates' test enables unknown, as the hand-off files do
   (doc/integration.rst, Hand-off views).

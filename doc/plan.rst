@@ -1165,20 +1165,24 @@ Count and placement
 The clusters are placed by query after the first global placement and the
 repair that follows it, before legalization (flow/spares.tcl). Each logic cell
 is taken where legalization will put it (a cell on a macro at the macro's
-nearest edge). Clusters are then chosen greedily on a 1 um grid off the macros
-and their halos, each where it serves the most logic cells that no cluster
-serves yet within *R* less 3 um, the spread of a legalized cluster. A cluster
-serves at most 1,000 logic cells, so where the logic is dense they stand closer
-together than the reach alone asks. A last pass removes a cluster whose cells
-the others can all take. The cluster's cells are set side by side in the two
-row segments nearest its centre, and the legalizer then settles them into the
-gaps.
+nearest edge). Clusters are then chosen one at a time on a 1 um grid off the
+macros and their halos. A cluster serves logic cells within *R* less 3 um of its
+centre, since a legalized cluster spreads over 3 um. Each step takes the
+unserved logic cell with the fewest unserved cells within that distance, and
+places the next cluster at the allowed point within that cell's reach that
+serves the most unserved cells, up to 1,000. A cover that took the densest point
+first would leave stragglers between full clusters, each taking a cluster of its
+own. Because a cluster serves at most 1,000 logic cells, clusters stand closer
+together where the logic is dense than the reach alone asks. A last pass
+removes a cluster whose cells the others can all take. The cluster's cells are
+set side by side in the two row segments nearest its centre, and the legalizer
+then settles them into the gaps.
 
 From release 1.8 the count is fixed at 86 clusters (``spare_cluster_count``),
-which the spare check holds. The cover takes some 83 of them, and each of the
-rest goes to the logic cell that lies farthest from every cluster. Pins count
-as logic cells, since repair buffers port nets beside them. A cluster whose
-centre lies in the port layer's region joins the region's group, because the
+which the spare check holds. The cover takes some 82 to 83 of them, and each of
+the rest goes to the logic cell that lies farthest from every cluster. Pins
+count as logic cells, since repair buffers port nets beside them. A cluster
+whose centre lies in the port layer's region joins the region's group, because the
 legalizer keeps other cells out of a region. In run 37 the clusters at the
 east edge ended outside the region, and port registers were 27.6 um from a
 spare.

@@ -685,10 +685,17 @@ foreach inst [$block getInsts] {
     lappend register_leaves [list $net {*}[pin_centre [$inst findITerm Y]]]
   }
 }
-set lonely_spares 0
+# The spares are listed first, since the loop destroys leaf buffers
+set spare_flops {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst] && ![is_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
+    lappend spare_flops $inst
+  }
+}
+set lonely_spares 0
+foreach inst $spare_flops {
   set clock_pin [$inst findITerm CLK]
-  if {![is_spare $inst] || [is_gate $inst] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+  if {[$clock_pin getNet] eq "NULL"} {
     continue
   }
   set old_net [$clock_pin getNet]

@@ -1579,7 +1579,12 @@ Leaf twins at the mean for the port      The port region's branch reached the un
 layer's ungated registers                20 ps from the mean at SS
 Sizing toward the goal in the ECO stage  After hold repair the last paths under 30 ps ran through RVT and LVT
                                          gates and hold buffers, read selects driving 16 selects and port
-                                         buffers that repair may not touch; each swap keeps 0.5 ps of hold
+                                         buffers that repair may not touch; each swap keeps 2 ps of hold, and
+                                         the slowest stages of a path go first
+Hold paid back behind the ports          On the port layer's input control paths an SLVT gate gives about
+                                         5 ps of setup at SS for each ps of hold at FF, and a delay cell at the
+                                         gate's input costs 2.4. Sizing may take hold below the margin where
+                                         one delay cell pays it back within the goal (run 39).
 Segment staging copy per bank            1,046 repair cells between two banks 71 um apart
 Second M8 and M9 straps                  The VDD drop was 2.58% at 1.0 GHz with release 1.7's mesh
 Early port offset 25 ps, cap 35 ps       The port skew limit is 50.0 ps at 1.000 ns

@@ -113,6 +113,12 @@ set goal_port_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_
 # it took a path's hold from 0.5 to 0.2 ps
 set goal_hold_margin 2.0
 
+# A swap may take hold below that margin where its setup slack, less this many ps for each ps of hold below the
+# margin, still keeps the goal. The hold is paid back with small SLVT buffers behind the ports, which cost about
+# 2.4 ps at SS for each ps at FF. At the port layer's inputs an SLVT gate gave 28 ps of setup for 5 ps of hold,
+# and the margin alone barred it.
+set goal_hold_exchange 3.0
+
 # The ECO's final hold pass, after the sizing, aims this far past hold while keeping setup at the goal; the
 # wires routed after the sizing took a release 1.8 try's hold from 2 to 0.4 ps
 set hold_final_margin 4
@@ -120,9 +126,10 @@ set hold_final_margin 4
 # Sizing aims this far past the goal, since the wires routed anew after it moved paths by up to 0.5 ps
 set goal_route_margin 3
 
-# Delay on the port layer's input nets, one small SLVT buffer at a time (about 15 ps at SS and 6 ps at FF), while
-# the pin's own setup slack keeps this margin
+# Delay on the port layer's input nets, one small SLVT buffer at a time, while the pin's own setup slack keeps
+# this margin. Placed at a gate's input, the buffer cost up to 19 ps at SS and gave about 8 ps at FF.
 set port_hold_cell BUFx2_ASAP7_75t_SL
+set port_hold_cell_cost 20
 set port_hold_setup_margin 45
 
 # Global route

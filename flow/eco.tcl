@@ -165,9 +165,20 @@ set sizing_target [expr {$eco_setup_goal + $goal_route_margin}]
 if {[worst_slack -max] < $sizing_target} {
   unset_dont_use [get_lib_cells [concat SDFH*_ASAP7_75t_SL $hold_cells $goal_port_buffer_cells]]
   foreach round {1 2} {
-    puts "Goal sizing, round $round: [goal_sizing $sizing_target $goal_hold_margin $goal_flop_cell port_layer \
-      $fast_port_buffer_cell $goal_port_buffer_cells] cells"
+    puts "Goal sizing, round $round: [goal_sizing $sizing_target $goal_hold_margin $goal_hold_exchange \
+      $goal_flop_cell port_layer $fast_port_buffer_cell $goal_port_buffer_cells] cells"
   }
+
+  # Sizing may leave a port layer input path under the hold margin, which is paid back behind the ports. A
+  # delay cell gives more hold than most paths lack, and a last round that keeps the margin turns the rest into
+  # setup slack.
+  if {[worst_slack -min] < $hold_final_margin} {
+    unset_dont_use [get_lib_cells $port_hold_cell]
+    puts "Port path hold cells: [repair_port_path_hold $fast_port_pattern $port_hold_cell $hold_final_margin \
+      $sizing_target $port_hold_cell_cost]"
+  }
+  puts "Goal sizing, round 3: [goal_sizing $sizing_target $goal_hold_margin 0 $goal_flop_cell port_layer \
+    $fast_port_buffer_cell $goal_port_buffer_cells] cells"
   set_dont_use $repair_dont_use_cells
 }
 

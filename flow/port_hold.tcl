@@ -44,3 +44,59 @@ proc repair_port_hold {pattern cell hold_margin setup_margin} {
   }
   return $added
 }
+
+# Hold on a port layer input path, paid back behind the last pin of the path that only the ports reach, so that
+# the register's own paths through its D pin keep their setup. Each delay cell is added only where every path
+# through that pin keeps the cell's cost at SS above the setup margin.
+proc repair_port_path_hold {pattern cell hold_margin setup_margin cell_cost} {
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths {}
+    foreach corner {slow fast} {
+      lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+        -group_path_count 50 -endpoint_path_count 1]
+    }
+    set pins {}
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      if {![llength [get_ports -quiet [get_full_name $start]]] || ![string match $pattern [get_full_name $start]]} {
+        continue
+      }
+      set chosen ""
+      foreach point [lreverse [lrange [get_property $path points] 0 end-1]] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set starts [get_fanin -to $pin -startpoints_only -flat]
+        if {[llength [get_ports -quiet [lmap start $starts {get_full_name $start}]]] == [llength $starts]} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        dict set pins [get_full_name $chosen] $chosen
+      }
+    }
+    set round_added 0
+    dict for {name pin} $pins {
+      set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min] 0] slack]
+      if {$setup - $cell_cost < $setup_margin} {
+        puts [format "Port path hold %s: %.1f ps, setup %.1f ps, no room for a %s" $name $hold $setup $cell]
+        continue
+      }
+      insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name port_path_hold -net_name port_path_hold_net
+      incr round_added
+      set after_hold [get_property [lindex [find_timing_paths -through $pin -path_delay min] 0] slack]
+      set after_setup [get_property [lindex [find_timing_paths -through $pin -path_delay max] 0] slack]
+      puts [format "Port path hold %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps with a %s" $name $hold \
+        $after_hold $setup $after_setup $cell]
+    }
+    incr added $round_added
+    if {!$round_added} {
+      break
+    }
+  }
+  return $added
+}

@@ -64,6 +64,29 @@ The port layer's outputs leave earlier, from the SLVT tree and flops, and from
 the output register's entries by the east edge. A chip that timed its side
 against release 1.7's models must time it again against these.
 
+Release 1.8.1 (run 39, commit 5969b90) keeps release 1.8's grade, port
+budgets, modes, outline and pins, and its LEF abstract again equals release
+1.5's in all 1,070 pins and the outline. It repairs the register port and the
+apply's check. A register access that meets a core reset is now carried out
+once, and ``reg_ack`` stays high until ``reg_req`` falls. ``reg_ack`` is low
+from the edge at which the register-domain reset takes hold. An apply whose
+depths add up to more than 512 is refused for every value that software can
+write (interface, Register access, Core reset and Applying a configuration).
+The layout is new, so the GDS, netlist, SPEF, scan chains, spare table and
+timing models are new, and a chip that timed its side against release 1.8's
+models must time it again. The figures that change for the chip team are:
+
+================================== ================ ================
+Figure                             Release 1.8      Release 1.8.1
+================================== ================ ================
+Setup slack SS, hold slack FF      +32.8, +2.1 ps   +31.8, +3.6 ps
+``clk`` port register skew, SS     28.6 ps          25.3 ps
+Mean clock latency, SS             225.7 ps         219.7 ps
+Power at TT, workload, 1.0 GHz     50.0 mW          50.4 mW
+Power at TT, workload, 900 MHz     48.6 mW          49.0 mW
+Static drop, VDD and VSS           1.82%, 1.57%     1.87%, 1.59%
+================================== ================ ================
+
 Release 1.6 keeps release 1.5's function, RTL, interface, port budgets, modes,
 resets, outline and pins, and adds 86 clusters of spare cells, 946 spares and
 86 tie cells, for a later change on the metal and via layers alone (Spare

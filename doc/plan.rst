@@ -1193,8 +1193,8 @@ edge run up to 180 um to the outer chains, and repair buffers them across
 empty rows. Before each legalization of the clock tree, global route and ECO
 stages, a cell that is free to move and lies more than *R* less 3 um from
 every cluster centre is moved towards the nearest one until it is within that
-distance (flow/spare_reach.tcl). In run 38 this moved 171 cells by at most
-5.6 um at the clock tree stage and 148 by at most 1.1 um at the ECO, most of
+distance (flow/spare_reach.tcl). In run 39 this moved 533 cells by at most
+4.6 um at the clock tree stage and 454 by at most 1.2 um at the ECO, most of
 them a fraction of a micron. After the clock tree is built, a spare flop whose
 leaf has lost every other register to the early branches joins the nearest
 ungated leaf, since a flop alone on a leaf is not on the clock as the check

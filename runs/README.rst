@@ -76,6 +76,10 @@ Run                            Layout from         Stage reached WNS (ps)   TNS 
 38 release 1.8, first build    cfb9694             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
 38 release 1.8 rebuild         eca82ab             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
 38 release 1.8, --release      eca82ab             sign-off      +32.8      0.0      +2.1      n/r       0   55,476 die
+39 repair, release 1.8's ECO   df764d5             final, flow   +20.4      0.0      +1.7      n/r       n/r 55,476 die
+39 repair, hold paid back      5969b90             final, flow   +32.9      0.0      +1.3      n/r       n/r 55,476 die
+39 release 1.8.1 rebuild       5969b90             sign-off      +31.8      0.0      +3.6      n/r       0   55,476 die
+39 release 1.8.1, --release    5969b90             sign-off      +31.8      0.0      +3.6      n/r       0   55,476 die
 ============================== =================== ============= ========== ======== ========= ========= === ===========
 
 Runs 01 to 03 used a die that followed each synthesis. From run 06 on, the
@@ -116,3 +120,7 @@ Run 36 built each layout of the speed grade from the working tree in a build
 folder of its own (runs/36-speed-grade.rst); the commits named are the first
 that hold its change. Run 37's rows are at 1.000 ns, all earlier rows at
 1.111 ns.
+
+Run 39 built its tries from the working tree, the first in the main build
+folder and the rest in a build folder of their own from the clock tree on. The
+commits named are the first that hold each try's scripts.

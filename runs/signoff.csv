@@ -4,19 +4,19 @@ rundu_vst,bench_completion_interval_cycles,5.68
 rundu_vst,bench_completion_latency_cycles,8
 rundu_vst,bench_cycles,10430
 rundu_vst,bench_lookup_latency_cycles,4
-rundu_vst,cell_area_um2,9058.87
+rundu_vst,cell_area_um2,9042.18
 rundu_vst,core_area_um2,30620.8
 rundu_vst,die_area_um2,55475.9
 rundu_vst,excepted_endpoints,324
 rundu_vst,exceptions,8
-rundu_vst,hold_slack_ns,0.002062
+rundu_vst,hold_slack_ns,0.003618
 rundu_vst,max_delays_ns,1
 rundu_vst,period_ns,1
-rundu_vst,power_mw,50.0027
-rundu_vst,setup_slack_ns,0.032847
-rundu_vst,synth_cells,39001
-rundu_vst,timed_endpoints,54357
-rundu_vst,wire_length_um,773257
+rundu_vst,power_mw,50.3711
+rundu_vst,setup_slack_ns,0.031771
+rundu_vst,synth_cells,38376
+rundu_vst,timed_endpoints,54361
+rundu_vst,wire_length_um,772407
 rundu_vst-eco,bench_command_interval_cycles,5.68
 rundu_vst-eco,bench_completion_interval_cycles,5.7
 rundu_vst-eco,bench_completion_latency_cycles,8

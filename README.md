@@ -5,13 +5,13 @@ storage-emulation tile. It takes virtio-scsi requests from the virtqueue on its
 west edge, allocates a tag per target, sends SSP COMMAND frames or SATA FPDMA
 Register H2D FISes to the port layer on its east edge, and turns SSP RESPONSE
 frames and Set Device Bits FISes back into used-ring completions. It is one flat
-block on ASAP7 with a 1.0 GHz core clock (release 1.8; releases 1.0 to 1.7 ran
-at 900 MHz), a 200 MHz register clock, 24 targets, 512 global tags and 17 SRAM
-macros, signed off at a ten-year aging grade.
+block on ASAP7 with a 1.0 GHz core clock (releases 1.8 and 1.8.1; releases 1.0
+to 1.7 ran at 900 MHz), a 200 MHz register clock, 24 targets, 512 global tags
+and 17 SRAM macros, signed off at a ten-year aging grade.
 
-![Floorplan of release 1.8](doc/layout.png)
+![Floorplan of release 1.8.1](doc/layout.png)
 
-The block as built in run 38, the rebuild of release 1.8 (commit eca82ab),
+The block as built in run 39, the build of release 1.8.1 (commit 5969b90),
 288.576 by 192.240 um, drawn without its routing. The eight segment and four
 context banks stand along the south edge, and the three sense banks, the
 free-tag list and the NCQ table along the north edge. The standard cells are
@@ -20,45 +20,45 @@ in magenta. The port layer's registers stand in a 16 um region along the east
 edge, by their pins. Each macro's pin edge is drawn heavier, and the signal
 pins are coloured by interface, each interface in one span of its edge.
 The clock tree alone is in [doc/layout_clock.png](doc/layout_clock.png).
-The outline, the pins and the abstract's pins are those of releases 1.5 to 1.7.
+The outline, the pins and the abstract's pins are those of releases 1.5 to 1.8.
 
 ## Targets and results
 
-Release 1.8 figures are from run 38 (runs/38-release-1.8-spares.rst): `make signoff
-SIGNOFF_FLAGS=--record` on commit eca82ab, from a fresh clone with an empty
-build folder, and the project's checks on that build. Release 1.7 figures are
-from run 35 (runs/35-release-1.7.rst), on its ECO'd layout at 900 MHz. Slacks
-through the macros, the power and the drop rest on typical-only macro views
-and are estimates.
+Release 1.8.1 figures are from run 39 (runs/39-release-1.8.1.rst): `make
+signoff SIGNOFF_FLAGS=--record` on commit 5969b90, from a fresh clone with an
+empty build folder, and the project's checks on that build. Release 1.8
+figures are from run 38 (runs/38-release-1.8-spares.rst). Slacks through the
+macros, the power and the drop rest on typical-only macro views and are
+estimates.
 
-| Target | Requirement | Release 1.8, run 38 | Release 1.7, run 35 |
+| Target | Requirement | Release 1.8.1, run 39 | Release 1.8, run 38 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV and aging | 1.000 ns (1.8), 1.111 ns (1.7) | setup slack +32.8 ps | +44.2 ps |
-| Hold at SS and FF | met | +9.9 ps (SS), +2.1 ps (FF) | +8.0 ps (SS), +5.0 ps (FF) |
+| Core clock, SS 0.63 V 100 C, OCV and aging | 1.000 ns | setup slack +31.8 ps | +32.8 ps |
+| Hold at SS and FF | met | +15.4 ps (SS), +3.6 ps (FF) | +9.9 ps (SS), +2.1 ps (FF) |
 | Register clock | 5.0 ns | met (in the slack check) | met |
-| Scan shift, both clocks | 10 ns | setup slack +688 ps | +751 ps |
-| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 35.6 ps | met; 31.0 ps |
-| Clock nets above the leaf buffers | M6 and M7 only | met (grade check) | all 56 nets |
-| SLVT share | at most 25% | 7.9% (4,424 cells) | 2.6% (1,481 cells) |
+| Scan shift, both clocks | 10 ns | setup slack +690 ps | +688 ps |
+| Maximum transition, data and clock | 100 ps and 60 ps at SS | met (electrical check); clock slew 34.8 ps | met; 35.6 ps |
+| Clock nets above the leaf buffers | M6 and M7 only | met (grade check) | met |
+| SLVT share | at most 25% | 7.9% (4,405 cells) | 7.9% (4,424 cells) |
 | Outline | 3:2 at 53% | 288.576 x 192.240 um (55,476 um2) | same |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | met |
-| Static IR drop per rail | at most 2.5% | 1.82% VDD, 1.57% VSS at 85 um bumps | 2.37% (16.6 mV) |
-| Scan chains | at most 800 flops | 20 chains, longest 643 | 20 chains, longest 610 |
-| Command and completion interval | 8 cycles each | 5.68 and 5.68 | 5.68 and 5.70 |
+| Static IR drop per rail | at most 2.5% | 1.87% VDD, 1.59% VSS at 85 um bumps | 1.82% VDD, 1.57% VSS |
+| Scan chains | at most 800 flops | 20 chains, longest 644 | 20 chains, longest 643 |
+| Command and completion interval | 8 cycles each | 5.68 and 5.68 | 5.68 and 5.68 |
 | Completion latency | at most 8 cycles | 8 | 8 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) with the extra bench; 25 of 30 in the release run, **missed** | 26 of 30 (86.7%) |
+| Mutants, full draw | 85% of 30 | 26 of 30 (86.7%) with the extra benches; 25 of 30 in the release run, **missed** | the same |
 | Mutants, control draw | 70% of 20 | 19 of 20 (95%) | 19 of 20 |
-| Coverage, lines and branches | | 99.1% and 98.6% | |
-| Port register skew, `clk` | within 5% of the period | 28.6 ps (SS), of 50.0 | 50.2 ps (SS), of 55.6 |
-| Clock latency, mean at SS | | 225.7 ps | 266.1 ps |
-| Setup slack at SS (goal) | at least 30 ps | +32.8 ps | +44.2 ps |
-| Power at TT, workload, 1.0 GHz (goal) | at most 54.0 mW | 50.0 mW | |
-| Power at TT, workload, 900 MHz | | 48.6 mW | 48.4 mW |
-| Leakage at TT | | 2.34 mW | 2.26 mW |
-| Placed cells (goal) | at most 60,000 | 56,047 | 55,942 |
-| Hold cells (goal) | at most 2,500 | 1,726 | 1,600 |
-| Spare cells and reach (goal) | 946 in 86 clusters, within 20 um | 946 in 86 clusters, 19.1 um at most | 6 used; free spares' reach 26.9 um at most |
+| Coverage, lines and branches | | 99.1% and 98.6% | 99.1% and 98.6% |
+| Port register skew, `clk` | within 5% of the period | 25.3 ps (SS), of 50.0 | 28.6 ps (SS) |
+| Clock latency, mean at SS | | 219.7 ps | 225.7 ps |
+| Setup slack at SS (goal) | at least 30 ps | +31.8 ps | +32.8 ps |
+| Power at TT, workload, 1.0 GHz (goal) | at most 54.0 mW | 50.4 mW | 50.0 mW |
+| Power at TT, workload, 900 MHz | | 49.0 mW | 48.6 mW |
+| Leakage at TT | | 2.35 mW | 2.34 mW |
+| Placed cells (goal) | at most 60,000 | 55,728 | 56,047 |
+| Hold cells (goal) | at most 2,500 | 1,910 | 1,726 |
+| Spare cells and reach (goal) | 946 in 86 clusters, within 20 um | 946 in 86 clusters, 19.4 um at most | 946 in 86 clusters, 19.1 um at most |
 | Abstract | pins and outline of release 1.7 | equal in all 1,070 pins and the outline | equal |
 
 Release 1.8's goals are derived in the plan (Speed grade of release 1.8). The
@@ -67,51 +67,64 @@ check's 50.0 ps.
 
 ## Status
 
-Release 1.8 (commit eca82ab) is signed off by `make signoff`: from one fresh
-clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended
-`SIGNOFF PASS rundu_vst: 29 passed` with every project check passed, in
-56 min 56 s (runs/38-release-1.8-spares.rst). The release run, `signoff run
+Release 1.8.1 (commit 5969b90) is signed off by `make signoff`: from one
+fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+ended `SIGNOFF PASS rundu_vst: 29 passed` with every project check passed, in
+65 min 17 s (runs/39-release-1.8.1.rst). The release run, `signoff run
 --release`, **fails** on the full mutant draw alone, 25 of 30 against 26,
 because it counts the testbench alone. The survivor that the testbench cannot
 see is the core reset's clear of the completion stream's last bit, which shows
-only while valid is low. The interface specification now states the rule, and
-the project's extra bench reset_outputs_tb catches it in the sign-off, but the
+only while valid is low. The interface specification states the rule, and the
+project's extra bench reset_outputs_tb catches it in the sign-off, but the
 locked testbench takes no new test (doc/verification.rst). This item stays
 open, and nothing else is.
 
-Every goal of release 1.8 is met: 1.000 ns with +32.8 ps of setup, 50.0 mW,
-56,047 placed cells, 1,726 hold cells and 946 spares in 86 clusters within
-20 um of every logic cell. Run 37's build (commit 12f12e4) missed the spare
-goal, and its record missed that the hand-off's LEF check failed on the second
-straps' obstructions; commit eca82ab corrects the check.
+Release 1.8.1 repairs three faults of release 1.8's RTL: a register access met
+by a core reset could be acknowledged twice, with the second acknowledge taken
+for the master's next access; depths adding up to 1,024 or more passed the
+apply's check; and `reg_ack` stayed high for one edge of the register-domain
+reset. The extra bench register_faults_tb fails on each in release 1.8's RTL
+and passes on the repair. The block was laid out again from the RTL, and no
+ECO was used. Every goal of release 1.8 is met: 1.000 ns with +31.8 ps of
+setup, 50.4 mW, 55,728 placed cells, 1,910 hold cells and 946 spares in 86
+clusters within 20 um of every logic cell.
 
 Release 1.7 (commit 0ffa457) stays signed off at 900 MHz and builds from its
-own commit.
+own commit. The ECO stages stay in the tree, outside the build and CI while
+eco/ holds no patch: the metal-only stage runs at commit 0ffa457 (release 1.7)
+and the all-layer stage at commit a20c6af (release 1.4).
 
-Closed in run 38: the testbench, the extra bench and coverage, both mutant draws in the sign-off, the
-planted faults, equivalence of the synthesized, placed, routed and final
-netlists with the RTL, crossings, setup and hold in both modes at every corner,
-slew and capacitance, placement, routing, DRC and LVS (against the macros' LEF
-pins, since the kit has no LVS deck), the grid and static drop, the goals, the
-lock, and the project's scan shift, reset-unknown, grade with the clock-layer
-rule, power-source, floorplan, hold-cell, leakage, abstract, spare and hand-off
-checks. Open: the full mutant draw of the release run.
+Closed in run 39: the testbench, both extra benches and coverage, both mutant
+draws in the sign-off, the planted faults, equivalence of the synthesized,
+placed, routed and final netlists with the RTL, crossings, setup and hold in
+both modes at every corner, slew and capacitance, placement, routing, DRC and
+LVS (against the macros' LEF pins, since the kit has no LVS deck), the grid and
+static drop, the goals, the lock, and the project's scan shift, reset-unknown,
+grade with the clock-layer rule, power-source, floorplan, hold-cell, leakage,
+abstract, spare and hand-off checks. Open: the full mutant draw of the release
+run.
 
 Known weaknesses, each written up where named:
 
-- Hold at FF is +2.1 ps, on the port layer's inputs into the output
+- Hold at FF is +3.6 ps, on the port layer's inputs into the output
   registers' read selects. A port-layer input has a window of about 35 ps
-  between setup at SS and hold at FF (plan, Port paths in 280 ps), and the
-  ECO's final hold pass could not add delay there without taking setup under
-  the 30 ps goal (runs/37-release-1.8.rst).
+  between setup at SS and hold at FF (plan, Port paths in 280 ps). The ECO
+  stage meets the setup goal there by SLVT gates whose hold it pays back with
+  a delay cell, which gives about 8 ps of hold for 19 ps of setup, more than
+  most paths lack (runs/39-release-1.8.1.rst).
 - The setup goal is met by the ECO stage's sizing of the last cells under
-  it, by 2.8 ps. Between tries a small change of the layout moved the slack
+  it, by 1.8 ps. Between tries a small change of the layout moved the slack
   after the ECO by 9 ps or more (runs/36-speed-grade.rst,
   runs/38-release-1.8-spares.rst).
+- The port layer's response input registers hang on the port region's branch,
+  which reaches them 36 ps before the mean arrival at SS and 39 ps after it at
+  FF, since that branch's delay is mostly wire. Their hold at FF and setup at
+  SS thus share a narrow window (runs/39-release-1.8.1.rst).
 - The survivor of the full mutant draw in the completion stream's last bit is
   caught only by the extra bench, which the release run does not count.
-- Cells that repair adds beyond the spares' reach are moved up to 5.6 um
-  towards a cluster before legalization (plan, Spare cells).
+- Cells that repair adds beyond the spares' reach are moved towards a cluster
+  before legalization, 533 cells by up to 4.6 um at the clock tree stage in
+  run 39 (plan, Spare cells).
 - The second M8 and M9 straps are no pins; the abstract shows them as
   obstructions, and the chip's own M8 and M9 must keep off them.
 - The port layer's ungated registers are brought to the mean arrival by leaf
@@ -202,6 +215,40 @@ Known weaknesses, each written up where named:
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
   (doc/protocol_models.rst), and were not run for this release.
+
+## Release 1.8.1
+
+Release 1.8.1 repairs release 1.8's RTL and is laid out again from it, at the
+same grade, limits and goals.
+
+- rvst_regs: the core reset keeps a raised core acknowledge while the
+  synchronized request is high, so an access is carried out once and
+  `reg_ack` stays high until `reg_req` falls. `reg_ack` is gated with the
+  register domain's synchronized reset.
+- rvst_tag_alloc: the apply's check sums the depths in 11 bits, exact for
+  every value that software can write.
+- The extra bench register_faults_tb checks the three rules. The interface
+  specification states the repaired handshake and six cases that it had left
+  open, and COMMANDS counts a request as the decoder takes its last beat.
+- The flow places the spare clusters from the loneliest logic cell first,
+  since the greedy cover took 91 clusters on the new placement, and the ECO
+  stage pays hold back behind the ports where an SLVT gate buys the setup goal
+  (runs/39-release-1.8.1.rst).
+- What the chip team sees change: the register port's behaviour across a core
+  reset and in the register-domain reset, a new layout and new timing models.
+  The pins, the LEF's pins and the outline are unchanged (doc/integration.rst).
+
+Release 1.8.1 is commit 5969b90, built from a fresh clone with an empty build
+folder. `make signoff SIGNOFF_FLAGS=--record` ran from synthesis through the
+sign-off, the project's checks, the hand-off views and the 900 MHz power in
+65 min 17 s, and the release run took 28 min 39 s. `.ci/run` passed its seven
+steps in 7 min 30 s on the same commit:
+
+    SIGNOFF PASS rundu_vst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL rundu_vst (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+The final DEF has the SHA-256 ca2d466c973240dd... The release run's only
+failure is the full mutant draw, 25 of 30 from the testbench alone.
 
 ## Release 1.8
 

@@ -155,4 +155,8 @@ sessions (``Slack comparison: 0 faults``), and the abstract compared equal to
 release 1.5's in 1,070 pins and the outline. Hold at FF is worst from
 ``pl_cmd_ready`` into the command output register's read select.
 
-Not run: the protocol models, which no change of this run touches.
+``make model`` (rumur 2025.02.02, outside CI) gave the expected verdict in all
+24 runs, the models and each fix and planted fault, although no change of this
+run touches what they model::
+
+  24 passed, 0 failed

@@ -214,7 +214,8 @@ Known weaknesses, each written up where named:
   allocator never meets an allocation and a release of one target in the same
   cycle (doc/verification.rst).
 - The protocol models prove liveness on reduced configurations only
-  (doc/protocol_models.rst), and were not run for this release.
+  (doc/protocol_models.rst). `make model` gave the expected verdict in all 24
+  runs for release 1.8.1, whose changes they do not model (run 39).
 
 ## Release 1.8.1
 
